@@ -523,3 +523,22 @@ fabric domain synchronize it too, for the ERROR response of section 5.7. Its
 minimum length is 16 core cycles and 4 fabric cycles. ``rst_fabric_n`` is
 released synchronously with ``clk_fabric`` and is used as a synchronous reset.
 Its minimum length is 8 fabric cycles. Both clocks run during either reset.
+
+6.1 A reset of one domain alone
+-------------------------------
+
+A core reset empties the input and output buffers, stops every pass, loses
+every transform in flight, invalidates both table sets, clears ``ERROR``,
+``ERROR_LABEL`` and ``DONE_COUNT`` and sets the descriptor registers to zero.
+While it lasts, ``coef_in_ready`` and ``coef_out_valid`` are low and every
+AHB-Lite transfer ends with an ERROR response, from the second fabric edge
+after ``rst_core_n`` falls to the second fabric edge after it rises. After it,
+the input station discards beats up to the first beat with the first mark. The
+key stream is not affected.
+
+A fabric reset returns the AHB-Lite slave to idle. A transfer in progress is
+abandoned, and the access that it had requested in the core domain may still
+take effect there. The slave starts no new request in the core domain before
+the acknowledge of the abandoned one has returned, so a transfer in the first
+cycle after the reset is taken, with wait states. Core registers, passes and
+the coefficient ports are not affected.
