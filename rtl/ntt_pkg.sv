@@ -58,7 +58,7 @@ package ntt_pkg;
   // --------------------------------------------------------------------------
 
   // Cycles of a Montgomery product, operands to result.
-  localparam int MONT_LATENCY = 5;
+  localparam int MONT_LATENCY = 4;
 
   // Cycles from a command at the lane pins to its word at the transmit pins.
   localparam int LANE_TX_LATENCY = 100;
