@@ -21,22 +21,26 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # -----------------------------------------------------------------------------
 
 
-def package_constant(name):
+def package_constants():
     with open(os.path.join(ROOT, "rtl", "ntt_pkg.sv")) as handle:
-        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", handle.read())
-    if match is None:
-        raise RuntimeError(f"{name} not found in the shared package")
-    return int(match.group(1))
+        text = handle.read()
+    constants = {}
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        if re.fullmatch(r"[\w\s+\-*/()]+", expression):
+            constants[name] = int(eval(expression, {"__builtins__": {}}, dict(constants)))
+    return constants
 
 
-LANE_TX_LATENCY = package_constant("LANE_TX_LATENCY")
-PASS_GAP        = package_constant("PASS_GAP")
+PACKAGE         = package_constants()
+LANE_TX_LATENCY = PACKAGE["LANE_TX_LATENCY"]
+PASS_GAP        = PACKAGE["PASS_GAP"]
 
-# The read port is driven from the lane input register, one cycle after the
-# command. A write is held at the SRAM pins in the cycle after the bank write
-# register is loaded, three cycles after the word leaves the lane.
+# Each offset is the cycle in which an access is presented to the bank, one
+# before the edge that performs it. A read reaches the bank two edges after its
+# command, a write four edges after the word is at the transmit pins.
 READ_OFFSET  = 1
 WRITE_OFFSET = LANE_TX_LATENCY + 3
+
 
 # -----------------------------------------------------------------------------
 # Geometry
