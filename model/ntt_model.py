@@ -21,14 +21,14 @@ PRIMES = (
     268369921,
 )
 
-R_BITS    = 28
-R         = 1 << R_BITS
+R_BITS     = 28
+R          = 1 << R_BITS
 ROOT_ORDER = 8192
-NUM_LANES = 8
-COEF_BITS = 28
-COEF_MASK = (1 << COEF_BITS) - 1
-WORD_BITS = 56
-SIZES     = (4096, 1024)
+NUM_LANES  = 8
+COEF_BITS  = 28
+COEF_MASK  = (1 << COEF_BITS) - 1
+WORD_BITS  = 56
+SIZES      = (4096, 1024)
 
 
 def factorize(n):
@@ -68,9 +68,6 @@ class Prime:
         self.g = primitive_root(self.q)
         self.psi = pow(self.g, (self.q - 1) // ROOT_ORDER, self.q)
         assert pow(self.psi, ROOT_ORDER // 2, self.q) == self.q - 1
-
-    def power(self, base, exponent):
-        return pow(base, exponent, self.q)
 
     def psi_power(self, exponent):
         return pow(self.psi, exponent % ROOT_ORDER, self.q)
