@@ -1,0 +1,151 @@
+// ============================================================================
+// ntt_input_station.sv
+// Input beat buffer, item framing and lane feed
+// ============================================================================
+
+module ntt_input_station
+  import ntt_pkg::*;
+(
+  input  logic                                clk_core,
+  input  logic                                clk_datapath,
+  input  logic                                reset,
+
+  // Coefficient input
+  input  logic                                coef_in_valid,
+  output logic                                coef_in_ready,
+  input  logic [BEAT_BITS-1:0]                coef_in_data,
+  input  logic [TAG_BITS-1:0]                 coef_in_tag,
+
+  // Sequencer
+  input  logic [1:0]                          set_valid,
+  input  logic                                take,
+  input  logic                                take_last,
+  output logic [2:0]                          beat_count,
+  output logic                                head_valid,
+  output logic                                head_first,
+  output logic                                head_kind,
+  output logic                                head_set,
+  output logic [4:0]                          head_label,
+  output logic                                between_items,
+  output logic                                load_running,
+
+  // Lanes
+  output logic [NUM_LANES-1:0][WORD_BITS-1:0] feed_data,
+
+  // Errors
+  output logic                                invalid_set_event,
+  output logic                                framing_event,
+  output logic [4:0]                          event_label
+);
+
+  localparam int DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Beat buffer
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0][BEAT_BITS-1:0] beat_data;
+  logic [DEPTH-1:0][TAG_BITS-1:0]  beat_tag;
+  logic [1:0]                      write_pointer;
+  logic [1:0]                      read_pointer;
+  logic                            push;
+  logic                            pop;
+  logic                            discard;
+  logic [2:0]                      count_next;
+  logic [TAG_BITS-1:0]             tag;
+
+  assign push       = coef_in_valid & coef_in_ready;
+  assign pop        = take | discard;
+  assign count_next = beat_count + 3'(push) - 3'(pop);
+
+  always_ff @(posedge clk_core) begin
+    if (push) begin
+      beat_data[write_pointer] <= coef_in_data;
+      beat_tag[write_pointer]  <= coef_in_tag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      beat_count    <= '0;
+      coef_in_ready <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 2'(push);
+      read_pointer  <= read_pointer + 2'(pop);
+      beat_count    <= count_next;
+      coef_in_ready <= count_next != 3'(DEPTH);
+    end
+  end
+
+  assign tag        = beat_tag[read_pointer];
+  assign head_valid = beat_count != 3'd0;
+  assign head_first = tag[7];
+  assign head_kind  = tag[6];
+  assign head_set   = tag[5];
+  assign head_label = tag[4:0];
+
+  // --------------------------------------------------------------------------
+  // Framing
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_SKIP,
+    MODE_DATA,
+    MODE_LOAD
+  } mode_t;
+
+  mode_t mode;
+
+  assign between_items = (mode == MODE_IDLE) || (mode == MODE_SKIP);
+  assign load_running  = mode == MODE_LOAD;
+
+  // Beats between items are discarded unless they open a load or a
+  // transform whose set is valid, which wait for the sequencer.
+  assign discard = head_valid & between_items
+                 & (!head_first | (!head_kind & !set_valid[head_set]));
+
+  // After a core reset, beats up to the first mark are skipped silently.
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      mode <= MODE_SKIP;
+    end else if (take && take_last) begin
+      mode <= MODE_IDLE;
+    end else if (take && between_items) begin
+      mode <= head_kind ? MODE_LOAD : MODE_DATA;
+    end else if (discard && head_first) begin
+      mode <= MODE_SKIP;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Errors
+  // --------------------------------------------------------------------------
+
+  assign invalid_set_event = discard & head_first;
+  assign event_label       = head_label;
+  assign framing_event     = (discard & !head_first & (mode == MODE_IDLE))
+                           | (take & (mode == MODE_DATA) & (head_first | head_kind))
+                           | (take & (mode == MODE_LOAD) & (head_first | !head_kind));
+
+  // --------------------------------------------------------------------------
+  // Lane feed
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk_datapath) begin
+    feed_data <= beat_data[read_pointer];
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) pop |-> head_valid)
+    else $error("input buffer popped while empty");
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) !(take && discard))
+    else $error("input beat both taken and discarded");
+
+endmodule
