@@ -44,47 +44,43 @@ module ntt_input_station
   // Beat buffer
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0][BEAT_BITS-1:0] beat_data;
-  logic [DEPTH-1:0][TAG_BITS-1:0]  beat_tag;
-  logic [1:0]                      write_pointer;
-  logic [1:0]                      read_pointer;
-  logic                            push;
-  logic                            pop;
-  logic                            discard;
-  logic [2:0]                      count_next;
-  logic [TAG_BITS-1:0]             tag;
+  logic                         push;
+  logic                         pop;
+  logic                         discard;
+  logic [2:0]                   count_next;
+  logic [BEAT_BITS-1:0]         head_data;
+  logic [TAG_BITS-1:0]          head_tag;
 
   assign push       = coef_in_valid & coef_in_ready;
   assign pop        = take | discard;
   assign count_next = beat_count + 3'(push) - 3'(pop);
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      beat_data[write_pointer] <= coef_in_data;
-      beat_tag[write_pointer]  <= coef_in_tag;
-    end
-  end
+  ntt_beat_buffer #(
+    .WIDTH (BEAT_BITS + TAG_BITS),
+    .DEPTH (DEPTH)
+  ) u_buffer (
+    .clk        (clk_core),
+    .reset      (reset),
+    .push       (push),
+    .push_data  ({coef_in_tag, coef_in_data}),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_data  ({head_tag, head_data}),
+    .count      (beat_count)
+  );
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      beat_count    <= '0;
       coef_in_ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
-      read_pointer  <= read_pointer + 2'(pop);
-      beat_count    <= count_next;
       coef_in_ready <= count_next != 3'(DEPTH);
     end
   end
 
-  assign tag        = beat_tag[read_pointer];
-  assign head_valid = beat_count != 3'd0;
-  assign head_first = tag[7];
-  assign head_kind  = tag[6];
-  assign head_set   = tag[5];
-  assign head_label = tag[4:0];
+  assign head_first = head_tag[7];
+  assign head_kind  = head_tag[6];
+  assign head_set   = head_tag[5];
+  assign head_label = head_tag[4:0];
 
   // --------------------------------------------------------------------------
   // Framing
@@ -135,7 +131,7 @@ module ntt_input_station
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk_datapath) begin
-    feed_data <= beat_data[read_pointer];
+    feed_data <= head_data;
   end
 
   // --------------------------------------------------------------------------

@@ -39,7 +39,7 @@ module ntt_output_station
 
   logic                 beat_valid;
   logic                 beat_final;
-  logic [TAG_BITS-1:0]  beat_tag;
+  logic [TAG_BITS-2:0]  beat_tag;
   logic [BEAT_BITS-1:0] beat_data;
 
   always_ff @(posedge clk_datapath) begin
@@ -52,7 +52,7 @@ module ntt_output_station
 
   always_ff @(posedge clk_datapath) begin
     beat_final <= tx_final;
-    beat_tag   <= {tx_first, 1'b0, tx_set, tx_label};
+    beat_tag   <= {tx_first, tx_set, tx_label};
     beat_data  <= tx_data;
   end
 
@@ -61,44 +61,42 @@ module ntt_output_station
   // --------------------------------------------------------------------------
 
   // The beat register holds through a stall, so it is pushed on unstalled
-  // edges only to enter the buffer exactly once.
-  logic [DEPTH-1:0][BEAT_BITS-1:0] entry_data;
-  logic [DEPTH-1:0][TAG_BITS-1:0]  entry_tag;
-  logic [DEPTH-1:0]                entry_final;
-  logic [2:0]                      write_pointer;
-  logic [2:0]                      read_pointer;
-  logic [3:0]                      count;
-  logic                            push;
-  logic                            pop;
+  // edges only to enter the buffer exactly once. Tags are held without the
+  // kind bit, which is 0 on every output beat.
+  logic                 push;
+  logic                 pop;
+  logic [3:0]           count;
+  logic [TAG_BITS-2:0]  head_tag;
+  logic                 head_final;
 
   assign push = advance & beat_valid;
   assign pop  = coef_out_valid & coef_out_ready;
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry_data[write_pointer]  <= beat_data;
-      entry_tag[write_pointer]   <= beat_tag;
-      entry_final[write_pointer] <= beat_final;
-    end
-  end
+  ntt_beat_buffer #(
+    .WIDTH (BEAT_BITS + TAG_BITS),
+    .DEPTH (DEPTH)
+  ) u_buffer (
+    .clk        (clk_core),
+    .reset      (reset),
+    .push       (push),
+    .push_data  ({beat_final, beat_tag, beat_data}),
+    .pop        (pop),
+    .head_valid (coef_out_valid),
+    .head_data  ({head_final, head_tag, coef_out_data}),
+    .count      (count)
+  );
 
+  assign coef_out_tag = {head_tag[6], 1'b0, head_tag[5:0]};
+  assign output_high  = count >= HIGH_MARK;
+
+  // Registered to keep the port handshake out of the count adder
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
+      transform_done <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer  <= read_pointer + 3'(pop);
-      count         <= count + 4'(push) - 4'(pop);
+      transform_done <= pop & head_final;
     end
   end
-
-  assign coef_out_valid = count != 4'd0;
-  assign coef_out_data  = entry_data[read_pointer];
-  assign coef_out_tag   = entry_tag[read_pointer];
-  assign output_high    = count >= HIGH_MARK;
-  assign transform_done = pop & entry_final[read_pointer];
 
   // --------------------------------------------------------------------------
   // Checks
