@@ -60,12 +60,17 @@ package ntt_pkg;
   // Cycles of a Montgomery product, operands to result.
   localparam int MONT_LATENCY = 4;
 
-  // Cycles from a command at the lane pins to its word at the transmit pins.
-  localparam int LANE_TX_LATENCY = 100;
+  // Cycles from a command at the lane pins to its word at the transmit pins:
+  // command station 1, bank read 1, twiddle product 4, engine stages 9, 5, 4
+  // and 4, weight product 4, pair buffer 17 and transmit station 1.
+  localparam int LANE_TX_LATENCY = 50;
 
   // Least cycles from the last position of a pass that writes a bank to the
-  // first position of a pass that reads it.
-  localparam int PASS_GAP = 110;
+  // first position of a pass that reads it. The bank takes the last word 4
+  // edges after the transmit station (crossbar station, receive station,
+  // bank write register, bank), and a read reaches the bank 2 edges after
+  // its command.
+  localparam int PASS_GAP = LANE_TX_LATENCY + 3;
 
   // --------------------------------------------------------------------------
   // Primes
