@@ -120,11 +120,22 @@ module ntt_input_station
   // Errors
   // --------------------------------------------------------------------------
 
-  assign invalid_set_event = discard & head_first;
-  assign event_label       = head_label;
-  assign framing_event     = (discard & !head_first & (mode == MODE_IDLE))
-                           | (take & (mode == MODE_DATA) & (head_first | head_kind))
-                           | (take & (mode == MODE_LOAD) & (head_first | !head_kind));
+  // Registered because the registers sit at the far edge of the tile
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      invalid_set_event <= 1'b0;
+      framing_event     <= 1'b0;
+    end else begin
+      invalid_set_event <= discard & head_first;
+      framing_event     <= (discard & !head_first & (mode == MODE_IDLE))
+                         | (take & (mode == MODE_DATA) & (head_first | head_kind))
+                         | (take & (mode == MODE_LOAD) & (head_first | !head_kind));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    event_label <= head_label;
+  end
 
   // --------------------------------------------------------------------------
   // Lane feed
