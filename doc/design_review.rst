@@ -139,10 +139,11 @@ pending.
        the slow corner (floorplan 6).
      - flat timing of the crossbar hops (pending)
    * - R12
-     - The least shift for a power-of-two 16th root is 1,282 bits, and
-       641 bits for a 32nd root, not over 1,000.
+     - The least shift for a power-of-two 16th root is 1,282 bits, not
+       over 1,000. For a 32nd root it is 641 bits with q = 1 (mod 4,096),
+       and the search shows 307 bits with q = 1 (mod 1,024) alone.
      - minor
-     - Both figures stated (2.2).
+     - The figures stated in the specification (2.2).
      - ``model/prime_search.py``
    * - R13
      - West and east strips narrower than 12 um make the tile 399 x 411 um,

@@ -24,12 +24,12 @@ the control registers on the fabric clock and the key-stream pass-through.
 
 The levels are listed in the following table.
 
-========== ============ ======================== ==========================
-level      module       instances                sign-off configuration
-========== ============ ======================== ==========================
-partition  ``ntt_lane`` ``u_lane0`` .. ``u_lane7`` ``signoff/ntt_lane.toml``
-top        ``ntt_tile`` 1                        ``signoff/ntt_tile.toml``
-========== ============ ======================== ==========================
+========== ============ ============================ ==========================
+level      module       instances                    sign-off configuration
+========== ============ ============================ ==========================
+partition  ``ntt_lane`` ``u_lane0`` to ``u_lane7``   ``signoff/ntt_lane.toml``
+top        ``ntt_tile`` 1                            ``signoff/ntt_tile.toml``
+========== ============ ============================ ==========================
 
 2 Number system
 ===============
@@ -65,7 +65,8 @@ are signed powers of two. No 28-bit prime has that property together with the
 4,096-point root. Among the 3,397 primes between 2^27 and 2^28 with
 q = 1 (mod 4,096), the smallest multiplicative order of 2 is 17,109, and a power
 of two that is a 16th root of unity needs a shift of at least 1,282 bits. For a
-32nd root with q = 1 (mod 1,024) the least shift is 641 bits. The tile keeps the
+32nd root the least shift is 641 bits with q = 1 (mod 4,096), and 307 bits
+with q = 1 (mod 1,024) alone (q = 141,779,969). The tile keeps the
 sparse primes and treats the inner roots as constants, held for each prime in a
 table, by which the engine multiplies with Montgomery multipliers. The search
 is repeated by ``model/prime_search.py``.
@@ -257,14 +258,14 @@ At position p of a slot (0 to 15), lane L emits one word. T0 and T1 are the two
 transforms of a 4,096-point slot, T the transform of a 1,024-point slot.
 Halves are written low first.
 
-=================== ================= =======================================
-pass                rotation          word at position p
-=================== ================= =======================================
-4,096, passes 1, 2  k = (p + L) mod 16 {T1[k], T0[k]} (T0[k] low)
-4,096, pass 3       none              {Th[i + 8], Th[i]}, h = p div 8, i = p mod 8
-1,024, pass 1       r = (p + L) mod 16 {T[r + 16], T[r]}
-1,024, pass 2       r = p             {T[r + 16], T[r]}
-=================== ================= =======================================
+=================== ==================== ============================================
+pass                rotation             word at position p
+=================== ==================== ============================================
+4,096, passes 1, 2  k = (p + L) mod 16   {T1[k], T0[k]} (T0[k] low)
+4,096, pass 3       none                 {Th[i + 8], Th[i]}, h = p div 8, i = p mod 8
+1,024, pass 1       r = (p + L) mod 16   {T[r + 16], T[r]}
+1,024, pass 2       r = p                {T[r + 16], T[r]}
+=================== ==================== ============================================
 
 4.5 Exchange
 ------------
@@ -309,8 +310,11 @@ port                dir   width function
 ``rst_n``           in    1     synchronous reset, active low
 ``cfg_lane``        in    3     lane index L, tied at the top
 ``cmd_stall``       in    1     datapath stall (section 5.6)
-``cmd_op``          in    3     0 none, 1 twiddle write, 2 pass 1, 3 pass 2, 4 pass 3
-``cmd_pos``         in    9     pass position, or twiddle address with bit 8 for T2
+``cmd_op``          in    3     0 none, 2 pass 1, 3 pass 2, 4 pass 3 (1 is reserved)
+``cmd_pos``         in    9     pass position
+``cmd_tw_write``    in    1     twiddle write of ``feed_data``
+``cmd_tw_addr``     in    9     twiddle address, bit 8 selecting T2
+``cmd_tw_set``      in    1     table set of the twiddle write
 ``cmd_prime``       in    3     prime index
 ``cmd_inverse``     in    1     1 for an inverse transform
 ``cmd_size``        in    1     0 for 4,096 points, 1 for 1,024 points
@@ -329,7 +333,9 @@ port                dir   width function
 1,024-point one, the last pass, whose words go to the output port. The command
 for position p presented in cycle n gives its transmitted word in cycle
 n + ``LANE_TX_LATENCY``, counted in cycles that are not stalled, and the
-crossbar station presents it to the receiving lane one cycle later.
+crossbar station presents it to the receiving lane one cycle later. A twiddle
+write can share a cycle with a position of pass 2 or pass 3, because it uses the
+feed word and a bank of a set that is not in use.
 
 5 Top
 =====
@@ -408,8 +414,8 @@ descriptor register.
 * A first beat of a load binds the descriptor register of its set as the set's
   context and invalidates the set. Beat b of a load writes the lane-L slice to
   T1 address b for b < 256 and to T2 address b - 256 otherwise, in every lane.
-  The set is valid after its last beat. The first beat of a load is held (ready
-  low) while the set is in use by a transform in flight.
+  The set is valid after its last beat. The first beat of a load waits at the
+  head of the input buffer while its set is in use (section 5.4).
 * A first beat of a transform whose set is valid is held until the sequencer
   starts its pass 1, and the transform's beats are then taken one per cycle.
 * A first beat of a transform whose set is not valid, and every beat after it
@@ -421,7 +427,9 @@ descriptor register.
   A beat whose kind differs from the item's or that carries the first mark sets
   ``FRAMING``.
 
-Twiddle beats are taken only while no pass 1 runs. After a core reset the
+Twiddle beats are taken only while no pass 1 runs, so a load proceeds during
+passes 2 and 3 of the transforms in flight and a set of 512 beats loads within
+one transform period of back-to-back transforms. After a core reset the
 station discards beats up to the first beat with the first mark, without an
 error.
 
@@ -467,8 +475,9 @@ transform completes every 768 cycles.
 ---------
 
 One stall holds the whole datapath, every lane and every station of the top.
-The sequencer computes it from the input buffer (fewer than three beats while a
-pass 1 runs or is about to start) and the output buffer (five beats or more).
+The sequencer computes it from the input buffer (fewer than three beats, or
+fewer than the beats left in the transform if that is less, while a pass 1 runs
+or is about to start) and the output buffer (five beats or more).
 The top registers it once and drives ``cmd_stall``, and the lanes register it
 at their edge, so the top passes its own copy through a second register. Both
 copies drive the clock gates, so every datapath register and SRAM clock misses
@@ -483,18 +492,18 @@ word-aligned addresses in the map are taken; every other transfer ends with an
 ERROR response. A transfer during a core reset ends at once with an ERROR
 response.
 
-========= ============== ====== ========================================================
-offset    name           access fields
-========= ============== ====== ========================================================
-0x00      ``ID``         RO     0x4E545401
-0x04      ``SET0_DESC``  RW     2:0 prime, 4 inverse, 8 size (1 for 1,024 points)
-0x08      ``SET1_DESC``  RW     as ``SET0_DESC``
-0x0C      ``STATUS``     RO     0 set 0 valid, 1 set 1 valid, 2 set 0 in use, 3 set 1 in use,
-                                5:4 transforms in flight
-0x10      ``ERROR``      W1C    0 ``INVALID_SET``, 1 ``FRAMING``
-0x14      ``ERROR_LABEL`` RO    4:0 label of the last transform discarded
-0x18      ``DONE_COUNT`` RO     15:0 transforms completed, wrapping
-========= ============== ====== ========================================================
+========= =============== ====== ================================================================
+offset    name            access fields
+========= =============== ====== ================================================================
+0x00      ``ID``          RO     0x4E545401
+0x04      ``SET0_DESC``   RW     2:0 prime, 4 inverse, 8 size (1 for 1,024 points)
+0x08      ``SET1_DESC``   RW     as ``SET0_DESC``
+0x0C      ``STATUS``      RO     0 set 0 valid, 1 set 1 valid, 2 set 0 in use, 3 set 1 in use,
+                                 5:4 transforms in flight
+0x10      ``ERROR``       W1C    0 ``INVALID_SET``, 1 ``FRAMING``
+0x14      ``ERROR_LABEL`` RO     4:0 label of the last transform discarded
+0x18      ``DONE_COUNT``  RO     15:0 transforms completed, wrapping
+========= =============== ====== ================================================================
 
 A write of a prime index of 6 or 7 ends with an ERROR response and leaves the
 register unchanged. Reserved bits read as zero.

@@ -14,7 +14,7 @@ STATED = {
     "primes with q = 1 mod 4096":          3397,
     "least order of 2":                    17109,
     "least shift, 16th root (mod 4096)":   1282,
-    "least shift, 32nd root (mod 1024)":   641,
+    "least shift, 32nd root (mod 1024)":   307,
 }
 
 # -----------------------------------------------------------------------------
