@@ -30,16 +30,12 @@ module ntt_butterfly_stage
   output logic [COEF_BITS-1:0]  out_lower
 );
 
-  // Where the commutator distance covers the root product, the lower output
-  // is registered after the switch and the upper path waits for nothing.
-  // Otherwise the upper path waits for the product and the lower output
-  // leaves the switch unregistered, from registers on both sides.
-  localparam int  SPAN         = 16 >> STAGE;
-  localparam bit  LOWER_HELD   = (MONT_LATENCY <= SPAN);
-  localparam int  UPPER_WAIT   = LOWER_HELD ? 0 : MONT_LATENCY - SPAN;
-  localparam int  LOWER_WAIT   = LOWER_HELD ? SPAN - MONT_LATENCY : 0;
-  localparam int  UPPER_SPAN   = LOWER_HELD ? SPAN + 1 : SPAN;
-  localparam int  CONTEXT_BITS = 4 + PRIME_BITS + 3;
+  // Both paths leave the stage from registers, and the upper path waits for
+  // the root product where the commutator distance does not cover it.
+  localparam int SPAN         = 16 >> STAGE;
+  localparam int UPPER_WAIT   = (MONT_LATENCY > SPAN) ? MONT_LATENCY - SPAN : 0;
+  localparam int LOWER_WAIT   = (MONT_LATENCY > SPAN) ? 0 : SPAN - MONT_LATENCY;
+  localparam int CONTEXT_BITS = 4 + PRIME_BITS + 3;
 
   // --------------------------------------------------------------------------
   // Butterfly
@@ -76,13 +72,13 @@ module ntt_butterfly_stage
   // Inner root
   // --------------------------------------------------------------------------
 
-  // Exponent of omega_32: the index within the stage block, scaled by 2^(STAGE-1).
+  // The exponent of omega_32 is the index within the stage block, scaled by
+  // 2^(STAGE-1). A bypassed stage multiplies by omega_32^0, which is R mod q.
   logic [3:0]           exponent;
   logic [COEF_BITS-1:0] root;
 
-  assign exponent = in_index << (STAGE - 1);
-  assign root     = bypass ? ntt_roots_pkg::mont_one(in_prime)
-                           : ntt_roots_pkg::engine_root(in_prime, in_inverse, exponent);
+  assign exponent = bypass ? 4'd0 : 4'(in_index << (STAGE - 1));
+  assign root     = ntt_roots_pkg::engine_root(in_prime, in_inverse, exponent);
 
   logic [COEF_BITS-1:0] turned;
 
@@ -150,26 +146,26 @@ module ntt_butterfly_stage
   assign upper_switched = swap_paths ? lower_arrived : upper_arrived;
   assign lower_switched = swap_paths ? upper_arrived : lower_arrived;
 
-  ntt_delay #(.WIDTH(COEF_BITS), .DEPTH(UPPER_SPAN)) u_upper_span (
+  ntt_delay #(.WIDTH(COEF_BITS), .DEPTH(SPAN + 1)) u_upper_span (
     .clk (clk),
     .in  (upper_switched),
     .out (out_upper)
   );
 
-  ntt_delay #(.WIDTH(COEF_BITS), .DEPTH(UPPER_SPAN - SPAN)) u_lower_hold (
+  ntt_delay #(.WIDTH(COEF_BITS), .DEPTH(1)) u_lower_hold (
     .clk (clk),
     .in  (lower_switched),
     .out (out_lower)
   );
 
-  ntt_valid_delay #(.DEPTH(UPPER_SPAN)) u_valid_span (
+  ntt_valid_delay #(.DEPTH(SPAN + 1)) u_valid_span (
     .clk   (clk),
     .reset (reset),
     .in    (valid_arrived),
     .out   (out_valid)
   );
 
-  ntt_delay #(.WIDTH(CONTEXT_BITS), .DEPTH(UPPER_SPAN)) u_context_span (
+  ntt_delay #(.WIDTH(CONTEXT_BITS), .DEPTH(SPAN + 1)) u_context_span (
     .clk (clk),
     .in  (context_arrived),
     .out ({out_index, out_prime, out_inverse, out_size, out_last})

@@ -34,7 +34,7 @@ module ntt_lane
   // --------------------------------------------------------------------------
 
   function automatic int stage_latency(input int span);
-    stage_latency = (MONT_LATENCY > span + 1) ? MONT_LATENCY : span + 1;
+    stage_latency = (MONT_LATENCY > span) ? MONT_LATENCY + 1 : span + 1;
   endfunction
 
   // Command station and read cycle, twiddle products, engine, weight

@@ -61,9 +61,9 @@ package ntt_pkg;
   localparam int MONT_LATENCY = 4;
 
   // Cycles from a command at the lane pins to its word at the transmit pins:
-  // command station 1, bank read 1, twiddle product 4, engine stages 9, 5, 4
-  // and 4, weight product 4, pair buffer 17 and transmit station 1.
-  localparam int LANE_TX_LATENCY = 50;
+  // command station 1, bank read 1, twiddle product 4, engine stages 9, 5, 5
+  // and 5, weight product 4, pair buffer 17 and transmit station 1.
+  localparam int LANE_TX_LATENCY = 52;
 
   // Least cycles from the last position of a pass that writes a bank to the
   // first position of a pass that reads it. The bank takes the last word 4

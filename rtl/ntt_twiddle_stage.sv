@@ -112,19 +112,21 @@ module ntt_twiddle_stage
     endcase
   end
 
+  // A 16-point weight psi^(256 i) is the 32-point weight at 2 i, so the
+  // 32-point table serves both sizes.
+  logic [3:0]           weight_index;
   logic [COEF_BITS-1:0] weight_low;
   logic [COEF_BITS-1:0] weight_high;
 
+  assign weight_index = (size_2 == SIZE_4096) ? {index_2[2:0], 1'b0} : index_2;
+
   always_comb begin
-    if (!weighted_2) begin
+    if (weighted_2) begin
+      weight_low  = ntt_roots_pkg::pre_weight_32(prime_2, {1'b0, weight_index});
+      weight_high = ntt_roots_pkg::pre_weight_32(prime_2, {1'b1, weight_index});
+    end else begin
       weight_low  = ntt_roots_pkg::mont_one(prime_2);
       weight_high = ntt_roots_pkg::mont_one(prime_2);
-    end else if (size_2 == SIZE_4096) begin
-      weight_low  = ntt_roots_pkg::pre_weight_16(prime_2, {1'b0, index_2[2:0]});
-      weight_high = ntt_roots_pkg::pre_weight_16(prime_2, {1'b1, index_2[2:0]});
-    end else begin
-      weight_low  = ntt_roots_pkg::pre_weight_32(prime_2, {1'b0, index_2});
-      weight_high = ntt_roots_pkg::pre_weight_32(prime_2, {1'b1, index_2});
     end
   end
 

@@ -31,25 +31,22 @@ module ntt_weight_stage
   // --------------------------------------------------------------------------
 
   // The engine emits point rev(index) on the upper path and the point N/2
-  // above it on the lower path.
-  logic [2:0]           reversed_3;
-  logic [3:0]           reversed_4;
+  // above it on the lower path. A 16-point weight psi^-(256 j) is the
+  // 32-point weight at 2 j, so the 32-point table serves both sizes.
+  logic [3:0]           point;
   logic [COEF_BITS-1:0] weight_low;
   logic [COEF_BITS-1:0] weight_high;
 
-  assign reversed_3 = {in_index[0], in_index[1], in_index[2]};
-  assign reversed_4 = {in_index[0], in_index[1], in_index[2], in_index[3]};
+  assign point = (in_size == SIZE_4096) ? {in_index[0], in_index[1], in_index[2], 1'b0}
+                                        : {in_index[0], in_index[1], in_index[2], in_index[3]};
 
   always_comb begin
-    if (!(in_last && in_inverse)) begin
+    if (in_last && in_inverse) begin
+      weight_low  = ntt_roots_pkg::post_weight_32(in_prime, {1'b0, point});
+      weight_high = ntt_roots_pkg::post_weight_32(in_prime, {1'b1, point});
+    end else begin
       weight_low  = ntt_roots_pkg::mont_one(in_prime);
       weight_high = ntt_roots_pkg::mont_one(in_prime);
-    end else if (in_size == SIZE_4096) begin
-      weight_low  = ntt_roots_pkg::post_weight_16(in_prime, {1'b0, reversed_3});
-      weight_high = ntt_roots_pkg::post_weight_16(in_prime, {1'b1, reversed_3});
-    end else begin
-      weight_low  = ntt_roots_pkg::post_weight_32(in_prime, {1'b0, reversed_4});
-      weight_high = ntt_roots_pkg::post_weight_32(in_prime, {1'b1, reversed_4});
     end
   end
 
