@@ -11,6 +11,9 @@ module ntt_lane_control
 
   input  logic [2:0]            cmd_op,
   input  logic [POS_BITS-1:0]   cmd_pos,
+  input  logic                  cmd_tw_write,
+  input  logic [POS_BITS-1:0]   cmd_tw_addr,
+  input  logic                  cmd_tw_set,
   input  logic [PRIME_BITS-1:0] cmd_prime,
   input  logic                  cmd_inverse,
   input  logic                  cmd_size,
@@ -40,21 +43,29 @@ module ntt_lane_control
   // Command station
   // --------------------------------------------------------------------------
 
+  logic                table_write;
+  logic [POS_BITS-1:0] table_address;
+  logic                table_set;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      op <= OP_NONE;
+      op          <= OP_NONE;
+      table_write <= 1'b0;
     end else begin
-      op <= cmd_op;
+      op          <= cmd_op;
+      table_write <= cmd_tw_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    pos     <= cmd_pos;
-    prime   <= cmd_prime;
-    inverse <= cmd_inverse;
-    size    <= cmd_size;
-    set     <= cmd_set;
-    feed    <= feed_data;
+    pos           <= cmd_pos;
+    table_address <= cmd_tw_addr;
+    table_set     <= cmd_tw_set;
+    prime         <= cmd_prime;
+    inverse       <= cmd_inverse;
+    size          <= cmd_size;
+    set           <= cmd_set;
+    feed          <= feed_data;
   end
 
   // --------------------------------------------------------------------------
@@ -86,21 +97,24 @@ module ntt_lane_control
   // --------------------------------------------------------------------------
 
   // Banks 2 + 2s and 3 + 2s hold T1 and T2 of set s. A write goes through the
-  // same station as a read, so both reach the bank at the same edge.
+  // same station as a read, so both reach the banks at the same edge. The
+  // write goes to a set that no pass reads, so the two never meet in a bank.
   logic       table_read;
-  logic       table_write;
   logic [1:0] read_table;
   logic [1:0] write_table;
 
   assign table_read  = (op == OP_PASS2) || (op == OP_PASS3);
-  assign table_write = (op == OP_TWIDDLE);
   assign read_table  = {set, (op == OP_PASS3) && (size == SIZE_4096)};
-  assign write_table = {set, pos[ADDR_BITS]};
+  assign write_table = {table_set, table_address[ADDR_BITS]};
 
   for (genvar t = 0; t < 4; t++) begin : g_table
-    assign bank_enable[2+t]  = (table_read && (read_table == t)) || (table_write && (write_table == t));
-    assign bank_write[2+t]   = table_write && (write_table == t);
-    assign bank_address[2+t] = pos[ADDR_BITS-1:0];
+    logic written;
+
+    assign written = table_write && (write_table == t);
+
+    assign bank_enable[2+t]  = written || (table_read && (read_table == t));
+    assign bank_write[2+t]   = written;
+    assign bank_address[2+t] = written ? table_address[ADDR_BITS-1:0] : pos[ADDR_BITS-1:0];
     assign bank_wdata[2+t]   = {8'd0, feed};
   end
 
