@@ -130,18 +130,15 @@ module ntt_butterfly_stage
 
   // The second half of each block of 2 SPAN swaps the paths. A 16-point
   // transform keeps stage 1 straight.
-  logic                 swap_next;
+  logic [3:0]           index_arrived;
+  logic                 size_arrived;
   logic                 swap_paths;
   logic [COEF_BITS-1:0] upper_switched;
   logic [COEF_BITS-1:0] lower_switched;
 
-  assign swap_next = in_index[4-STAGE] && !bypass;
-
-  ntt_delay #(.WIDTH(1), .DEPTH(UPPER_WAIT)) u_swap_wait (
-    .clk (clk),
-    .in  (swap_next),
-    .out (swap_paths)
-  );
+  assign index_arrived = context_arrived[CONTEXT_BITS-1 -: 4];
+  assign size_arrived  = context_arrived[1];
+  assign swap_paths    = index_arrived[4-STAGE] && !((STAGE == 1) && (size_arrived == SIZE_4096));
 
   assign upper_switched = swap_paths ? lower_arrived : upper_arrived;
   assign lower_switched = swap_paths ? upper_arrived : lower_arrived;
