@@ -330,7 +330,9 @@ port                dir   width function
 =================== ===== ===== ===================================================
 
 ``cmd_op`` value 4 is pass 3 of a 4,096-point transform or pass 2 of a
-1,024-point one, the last pass, whose words go to the output port. The command
+1,024-point one, the last pass, whose words go to the output port.
+``feed_data`` is presented in the same cycle as the command that uses it (a
+pass-1 position or a twiddle write). The command
 for position p presented in cycle n gives its transmitted word in cycle
 n + ``LANE_TX_LATENCY``, counted in cycles that are not stalled, and the
 crossbar station presents it to the receiving lane one cycle later. A twiddle
