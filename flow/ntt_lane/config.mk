@@ -1,0 +1,74 @@
+# =============================================================================
+# config.mk
+# Lane partition settings for the stock flow
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SCRIPTS     := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME     = ntt_lane
+export DESIGN_NICKNAME = ntt_lane
+export WORK_HOME       = $(PROJECT_DIR)/build/ntt_lane
+export NUM_CORES       = 4
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+include $(PROJECT_DIR)/flow/common.mk
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIB)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ntt_lane.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ntt_lane.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export CORE_UTILIZATION    = 52
+export CORE_MARGIN         = 1.08
+export PRE_FLOORPLAN_TCL   = $(SCRIPTS)/lane_outline.tcl
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+
+export SRAM_GAP            = 6.0
+export SRAM_ORDER          = u_bank_a* u_bank_b* g_table*
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/lane_macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export ROW_MIN_WIDTH       = 5.0
+export TAPCELL_TCL         = $(SCRIPTS)/tapcell.tcl
+
+export PDN_TCL             = $(SCRIPTS)/lane_pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.62
+export SCAN_CHAINS                   = {clk_core 0 12}
+export SCAN_MAX_LENGTH               = 1000
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+
+export PIN_CLUSTER                   = 27.0
+export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/lane_pins.tcl
+export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5

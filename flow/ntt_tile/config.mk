@@ -1,0 +1,79 @@
+# =============================================================================
+# config.mk
+# Tile top-level settings for the stock flow
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SCRIPTS     := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME     = ntt_tile
+export DESIGN_NICKNAME = ntt_tile
+export WORK_HOME       = $(PROJECT_DIR)/build/ntt_tile
+export NUM_CORES       = 4
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+include $(PROJECT_DIR)/flow/common.mk
+
+# Every lane instance takes the placed lane's abstract and timing views.
+LANE_VIEWS = $(PROJECT_DIR)/build/ntt_lane/results/asap7/ntt_lane/base
+
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/ntt_lane.lef
+export ADDITIONAL_LIBS += $(LANE_VIEWS)/ntt_lane_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_fast.lib
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ntt_tile.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ntt_tile.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export LANE_CHANNEL        = 12.0
+export EDGE_STRIP          = 12.0
+export CORE_MARGIN         = 1.08
+export PRE_FLOORPLAN_TCL   = $(SCRIPTS)/tile_outline.tcl
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/tile_lanes.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export ROW_MIN_WIDTH       = 2.0
+export TAPCELL_TCL         = $(SCRIPTS)/tapcell.tcl
+
+export PDN_TCL             = $(SCRIPTS)/tile_pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export SCAN_CHAINS                   = {clk_core 96 11} {clk_fabric 107 1}
+export SCAN_MAX_LENGTH               = 1000
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+
+export CLOCK_PIN_SPAN                = 10.0
+export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/tile_pins.tcl
+export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(SCRIPTS)/tile_layer_rc.tcl

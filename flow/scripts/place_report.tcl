@@ -1,0 +1,48 @@
+# =============================================================================
+# place_report.tcl
+# Placed timing, area and trial route of a level
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+# The worst slack is taken over both corners, setup at the slow one and
+# hold at the fast one, and the paths of each are listed by corner.
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# -----------------------------------------------------------------------------
+# Area
+# -----------------------------------------------------------------------------
+
+report_design_area
+report_cell_usage
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# -----------------------------------------------------------------------------
+# Trial route
+# -----------------------------------------------------------------------------
+
+# A global route of the placed cells shows the congestion. It is not kept.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_congestion.rpt
