@@ -122,8 +122,10 @@ $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb flow/scripts/write_def.tcl
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl \
 	  RUN_LOG_NAME_STEM=$*_def DEF_STAGE=$*
 
-# Placed timing at both corners and a trial global route
+# Scan chains, placed timing at both corners and a trial global route
 report-lane: $(LANE_RESULTS)/3_place.odb
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_check.tcl \
+	  RUN_LOG_NAME_STEM=3_place_scan CHECK_STAGE=3_place
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
 
@@ -212,6 +214,8 @@ $(TILE_RESULTS)/%.def: $(TILE_RESULTS)/%.odb flow/scripts/write_def.tcl
 	  RUN_LOG_NAME_STEM=$*_def DEF_STAGE=$*
 
 report-tile: $(TILE_RESULTS)/3_place.odb
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_check.tcl \
+	  RUN_LOG_NAME_STEM=3_place_scan CHECK_STAGE=3_place
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
 
