@@ -254,3 +254,9 @@ MODELS := $(wildcard model/schedule_model.py model/prime_search.py)
 
 model:
 	@for script in $(MODELS); do echo "$(PYTHON) $$script"; $(PYTHON) $$script || exit 1; done
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+include mk/ci.mk

@@ -1,0 +1,52 @@
+# =============================================================================
+# ci.mk
+# Checks run on every landing
+# =============================================================================
+
+.PHONY: ci
+
+CI_DIR    := build/ci
+CI_CHECKS := lock,design,bench
+
+# $(call ci_step,name,command): runs the command with its output in a log,
+# and records PASS or FAIL for it, so that every step runs whatever failed.
+define ci_step
+	@echo "---- $(1)"
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+	  echo "PASS  $(1)" | tee -a $(CI_DIR)/results; \
+	else \
+	  tail -25 $(CI_DIR)/$(1).log; \
+	  echo "FAIL  $(1)" | tee -a $(CI_DIR)/results; \
+	fi
+endef
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+
+# Sign-off of the sources
+	$(call ci_step,signoff-lane,signoff run signoff/ntt_lane.toml --only $(CI_CHECKS) --out build/signoff-ci-lane)
+	$(call ci_step,signoff-tile,signoff run signoff/ntt_tile.toml --only $(CI_CHECKS) --out build/signoff-ci-tile)
+
+# Lane flow through global placement
+	$(call ci_step,gpl-lane,$(MAKE) --no-print-directory gpl-lane)
+	$(call ci_step,netlist-lane,$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist NETLIST_STAGE=3_3_place_gp)
+	$(call ci_step,equiv-lane,tools/equiv.sh $(LANE_RESULTS)/3_3_place_gp.v $(LANE_DIR)/equiv)
+
+# Early sign-off of the constraints
+	$(call ci_step,early-lane,signoff run signoff/ntt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def \
+	  --out build/signoff-early-lane)
+	$(call ci_step,synth-tile,$(MAKE) --no-print-directory synth-tile)
+	$(call ci_step,early-tile,signoff run signoff/ntt_tile.toml --early $(TILE_NETLIST) --out build/signoff-early-tile)
+
+# Floorplan and scan rules, and their rejection of a bad lane
+	$(call ci_step,floorplan-lane,FLOORPLAN_LEVEL=lane openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	$(call ci_step,floorplan-rejects,FLOORPLAN_LEVEL=lane FLOORPLAN_DEF=tests/cases/floorplan_bad_lane.def \
+	  FLOORPLAN_NETLIST=tests/cases/floorplan_bad_lane.v FLOORPLAN_CONFIG=tests/cases/floorplan_bad_lane.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; test $$? -eq 1)
+
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
