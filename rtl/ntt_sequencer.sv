@@ -43,14 +43,17 @@ module ntt_sequencer
   output logic                       cmd_inverse,
   output logic                       cmd_size,
   output logic                       cmd_set,
-  output logic [4:0]                 cmd_label
+  output logic [4:0]                 cmd_label,
+  output logic                       cmd_tw_write,
+  output logic [POS_BITS-1:0]        cmd_tw_addr,
+  output logic                       cmd_tw_set
 );
 
   localparam int         DRAIN_BITS  = $clog2(PASS_GAP);
   localparam logic [7:0] LAST_4096   = 8'(PASS_LENGTH_4096 - 1);
   localparam logic [7:0] LAST_1024   = 8'(PASS_LENGTH_1024 - 1);
-  localparam logic [8:0] LOAD_4096   = 9'(LOAD_LENGTH_4096 - 1);
-  localparam logic [8:0] LOAD_1024   = 9'(LOAD_LENGTH_1024 - 1);
+  localparam logic [8:0] LOAD_4096   = 9'(LOAD_LENGTH_4096 - 2);
+  localparam logic [8:0] LOAD_1024   = 9'(LOAD_LENGTH_1024 - 2);
   localparam logic [2:0] BEATS_AHEAD = 3'd3;
 
   // --------------------------------------------------------------------------
@@ -64,8 +67,6 @@ module ntt_sequencer
   logic [1:0][PRIME_BITS-1:0]  bound_prime;
   logic [1:0]                  bound_inverse;
   logic [1:0]                  bound_size;
-  logic                        load_set;
-  logic [POS_BITS-1:0]         load_position;
 
   // Transforms in flight
   logic [1:0]                  slot_valid;
@@ -146,7 +147,7 @@ module ntt_sequencer
   logic       new_ready;
   logic       load_begin;
   logic       load_continue;
-  logic [8:0] load_last;
+  logic [8:0] load_before_last;
   logic       start_older;
   logic       start_younger;
   logic       start_slot;
@@ -168,16 +169,18 @@ module ntt_sequencer
                    & !bank_a_owned
                    & (!head_size | !bank_b_owned);
 
-  assign load_begin    = between_items & head_valid & head_first & head_kind & !set_in_use[head_set];
-  assign load_continue = load_running & head_valid;
-  assign load_last     = bound_size[load_set] ? LOAD_1024 : LOAD_4096;
+  assign load_begin       = between_items & head_valid & head_first & head_kind & !set_in_use[head_set];
+  assign load_continue    = load_running & head_valid;
+  assign load_before_last = bound_size[cmd_tw_set] ? LOAD_1024 : LOAD_4096;
 
-  // Older transform first, then the younger, then a new pass 1
+  // Older transform first, then the younger, then a new pass 1. Twiddle
+  // writes go beside passes 2 and 3 on their own channel. A load and a
+  // pass 1 never meet, because both take the head of the input buffer.
   assign start_older   = !active & slot_ready[older];
   assign start_younger = !active & !slot_ready[older] & slot_ready[!older];
   assign start_slot    = start_older | start_younger;
   assign start_new     = !active & !start_slot & new_ready;
-  assign twiddle       = !active & !start_slot & !new_ready & (load_begin | load_continue);
+  assign twiddle       = load_begin | load_continue;
 
   assign chosen      = start_older ? older : !older;
   assign chosen_last = slot_size[chosen] | slot_stage[chosen];
@@ -187,7 +190,7 @@ module ntt_sequencer
   // Beats move on unstalled edges only
   assign take      = advance & (pass1_running | start_new | twiddle);
   assign take_last = (pass1_running & final_next)
-                   | (twiddle & load_continue & (load_position == load_last));
+                   | (load_continue & (cmd_tw_addr == load_before_last));
 
   // --------------------------------------------------------------------------
   // Command
@@ -209,10 +212,6 @@ module ntt_sequencer
       cmd_size    <= bound_size[context_set];
       cmd_set     <= context_set;
       cmd_label   <= start_new ? head_label : slot_label[chosen];
-    end else if (twiddle) begin
-      cmd_op  <= OP_TWIDDLE;
-      cmd_pos <= load_begin ? '0 : load_position;
-      cmd_set <= load_begin ? head_set : load_set;
     end else begin
       cmd_op <= OP_NONE;
     end
@@ -246,21 +245,28 @@ module ntt_sequencer
   // Table sets
   // --------------------------------------------------------------------------
 
+  // cmd_tw_set and cmd_tw_addr hold the set and the last beat of the load in
+  // progress between its writes.
   always_ff @(posedge clk_datapath) begin
     if (reset) begin
-      set_valid <= '0;
-    end else if (twiddle && load_begin) begin
+      set_valid    <= '0;
+      cmd_tw_write <= 1'b0;
+    end else if (load_begin) begin
       bound_prime[head_set]   <= desc_prime[head_set];
       bound_inverse[head_set] <= desc_inverse[head_set];
       bound_size[head_set]    <= desc_size[head_set];
       set_valid[head_set]     <= 1'b0;
-      load_set                <= head_set;
-      load_position           <= 9'd1;
-    end else if (twiddle) begin
-      load_position <= load_position + 9'd1;
-      if (load_position == load_last) begin
-        set_valid[load_set] <= 1'b1;
+      cmd_tw_write            <= 1'b1;
+      cmd_tw_addr             <= '0;
+      cmd_tw_set              <= head_set;
+    end else if (load_continue) begin
+      cmd_tw_write <= 1'b1;
+      cmd_tw_addr  <= cmd_tw_addr + 9'd1;
+      if (cmd_tw_addr == load_before_last) begin
+        set_valid[cmd_tw_set] <= 1'b1;
       end
+    end else begin
+      cmd_tw_write <= 1'b0;
     end
   end
 
