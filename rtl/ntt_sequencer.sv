@@ -245,8 +245,8 @@ module ntt_sequencer
   // Table sets
   // --------------------------------------------------------------------------
 
-  // cmd_tw_set and cmd_tw_addr hold the set and the last beat of the load in
-  // progress between its writes.
+  // Between its writes, cmd_tw_set and cmd_tw_addr hold the set of the load in
+  // progress and the address of its latest beat.
   always_ff @(posedge clk_datapath) begin
     if (reset) begin
       set_valid    <= '0;
