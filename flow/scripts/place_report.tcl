@@ -18,6 +18,14 @@ report_tns -max -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow
 
+# Register to register within each clock, which leaves out the port
+# budgets, the free scan enable and the crossings between the clocks.
+foreach clock [all_clocks] {
+  set registers [all_registers -clock $clock -edge_triggered -cells]
+  report_checks -path_delay max -scenes slow -format end -group_path_count 3 \
+    -from $registers -to $registers
+}
+
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
