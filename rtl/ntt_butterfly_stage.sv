@@ -129,7 +129,9 @@ module ntt_butterfly_stage
   // --------------------------------------------------------------------------
 
   // The second half of each block of 2 SPAN swaps the paths. A 16-point
-  // transform keeps stage 1 straight.
+  // transform keeps stage 1 straight. The last pairs of a block cross the
+  // commutator while the next block arrives, so an empty cycle does not swap,
+  // whatever position an idle command holds.
   logic [3:0]           index_arrived;
   logic                 size_arrived;
   logic                 swap_paths;
@@ -138,7 +140,9 @@ module ntt_butterfly_stage
 
   assign index_arrived = context_arrived[CONTEXT_BITS-1 -: 4];
   assign size_arrived  = context_arrived[1];
-  assign swap_paths    = index_arrived[4-STAGE] && !((STAGE == 1) && (size_arrived == SIZE_4096));
+  assign swap_paths    = valid_arrived
+                       && index_arrived[4-STAGE]
+                       && !((STAGE == 1) && (size_arrived == SIZE_4096));
 
   assign upper_switched = swap_paths ? lower_arrived : upper_arrived;
   assign lower_switched = swap_paths ? upper_arrived : lower_arrived;
