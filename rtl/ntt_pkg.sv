@@ -35,11 +35,10 @@ package ntt_pkg;
   // Lane commands
   // --------------------------------------------------------------------------
 
-  localparam logic [2:0] OP_NONE    = 3'd0;
-  localparam logic [2:0] OP_TWIDDLE = 3'd1;
-  localparam logic [2:0] OP_PASS1   = 3'd2;
-  localparam logic [2:0] OP_PASS2   = 3'd3;
-  localparam logic [2:0] OP_PASS3   = 3'd4;
+  localparam logic [2:0] OP_NONE  = 3'd0;
+  localparam logic [2:0] OP_PASS1 = 3'd2;
+  localparam logic [2:0] OP_PASS2 = 3'd3;
+  localparam logic [2:0] OP_PASS3 = 3'd4;
 
   localparam logic SIZE_4096 = 1'b0;
   localparam logic SIZE_1024 = 1'b1;
