@@ -13,6 +13,7 @@ CI_CHECKS := lock,design,bench
 define ci_step
 	@echo "---- $(1)"
 	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+	  tail -1 $(CI_DIR)/$(1).log; \
 	  echo "PASS  $(1)" | tee -a $(CI_DIR)/results; \
 	else \
 	  tail -25 $(CI_DIR)/$(1).log; \

@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
 set upright {R0 MX MY R180}
 
 # -----------------------------------------------------------------------------
-# Keep-out around macros
+# Keep-out around macros, where no row may reach
 # -----------------------------------------------------------------------------
 
 proc keep_out {halo} {
@@ -134,15 +134,15 @@ proc keep_out {halo} {
     set bottom [expr {$bottom - $halo}]
     set right  [expr {$right + $halo}]
     set top    [expr {$top + $halo}]
-    foreach cell $::cells {
-      lassign [box_microns [$cell getBBox]] cell_left cell_bottom cell_right cell_top
-      if {$cell_right > $left && $cell_left < $right && $cell_top > $bottom && $cell_bottom < $top} {
-        lappend intruders "[$cell getName] by [$macro getName]"
+    foreach row [$::block getRows] {
+      lassign [box_microns [$row getBBox]] row_left row_bottom row_right row_top
+      if {$row_right > $left + 0.001 && $row_left < $right - 0.001 && $row_top > $bottom + 0.001 && $row_bottom < $top - 0.001} {
+        lappend intruders "[$row getName] by [$macro getName]"
       }
     }
   }
   verdict keep_out [expr {![llength $intruders]}] \
-    [format "%d cells within %.1f um of a macro%s" [llength $intruders] $halo \
+    [format "%d rows within %.1f um of a macro%s" [llength $intruders] $halo \
        [expr {[llength $intruders] ? ": [few $intruders]" : ""}]]
 }
 
