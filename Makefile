@@ -130,8 +130,8 @@ report-lane: $(LANE_RESULTS)/3_place.odb
 	  RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
 
 # Abstract for the tile, one session a corner
-LANE_ABSTRACT := $(LANE_RESULTS)/ntt_lane.lef $(LANE_RESULTS)/ntt_lane_slow.lib \
-                 $(LANE_RESULTS)/ntt_lane_fast.lib
+LANE_CORNERS  := slow typical fast
+LANE_ABSTRACT := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
 
 abstract-lane: $(LANE_ABSTRACT)
 
@@ -139,12 +139,9 @@ $(LANE_STAMPS)/abstract.sum: $(LANE_RESULTS)/3_place.odb FORCE
 	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_abstract.tcl)
 
 $(LANE_ABSTRACT) &: $(LANE_STAMPS)/abstract.sum
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow \
-	  ABSTRACT_SDC=$(abspath $(LANE_VIEW_SDC))
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast \
-	  ABSTRACT_SDC=$(abspath $(LANE_VIEW_SDC))
+	$(foreach corner,$(LANE_CORNERS),$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_STAGE=3_place ABSTRACT_CORNER=$(corner) \
+	  ABSTRACT_SDC=$(abspath $(LANE_VIEW_SDC)) &&) true
 
 # -----------------------------------------------------------------------------
 # Tile

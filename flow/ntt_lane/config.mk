@@ -25,6 +25,10 @@ export ADDITIONAL_LIBS += $(SRAM_LIB)
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
+# The typical libraries serve only the lane's typical timing view, which
+# the tile's sign-off reads beside the slow and fast ones.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
+
 # -----------------------------------------------------------------------------
 # Netlist and constraints
 # -----------------------------------------------------------------------------
