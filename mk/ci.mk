@@ -51,3 +51,15 @@ ci:
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Floorplan rules outside CI
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-lane check-floorplan-tile
+
+check-floorplan-lane: $(LANE_RESULTS)/3_place.def
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-tile: $(TILE_RESULTS)/3_place.def
+	FLOORPLAN_LEVEL=tile FLOORPLAN_DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -173,7 +173,7 @@ proc is_repeater {master} {
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach one $nets {
       foreach iterm [$one getITerms] {
@@ -201,7 +201,7 @@ proc scan_loads {net} {
 # The port that the net reaches, directly or through repeaters
 proc port_reached {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach one $nets {
       foreach bterm [$one getBTerms] {
