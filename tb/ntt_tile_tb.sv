@@ -1,0 +1,2208 @@
+// ============================================================================
+// ntt_tile_tb.sv
+// Self-checking top-level testbench of the tile
+// ============================================================================
+
+module ntt_tile_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and limits
+  // --------------------------------------------------------------------------
+
+  localparam int BEAT_BITS      = 448;
+  localparam int COEF_BITS      = 28;
+  localparam int COEFS_PER_BEAT = 16;
+  localparam int SCAN_CHAINS    = 108;
+  localparam int MAX_BEATS      = 512;
+  localparam int MAX_TRANSFORMS = 64;
+
+  localparam int CORE_RESET_CYCLES   = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int INPUT_BUFFER_BEATS  = 4;
+
+  localparam int TRANSFORM_CYCLES_LIMIT = 800;
+  localparam int KS_LATENCY             = 2;
+  localparam int AHB_WAIT_LIMIT         = 15;
+  localparam int RUN_CYCLE_LIMIT        = 30000;
+  localparam int PROGRESS_CYCLE_LIMIT   = 3000;
+
+  // Three passes, two bank drains of 110 cycles and the lane latency of 100
+  // give 832 cycles, and the stations at either edge add a few more. The
+  // specification states no bound of its own yet.
+  localparam int LONE_LATENCY_LIMIT = 850;
+
+  // --------------------------------------------------------------------------
+  // Register map and bus codes
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] REG_ID          = 32'h00;
+  localparam logic [31:0] REG_SET0_DESC   = 32'h04;
+  localparam logic [31:0] REG_SET1_DESC   = 32'h08;
+  localparam logic [31:0] REG_STATUS      = 32'h0C;
+  localparam logic [31:0] REG_ERROR       = 32'h10;
+  localparam logic [31:0] REG_ERROR_LABEL = 32'h14;
+  localparam logic [31:0] REG_DONE_COUNT  = 32'h18;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4E54_5401;
+  localparam logic [31:0] ERROR_INVALID_SET = 32'h1;
+  localparam logic [31:0] ERROR_FRAMING     = 32'h2;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+
+  localparam logic [2:0] HSIZE_BYTE   = 3'd0;
+  localparam logic [2:0] HSIZE_HALF   = 3'd1;
+  localparam logic [2:0] HSIZE_WORD   = 3'd2;
+  localparam logic [2:0] HSIZE_DOUBLE = 3'd3;
+
+  localparam int EXPECT_ANY      = 0;
+  localparam int EXPECT_OKAY     = 1;
+  localparam int EXPECT_ERROR    = 2;
+  localparam int EXPECT_REFUSED  = 3;
+  localparam int EXPECT_IGNORED  = 4;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_BURSTS = 3;
+
+  // --------------------------------------------------------------------------
+  // Types
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [BEAT_BITS-1:0] data;
+    logic [7:0]           tag;
+    int                   gap;
+    int                   transform;
+    int                   beat;
+    int                   load;
+    bit                   last;
+  } input_beat_t;
+
+  typedef struct {
+    logic [BEAT_BITS-1:0] data;
+    logic [7:0]           tag;
+    int                   transform;
+    int                   beat;
+    bit                   last;
+  } output_beat_t;
+
+  typedef struct {
+    int gap_percent;
+    int gap_max;
+    bit gap_at_edges;
+    int twiddle_beat;
+    int first_beat;
+    bit noisy_tags;
+  } send_options_t;
+
+  typedef struct {
+    string name;
+    int    size;
+    int    prime;
+    bit    inverse;
+    string tables;
+    string input_file;
+    string expected_file;
+  } case_entry_t;
+
+  typedef struct {
+    bit          write;
+    bit          select;
+    logic [1:0]  trans;
+    logic [31:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    int          idle;
+    int          response;
+    bit          check_data;
+    logic [31:0] expected;
+    string       what;
+  } ahb_request_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          start;
+    int          finish;
+  } ahb_response_t;
+
+  // --------------------------------------------------------------------------
+  // Ports of the tile
+  // --------------------------------------------------------------------------
+
+  logic                  clk_core     = 1'b0;
+  logic                  clk_fabric   = 1'b0;
+  logic                  rst_core_n   = 1'b0;
+  logic                  rst_fabric_n = 1'b0;
+
+  logic                  coef_in_valid;
+  logic                  coef_in_ready;
+  logic [BEAT_BITS-1:0]  coef_in_data;
+  logic [7:0]            coef_in_tag;
+  logic                  coef_out_valid;
+  logic                  coef_out_ready;
+  logic [BEAT_BITS-1:0]  coef_out_data;
+  logic [7:0]            coef_out_tag;
+
+  logic                  ks_in_valid;
+  logic [511:0]          ks_in_data;
+  logic                  ks_out_valid;
+  logic [511:0]          ks_out_data;
+
+  logic                  ahb_hsel      = 1'b0;
+  logic [31:0]           ahb_haddr     = '0;
+  logic [1:0]            ahb_htrans    = HTRANS_IDLE;
+  logic                  ahb_hwrite    = 1'b0;
+  logic [2:0]            ahb_hsize     = HSIZE_WORD;
+  logic [2:0]            ahb_hburst    = 3'd0;
+  logic [3:0]            ahb_hprot     = 4'b0011;
+  logic                  ahb_hmastlock = 1'b0;
+  logic                  ahb_hready;
+  logic [31:0]           ahb_hwdata    = '0;
+  logic [31:0]           ahb_hrdata;
+  logic                  ahb_hreadyout;
+  logic                  ahb_hresp;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // The tile is the only slave, so its own ready closes the bus.
+  assign ahb_hready = ahb_hreadyout;
+
+  ntt_tile dut (
+    .clk_core       (clk_core),
+    .clk_fabric     (clk_fabric),
+    .rst_core_n     (rst_core_n),
+    .rst_fabric_n   (rst_fabric_n),
+    .coef_in_valid  (coef_in_valid),
+    .coef_in_ready  (coef_in_ready),
+    .coef_in_data   (coef_in_data),
+    .coef_in_tag    (coef_in_tag),
+    .coef_out_valid (coef_out_valid),
+    .coef_out_ready (coef_out_ready),
+    .coef_out_data  (coef_out_data),
+    .coef_out_tag   (coef_out_tag),
+    .ks_in_valid    (ks_in_valid),
+    .ks_in_data     (ks_in_data),
+    .ks_out_valid   (ks_out_valid),
+    .ks_out_data    (ks_out_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hmastlock  (ahb_hmastlock),
+    .ahb_hready     (ahb_hready),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (1'b0),
+    .scan_in        ({SCAN_CHAINS{1'b0}}),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Key stream
+  // --------------------------------------------------------------------------
+
+  int ks_valid_percent = 50;
+  int ks_checked_cycles;
+  int ks_checked_beats;
+  int ks_mismatches;
+  int ks_measured_latency;
+
+  ntt_tb_keystream u_keystream (
+    .clk_core         (clk_core),
+    .valid_percent    (ks_valid_percent),
+    .ks_in_valid      (ks_in_valid),
+    .ks_in_data       (ks_in_data),
+    .ks_out_valid     (ks_out_valid),
+    .ks_out_data      (ks_out_data),
+    .checked_cycles   (ks_checked_cycles),
+    .checked_beats    (ks_checked_beats),
+    .mismatches       (ks_mismatches),
+    .measured_latency (ks_measured_latency)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  realtime core_half_period   = 0.469ns;
+  realtime fabric_half_period = 1.0ns;
+
+  initial begin : core_clock
+    real period_ns;
+    period_ns = 0.9375;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half_period = period_ns * 0.5ns;
+    forever begin
+      #core_half_period;
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The fabric clock starts off the core clock's phase so that the two
+  // domains meet at many relative phases in a run.
+  initial begin : fabric_clock
+    #0.3ns;
+    forever begin
+      #fabric_half_period;
+      clk_fabric = ~clk_fabric;
+    end
+  end
+
+  int core_cycle   = 0;
+  int fabric_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_cycle <= fabric_cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Errors
+  // --------------------------------------------------------------------------
+
+  int    error_count = 0;
+  string test_name   = "";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("BENCH FAIL %s (core cycle %0d, fabric cycle %0d)", message, core_cycle, fabric_cycle);
+    end
+  endfunction
+
+  function automatic void require(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // State of the tile as the bench expects it
+  // --------------------------------------------------------------------------
+
+  logic [31:0] descriptor_model [2];
+  bit          set_valid_model  [2];
+  int          done_model      = 0;
+  bit          checks_armed    = 1'b0;
+  bit          core_in_reset   = 1'b1;
+  int          core_reset_fall = -100;
+  int          core_reset_rise = -100;
+  int          fall_fabric     = -100;
+  int          rise_fabric     = -100;
+  realtime     rise_time       = 0;
+  realtime     rise_margin     = 1ns;
+  int          taken_since_rise = 0;
+
+  function automatic void reset_core_model();
+    for (int set = 0; set < 2; set++) begin
+      descriptor_model[set] = '0;
+      set_valid_model[set]  = 1'b0;
+    end
+    done_model = 0;
+  endfunction
+
+  // Pure helpers are kept out of line, which keeps the bench quick to build.
+  function automatic logic [31:0] descriptor(int prime, bit inverse, int size);
+    /* verilator no_inline_task */
+    return 32'(prime) | (32'(inverse) << 4) | ((size == 1024) ? 32'h100 : 32'h0);
+  endfunction
+
+  function automatic longint unsigned prime_value(int index);
+    /* verilator no_inline_task */
+    case (index)
+      0:       return 64'd134250497;
+      1:       return 64'd134348801;
+      2:       return 64'd136314881;
+      3:       return 64'd138412033;
+      4:       return 64'd167772161;
+      5:       return 64'd268369921;
+      default: return 64'd0;
+    endcase
+  endfunction
+
+  function automatic longint unsigned random_scale(longint unsigned q);
+    longint unsigned value;
+    value = {$urandom(), $urandom()};
+    return 1 + value % (q - 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test cases
+  // --------------------------------------------------------------------------
+
+  localparam string CASE_DIR = "tests/cases";
+
+  case_entry_t          cases [$];
+  case_entry_t          current_case;
+  logic [BEAT_BITS-1:0] file_beats    [MAX_BEATS];
+  logic [BEAT_BITS-1:0] case_input    [256];
+  logic [BEAT_BITS-1:0] case_expected [256];
+  logic [BEAT_BITS-1:0] table_beats   [MAX_BEATS];
+  int                   case_beats   = 0;
+  int                   table_length = 0;
+
+  task automatic read_index();
+    int    fd;
+    string line;
+    case_entry_t entry;
+    int    set;
+    int    label;
+    int    inverse;
+
+    fd = $fopen({CASE_DIR, "/index.txt"}, "r");
+    if (fd == 0) begin
+      fail("test case index tests/cases/index.txt cannot be read");
+      return;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() < 4 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%s %d %d %d %d %d %s %s %s", entry.name, entry.size, entry.prime, inverse,
+                  set, label, entry.tables, entry.input_file, entry.expected_file) == 9) begin
+        entry.inverse = inverse[0];
+        cases.push_back(entry);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_hex(string file, int count, output bit ok);
+    int    fd;
+    string path;
+
+    path = {CASE_DIR, "/", file};
+    ok   = 1'b0;
+    fd   = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("test data %s cannot be read", path));
+      return;
+    end
+    $fclose(fd);
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      file_beats[beat] = 'x;
+    end
+    $readmemh(path, file_beats, 0, count - 1);
+    for (int beat = 0; beat < count; beat++) begin
+      if ($isunknown(file_beats[beat])) begin
+        fail($sformatf("test data %s holds fewer than %0d beats", path, count));
+        return;
+      end
+    end
+    ok = 1'b1;
+  endtask
+
+  task automatic read_case_files(string name);
+    bit found;
+    bit ok;
+
+    found = 1'b0;
+    foreach (cases[index]) begin
+      if (cases[index].name == name) begin
+        current_case = cases[index];
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("test case %s is not in the index", name));
+      finish_run();
+      return;
+    end
+
+    case_beats = current_case.size / 16;
+    read_hex(current_case.input_file, case_beats, ok);
+    for (int beat = 0; beat < case_beats; beat++) begin
+      case_input[beat] = file_beats[beat];
+    end
+    read_hex(current_case.expected_file, case_beats, ok);
+    for (int beat = 0; beat < case_beats; beat++) begin
+      case_expected[beat] = file_beats[beat];
+    end
+
+    table_length = (current_case.size == 4096) ? 512 : 64;
+    read_hex(current_case.tables, table_length, ok);
+    for (int beat = 0; beat < table_length; beat++) begin
+      table_beats[beat] = file_beats[beat];
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Coefficient arithmetic
+  // --------------------------------------------------------------------------
+
+  function automatic logic [BEAT_BITS-1:0] scale_beat(logic [BEAT_BITS-1:0] beat,
+                                                      longint unsigned scale, longint unsigned q);
+    /* verilator no_inline_task */
+    logic [BEAT_BITS-1:0] result;
+    longint unsigned      coefficient;
+
+    for (int index = 0; index < COEFS_PER_BEAT; index++) begin
+      coefficient = 64'(beat[COEF_BITS*index +: COEF_BITS]);
+      result[COEF_BITS*index +: COEF_BITS] = COEF_BITS'((coefficient * scale) % q);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [BEAT_BITS-1:0] multiply_beats(logic [BEAT_BITS-1:0] left,
+                                                          logic [BEAT_BITS-1:0] right,
+                                                          longint unsigned q);
+    /* verilator no_inline_task */
+    logic [BEAT_BITS-1:0] result;
+    longint unsigned      product;
+
+    for (int index = 0; index < COEFS_PER_BEAT; index++) begin
+      product = 64'(left[COEF_BITS*index +: COEF_BITS]) * 64'(right[COEF_BITS*index +: COEF_BITS]);
+      result[COEF_BITS*index +: COEF_BITS] = COEF_BITS'(product % q);
+    end
+    return result;
+  endfunction
+
+  // Beat and bit offset of coefficient m in the port order.
+  function automatic void port_position(int size, int m, output int beat, output int offset);
+    /* verilator no_inline_task */
+    int lane;
+    int half;
+
+    if (size == 4096) begin
+      lane   = ((m / 16) % 16) % 8;
+      half   = (m / 256) / 8;
+      beat   = 16 * (m % 16) + 8 * (((m / 16) % 16) / 8) + (m / 256) % 8;
+    end else begin
+      lane   = m % 8;
+      half   = m / 512;
+      beat   = 16 * ((m / 8) % 4) + (m / 32) % 16;
+    end
+    offset = 56 * lane + COEF_BITS * half;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Transform records
+  // --------------------------------------------------------------------------
+
+  logic [BEAT_BITS-1:0] stage_input    [256];
+  logic [BEAT_BITS-1:0] stage_expected [256];
+  int                   stage_beats = 0;
+
+  logic [BEAT_BITS-1:0] sent_beats     [MAX_TRANSFORMS][256];
+  logic [BEAT_BITS-1:0] captured_beats [MAX_TRANSFORMS][256];
+  int                   first_in_cycle  [MAX_TRANSFORMS];
+  int                   paced_in_cycle  [MAX_TRANSFORMS];
+  int                   last_in_cycle   [MAX_TRANSFORMS];
+  int                   first_out_cycle [MAX_TRANSFORMS];
+  int                   last_out_cycle  [MAX_TRANSFORMS];
+  int                   beats_out       [MAX_TRANSFORMS];
+  bit                   completed       [MAX_TRANSFORMS];
+  int                   bad_beats       [MAX_TRANSFORMS];
+  int                   transform_count = 0;
+  int                   completed_count = 0;
+
+  // The transforms are linear, so a case with every input scaled by s mod q
+  // has its output scaled by s too, which makes fresh cases from one file.
+  function automatic void stage_case_now(longint unsigned scale);
+    longint unsigned q;
+
+    q = prime_value(current_case.prime);
+    stage_beats = case_beats;
+    for (int beat = 0; beat < case_beats; beat++) begin
+      if (scale == 1) begin
+        stage_input[beat]    = case_input[beat];
+        stage_expected[beat] = case_expected[beat];
+      end else begin
+        stage_input[beat]    = scale_beat(case_input[beat], scale, q);
+        stage_expected[beat] = scale_beat(case_expected[beat], scale, q);
+      end
+    end
+  endfunction
+
+  // Output of one transform fed back as it left the tile, expecting the
+  // input of that transform.
+  function automatic void stage_round_trip_now(int transform);
+    stage_beats = beats_out[transform];
+    for (int beat = 0; beat < stage_beats; beat++) begin
+      stage_input[beat]    = captured_beats[transform][beat];
+      stage_expected[beat] = sent_beats[transform][beat];
+    end
+  endfunction
+
+  function automatic send_options_t default_options();
+    /* verilator no_inline_task */
+    send_options_t options;
+
+    options.gap_percent  = 0;
+    options.gap_max      = 0;
+    options.gap_at_edges = 1'b0;
+    options.twiddle_beat = -1;
+    options.first_beat   = -1;
+    options.noisy_tags   = 1'b0;
+    return options;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Input driver
+  // --------------------------------------------------------------------------
+
+  input_beat_t input_queue [$];
+  input_beat_t input_current;
+  bit          input_active      = 1'b0;
+  int          input_gap_left    = 0;
+  int          input_taken       = 0;
+  int          last_taken_transform = -1;
+  int          last_taken_beat      = -1;
+  int          input_stalled_cycles = 0;
+  int          load_paced_taken  = -1;
+  bit          load_pending [2]  = '{1'b0, 1'b0};
+
+  function automatic logic [7:0] make_tag(bit first, bit kind, int set, int label);
+    /* verilator no_inline_task */
+    return {first, kind, 1'(set), 5'(label)};
+  endfunction
+
+  function automatic int pick_gap(send_options_t options, int beat, int beats);
+    if (options.gap_at_edges && (beat < 4 || beat >= beats - 4)) begin
+      return $urandom_range(3, 1);
+    end
+    if (options.gap_percent > 0 && $urandom_range(99) < options.gap_percent) begin
+      return $urandom_range(options.gap_max, 1);
+    end
+    return 0;
+  endfunction
+
+  function automatic void queue_beat(logic [BEAT_BITS-1:0] data, logic [7:0] tag, int gap,
+                                     int transform, int beat, bit last, int load = -1);
+    input_beat_t entry;
+
+    entry.data      = data;
+    entry.tag       = tag;
+    entry.gap       = gap;
+    entry.transform = transform;
+    entry.beat      = beat;
+    entry.load      = load;
+    entry.last      = last;
+    input_queue.push_back(entry);
+  endfunction
+
+  // Drops every queued item after the one being sent, as a core reset loses
+  // them. An item whose first beat is still waiting is dropped too, since
+  // after the reset that beat would start it afresh.
+  function automatic void trim_input_queue();
+    int keep;
+
+    if (input_active && input_current.beat == 0) begin
+      input_active = 1'b0;
+      input_queue.delete();
+    end
+    keep = 0;
+    if (input_active && !input_current.last) begin
+      while (keep < input_queue.size() && !input_queue[keep].last) begin
+        keep++;
+      end
+      keep++;
+    end
+    while (input_queue.size() > keep) begin
+      void'(input_queue.pop_back());
+    end
+  endfunction
+
+  initial begin : input_driver
+    coef_in_valid = 1'b0;
+    coef_in_data  = '0;
+    coef_in_tag   = '0;
+    forever begin
+      @(posedge clk_core);
+      if (coef_in_valid === 1'b1 && coef_in_ready === 1'b1) begin
+        input_taken++;
+        taken_since_rise++;
+        last_progress_cycle = core_cycle;
+        input_active = 1'b0;
+        last_taken_transform = input_current.transform;
+        last_taken_beat      = input_current.beat;
+        if (input_current.transform >= 0) begin
+          if (input_current.beat == 0) begin
+            first_in_cycle[input_current.transform] = core_cycle;
+          end
+          if (input_current.beat == INPUT_BUFFER_BEATS) begin
+            paced_in_cycle[input_current.transform] = core_cycle;
+          end
+          last_in_cycle[input_current.transform] = core_cycle;
+        end else if (input_current.load >= 0 && input_current.beat == INPUT_BUFFER_BEATS) begin
+          load_pending[input_current.load] = 1'b0;
+          if (load_paced_taken < 0) begin
+            load_paced_taken = core_cycle;
+          end
+        end
+      end else if (coef_in_valid === 1'b1) begin
+        if (input_current.transform >= 0 && input_current.beat >= INPUT_BUFFER_BEATS) begin
+          input_stalled_cycles++;
+        end
+      end
+
+      @(negedge clk_core);
+      if (!input_active && input_queue.size() > 0) begin
+        input_current  = input_queue.pop_front();
+        input_active   = 1'b1;
+        input_gap_left = input_current.gap;
+      end
+      if (input_active && input_gap_left == 0) begin
+        coef_in_valid = 1'b1;
+        coef_in_data  = input_current.data;
+        coef_in_tag   = input_current.tag;
+      end else begin
+        if (input_gap_left > 0) begin
+          input_gap_left--;
+        end
+        coef_in_valid = 1'b0;
+        for (int word = 0; word < BEAT_BITS / 32; word++) begin
+          coef_in_data[32*word +: 32] = $urandom();
+        end
+        coef_in_tag = 8'($urandom());
+      end
+    end
+  end
+
+  function automatic bit input_idle();
+    return !input_active && input_queue.size() == 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Items
+  // --------------------------------------------------------------------------
+
+  // A load binds the descriptor when its first beat leaves the input buffer,
+  // so the register is not rewritten until the buffer has moved past it.
+  task automatic program_set(int set, int prime, bit inverse, int size);
+    while (load_pending[set]) begin
+      wait_core(1);
+    end
+    reg_write(set == 0 ? REG_SET0_DESC : REG_SET1_DESC, descriptor(prime, inverse, size));
+    descriptor_model[set] = descriptor(prime, inverse, size);
+  endtask
+
+  // Tables of the current case, loaded into a set whose descriptor already
+  // matches them.
+  function automatic void queue_load_now(int set, int data_beat);
+    for (int beat = 0; beat < table_length; beat++) begin
+      queue_beat(table_beats[beat], make_tag(beat == 0, beat != data_beat, set, 0), 0, -1, beat,
+                 beat == table_length - 1, set);
+    end
+    load_pending[set]    = 1'b1;
+    set_valid_model[set] = 1'b1;
+  endfunction
+
+  task automatic load_set(int set, string name);
+    read_case(name);
+    program_set(set, current_case.prime, current_case.inverse, current_case.size);
+    queue_load(set);
+  endtask
+
+  // Staged beats sent as one transform, with its output expected in order.
+  function automatic int queue_transform_now(int set, int label, send_options_t options);
+    int           transform;
+    logic [7:0]   tag;
+    output_beat_t expected;
+
+    transform = transform_count;
+    transform_count++;
+    first_in_cycle[transform]  = -1;
+    paced_in_cycle[transform]  = -1;
+    last_in_cycle[transform]   = -1;
+    first_out_cycle[transform] = -1;
+    last_out_cycle[transform]  = -1;
+    beats_out[transform]       = 0;
+    bad_beats[transform]       = 0;
+    completed[transform]       = 1'b0;
+
+    for (int beat = 0; beat < stage_beats; beat++) begin
+      tag = make_tag(beat == 0, 1'b0, set, label);
+      if (beat > 0 && options.noisy_tags) begin
+        tag[5:0] = 6'($urandom());
+      end
+      if (beat == options.twiddle_beat) begin
+        tag[6] = 1'b1;
+      end
+      if (beat == options.first_beat) begin
+        tag[7] = 1'b1;
+      end
+      sent_beats[transform][beat] = stage_input[beat];
+      queue_beat(stage_input[beat], tag, pick_gap(options, beat, stage_beats), transform, beat,
+                 beat == stage_beats - 1);
+
+      expected.data       = stage_expected[beat];
+      expected.tag        = make_tag(beat == 0, 1'b0, set, label);
+      expected.transform  = transform;
+      expected.beat       = beat;
+      expected.last       = (beat == stage_beats - 1);
+      expect_queue.push_back(expected);
+    end
+    return transform;
+  endfunction
+
+  // A transform aimed at a set without tables, which the tile must discard.
+  function automatic void queue_discarded_now(int set, int label, int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      queue_beat(case_input[beat % case_beats], make_tag(beat == 0, 1'b0, set, label), 0, -1, beat,
+                 beat == beats - 1);
+    end
+  endfunction
+
+  function automatic void queue_stray_now(int count);
+    for (int beat = 0; beat < count; beat++) begin
+      queue_beat(case_input[beat], make_tag(1'b0, 1'b0, 0, 0), 1, -1, beat, 1'b1);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Worker
+  // --------------------------------------------------------------------------
+
+  // Staging and queueing run in one process of their own and are only
+  // requested by the runs, which keeps the build small.
+  localparam int WORK_READ_CASE   = 0;
+  localparam int WORK_STAGE_CASE  = 1;
+  localparam int WORK_ROUND_TRIP  = 2;
+  localparam int WORK_TRANSFORM   = 3;
+  localparam int WORK_LOAD        = 4;
+  localparam int WORK_DISCARDED   = 5;
+  localparam int WORK_STRAY       = 6;
+
+  bit              work_busy = 1'b0;
+  int              work_code;
+  string           work_name;
+  longint unsigned work_scale;
+  int              work_set;
+  int              work_label;
+  int              work_count;
+  int              work_transform;
+  send_options_t   work_options;
+  int              spare_transform;
+
+  initial begin : worker
+    forever begin
+      wait (work_busy);
+      case (work_code)
+        WORK_READ_CASE:  read_case_files(work_name);
+        WORK_STAGE_CASE: stage_case_now(work_scale);
+        WORK_ROUND_TRIP: stage_round_trip_now(work_transform);
+        WORK_TRANSFORM:  work_transform = queue_transform_now(work_set, work_label, work_options);
+        WORK_LOAD:       queue_load_now(work_set, work_count);
+        WORK_DISCARDED:  queue_discarded_now(work_set, work_label, work_count);
+        default:         queue_stray_now(work_count);
+      endcase
+      work_busy = 1'b0;
+    end
+  end
+
+  task automatic run_work(int code);
+    work_code = code;
+    work_busy = 1'b1;
+    wait (!work_busy);
+  endtask
+
+  task automatic read_case(string name);
+    work_name = name;
+    run_work(WORK_READ_CASE);
+  endtask
+
+  task automatic stage_case(longint unsigned scale);
+    work_scale = scale;
+    run_work(WORK_STAGE_CASE);
+  endtask
+
+  task automatic stage_round_trip(int transform);
+    work_transform = transform;
+    run_work(WORK_ROUND_TRIP);
+  endtask
+
+  task automatic queue_transform(int set, int label, send_options_t options, output int transform);
+    work_set     = set;
+    work_label   = label;
+    work_options = options;
+    run_work(WORK_TRANSFORM);
+    transform = work_transform;
+  endtask
+
+  task automatic queue_load(int set, int data_beat = -1);
+    work_set   = set;
+    work_count = data_beat;
+    run_work(WORK_LOAD);
+  endtask
+
+  task automatic queue_discarded(int set, int label, int beats);
+    work_set   = set;
+    work_label = label;
+    work_count = beats;
+    run_work(WORK_DISCARDED);
+  endtask
+
+  task automatic queue_stray(int count);
+    work_count = count;
+    run_work(WORK_STRAY);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output monitor and scoreboard
+  // --------------------------------------------------------------------------
+
+  output_beat_t         expect_queue [$];
+  int                   ready_mode      = READY_HIGH;
+  int                   output_beats    = 0;
+  bit                   held_last       = 1'b0;
+  logic [BEAT_BITS-1:0] held_data;
+  logic [7:0]           held_tag;
+  bit                   held_index  [256];
+  int                   coverage_transform = -1;
+  int                   held_firsts = 0;
+  int                   held_lasts  = 0;
+  int                   held_gaps   = 0;
+  int                   last_progress_cycle = 0;
+
+  function automatic void compare_beat(output_beat_t expected);
+    int   lane;
+    int   half;
+    logic [COEF_BITS-1:0] want;
+    logic [COEF_BITS-1:0] got;
+
+    if (coef_out_tag !== expected.tag) begin
+      fail($sformatf("transform %0d beat %0d: tag %h, expected %h", expected.transform, expected.beat,
+                     coef_out_tag, expected.tag));
+    end
+    if ($isunknown(coef_out_data)) begin
+      fail($sformatf("transform %0d beat %0d: unknown data bits", expected.transform, expected.beat));
+    end else if (coef_out_data !== expected.data) begin
+      bad_beats[expected.transform]++;
+      if (bad_beats[expected.transform] > 2) begin
+        return;
+      end
+      for (int index = COEFS_PER_BEAT - 1; index >= 0; index--) begin
+        if (coef_out_data[COEF_BITS*index +: COEF_BITS] !== expected.data[COEF_BITS*index +: COEF_BITS]) begin
+          lane = index / 2;
+          half = index % 2;
+          want = expected.data[COEF_BITS*index +: COEF_BITS];
+          got  = coef_out_data[COEF_BITS*index +: COEF_BITS];
+        end
+      end
+      fail($sformatf("transform %0d beat %0d: data differs, first at lane %0d half %0d: %0d, expected %0d",
+                     expected.transform, expected.beat, lane, half, got, want));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : output_monitor
+    output_beat_t expected;
+    bit           in_reset_window;
+    bit           quiet;
+
+    // Edges are counted from zero at the first edge after the reset's fall or
+    // rise, and each window may end one edge late.
+    in_reset_window = core_in_reset || core_cycle - core_reset_rise <= 2;
+    quiet           = (core_in_reset && core_cycle - core_reset_fall >= 4) || core_cycle - core_reset_rise <= 2;
+
+    if (checks_armed) begin
+      if ($isunknown(coef_out_valid) || $isunknown(coef_in_ready)) begin
+        fail("coef_out_valid or coef_in_ready unknown");
+      end
+
+      // ports quiet around a core reset
+      if (quiet && coef_out_valid === 1'b1) begin
+        fail("coef_out_valid high in a core reset");
+      end
+      if (quiet && coef_in_ready === 1'b1) begin
+        fail("coef_in_ready high in a core reset");
+      end
+      if (!core_in_reset && core_cycle - core_reset_rise == 8 && taken_since_rise < INPUT_BUFFER_BEATS &&
+          coef_in_ready !== 1'b1) begin
+        fail("coef_in_ready still low eight edges after a core reset");
+      end
+
+      // a held beat stays as it was
+      if (held_last && !in_reset_window) begin
+        if (coef_out_valid !== 1'b1 || coef_out_data !== held_data || coef_out_tag !== held_tag) begin
+          fail("output beat changed or withdrawn before it was taken");
+        end
+      end
+      held_last = (coef_out_valid === 1'b1 && coef_out_ready === 1'b0 && !in_reset_window);
+      held_data = coef_out_data;
+      held_tag  = coef_out_tag;
+
+      // backpressure coverage
+      if (coef_out_ready === 1'b0) begin
+        if (coef_out_valid === 1'b1 && expect_queue.size() > 0) begin
+          if (expect_queue[0].transform == coverage_transform) begin
+            held_index[expect_queue[0].beat] = 1'b1;
+          end
+          if (expect_queue[0].beat == 0) begin
+            held_firsts++;
+          end
+          if (expect_queue[0].last) begin
+            held_lasts++;
+          end
+        end else if (coef_out_valid === 1'b0 && expect_queue.size() > 0 && expect_queue[0].beat == 0) begin
+          held_gaps++;
+        end
+      end
+
+      // beats taken just after a core reset falls are lost with it
+      if (coef_out_valid === 1'b1 && coef_out_ready === 1'b1 && !in_reset_window) begin
+        last_progress_cycle = core_cycle;
+        if (expect_queue.size() == 0) begin
+          fail($sformatf("unexpected output beat, tag %h", coef_out_tag));
+        end else begin
+          expected = expect_queue.pop_front();
+          compare_beat(expected);
+          output_beats++;
+          captured_beats[expected.transform][expected.beat] = coef_out_data;
+          beats_out[expected.transform]++;
+          if (expected.beat == 0) begin
+            first_out_cycle[expected.transform] = core_cycle;
+          end
+          if (expected.last) begin
+            if (bad_beats[expected.transform] > 2) begin
+              fail($sformatf("transform %0d: %0d of %0d beats differ", expected.transform,
+                             bad_beats[expected.transform], expected.beat + 1));
+            end
+            last_out_cycle[expected.transform] = core_cycle;
+            completed[expected.transform]      = 1'b1;
+            completed_count++;
+            done_model++;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Backpressure
+  // --------------------------------------------------------------------------
+
+  initial begin : backpressure
+    int run_left;
+
+    coef_out_ready = 1'b1;
+    run_left       = 0;
+    forever begin
+      @(negedge clk_core);
+      case (ready_mode)
+        READY_LOW:    coef_out_ready = 1'b0;
+        READY_TOGGLE: coef_out_ready = !coef_out_ready;
+        READY_BURSTS: begin
+          if (run_left == 0) begin
+            coef_out_ready = !coef_out_ready;
+            run_left = coef_out_ready ? $urandom_range(12, 1) : $urandom_range(10, 1);
+          end
+          run_left--;
+        end
+        default:      coef_out_ready = 1'b1;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+
+  ahb_request_t  ahb_requests  [$];
+  ahb_response_t ahb_responses [$];
+  bit            ahb_start_now = 1'b0;
+
+  function automatic ahb_request_t ahb_request(bit write, logic [31:0] address,
+                                               logic [31:0] wdata = '0, logic [2:0] size = HSIZE_WORD,
+                                               int idle = 0, bit select = 1'b1);
+    /* verilator no_inline_task */
+    ahb_request_t request;
+
+    request.write      = write;
+    request.select     = select;
+    request.trans      = HTRANS_NONSEQ;
+    request.address    = address;
+    request.size       = size;
+    request.wdata      = wdata;
+    request.idle       = idle;
+    request.response   = EXPECT_ANY;
+    request.check_data = 1'b0;
+    request.expected   = '0;
+    request.what       = "";
+    return request;
+  endfunction
+
+  function automatic ahb_request_t expect_response(ahb_request_t request, int response, string what,
+                                                   bit check_data = 1'b0, logic [31:0] expected = '0);
+    /* verilator no_inline_task */
+    request.response   = response;
+    request.what       = what;
+    request.check_data = check_data;
+    request.expected   = expected;
+    return request;
+  endfunction
+
+  function automatic void ahb_drive_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr  = 32'($urandom());
+    ahb_hwrite = 1'($urandom());
+  endfunction
+
+  function automatic void ahb_drive_address(ahb_request_t request);
+    ahb_hsel   = request.select;
+    ahb_htrans = request.trans;
+    ahb_haddr  = request.address;
+    ahb_hwrite = request.write;
+    ahb_hsize  = request.size;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'b0011;
+  endfunction
+
+  // Runs the queued requests, pipelined where a request has no idle cycles
+  // before it. A fabric reset abandons every request not yet finished.
+  task automatic ahb_run();
+    int issued;
+    int address_slot;
+    int data_slot;
+    int idle_count;
+    int cycles;
+    bit error_first;
+    bit ready;
+    ahb_response_t response;
+
+    issued       = 0;
+    address_slot = -1;
+    data_slot    = -1;
+    idle_count   = 0;
+    cycles       = 0;
+    error_first  = 1'b0;
+    ahb_responses.delete();
+    foreach (ahb_requests[index]) begin
+      response.rdata   = 'x;
+      response.error   = 1'b0;
+      response.aborted = 1'b0;
+      response.waits   = 0;
+      response.start   = -1;
+      response.finish  = -1;
+      ahb_responses.push_back(response);
+    end
+
+    while (issued < ahb_requests.size() || address_slot >= 0 || data_slot >= 0) begin
+      if (!ahb_start_now) begin
+        @(negedge clk_fabric);
+      end
+      ahb_start_now = 1'b0;
+      if (address_slot < 0) begin
+        if (issued < ahb_requests.size() && idle_count >= ahb_requests[issued].idle) begin
+          address_slot = issued;
+          issued++;
+          idle_count = 0;
+          ahb_drive_address(ahb_requests[address_slot]);
+        end else begin
+          ahb_drive_idle();
+          idle_count++;
+        end
+      end
+      if (data_slot >= 0) begin
+        ahb_hwdata = ahb_requests[data_slot].wdata;
+      end else begin
+        ahb_hwdata = $urandom();
+      end
+
+      @(posedge clk_fabric);
+      cycles++;
+      if (rst_fabric_n !== 1'b1) begin
+        for (int index = 0; index < ahb_requests.size(); index++) begin
+          if (index >= issued || index == address_slot || index == data_slot) begin
+            ahb_responses[index].aborted = 1'b1;
+          end
+        end
+        @(negedge clk_fabric);
+        ahb_drive_idle();
+        return;
+      end
+
+      ready = (ahb_hreadyout === 1'b1);
+      if (data_slot >= 0) begin
+        if (!ready) begin
+          ahb_responses[data_slot].waits++;
+          if (ahb_hresp === 1'b1) begin
+            error_first = 1'b1;
+          end else if (error_first) begin
+            fail("ERROR response not held into its second cycle");
+          end
+        end else begin
+          if (ahb_hresp === 1'b1) begin
+            if (!error_first) begin
+              fail("ERROR response of a single cycle");
+            end
+            ahb_responses[data_slot].error = 1'b1;
+          end else if (ahb_hresp !== 1'b0) begin
+            fail("HRESP unknown at the end of a transfer");
+          end else if (error_first) begin
+            fail("ERROR response ended with OKAY");
+          end
+          ahb_responses[data_slot].rdata  = ahb_hrdata;
+          ahb_responses[data_slot].finish = fabric_cycle;
+          error_first = 1'b0;
+          data_slot   = -1;
+        end
+      end else if (!ready || ahb_hresp !== 1'b0) begin
+        fail("slave not ready with OKAY while no transfer is in its data phase");
+      end
+
+      if (ready) begin
+        data_slot = address_slot;
+        if (address_slot >= 0) begin
+          ahb_responses[address_slot].start = fabric_cycle;
+        end
+        address_slot = -1;
+      end
+
+      if (cycles > 8 * AHB_WAIT_LIMIT + 8 * ahb_requests.size()) begin
+        fail("AHB transfer never ended");
+        for (int index = 0; index < ahb_requests.size(); index++) begin
+          if (index >= issued || index == address_slot || index == data_slot) begin
+            ahb_responses[index].aborted = 1'b1;
+          end
+        end
+        @(negedge clk_fabric);
+        ahb_drive_idle();
+        return;
+      end
+    end
+  endtask
+
+  function automatic string access_name(ahb_request_t request);
+    /* verilator no_inline_task */
+    string name;
+
+    name = $sformatf("read of %h, size %0d", request.address, request.size);
+    if (request.write) begin
+      name = $sformatf("write of %h to %h, size %0d", request.wdata, request.address, request.size);
+    end
+    if (!request.select) begin
+      name = {name, ", not selected"};
+    end
+    return name;
+  endfunction
+
+  function automatic void check_response(ahb_request_t request, ahb_response_t response);
+    string name;
+
+    name = $sformatf("%s: %s", request.what, access_name(request));
+    case (request.response)
+      EXPECT_OKAY: begin
+        if (response.aborted) begin
+          fail($sformatf("%s abandoned", name));
+        end else if (response.error) begin
+          fail($sformatf("%s ended with ERROR", name));
+        end else if (request.select && (response.waits < 1 || response.waits > AHB_WAIT_LIMIT)) begin
+          fail($sformatf("%s took %0d wait states", name, response.waits));
+        end else if (request.check_data && response.rdata !== request.expected) begin
+          fail($sformatf("%s reads %h, expected %h", name, response.rdata, request.expected));
+        end
+      end
+      EXPECT_ERROR: begin
+        if (response.aborted || !response.error) begin
+          fail($sformatf("%s did not end with ERROR", name));
+        end
+      end
+      EXPECT_IGNORED: begin
+        if (response.aborted || response.error || response.waits != 0) begin
+          fail($sformatf("%s not answered with a zero-wait OKAY", name));
+        end
+      end
+      EXPECT_REFUSED: begin
+        if (response.aborted || !response.error || response.waits != 1) begin
+          fail($sformatf("%s not refused at once (error %0d, %0d wait states)", name, response.error,
+                         response.waits));
+        end
+      end
+      default: begin
+        if (response.aborted) begin
+          fail($sformatf("%s never ended", name));
+        end
+      end
+    endcase
+  endfunction
+
+  // One process runs every transfer and its checks, which keeps the callers
+  // small.
+  bit ahb_busy = 1'b0;
+
+  initial begin : ahb_master
+    forever begin
+      wait (ahb_busy);
+      ahb_run();
+      foreach (ahb_requests[index]) begin
+        if (!ahb_responses[index].aborted || ahb_requests[index].response != EXPECT_ANY) begin
+          check_response(ahb_requests[index], ahb_responses[index]);
+        end
+      end
+      ahb_busy = 1'b0;
+    end
+  end
+
+  // Edge at which a transfer issued now has its address phase sampled.
+  function automatic int ahb_start_edge();
+    return fabric_cycle + ((clk_fabric === 1'b1) ? 0 : 1);
+  endfunction
+
+  task automatic ahb_execute();
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+  endtask
+
+  // Abandoned transfers pass, so a reset may cut this one short.
+  task automatic ahb_do(ahb_request_t request, output ahb_response_t response);
+    ahb_requests.delete();
+    ahb_requests.push_back(request);
+    ahb_execute();
+    response = ahb_responses[0];
+  endtask
+
+  task automatic reg_write(logic [31:0] address, logic [31:0] data);
+    ahb_response_t response;
+
+    ahb_do(expect_response(ahb_request(1'b1, address, data), EXPECT_OKAY, "register write"), response);
+  endtask
+
+  task automatic reg_read(logic [31:0] address, output logic [31:0] data);
+    ahb_response_t response;
+
+    ahb_do(expect_response(ahb_request(1'b0, address), EXPECT_OKAY, "register read"), response);
+    data = response.rdata;
+  endtask
+
+  task automatic reg_expect(logic [31:0] address, logic [31:0] expected, string what);
+    ahb_response_t response;
+
+    ahb_do(expect_response(ahb_request(1'b0, address), EXPECT_OKAY, what, 1'b1, expected), response);
+  endtask
+
+  task automatic reg_expect_error(ahb_request_t request, string what);
+    ahb_response_t response;
+
+    ahb_do(expect_response(request, EXPECT_ERROR, what), response);
+  endtask
+
+  function automatic logic [31:0] status_model(int in_use_mask, int in_flight);
+    return 32'(set_valid_model[0]) | (32'(set_valid_model[1]) << 1) | (32'(in_use_mask) << 2) |
+           (32'(in_flight) << 4);
+  endfunction
+
+  // Every readable register against the bench's model, with nothing in flight.
+  task automatic check_registers(string what, logic [31:0] error_bits, logic [4:0] label);
+    logic [31:0] addresses [7];
+    logic [31:0] values    [7];
+
+    addresses = '{REG_ID, REG_SET0_DESC, REG_SET1_DESC, REG_STATUS, REG_ERROR, REG_ERROR_LABEL, REG_DONE_COUNT};
+    values[0] = ID_VALUE;
+    values[1] = descriptor_model[0];
+    values[2] = descriptor_model[1];
+    values[3] = status_model(0, 0);
+    values[4] = error_bits;
+    values[5] = 32'(label);
+    values[6] = 32'(done_model);
+    ahb_requests.delete();
+    foreach (addresses[index]) begin
+      ahb_requests.push_back(expect_response(ahb_request(1'b0, addresses[index], '0, HSIZE_WORD, 1), EXPECT_OKAY,
+                                             what, 1'b1, values[index]));
+    end
+    ahb_execute();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  function automatic void assert_core_reset();
+    rst_core_n      = 1'b0;
+    core_in_reset   = 1'b1;
+    core_reset_fall = core_cycle;
+    fall_fabric     = fabric_cycle;
+    held_last       = 1'b0;
+    expect_queue.delete();
+    trim_input_queue();
+    reset_core_model();
+    load_pending = '{1'b0, 1'b0};
+  endfunction
+
+  function automatic void release_core_reset();
+    rst_core_n       = 1'b1;
+    core_in_reset    = 1'b0;
+    core_reset_rise  = core_cycle;
+    rise_fabric      = fabric_cycle;
+    rise_time        = $realtime;
+    taken_since_rise = 0;
+  endfunction
+
+  always @(posedge clk_fabric) begin
+    if (fabric_cycle == rise_fabric) begin
+      rise_margin = $realtime - rise_time;
+    end
+  end
+
+  // slave idle from the first edge of a fabric reset
+  bit fabric_reset_seen = 1'b0;
+
+  always @(posedge clk_fabric) begin
+    if (fabric_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail("slave not idle with OKAY in a fabric reset");
+    end
+    fabric_reset_seen = (rst_fabric_n === 1'b0);
+  end
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk_core);
+    assert_core_reset();
+    repeat (cycles) @(negedge clk_core);
+    release_core_reset();
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(posedge clk_fabric);
+  endtask
+
+  // Returns where a transfer is sampled at the second fabric edge after the
+  // core reset rises, the first that must be taken. A rise within 100 ps of
+  // the first edge may be seen one edge late, and the transfer then goes to
+  // the third.
+  task automatic wait_core_reset_seen();
+    wait (fabric_cycle > rise_fabric);
+    if (rise_margin < 0.1ns) begin
+      wait (fabric_cycle > rise_fabric + 1);
+    end
+  endtask
+
+  task automatic wait_drained(string what);
+    while (!(input_idle() && expect_queue.size() == 0)) begin
+      @(posedge clk_core);
+      if (core_cycle - last_progress_cycle > PROGRESS_CYCLE_LIMIT) begin
+        fail($sformatf("%s: %0d input beats and %0d output beats still pending", what,
+                       input_queue.size() + int'(input_active), expect_queue.size()));
+        finish_run();
+      end
+    end
+    wait_core(16);
+  endtask
+
+  task automatic wait_transform_done(int transform);
+    while (!completed[transform]) begin
+      @(posedge clk_core);
+      if (core_cycle - last_progress_cycle > PROGRESS_CYCLE_LIMIT) begin
+        fail($sformatf("transform %0d never completed", transform));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_input_beat(int transform, int beat);
+    while (!(last_taken_transform == transform && last_taken_beat >= beat)) begin
+      @(posedge clk_core);
+      if (core_cycle - last_progress_cycle > PROGRESS_CYCLE_LIMIT) begin
+        fail($sformatf("beat %0d of transform %0d never taken", beat, transform));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_input_idle();
+    while (!input_idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - last_progress_cycle > PROGRESS_CYCLE_LIMIT) begin
+        fail("queued input beats never taken");
+        finish_run();
+      end
+    end
+    wait_core(8);
+  endtask
+
+  task automatic first_after_core_reset(logic [31:0] address, logic [31:0] expected);
+    ahb_response_t response;
+    string         what;
+
+    what = $sformatf("transfer at fabric edge %0d after a core reset rose %0.2f ns before edge 1",
+                     1 + ahb_start_edge() - rise_fabric, rise_margin / 1.0ns);
+    ahb_do(expect_response(ahb_request(1'b0, address), EXPECT_OKAY, what, 1'b1, expected), response);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog and verdict
+  // --------------------------------------------------------------------------
+
+  initial begin : watchdog
+    wait_core(RUN_CYCLE_LIMIT);
+    fail($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, RUN_CYCLE_LIMIT));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    require(ks_mismatches == 0, $sformatf("key stream: %0d mismatches", ks_mismatches));
+    require(ks_checked_cycles > 100, "key stream checked on too few cycles");
+    $display("run %s: %0d core cycles, %0d input beats, %0d output beats, %0d transforms checked",
+             test_name, core_cycle, input_taken, output_beats, completed_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    localparam int COUNT = 5;
+    send_options_t options;
+    int            transforms [COUNT];
+    int            interval;
+    int            steady;
+
+    options = default_options();
+    load_set(0, "fwd4096_p0");
+    for (int index = 0; index < COUNT; index++) begin
+      stage_case(index == 0 ? 1 : random_scale(prime_value(0)));
+      queue_transform(0, index + 1, options, transforms[index]);
+    end
+    wait_drained("workload");
+
+    // Up to four beats wait in the input buffer for pass 1, and the rest
+    // follow one per cycle.
+    for (int index = 0; index < COUNT; index++) begin
+      interval = last_in_cycle[transforms[index]] - paced_in_cycle[transforms[index]];
+      require(interval == 255 - INPUT_BUFFER_BEATS,
+              $sformatf("transform %0d: beats %0d to 255 took %0d cycles", index, INPUT_BUFFER_BEATS, interval + 1));
+    end
+
+    // The last transform has no pass 1 behind it and finishes early, so its
+    // interval is not a steady one.
+    steady = 0;
+    for (int index = 1; index < COUNT; index++) begin
+      interval = first_out_cycle[transforms[index]] - first_out_cycle[transforms[index-1]];
+      $display("transform %0d follows after %0d cycles", index, interval);
+      if (index < COUNT - 1 && interval > steady) begin
+        steady = interval;
+      end
+    end
+    $display("FIGURE transform_cycles %0d", steady);
+    require(steady <= TRANSFORM_CYCLES_LIMIT, "steady transform interval over its limit");
+    require(completed_count == COUNT, "workload transforms missing");
+    check_registers("after the workload", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: keystream
+  // --------------------------------------------------------------------------
+
+  task automatic run_keystream();
+    send_options_t options;
+    int            first;
+    int            taken_before;
+
+    options = default_options();
+    load_set(1, "fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 1, options, first);
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 2, options, spare_transform);
+
+    // datapath stall from a full output buffer
+    ready_mode = READY_LOW;
+    while (!coef_out_valid) begin
+      wait_core(1);
+    end
+    wait_core(60);
+    taken_before = input_taken;
+    wait_core(100);
+    require(input_taken - taken_before <= 4, "input still taken while the output was held");
+    ready_mode = READY_HIGH;
+    wait_drained("keystream stall");
+    require(completed_count == 2, "keystream transforms missing");
+
+    // core reset with the stream running
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core(100);
+
+    require(ks_checked_beats > 300, "too few key-stream beats checked");
+    require(ks_measured_latency == KS_LATENCY,
+            $sformatf("key stream latency %0d", ks_measured_latency));
+    if (ks_mismatches == 0 && ks_measured_latency == KS_LATENCY) begin
+      $display("FIGURE ks_latency_cycles %0d", ks_measured_latency);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: lone
+  // --------------------------------------------------------------------------
+
+  task automatic run_lone();
+    send_options_t options;
+    int            transform;
+    int            latency;
+    logic [31:0]   status;
+
+    options = default_options();
+    load_set(0, "fwd4096_p0");
+    wait_input_idle();
+    stage_case(random_scale(prime_value(0)));
+    queue_transform(0, 7, options, transform);
+
+    // Pass 2 runs from at least 256 to at most 512 cycles after pass 1
+    // starts, so a read there sees the set in use and one transform in flight.
+    wait_input_beat(transform, 0);
+    wait_core(440);
+    reg_read(REG_STATUS, status);
+    require(status == status_model(1, 1), $sformatf("STATUS %h during pass 2", status));
+
+    wait_drained("lone");
+    latency = first_out_cycle[transform] - first_in_cycle[transform];
+    $display("FIGURE lone_latency_cycles %0d", latency);
+    require(latency <= LONE_LATENCY_LIMIT, $sformatf("lone latency %0d over %0d", latency, LONE_LATENCY_LIMIT));
+    require(completed_count == 1, "lone transform missing");
+    check_registers("after the lone transform", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: size1024
+  // --------------------------------------------------------------------------
+
+  task automatic run_size1024();
+    send_options_t options;
+    int            forward;
+
+    options = default_options();
+    load_set(0, "fwd1024_p5");
+    load_set(1, "inv1024_p5");
+
+    read_case("fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(0, 3, options, forward);
+    stage_case(1);
+    queue_transform(0, 4, options, spare_transform);
+    read_case("inv1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 5, options, spare_transform);
+    stage_case(1);
+    queue_transform(1, 6, options, spare_transform);
+
+    wait_transform_done(forward);
+    stage_round_trip(forward);
+    queue_transform(1, 7, options, spare_transform);
+    wait_drained("size1024");
+    require(completed_count == 5, "1,024-point transforms missing");
+    check_registers("after the 1,024-point transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: inverse
+  // --------------------------------------------------------------------------
+
+  task automatic run_inverse();
+    send_options_t   options;
+    int              forward;
+    int              left;
+    int              right;
+    int              beat;
+    int              offset;
+    longint unsigned q;
+
+    options = default_options();
+    q = prime_value(0);
+    load_set(0, "fwd4096_p0");
+    load_set(1, "inv4096_p0");
+
+    // round trip
+    read_case("fwd4096_p0");
+    stage_case(random_scale(q));
+    queue_transform(0, 9, options, forward);
+    read_case("inv4096_p0");
+    stage_case(random_scale(q));
+    queue_transform(1, 10, options, spare_transform);
+
+    // negacyclic product of X^4095 and X
+    read_case("prod_left");
+    stage_case(1);
+    queue_transform(0, 11, options, left);
+    read_case("prod_right");
+    stage_case(1);
+    queue_transform(0, 12, options, right);
+
+    wait_transform_done(forward);
+    stage_round_trip(forward);
+    queue_transform(1, 13, options, spare_transform);
+
+    wait_transform_done(right);
+    read_case("prod_inv");
+    port_position(4096, 0, beat, offset);
+    for (int index = 0; index < 256; index++) begin
+      stage_input[index]    = multiply_beats(captured_beats[left][index], captured_beats[right][index], q);
+      stage_expected[index] = '0;
+    end
+    stage_expected[beat][offset +: COEF_BITS] = COEF_BITS'(q - 1);
+    stage_beats = 256;
+    for (int index = 0; index < 256; index++) begin
+      require(case_input[index] === stage_input[index],
+              $sformatf("pointwise product differs from the product case at beat %0d", index));
+      require(case_expected[index] === stage_expected[index],
+              $sformatf("product case disagrees with X^4095 * X = -1 at beat %0d", index));
+    end
+    queue_transform(1, 14, options, spare_transform);
+
+    wait_drained("inverse");
+    require(completed_count == 6, "inverse transforms missing");
+    check_registers("after the inverse transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: mixed
+  // --------------------------------------------------------------------------
+
+  task automatic run_mixed();
+    send_options_t options;
+    string         set0_cases [3] = '{"fwd4096_p1", "inv4096_p0", "fwd4096_p3"};
+    string         set1_cases [3] = '{"inv1024_p5", "fwd1024_p5", "fwd4096_p4"};
+    int            label;
+
+    options = default_options();
+    options.noisy_tags = 1'b1;
+    label = 1;
+    for (int round = 0; round < 3; round++) begin
+      // Loads queue behind the transforms still in flight on the same set.
+      load_set(0, set0_cases[round]);
+      load_set(1, set1_cases[round]);
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        read_case(set0_cases[round]);
+        stage_case(random_scale(prime_value(current_case.prime)));
+        queue_transform(0, label, options, spare_transform);
+        label++;
+        read_case(set1_cases[round]);
+        stage_case(random_scale(prime_value(current_case.prime)));
+        queue_transform(1, label, options, spare_transform);
+        label++;
+      end
+    end
+    wait_drained("mixed");
+    require(completed_count == 12, "mixed transforms missing");
+    check_registers("after the mixed transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    send_options_t options;
+    int            first;
+    int            covered;
+
+    options = default_options();
+    load_set(0, "fwd4096_p2");
+    load_set(1, "fwd1024_p5");
+    wait_input_idle();
+
+    options.gap_percent  = 20;
+    options.gap_max      = 4;
+    options.gap_at_edges = 1'b1;
+    read_case("fwd4096_p2");
+    stage_case(random_scale(prime_value(2)));
+    queue_transform(0, 21, options, first);
+    read_case("fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 22, options, spare_transform);
+    read_case("fwd4096_p2");
+    stage_case(random_scale(prime_value(2)));
+    queue_transform(0, 23, options, spare_transform);
+    read_case("fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 24, options, spare_transform);
+
+    // Every beat of the first transform is held once, then random bursts.
+    foreach (held_index[index]) begin
+      held_index[index] = 1'b0;
+    end
+    coverage_transform = first;
+    ready_mode = READY_LOW;
+    while (coef_out_valid !== 1'b1) begin
+      wait_core(1);
+    end
+    ready_mode = READY_TOGGLE;
+    wait_transform_done(first);
+    ready_mode = READY_BURSTS;
+    wait_drained("backpressure");
+    ready_mode = READY_HIGH;
+
+    covered = 0;
+    foreach (held_index[index]) begin
+      covered += int'(held_index[index]);
+    end
+    require(covered == 256, $sformatf("only %0d of 256 output positions were held", covered));
+    require(held_firsts > 0 && held_lasts > 0 && held_gaps > 0, "no backpressure at a transform boundary");
+    require(input_stalled_cycles > 0, "input never held back inside a transform");
+    require(completed_count == 4, "backpressure transforms missing");
+    check_registers("after backpressure", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_core
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_core();
+    send_options_t options;
+    int            first;
+    int            second;
+    ahb_response_t response;
+
+    options = default_options();
+
+    // mid-transform, with a second transform half sent
+    load_set(0, "fwd4096_p3");
+    stage_case(random_scale(prime_value(3)));
+    queue_transform(0, 1, options, first);
+    stage_case(random_scale(prime_value(3)));
+    queue_transform(0, 2, options, second);
+    wait_input_beat(second, 100);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        @(negedge clk_fabric);
+        wait_fabric(3);
+        ahb_do(expect_response(ahb_request(1'b0, REG_ID), EXPECT_REFUSED, "during a core reset"), response);
+      end
+    join
+    wait_core_reset_seen();
+    first_after_core_reset(REG_SET0_DESC, 0);
+    queue_stray(3);
+    wait_input_idle();
+    require(completed[first] == 1'b0 && completed[second] == 1'b0, "output survived a core reset");
+    check_registers("after a core reset in mid-transform", 0, 0);
+
+    // mid-load
+    load_set(0, "fwd4096_p3");
+    wait_input_beat(-1, 200);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_reset_seen();
+    wait_input_idle();
+    check_registers("after a core reset in mid-load", 0, 0);
+
+    // mid-output
+    load_set(1, "fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 3, options, first);
+    while (beats_out[first] < 20) begin
+      wait_core(1);
+    end
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_reset_seen();
+    wait_core(200);
+    check_registers("after a core reset in mid-output", 0, 0);
+
+    // later transforms
+    load_set(0, "fwd4096_p3");
+    stage_case(random_scale(prime_value(3)));
+    queue_transform(0, 4, options, spare_transform);
+    load_set(1, "fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 5, options, spare_transform);
+    wait_drained("after core resets");
+    require(done_model == 2, "transforms after the core resets missing");
+    check_registers("after core resets and two transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_fabric
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_fabric();
+    send_options_t options;
+    ahb_request_t  request;
+    ahb_response_t response;
+    logic [31:0]   value;
+    int            nominal;
+
+    options = default_options();
+    load_set(0, "fwd4096_p4");
+    stage_case(random_scale(prime_value(4)));
+    queue_transform(0, 1, options, spare_transform);
+    stage_case(random_scale(prime_value(4)));
+    queue_transform(0, 2, options, spare_transform);
+
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET1_DESC, 32'h001), EXPECT_OKAY, "nominal write"), response);
+    descriptor_model[1] = 32'h001;
+    nominal = response.waits;
+
+    for (int cycle = 0; cycle <= nominal + 1; cycle++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        // abandoned write of SET1_DESC, or abandoned read of ID
+        value = descriptor(cycle % 6, variant[0], (cycle % 2 == 1) ? 1024 : 4096);
+        request = (variant == 0) ? ahb_request(1'b1, REG_SET1_DESC, value) : ahb_request(1'b0, REG_ID);
+        fork
+          ahb_do(request, response);
+          begin
+            @(negedge clk_fabric);
+            repeat (cycle) @(negedge clk_fabric);
+            rst_fabric_n = 1'b0;
+            repeat (FABRIC_RESET_CYCLES) @(negedge clk_fabric);
+          end
+        join
+        rst_fabric_n  = 1'b1;
+        ahb_start_now = 1'b1;
+
+        // first cycle after the reset
+        request = ahb_request(1'b0, variant == 0 ? REG_SET0_DESC : REG_SET1_DESC);
+        ahb_do(expect_response(request, EXPECT_OKAY, $sformatf("first after a fabric reset at cycle %0d", cycle),
+                               1'b1, descriptor_model[variant]), response);
+        if (variant == 0) begin
+          reg_read(REG_SET1_DESC, response.rdata);
+          if (response.rdata !== descriptor_model[1] && response.rdata !== value) begin
+            fail($sformatf("abandoned write left SET1_DESC at %h", response.rdata));
+          end
+          descriptor_model[1] = response.rdata;
+        end
+      end
+    end
+
+    wait_drained("reset_fabric");
+    require(completed_count == 2, "transforms lost to fabric resets");
+    check_registers("after fabric resets", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: resets_together
+  // --------------------------------------------------------------------------
+
+  task automatic run_resets_together();
+    send_options_t options;
+    ahb_request_t  request;
+    ahb_response_t response;
+    int            transform;
+    int            nominal;
+
+    options = default_options();
+
+    // both resets from mid-traffic
+    load_set(1, "fwd1024_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 6, options, transform);
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 7, options, spare_transform);
+    while (beats_out[transform] < 30) begin
+      wait_core(1);
+    end
+    fork
+      ahb_do(ahb_request(1'b0, REG_STATUS), response);
+      begin
+        @(negedge clk_fabric);
+        @(negedge clk_fabric);
+        rst_fabric_n = 1'b0;
+        assert_core_reset();
+        repeat (FABRIC_RESET_CYCLES) @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+        release_core_reset();
+      end
+    join
+
+    // The first transfer after the fabric reset still falls in the core
+    // reset's window.
+    ahb_start_now = 1'b1;
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID), EXPECT_REFUSED, "first after both resets"), response);
+    wait_core_reset_seen();
+    check_registers("after both resets", 0, 0);
+
+    // core reset in each cycle of a handshake
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET0_DESC, 32'h103), EXPECT_OKAY, "nominal write"), response);
+    nominal = response.waits;
+    for (int cycle = 0; cycle <= nominal + 1; cycle++) begin
+      request = (cycle % 2 == 0) ? ahb_request(1'b1, REG_SET1_DESC, 32'h012) : ahb_request(1'b0, REG_ID);
+      request.what = $sformatf("core reset at handshake cycle %0d", cycle);
+      fork
+        ahb_do(request, response);
+        begin
+          @(negedge clk_fabric);
+          repeat (cycle) @(negedge clk_fabric);
+          assert_core_reset();
+          repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+          release_core_reset();
+        end
+      join
+
+      // still in its data phase two fabric edges after the fall
+      if (response.finish >= fall_fabric + 3 && !response.error) begin
+        fail($sformatf("transfer cut by a core reset at handshake cycle %0d ended with OKAY", cycle));
+      end
+      wait_core_reset_seen();
+      check_registers($sformatf("after a core reset at handshake cycle %0d", cycle), 0, 0);
+    end
+
+    // registers against use
+    read_case("fwd4096_p0");
+    queue_load(0);
+    stage_case(random_scale(prime_value(0)));
+    queue_transform(0, 8, options, spare_transform);
+    load_set(1, "fwd1024_p5");
+    reg_expect(REG_SET1_DESC, descriptor(5, 1'b0, 1024), "descriptor before use");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 9, options, spare_transform);
+    wait_drained("resets_together");
+    require(done_model == 2, "transforms after both resets missing");
+    check_registers("after both resets and two transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: ahb
+  // --------------------------------------------------------------------------
+
+  task automatic run_ahb();
+    send_options_t options;
+    ahb_request_t  request;
+    ahb_response_t response;
+    logic [31:0]   unmapped  [5] = '{32'h1C, 32'h20, 32'h40, 32'h3FC, 32'hFFC};
+    logic [31:0]   read_only [4] = '{REG_ID, REG_STATUS, REG_ERROR_LABEL, REG_DONE_COUNT};
+
+    options = default_options();
+
+    // map and reset values
+    check_registers("after the first reset", 0, 0);
+    reg_write(REG_SET0_DESC, 32'h115);
+    reg_write(REG_SET1_DESC, 32'hFFFF_FEF4);
+    descriptor_model[0] = 32'h115;
+    descriptor_model[1] = 32'h014;
+    reg_expect(REG_SET0_DESC, descriptor_model[0], "descriptor readback");
+    reg_expect(REG_SET1_DESC, descriptor_model[1], "reserved bits");
+    foreach (read_only[index]) begin
+      ahb_do(expect_response(ahb_request(1'b1, read_only[index], 32'hFFFF_FFFF), EXPECT_OKAY, "read-only write"),
+             response);
+    end
+    check_registers("after writes to read-only registers", 0, 0);
+
+    // offset from the low twelve address bits
+    reg_expect(32'hABCD_E000 | REG_ID, ID_VALUE, "upper address bits");
+    reg_write(32'h0000_7000 | REG_SET1_DESC, 32'h103);
+    descriptor_model[1] = 32'h103;
+    reg_expect(REG_SET1_DESC, descriptor_model[1], "write with upper address bits");
+
+    // SEQ acted on, BUSY and IDLE not
+    request = expect_response(ahb_request(1'b1, REG_SET1_DESC, 32'h004), EXPECT_OKAY, "SEQ write");
+    request.trans = HTRANS_SEQ;
+    ahb_do(request, response);
+    descriptor_model[1] = 32'h004;
+    request = expect_response(ahb_request(1'b1, REG_SET1_DESC, 32'h005), EXPECT_IGNORED, "BUSY write");
+    request.trans = HTRANS_BUSY;
+    ahb_do(request, response);
+    request = expect_response(ahb_request(1'b1, REG_SET1_DESC, 32'h005), EXPECT_IGNORED, "IDLE write");
+    request.trans = HTRANS_IDLE;
+    ahb_do(request, response);
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET1_DESC, 32'h005, HSIZE_WORD, 0, 1'b0), EXPECT_IGNORED,
+                           "unselected write"), response);
+    reg_expect(REG_SET1_DESC, descriptor_model[1], "descriptor after ignored transfers");
+
+    // refused at once
+    foreach (unmapped[index]) begin
+      ahb_do(expect_response(ahb_request(1'b0, unmapped[index]), EXPECT_REFUSED, "unmapped read"), response);
+      ahb_do(expect_response(ahb_request(1'b1, unmapped[index], 32'h1), EXPECT_REFUSED, "unmapped write"), response);
+    end
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID, 0, HSIZE_BYTE), EXPECT_REFUSED, "byte read"), response);
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID, 0, HSIZE_HALF), EXPECT_REFUSED, "halfword read"), response);
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID, 0, HSIZE_DOUBLE), EXPECT_REFUSED, "doubleword read"),
+           response);
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET0_DESC, 32'h001, HSIZE_BYTE), EXPECT_REFUSED, "byte write"),
+           response);
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET0_DESC, 32'h001, HSIZE_HALF), EXPECT_REFUSED,
+                           "halfword write"), response);
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID + 1), EXPECT_REFUSED, "unaligned read"), response);
+    ahb_do(expect_response(ahb_request(1'b0, REG_ID + 2), EXPECT_REFUSED, "unaligned read"), response);
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET0_DESC + 1, 32'h002), EXPECT_REFUSED, "unaligned write"),
+           response);
+    ahb_do(expect_response(ahb_request(1'b1, REG_SET0_DESC + 3, 32'h002), EXPECT_REFUSED, "unaligned write"),
+           response);
+
+    // refused after the data phase
+    reg_expect_error(ahb_request(1'b1, REG_SET0_DESC, 32'h006), "prime 6");
+    reg_expect_error(ahb_request(1'b1, REG_SET1_DESC, 32'h117), "prime 7");
+    reg_expect(REG_SET0_DESC, descriptor_model[0], "descriptor after refused writes");
+    reg_expect(REG_SET1_DESC, descriptor_model[1], "descriptor after refused writes");
+
+    // back-to-back transfers
+    ahb_requests.delete();
+    ahb_requests.push_back(expect_response(ahb_request(1'b1, REG_SET0_DESC, 32'h003), EXPECT_OKAY, "pipelined"));
+    ahb_requests.push_back(expect_response(ahb_request(1'b0, REG_SET0_DESC), EXPECT_OKAY, "pipelined", 1'b1, 32'h003));
+    ahb_requests.push_back(expect_response(ahb_request(1'b1, REG_DONE_COUNT + 4, 32'h1), EXPECT_ERROR, "pipelined"));
+    ahb_requests.push_back(expect_response(ahb_request(1'b0, REG_ID), EXPECT_OKAY, "pipelined", 1'b1, ID_VALUE));
+    ahb_requests.push_back(expect_response(ahb_request(1'b0, REG_SET1_DESC), EXPECT_OKAY, "pipelined", 1'b1,
+                                           descriptor_model[1]));
+    ahb_execute();
+    descriptor_model[0] = 32'h003;
+
+    // error bits
+    load_set(1, "fwd1024_p5");
+    queue_stray(1);
+    queue_discarded(0, 26, 1);
+    wait_input_idle();
+    reg_expect(REG_ERROR, ERROR_INVALID_SET | ERROR_FRAMING, "both error bits");
+    reg_expect(REG_ERROR_LABEL, 26, "label of the discarded transform");
+    reg_write(REG_ERROR, 0);
+    reg_expect(REG_ERROR, ERROR_INVALID_SET | ERROR_FRAMING, "ERROR after writing zero");
+    reg_write(REG_ERROR, ERROR_INVALID_SET);
+    reg_expect(REG_ERROR, ERROR_FRAMING, "ERROR after clearing INVALID_SET");
+    reg_write(REG_ERROR, ERROR_FRAMING);
+    reg_expect(REG_ERROR, 0, "ERROR after clearing FRAMING");
+    queue_discarded(0, 5, 3);
+    wait_input_idle();
+    reg_expect(REG_ERROR, ERROR_INVALID_SET, "INVALID_SET again");
+    reg_expect(REG_ERROR_LABEL, 5, "label of the second discarded transform");
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR, 0, "ERROR after clearing all");
+
+    // one transform for the counters
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 17, options, spare_transform);
+    wait_drained("ahb transform");
+    check_registers("after one transform", 0, 5);
+
+    // transfers during a core reset
+    fork
+      pulse_core_reset(48);
+      begin
+        @(negedge clk_fabric);
+        wait_fabric(3);
+        for (int index = 0; index < 3; index++) begin
+          ahb_do(expect_response(index == 1 ? ahb_request(1'b1, REG_SET0_DESC, 32'h004) : ahb_request(1'b0, REG_ID),
+                                 EXPECT_REFUSED, "during a core reset"), response);
+        end
+      end
+    join
+    wait_core_reset_seen();
+    check_registers("after a core reset", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: tables
+  // --------------------------------------------------------------------------
+
+  task automatic run_tables();
+    send_options_t options;
+    int            first;
+    int            transform;
+    logic [31:0]   status;
+
+    options = default_options();
+
+    // transform on a set without tables, ended by the next first mark
+    read_case("fwd1024_p5");
+    queue_discarded(1, 21, 64);
+    load_set(0, "fwd4096_p0");
+    wait_input_idle();
+    reg_expect(REG_ERROR, ERROR_INVALID_SET, "transform on an invalid set");
+    reg_expect(REG_ERROR_LABEL, 21, "label of the invalid-set transform");
+    reg_write(REG_ERROR, ERROR_INVALID_SET);
+    require(expect_queue.size() == 0 && output_beats == 0, "output from a discarded transform");
+
+    // load aimed at a set in use
+    stage_case(random_scale(prime_value(0)));
+    queue_transform(0, 2, options, first);
+    wait_input_beat(first, 0);
+    load_paced_taken = -1;
+    load_set(0, "fwd4096_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(0, 3, options, spare_transform);
+    wait_core(300);
+    reg_read(REG_STATUS, status);
+    require(status[2] == 1'b1, $sformatf("STATUS %h shows set 0 free while its transform runs", status));
+    wait_transform_done(first);
+    require(load_paced_taken > first_out_cycle[first],
+            $sformatf("beat %0d of a load taken at cycle %0d, before the first output beat at %0d of the transform using its set",
+                      INPUT_BUFFER_BEATS, load_paced_taken, first_out_cycle[first]));
+
+    // data beat inside a load
+    read_case("fwd1024_p5");
+    program_set(1, current_case.prime, current_case.inverse, current_case.size);
+    queue_load(1, 30);
+    wait_input_idle();
+    reg_expect(REG_ERROR, ERROR_FRAMING, "data beat inside a load");
+    reg_write(REG_ERROR, ERROR_FRAMING);
+
+    // twiddle beat and first mark inside transforms
+    options.twiddle_beat = 20;
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 4, options, transform);
+    wait_input_beat(transform, 63);
+    wait_core(8);
+    reg_expect(REG_ERROR, ERROR_FRAMING, "twiddle beat inside a transform");
+    reg_write(REG_ERROR, ERROR_FRAMING);
+
+    options.twiddle_beat = -1;
+    options.first_beat   = 40;
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(1, 5, options, transform);
+    wait_input_beat(transform, 63);
+    wait_core(8);
+    reg_expect(REG_ERROR, ERROR_FRAMING, "first mark inside a transform");
+    reg_write(REG_ERROR, ERROR_FRAMING);
+
+    options.first_beat = -1;
+    queue_stray(2);
+    read_case("fwd4096_p5");
+    stage_case(random_scale(prime_value(5)));
+    queue_transform(0, 6, options, spare_transform);
+    wait_drained("tables");
+    require(completed_count == 5, "transforms of the table run missing");
+    check_registers("after the table run", ERROR_FRAMING, 21);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    reset_core_model();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    read_index();
+
+    // first reset
+    repeat (10) @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    wait_core(4);
+    @(negedge clk_core);
+    release_core_reset();
+    wait_core(4);
+    checks_armed = 1'b1;
+    wait_fabric(3);
+
+    case (test_name)
+      "workload":        run_workload();
+      "keystream":       run_keystream();
+      "lone":            run_lone();
+      "size1024":        run_size1024();
+      "inverse":         run_inverse();
+      "mixed":           run_mixed();
+      "backpressure":    run_backpressure();
+      "reset_core":      run_reset_core();
+      "reset_fabric":    run_reset_fabric();
+      "resets_together": run_resets_together();
+      "ahb":             run_ahb();
+      "tables":          run_tables();
+      default:           fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_core(20);
+    finish_run();
+  end
+
+endmodule
