@@ -332,7 +332,9 @@ port                dir   width function
 ``cmd_op`` value 4 is pass 3 of a 4,096-point transform or pass 2 of a
 1,024-point one, the last pass, whose words go to the output port.
 ``feed_data`` is presented in the same cycle as the command that uses it (a
-pass-1 position or a twiddle write). The command
+pass-1 position or a twiddle write). In a cycle whose ``cmd_op`` is 0 the lane ignores
+``cmd_pos``, ``cmd_prime``, ``cmd_inverse``, ``cmd_size`` and ``cmd_set``, and
+the top may hold any value there. The command
 for position p presented in cycle n gives its transmitted word in cycle
 n + ``LANE_TX_LATENCY``, counted in cycles that are not stalled, and the
 crossbar station presents it to the receiving lane one cycle later. A twiddle
