@@ -22,6 +22,7 @@ module ntt_tb_keystream (
   logic         valid_history [HISTORY];
   logic [511:0] data_history  [HISTORY];
   int           history_depth = 0;
+  int           word;
 
   initial begin
     ks_in_valid      = 1'b0;
@@ -66,9 +67,15 @@ module ntt_tb_keystream (
           (valid_history[LATENCY] && ks_out_data !== data_history[LATENCY])) begin
         mismatches++;
         if (mismatches <= 5) begin
-          $display("BENCH FAIL key stream at core time %0t: valid %b data %h..., expected valid %b data %h...",
-                   $realtime, ks_out_valid, ks_out_data[511:448], valid_history[LATENCY],
-                   data_history[LATENCY][511:448]);
+          word = 0;
+          for (int index = 15; index >= 0; index--) begin
+            if (ks_out_data[32*index +: 32] !== data_history[LATENCY][32*index +: 32]) begin
+              word = index;
+            end
+          end
+          $display("BENCH FAIL key stream at core edge %0d: valid %b, expected %b, data word %0d %h, expected %h",
+                   checked_cycles + LATENCY, ks_out_valid, valid_history[LATENCY], word,
+                   ks_out_data[32*word +: 32], data_history[LATENCY][32*word +: 32]);
         end
       end else if (ks_out_valid) begin
         checked_beats++;

@@ -316,14 +316,11 @@ module ntt_tile_tb;
     done_model = 0;
   endfunction
 
-  // Pure helpers are kept out of line, which keeps the bench quick to build.
   function automatic logic [31:0] descriptor(int prime, bit inverse, int size);
-    /* verilator no_inline_task */
     return 32'(prime) | (32'(inverse) << 4) | ((size == 1024) ? 32'h100 : 32'h0);
   endfunction
 
   function automatic longint unsigned prime_value(int index);
-    /* verilator no_inline_task */
     case (index)
       0:       return 64'd134250497;
       1:       return 64'd134348801;
@@ -449,7 +446,6 @@ module ntt_tile_tb;
 
   function automatic logic [BEAT_BITS-1:0] scale_beat(logic [BEAT_BITS-1:0] beat,
                                                       longint unsigned scale, longint unsigned q);
-    /* verilator no_inline_task */
     logic [BEAT_BITS-1:0] result;
     longint unsigned      coefficient;
 
@@ -463,7 +459,6 @@ module ntt_tile_tb;
   function automatic logic [BEAT_BITS-1:0] multiply_beats(logic [BEAT_BITS-1:0] left,
                                                           logic [BEAT_BITS-1:0] right,
                                                           longint unsigned q);
-    /* verilator no_inline_task */
     logic [BEAT_BITS-1:0] result;
     longint unsigned      product;
 
@@ -476,7 +471,6 @@ module ntt_tile_tb;
 
   // Beat and bit offset of coefficient m in the port order.
   function automatic void port_position(int size, int m, output int beat, output int offset);
-    /* verilator no_inline_task */
     int lane;
     int half;
 
@@ -542,7 +536,6 @@ module ntt_tile_tb;
   endfunction
 
   function automatic send_options_t default_options();
-    /* verilator no_inline_task */
     send_options_t options;
 
     options.gap_percent  = 0;
@@ -570,7 +563,6 @@ module ntt_tile_tb;
   bit          load_pending [2]  = '{1'b0, 1'b0};
 
   function automatic logic [7:0] make_tag(bit first, bit kind, int set, int label);
-    /* verilator no_inline_task */
     return {first, kind, 1'(set), 5'(label)};
   endfunction
 
@@ -1022,7 +1014,6 @@ module ntt_tile_tb;
   function automatic ahb_request_t ahb_request(bit write, logic [31:0] address,
                                                logic [31:0] wdata = '0, logic [2:0] size = HSIZE_WORD,
                                                int idle = 0, bit select = 1'b1);
-    /* verilator no_inline_task */
     ahb_request_t request;
 
     request.write      = write;
@@ -1041,7 +1032,6 @@ module ntt_tile_tb;
 
   function automatic ahb_request_t expect_response(ahb_request_t request, int response, string what,
                                                    bit check_data = 1'b0, logic [31:0] expected = '0);
-    /* verilator no_inline_task */
     request.response   = response;
     request.what       = what;
     request.check_data = check_data;
@@ -1182,7 +1172,6 @@ module ntt_tile_tb;
   endtask
 
   function automatic string access_name(ahb_request_t request);
-    /* verilator no_inline_task */
     string name;
 
     name = $sformatf("read of %h, size %0d", request.address, request.size);
@@ -2168,6 +2157,115 @@ module ntt_tile_tb;
   // Run selection
   // --------------------------------------------------------------------------
 
+  // Each run has a process of its own, which keeps every process small
+  // enough to build quickly.
+  bit run_started  = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "keystream") begin
+      run_keystream();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lone") begin
+      run_lone();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "size1024") begin
+      run_size1024();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "inverse") begin
+      run_inverse();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "mixed") begin
+      run_mixed();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_fabric") begin
+      run_reset_fabric();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets_together") begin
+      run_resets_together();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "tables") begin
+      run_tables();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "keystream", "lone", "size1024", "inverse", "mixed", "backpressure", "reset_core", "reset_fabric", "resets_together", "ahb", "tables"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      run_finished = 1'b1;
+    end
+  end
+
   initial begin : main
     reset_core_model();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2185,21 +2283,8 @@ module ntt_tile_tb;
     checks_armed = 1'b1;
     wait_fabric(3);
 
-    case (test_name)
-      "workload":        run_workload();
-      "keystream":       run_keystream();
-      "lone":            run_lone();
-      "size1024":        run_size1024();
-      "inverse":         run_inverse();
-      "mixed":           run_mixed();
-      "backpressure":    run_backpressure();
-      "reset_core":      run_reset_core();
-      "reset_fabric":    run_reset_fabric();
-      "resets_together": run_resets_together();
-      "ahb":             run_ahb();
-      "tables":          run_tables();
-      default:           fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
 
     wait_core(20);
     finish_run();
