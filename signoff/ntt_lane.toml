@@ -46,6 +46,15 @@ driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 10
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_pos[8]"]
+reason = "a pass has at most 256 positions, so the top bit of the nine-bit position port is never set"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
