@@ -1251,7 +1251,7 @@ module ntt_tile_tb;
     wait (!ahb_busy);
   endtask
 
-  // Abandoned transfers pass, so a reset may cut this one short.
+  // A request without an expected response may be cut by a reset.
   task automatic ahb_do(ahb_request_t request, output ahb_response_t response);
     ahb_requests.delete();
     ahb_requests.push_back(request);
@@ -1341,14 +1341,22 @@ module ntt_tile_tb;
     end
   end
 
-  // slave idle from the first edge of a fabric reset
+  // slave idle in a fabric reset and between transfers
   bit fabric_reset_seen = 1'b0;
+  bit master_was_busy   = 1'b0;
 
+  // The master finishes at the edge that ends its last transfer, so the
+  // check between transfers waits one edge more.
   always @(posedge clk_fabric) begin
     if (fabric_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail("slave not idle with OKAY in a fabric reset");
     end
+    if (checks_armed && !master_was_busy && !ahb_busy && !fabric_reset_seen &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail("slave not ready with OKAY between transfers");
+    end
     fabric_reset_seen = (rst_fabric_n === 1'b0);
+    master_was_busy   = ahb_busy;
   end
 
   task automatic pulse_core_reset(int cycles);
@@ -1476,7 +1484,8 @@ module ntt_tile_tb;
     for (int index = 0; index < COUNT; index++) begin
       interval = last_in_cycle[transforms[index]] - paced_in_cycle[transforms[index]];
       require(interval == 255 - INPUT_BUFFER_BEATS,
-              $sformatf("transform %0d: beats %0d to 255 took %0d cycles", index, INPUT_BUFFER_BEATS, interval + 1));
+              $sformatf("transform %0d: beats %0d to 255 took %0d cycles, not %0d", index, INPUT_BUFFER_BEATS,
+                        interval + 1, 256 - INPUT_BUFFER_BEATS));
     end
 
     // The last transform has no pass 1 behind it and finishes early, so its
@@ -1517,9 +1526,10 @@ module ntt_tile_tb;
       wait_core(1);
     end
     wait_core(60);
+    require(!input_idle(), "second transform fully taken before the stall");
     taken_before = input_taken;
     wait_core(100);
-    require(input_taken - taken_before <= 4, "input still taken while the output was held");
+    require(input_taken - taken_before <= INPUT_BUFFER_BEATS, "input still taken while the output was held");
     ready_mode = READY_HIGH;
     wait_drained("keystream stall");
     require(completed_count == 2, "keystream transforms missing");
@@ -1552,8 +1562,8 @@ module ntt_tile_tb;
     stage_case(random_scale(prime_value(0)));
     queue_transform(0, 7, options, transform);
 
-    // Pass 2 runs from at least 256 to at most 512 cycles after pass 1
-    // starts, so a read there sees the set in use and one transform in flight.
+    // The last pass cannot start within 512 cycles of pass 1, so a read about
+    // 450 cycles in sees the set in use and one transform in flight.
     wait_input_beat(transform, 0);
     wait_core(440);
     reg_read(REG_STATUS, status);
@@ -1602,6 +1612,18 @@ module ntt_tile_tb;
   // Run: inverse
   // --------------------------------------------------------------------------
 
+  function automatic void check_monomial(int exponent);
+    int beat;
+    int offset;
+
+    port_position(4096, exponent, beat, offset);
+    for (int index = 0; index < 256; index++) begin
+      if (case_input[index] !== ((index == beat) ? (BEAT_BITS'(1) << offset) : '0)) begin
+        fail($sformatf("case %s is not X^%0d in the port order at beat %0d", current_case.name, exponent, index));
+      end
+    end
+  endfunction
+
   task automatic run_inverse();
     send_options_t   options;
     int              forward;
@@ -1624,11 +1646,13 @@ module ntt_tile_tb;
     stage_case(random_scale(q));
     queue_transform(1, 10, options, spare_transform);
 
-    // negacyclic product of X^4095 and X
+    // negacyclic product of X^4095 and X, placed by the port order
     read_case("prod_left");
+    check_monomial(4095);
     stage_case(1);
     queue_transform(0, 11, options, left);
     read_case("prod_right");
+    check_monomial(1);
     stage_case(1);
     queue_transform(0, 12, options, right);
 
@@ -1675,7 +1699,7 @@ module ntt_tile_tb;
       // Loads queue behind the transforms still in flight on the same set.
       load_set(0, set0_cases[round]);
       load_set(1, set1_cases[round]);
-      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      for (int copy = 0; copy < 2; copy++) begin
         read_case(set0_cases[round]);
         stage_case(random_scale(prime_value(current_case.prime)));
         queue_transform(0, label, options, spare_transform);
