@@ -22,7 +22,7 @@ module ntt_tb_keystream (
   logic         valid_history [HISTORY];
   logic [511:0] data_history  [HISTORY];
   int           history_depth = 0;
-  int           word;
+  int           differing_word;
 
   initial begin
     ks_in_valid      = 1'b0;
@@ -67,15 +67,15 @@ module ntt_tb_keystream (
           (valid_history[LATENCY] && ks_out_data !== data_history[LATENCY])) begin
         mismatches++;
         if (mismatches <= 5) begin
-          word = 0;
+          differing_word = 0;
           for (int index = 15; index >= 0; index--) begin
             if (ks_out_data[32*index +: 32] !== data_history[LATENCY][32*index +: 32]) begin
-              word = index;
+              differing_word = index;
             end
           end
           $display("BENCH FAIL key stream at core edge %0d: valid %b, expected %b, data word %0d %h, expected %h",
-                   checked_cycles + LATENCY, ks_out_valid, valid_history[LATENCY], word,
-                   ks_out_data[32*word +: 32], data_history[LATENCY][32*word +: 32]);
+                   checked_cycles + LATENCY, ks_out_valid, valid_history[LATENCY], differing_word,
+                   ks_out_data[32*differing_word +: 32], data_history[LATENCY][32*differing_word +: 32]);
         end
       end else if (ks_out_valid) begin
         checked_beats++;
