@@ -404,14 +404,15 @@ key stream                      not affected
 =============================== ==========================================================
 
 A NONSEQ or SEQ transfer whose address phase is sampled at a fabric edge from
-the second after ``rst_core_n`` falls up to, but not including, the second
-after it rises ends with an immediate ERROR response. This holds for every
+the second after ``rst_core_n`` falls up to and including the second after it
+rises ends with an ERROR response, immediate from the third edge after the
+fall. This holds for every
 offset, ``ID`` included. A transfer that has not ended by the second fabric
 edge after the fall, and so is still in its data phase after it, ends with
 ERROR too, and it has no
 effect after the reset, so every register reads its reset value until it is
-written again. A transfer sampled at the second fabric edge after the rise is
-taken.
+written again. A transfer sampled at the third fabric edge after the rise is
+taken, because the slave sees the reset through a two-flop synchronizer.
 
 6.3 Fabric reset alone
 ----------------------

@@ -520,6 +520,23 @@ the west strip and one in the east strip, to ``ks_out_valid`` and
 ``ks_out_data``. The stations have no reset and no clock gate, so the stream
 passes unchanged, exactly two cycles late, through any core reset or stall.
 
+5.9 Latency
+-----------
+
+Every lane operation takes ``LANE_TX_LATENCY`` = 52 cycles from its command to
+the transmit pins. A word then needs four edges to reach its bank (crossbar
+station, receive station, bank write register, SRAM), five from the pair
+buffer's output register, and a read reaches its bank two edges after its
+command. A pass that reads a bank can therefore start ``PASS_GAP`` = 52 + 4 - 2
++ 1 = 55 cycles after the last position of the pass that wrote it.
+
+A lone 4,096-point transform, with its beats offered on every cycle and the
+output ready, gives its first output beat 678 cycles after its first beat is
+taken: 2 x (255 + 55) + 52 cycles through the passes and 6 cycles through the
+input and output stations. The transform is only correct at this latency if
+every word reaches its bank within the five edges above, so the lone
+transform is the test of the bank latency of section 4.6.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -545,7 +562,8 @@ every transform in flight, invalidates both table sets, clears ``ERROR``,
 ``ERROR_LABEL`` and ``DONE_COUNT`` and sets the descriptor registers to zero.
 While it lasts, ``coef_in_ready`` and ``coef_out_valid`` are low and every
 AHB-Lite transfer ends with an ERROR response, from the second fabric edge
-after ``rst_core_n`` falls to the second fabric edge after it rises. After it,
+after ``rst_core_n`` falls up to and including the second fabric edge after it
+rises, each bound one edge later where the change comes close before an edge. After it,
 the input station discards beats up to the first beat with the first mark. The
 key stream is not affected.
 

@@ -26,10 +26,8 @@ module ntt_tile_tb;
   localparam int RUN_CYCLE_LIMIT        = 30000;
   localparam int PROGRESS_CYCLE_LIMIT   = 3000;
 
-  // Three passes, two bank drains of 110 cycles and the lane latency of 100
-  // give 832 cycles, and the stations at either edge add a few more. The
-  // specification states no bound of its own yet.
-  localparam int LONE_LATENCY_LIMIT = 850;
+  // First input beat taken to first output beat of a lone transform.
+  localparam int LONE_LATENCY_LIMIT = 678;
 
   // --------------------------------------------------------------------------
   // Register map and bus codes
@@ -1374,14 +1372,14 @@ module ntt_tile_tb;
     repeat (cycles) @(posedge clk_fabric);
   endtask
 
-  // Returns where a transfer is sampled at the second fabric edge after the
+  // Returns where a transfer is sampled at the third fabric edge after the
   // core reset rises, the first that must be taken. A rise within 100 ps of
   // the first edge may be seen one edge late, and the transfer then goes to
-  // the third.
+  // the fourth.
   task automatic wait_core_reset_seen();
-    wait (fabric_cycle > rise_fabric);
+    wait (fabric_cycle > rise_fabric + 1);
     if (rise_margin < 0.1ns) begin
-      wait (fabric_cycle > rise_fabric + 1);
+      wait (fabric_cycle > rise_fabric + 2);
     end
   endtask
 
