@@ -491,9 +491,10 @@ the same edge. Read data of the SRAMs hold through a stall.
 ---------------------
 
 The registers sit in the core domain. AHB-Lite transfers reach them by a
-request and acknowledge handshake with wait states. Only word transfers to
-word-aligned addresses in the map are taken; every other transfer ends with an
-ERROR response. A transfer during a core reset ends at once with an ERROR
+request and acknowledge handshake with wait states. The slave decodes
+``ahb_haddr[11:0]`` within the 4 KB region that ``ahb_hsel`` selects. Only word
+transfers to word-aligned offsets in the map are taken; every other transfer
+ends with an ERROR response. A transfer during a core reset ends at once with an ERROR
 response.
 
 ========= =============== ====== ================================================================
