@@ -47,6 +47,12 @@ ci:
 	  FLOORPLAN_NETLIST=tests/cases/floorplan_bad_lane.v FLOORPLAN_CONFIG=tests/cases/floorplan_bad_lane.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; test $$? -eq 1)
 
+# Legal macros and connected supplies after global placement, and their
+# rejection of a bad lane
+	$(call ci_step,placed-lane,PLACED_LEVEL=lane openroad -no_init -no_splash -exit scripts/check_placed.tcl)
+	$(call ci_step,placed-rejects,PLACED_LEVEL=lane PLACED_DEF=tests/cases/floorplan_bad_lane.def \
+	  openroad -no_init -no_splash -exit scripts/check_placed.tcl; test $$? -eq 1)
+
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \
