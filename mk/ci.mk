@@ -3,10 +3,10 @@
 # Checks run on every landing
 # =============================================================================
 
-.PHONY: ci
+.PHONY: ci ci-sources ci-layout
 
 CI_DIR    := build/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 # $(call ci_step,name,command): runs the command with its output in a log,
 # and records PASS or FAIL for it, so that every step runs whatever failed.
@@ -21,15 +21,24 @@ define ci_step
 	fi
 endef
 
+# The sources' sign-off and the layout checks run side by side, since the
+# mutants take most of the sign-off's time and the layout uses four threads.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j2 ci-sources ci-layout
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Sign-off of the sources
+ci-sources:
 	$(call ci_step,signoff-lane,signoff run signoff/ntt_lane.toml --only $(CI_CHECKS) --out build/signoff-ci-lane)
 	$(call ci_step,signoff-tile,signoff run signoff/ntt_tile.toml --only $(CI_CHECKS) --out build/signoff-ci-tile)
 
 # Lane flow through global placement
+ci-layout:
 	$(call ci_step,gpl-lane,$(MAKE) --no-print-directory gpl-lane)
 	$(call ci_step,netlist-lane,$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist NETLIST_STAGE=3_3_place_gp)
@@ -52,11 +61,6 @@ ci:
 	$(call ci_step,placed-lane,PLACED_LEVEL=lane openroad -no_init -no_splash -exit scripts/check_placed.tcl)
 	$(call ci_step,placed-rejects,PLACED_LEVEL=lane PLACED_DEF=tests/cases/floorplan_bad_lane.def \
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl; test $$? -eq 1)
-
-	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); \
-	failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
 # Floorplan rules outside CI
