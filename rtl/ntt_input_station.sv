@@ -41,19 +41,41 @@ module ntt_input_station
   localparam int DEPTH = 4;
 
   // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  // These registers take every edge of the ungated core clock, because a
+  // beat can be taken during a stall. The ports drive nothing else.
+  logic                 port_valid;
+  logic                 port_ready;
+  logic [BEAT_BITS-1:0] port_data;
+  logic [TAG_BITS-1:0]  port_tag;
+
+  always_ff @(posedge clk_core) begin
+    port_valid <= coef_in_valid;
+    port_ready <= coef_in_ready;
+    port_data  <= coef_in_data;
+    port_tag   <= coef_in_tag;
+  end
+
+  // --------------------------------------------------------------------------
   // Beat buffer
   // --------------------------------------------------------------------------
 
   logic                         push;
   logic                         pop;
   logic                         discard;
+  logic [2:0]                   buffer_count;
   logic [2:0]                   count_next;
+  logic                         ready_idle;
+  logic                         ready_taken;
   logic [BEAT_BITS-1:0]         head_data;
   logic [TAG_BITS-1:0]          head_tag;
 
-  assign push       = coef_in_valid & coef_in_ready;
+  assign push       = port_valid & port_ready;
   assign pop        = take | discard;
-  assign count_next = beat_count + 3'(push) - 3'(pop);
+  assign beat_count = buffer_count + 3'(push);
+  assign count_next = beat_count - 3'(pop);
 
   ntt_beat_buffer #(
     .WIDTH (BEAT_BITS + TAG_BITS),
@@ -62,20 +84,27 @@ module ntt_input_station
     .clk        (clk_core),
     .reset      (reset),
     .push       (push),
-    .push_data  ({coef_in_tag, coef_in_data}),
+    .push_data  ({port_tag, port_data}),
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  ({head_tag, head_data}),
-    .count      (beat_count)
+    .count      (buffer_count)
   );
 
+  // Ready is registered both for a beat taken at the edge and for none, and
+  // the registered valid selects one. The beat in the port register then
+  // counts against the buffer without a port input reaching a ready flop.
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      coef_in_ready <= 1'b0;
+      ready_idle  <= 1'b0;
+      ready_taken <= 1'b0;
     end else begin
-      coef_in_ready <= count_next != 3'(DEPTH);
+      ready_idle  <= count_next != 3'(DEPTH);
+      ready_taken <= count_next < (coef_in_ready ? 3'(DEPTH - 1) : 3'(DEPTH));
     end
   end
+
+  assign coef_in_ready = port_valid ? ready_taken : ready_idle;
 
   assign head_first = head_tag[7];
   assign head_kind  = head_tag[6];
@@ -154,5 +183,8 @@ module ntt_input_station
 
   assert property (@(posedge clk_core) disable iff (reset !== 1'b0) !(take && discard))
     else $error("input beat both taken and discarded");
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) push |-> buffer_count != 3'(DEPTH))
+    else $error("input buffer overflow");
 
 endmodule

@@ -62,7 +62,8 @@ module ntt_output_station
 
   // The beat register holds through a stall, so it is pushed on unstalled
   // edges only to enter the buffer exactly once. Tags are held without the
-  // kind bit, which is 0 on every output beat.
+  // kind bit, which is 0 on every output beat. The port pop reaches only the
+  // control flags of the buffer's head slots and transform_done.
   logic                 push;
   logic                 pop;
   logic [3:0]           count;
@@ -104,5 +105,9 @@ module ntt_output_station
 
   assert property (@(posedge clk_core) disable iff (reset !== 1'b0) push |-> count != 4'(DEPTH))
     else $error("output buffer overflow");
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+                   coef_out_valid && !coef_out_ready |=> coef_out_valid && $stable(coef_out_data) && $stable(coef_out_tag))
+    else $error("output beat changed before it was taken");
 
 endmodule

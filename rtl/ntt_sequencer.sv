@@ -160,8 +160,9 @@ module ntt_sequencer
 
   assign head_size = bound_size[head_set];
 
-  // Pass 1 starts only with three beats buffered, so the stall raised
-  // once it runs arrives before the buffer can run dry.
+  // Pass 1 starts only with three beats held, the one in the input port
+  // register included, so the stall raised once it runs arrives before the
+  // buffer can run dry.
   assign new_ready = between_items & head_valid & head_first & !head_kind
                    & set_valid[head_set]
                    & (beat_count >= BEATS_AHEAD)
