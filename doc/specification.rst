@@ -384,16 +384,27 @@ chains and chain 107 its fabric chain.
 5.2 Units
 ---------
 
-========================= ========= =====================================================
+The units of the top are placed as follows.
+
+========================= ========= =======================================================================
 unit                      place     function
-========================= ========= =====================================================
-input station             north     4-beat input buffer, framing, lane slices, twiddle routing
+========================= ========= =======================================================================
+input station             north     port register, 4-beat input buffer, framing, lane slices, twiddle routing
 output station            north     joins the lanes' last-pass words with the tag, 8-beat buffer
 crossbar                  centre    eight 8:1 multiplexers on the position, one registered station
 pass sequencer            centre    pass choice, positions, contexts, table sets, stall
 control registers         south     AHB-Lite slave on the fabric clock, registers in the core domain
 key-stream stations       west/east two registered stations of 512 bits and valid
-========================= ========= =====================================================
+========================= ========= =======================================================================
+
+Every register-file input port drives a single register of the input station,
+clocked on every core edge, and the beat enters the input buffer from there
+one edge later. Both buffers end in two head slots that are read in turn by a
+registered pointer. ``coef_out_data`` and ``coef_out_tag`` leave through one
+2:1 multiplexer after a register, ``coef_out_valid`` leaves a register, and
+``coef_in_ready`` leaves a 2:1 multiplexer selected by the registered
+``coef_in_valid``. ``coef_out_ready`` reaches only the slot flags, the read
+pointer and the done flag of the output station.
 
 5.3 Tags and framing
 --------------------
@@ -479,13 +490,22 @@ transform completes every 768 cycles.
 ---------
 
 One stall holds the whole datapath, every lane and every station of the top.
-The sequencer computes it from the input buffer (fewer than three beats, or
-fewer than the beats left in the transform if that is less, while a pass 1 runs
-or is about to start) and the output buffer (five beats or more).
-The top registers it once and drives ``cmd_stall``, and the lanes register it
-at their edge, so the top passes its own copy through a second register. Both
-copies drive the clock gates, so every datapath register and SRAM clock misses
-the same edge. Read data of the SRAMs hold through a stall.
+The sequencer raises it while a pass 1 runs or is about to start and fewer
+than three beats are held at the input, or fewer than the beats left in the
+transform if that is less. The beat in the input port register counts with
+those in the input buffer. It also raises it while the output buffer holds
+five beats or more. The top registers it once and drives ``cmd_stall``, and
+the lanes register it at their edge, so the top passes its own copy through a
+second register. Both copies drive the clock gates, so every datapath register
+and SRAM clock misses the same edge. Read data of the SRAMs hold through a
+stall.
+
+The counts seen before core edge n decide whether the datapath takes edge
+n + 2, and it can take a beat at each of the edges n, n + 1 and n + 2
+meanwhile. Three beats held before edge n cover these edges, because a beat
+in the port register reaches the buffer at edge n and can be taken from edge
+n + 1. An output buffer of at most four beats before edge n holds at most
+4 + 3 = 7 after edge n + 2, one fewer than its eight entries.
 
 5.7 Control registers
 ---------------------
