@@ -6,7 +6,7 @@
 .PHONY: ci ci-sources ci-layout
 
 CI_DIR    := build/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # $(call ci_step,name,command): runs the command with its output in a log,
 # and records PASS or FAIL for it, so that every step runs whatever failed.
