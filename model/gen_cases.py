@@ -125,6 +125,17 @@ def build_cases():
     expected = np.zeros(4096, dtype=np.int64)
     expected[0] = prime.q - 1
     assert np.array_equal(product.expected, expected)
+
+    # Inverse 4,096 points on the other primes
+    for index in (1, 2, 3, 4, 5):
+        forward_case = next(case for case in cases if case.name == f"fwd4096_p{index}")
+        add(f"inv4096_p{index}", PRIME_SET[index], 4096, 1, forward_case.expected)
+
+    # Round trips of 1,024 points on the other primes
+    for index in (0, 1, 2, 3, 4):
+        prime = PRIME_SET[index]
+        forward_case = add(f"fwd1024_p{index}", prime, 1024, 0, random_values(rng, prime, 1024))
+        add(f"inv1024_p{index}", prime, 1024, 1, forward_case.expected)
     return cases
 
 
