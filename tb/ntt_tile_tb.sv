@@ -1601,8 +1601,20 @@ module ntt_tile_tb;
     wait_transform_done(forward);
     stage_round_trip(forward);
     queue_transform(1, 7, options, spare_transform);
+
+    // both directions on the other primes
+    for (int prime = 0; prime < 5; prime++) begin
+      load_set(0, $sformatf("fwd1024_p%0d", prime));
+      load_set(1, $sformatf("inv1024_p%0d", prime));
+      read_case($sformatf("fwd1024_p%0d", prime));
+      stage_case(random_scale(prime_value(prime)));
+      queue_transform(0, 8 + 2 * prime, options, spare_transform);
+      read_case($sformatf("inv1024_p%0d", prime));
+      stage_case(random_scale(prime_value(prime)));
+      queue_transform(1, 9 + 2 * prime, options, spare_transform);
+    end
     wait_drained("size1024");
-    require(completed_count == 5, "1,024-point transforms missing");
+    require(completed_count == 15, "1,024-point transforms missing");
     check_registers("after the 1,024-point transforms", 0, 0);
   endtask
 
@@ -1675,8 +1687,15 @@ module ntt_tile_tb;
     end
     queue_transform(1, 14, options, spare_transform);
 
+    // inverse on the other primes
+    for (int prime = 1; prime < 6; prime++) begin
+      load_set(prime % 2, $sformatf("inv4096_p%0d", prime));
+      stage_case(random_scale(prime_value(prime)));
+      queue_transform(prime % 2, 14 + prime, options, spare_transform);
+    end
+
     wait_drained("inverse");
-    require(completed_count == 6, "inverse transforms missing");
+    require(completed_count == 11, "inverse transforms missing");
     check_registers("after the inverse transforms", 0, 0);
   endtask
 
@@ -1773,6 +1792,26 @@ module ntt_tile_tb;
   // Run: reset_core
   // --------------------------------------------------------------------------
 
+  // A checked transform, then a core reset a given number of cycles after the
+  // first beat of the next one is taken.
+  task automatic reset_after_transform(string name, int set, int label, int delay);
+    send_options_t options;
+    int            checked;
+    int            victim;
+
+    options = default_options();
+    load_set(set, name);
+    stage_case(random_scale(prime_value(current_case.prime)));
+    queue_transform(set, label, options, checked);
+    wait_transform_done(checked);
+    stage_case(random_scale(prime_value(current_case.prime)));
+    queue_transform(set, label + 1, options, victim);
+    wait_input_beat(victim, 0);
+    wait_core(delay);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_reset_seen();
+  endtask
+
   task automatic run_reset_core();
     send_options_t options;
     int            first;
@@ -1822,6 +1861,16 @@ module ntt_tile_tb;
     wait_core_reset_seen();
     wait_core(200);
     check_registers("after a core reset in mid-output", 0, 0);
+
+    // Pass 1 words of 1,024 points leave the pair buffers from about 57 cycles
+    // after the first beat, and pass 2 words of 4,096 points from about 370,
+    // so these resets fall with exchange words in flight. The 16 successive
+    // delays meet every position of a slot.
+    for (int offset = 0; offset < 16; offset++) begin
+      reset_after_transform("fwd1024_p5", 1, 2 * offset, 60 + offset);
+    end
+    reset_after_transform("fwd4096_p3", 0, 20, 405);
+    reset_after_transform("fwd4096_p3", 0, 22, 418);
 
     // later transforms
     load_set(0, "fwd4096_p3");
