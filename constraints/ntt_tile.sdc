@@ -129,6 +129,13 @@ set_output_delay {*}$fabric_edge -min 0                   [get_ports {scan_out[1
 # the fabric chain and clock gates are left to the shift mode, which holds it.
 if {![info exists scan_enable_held]} {
   set_false_path -from [get_ports scan_en] -to [get_clocks clk_fabric]
+
+  # The scan enable changes only while the clocks run at the 10 ns shift
+  # period, so its setup gets the core cycles that fit in one shift period,
+  # and its hold check stays on the launch edge.
+  set shift_cycles [expr {int(10000 / $core_period)}]
+  set_multicycle_path -setup $shift_cycles              -from [get_ports scan_en]
+  set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------
