@@ -103,7 +103,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sum
 gpl-lane: $(LANE_RESULTS)/3_3_place_gp.def
 
 $(LANE_STAMPS)/gpl.sum: $(LANE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_INPUTS))
+	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_PLACE_INPUTS))
 
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/gpl.sum
 	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -112,7 +112,7 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/gpl.sum
 place-lane: $(LANE_RESULTS)/3_place.def
 
 $(LANE_STAMPS)/place.sum: $(LANE_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_PLACE_INPUTS))
+	$(call stamp,$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_PLACE_INPUTS))
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sum
 	$(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -192,7 +192,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sum
 gpl-tile: $(TILE_RESULTS)/3_3_place_gp.def
 
 $(TILE_STAMPS)/gpl.sum: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS))
+	$(call stamp,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_PLACE_INPUTS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/gpl.sum
 	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -201,7 +201,7 @@ $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/gpl.sum
 place-tile: $(TILE_RESULTS)/3_place.def
 
 $(TILE_STAMPS)/place.sum: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_PLACE_INPUTS))
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_PLACE_INPUTS))
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sum
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -13,3 +13,7 @@ export CORNERS       = slow fast
 # list after the design, so it is overridden here.
 SCAN_DONT_USE = DFFHQx4* DFFLQx4* DFFASRHQNx1*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(SCAN_DONT_USE)
+
+# The floorplan stage no longer sees SDC_FILE, and the scan swap reads the
+# constraints again under this name.
+export FLOW_SDC_FILE = $(SDC_FILE)

@@ -55,3 +55,11 @@ if {[llength $left_over]} {
   error "scan_swap: [llength $left_over] storage cells have no scan twin, such as [lrange $left_over 0 4]"
 }
 puts "Scan swap: $swapped flops now scan flops"
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Exceptions that named the old flops or their pins went with them, so the
+# constraints are read again on the rebuilt netlist before they are saved.
+read_sdc $::env(FLOW_SDC_FILE)
