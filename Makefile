@@ -19,6 +19,9 @@ PYTHON       ?= python3
 # Sources
 # -----------------------------------------------------------------------------
 
+# Runs land in build/ unless BUILD_DIR names a folder of their own.
+BUILD_DIR ?= build
+
 RTL_DIR   := rtl
 PACKAGES  := $(RTL_DIR)/ntt_pkg.sv $(filter-out $(RTL_DIR)/ntt_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -58,14 +61,14 @@ FORCE:
 # Lane
 # -----------------------------------------------------------------------------
 
-LANE_DIR     := build/ntt_lane
+LANE_DIR     := $(BUILD_DIR)/ntt_lane
 LANE_RESULTS := $(LANE_DIR)/results/asap7/ntt_lane/base
 LANE_STAMPS  := $(LANE_DIR)/stamps
 LANE_NETLIST := $(LANE_DIR)/synth/ntt_lane.v
 LANE_CONFIG  := flow/ntt_lane/config.mk
 
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) \
+            DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(abspath $(LANE_DIR)) \
             SDC_FILE=$(abspath $(LANE_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
 LANE_FLOORPLAN_INPUTS := $(LANE_NETLIST) $(LANE_SDC) $(LANE_CONFIG) flow/common.mk tools/flow.mk \
@@ -73,7 +76,8 @@ LANE_FLOORPLAN_INPUTS := $(LANE_NETLIST) $(LANE_SDC) $(LANE_CONFIG) flow/common.
                          flow/scripts/lane_macros.tcl flow/scripts/tapcell.tcl \
                          flow/scripts/lane_pdn.tcl
 LANE_PLACE_INPUTS     := $(LANE_CONFIG) flow/common.mk tools/flow.mk \
-                         flow/scripts/scan_stitch.tcl flow/scripts/lane_pins.tcl
+                         flow/scripts/scan_stitch.tcl flow/scripts/lane_pins.tcl \
+                         flow/scripts/place_repair.tcl
 
 # Synthesis
 synth-lane: $(LANE_NETLIST)
@@ -147,14 +151,15 @@ $(LANE_ABSTRACT) &: $(LANE_STAMPS)/abstract.sum
 # Tile
 # -----------------------------------------------------------------------------
 
-TILE_DIR     := build/ntt_tile
+TILE_DIR     := $(BUILD_DIR)/ntt_tile
 TILE_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/base
 TILE_STAMPS  := $(TILE_DIR)/stamps
 TILE_NETLIST := $(TILE_DIR)/synth/ntt_tile.v
 TILE_CONFIG  := flow/ntt_tile/config.mk
 
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) \
+            DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_DIR)) \
+            LANE_VIEWS=$(abspath $(LANE_RESULTS)) \
             SDC_FILE=$(abspath $(TILE_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
 TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.mk tools/flow.mk \
@@ -162,7 +167,8 @@ TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.
                          flow/scripts/scan_swap.tcl flow/scripts/tile_lanes.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl
 TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk \
-                         flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl
+                         flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl \
+                         flow/scripts/place_repair.tcl
 
 # Synthesis, with the lane as a black box
 synth-tile: $(TILE_NETLIST)

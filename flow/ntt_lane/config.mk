@@ -69,6 +69,8 @@ export PIN_CLUSTER                   = 27.0
 export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/lane_pins.tcl
 export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
 
+export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
+
 # -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------

@@ -64,6 +64,8 @@ export CLOCK_PIN_SPAN                = 10.0
 export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/tile_pins.tcl
 export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
 
+export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
+
 # -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------

@@ -39,6 +39,27 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
 
+# Standard cells of each threshold voltage, by count and by area
+set vt_cells [dict create]
+set vt_area  [dict create]
+set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+    continue
+  }
+  dict incr vt_cells ${vt}VT
+  dict incr vt_area  ${vt}VT [expr {[$master getWidth] * [$master getHeight]}]
+}
+set total_cells [tcl::mathop::+ {*}[dict values $vt_cells]]
+set total_area  [tcl::mathop::+ {*}[dict values $vt_area]]
+puts "Threshold voltage     cells   share   area (um2)   share"
+dict for {vt count} $vt_cells {
+  set area [dict get $vt_area $vt]
+  puts [format "%-16s %10d %6.1f%% %12.1f %6.1f%%" $vt $count [expr {100.0 * $count / $total_cells}] \
+          [expr {double($area) / $dbu / $dbu}] [expr {100.0 * $area / $total_area}]]
+}
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
