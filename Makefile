@@ -168,7 +168,7 @@ TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.
                          flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl
 TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk \
                          flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl \
-                         flow/scripts/place_repair.tcl
+                         flow/scripts/tile_stations.tcl flow/scripts/place_repair.tcl
 
 # Synthesis, with the lane as a black box
 synth-tile: $(TILE_NETLIST)

@@ -56,6 +56,9 @@ export PDN_TCL             = $(SCRIPTS)/tile_pdn.tcl
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+export STATIONS                      ?= register_file key_in key_out
+export KEY_STREAM_REPEATER           = BUFx4f_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(SCRIPTS)/tile_stations.tcl
 export SCAN_CHAINS                   = {clk_core 96 11} {clk_fabric 107 1}
 export SCAN_MAX_LENGTH               = 1000
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl

@@ -39,8 +39,8 @@ set span   [expr {$::env(CLOCK_PIN_SPAN) / 2}]
 set_io_pin_constraint -pin_names clk_core \
   -region bottom:[expr {$middle - $span}]-[expr {$middle + $span}]
 
-set_io_pin_constraint -pin_names [dict get $edges north] -region top:*
-set_io_pin_constraint -pin_names [dict get $edges west]  -region left:*
-set_io_pin_constraint -pin_names [dict get $edges east]  -region right:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $edges south] clk_core] \
   -region bottom:*
+
+# The register-file and key-stream pins were placed with their stations
+# before global placement.
