@@ -19,19 +19,26 @@ kept. No level has been routed, so no DRC count exists yet.
 
 The runs are listed in the following table. Slacks and totals are in ps, area
 in um2 (standard cells and macros), and cells count taps, buffers and macros.
+The SLVT share is that of the standard cells.
 
-========================= ========== ======== ========== ====== ========= ==== ======= =======
-run                       stage      WNS      TNS        hold   overflow  DRC  area    cells
-========================= ========== ======== ========== ====== ========= ==== ======= =======
-``lane_place``            placement  -48.6    -48.6      +0.8   1         --   10,046  41,251
-``tile_place``            placement  -369.7   -1,032,368 +0.4   7         --   157,116 52,065
-``tile_stations`` north   placement  -1,458.2 -2,751,053 --     1,118,021 --   158,991 65,676
-``tile_stations`` W and E placement  -441.4   -912,851   +0.5   4         --   157,540 54,261
-========================= ========== ======== ========== ====== ========= ==== ======= =======
+=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
+run                         stage      WNS      TNS        hold   overflow  DRC  area    cells   SLVT
+=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
+``lane_place``              placement  -48.6    -48.6      +0.8   1         --   10,046  41,251  7.4%
+``lane_repair``             placement  +48.4    0.0        +0.8   2         --   10,041  41,064  9.7%
+``tile_place``              placement  -369.7   -1,032,368 +0.4   7         --   157,116 52,065  6.7%
+``tile_stations`` north     placement  -1,458.2 -2,751,053 --     1,118,021 --   158,991 65,676  --
+``tile_stations`` W and E   placement  -441.4   -912,851   +0.5   4         --   157,540 54,261  --
+``tile_scan_enable``        placement  +27.4    0.0        +1.6   530       --   157,121 52,348  2.9%
+``tile_key_stream``         placement  +36.6    0.0        +2.9   5         --   157,322 51,511  3.1%
+``tile_ports``              placement  +9.9     0.0        +0.8   2,231     --   157,556 46,920  3.7%
+=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
 
-The two station rows are trials whose settings were dropped. The records are
-``lane_place.rst``, ``tile_place.rst``, ``tile_stations.rst`` and
-``scan_swap.rst``, and the pictures of the placed levels are in ``images``.
+The station rows are trials whose settings were dropped. The tile runs up to
+``tile_key_stream`` took the RTL from before the register-file port
+registers, and ``tile_ports`` is the placement of the current RTL. Each run
+has a record of its own under its name, beside that of the scan swap, and
+the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
 
 2 Run times
 ===========
@@ -42,11 +49,11 @@ following table.
 =============== ====== ======
 target          lane   tile
 =============== ====== ======
-synthesis       18 s   3 s
-floorplan       35 s   16 s
-gpl             34 s   23 s
-place           12 s   14 s
-report          7 s    10 s
-abstract        6 s    --
-picture         2 s    7 s
+synthesis       17 s   3 s
+floorplan       14 s   15 s
+gpl             21 s   54 s
+place           22 s   27 s
+report          8 s    22 s
+abstract        12 s   --
+picture         3 s    5 s
 =============== ====== ======
