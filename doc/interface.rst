@@ -167,6 +167,8 @@ bits   field     value
 4:0    label     label of the transform's first input beat
 ====== ========= =============================================================
 
+While ``coef_out_valid`` is low, ``coef_out_tag`` is zero.
+
 3.4 Items
 ---------
 

@@ -87,7 +87,9 @@ module ntt_output_station
     .count      (count)
   );
 
-  assign coef_out_tag = {head_tag[6], 1'b0, head_tag[5:0]};
+  // The head slots hold no reset, so the tag is forced to zero while no beat
+  // is valid, to give the port a known value from reset on.
+  assign coef_out_tag = {head_tag[6], 1'b0, head_tag[5:0]} & {TAG_BITS{coef_out_valid}};
   assign output_high  = count >= HIGH_MARK;
 
   // Registered to keep the port handshake out of the count adder
