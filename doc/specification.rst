@@ -449,7 +449,8 @@ station discards beats up to the first beat with the first mark, without an
 error.
 
 The output tag has first (bit 7) on the first beat of each transform's output,
-kind 0 (bit 6), the transform's set (bit 5) and label (bits 4:0).
+kind 0 (bit 6), the transform's set (bit 5) and label (bits 4:0). It is zero
+while no output beat is valid.
 
 5.4 Contexts and table sets
 ---------------------------
@@ -594,3 +595,29 @@ take effect there. The slave starts no new request in the core domain before
 the acknowledge of the abandoned one has returned, so a transfer in the first
 cycle after the reset is taken, with wait states. Core registers, passes and
 the coefficient ports are not affected.
+
+7 Size
+======
+
+The planned sizes were estimates until the first synthesis, which corrected
+them as listed in the following table. The coefficients per lane per cycle stay
+at two, because one would take 1,536 cycles for a 4,096-point transform.
+
+============================================ ================ ==============
+item                                         planned          synthesized
+============================================ ================ ==============
+lane: Montgomery multipliers                 six, 19,500 to   eight, 23,840
+                                             29,400
+lane: engine stages, pair buffer, weights    about 7,000      13,210
+lane: control, exchange, stations            about 5,000      860
+lane, total                                  about 28,000     38,396
+top, own cells                               about 17,000     21,256
+tile: 8 lanes and the top                    about 241,000    328,424
+============================================ ================ ==============
+
+The lane holds eight multipliers, not six, because the negacyclic weights of
+the last pass of an inverse transform need two after the engine. The totals
+are those of the flow's synthesis in runs ``lane_repair`` and ``tile_ports``,
+before scan, the clock tree and repair. The lane's breakdown comes from a
+synthesis that kept its hierarchy, whose total is 0.4% smaller. The locked
+ceilings of 56,000 and 34,000 cells hold both levels.
