@@ -619,5 +619,6 @@ The lane holds eight multipliers, not six, because the negacyclic weights of
 the last pass of an inverse transform need two after the engine. The totals
 are those of the flow's synthesis in runs ``lane_repair`` and ``tile_ports``,
 before scan, the clock tree and repair. The lane's breakdown comes from a
-synthesis that kept its hierarchy, whose total is 0.4% smaller. The locked
+synthesis that kept its hierarchy, whose total of 37,910 cells is 1.3% below
+the flat one. The locked
 ceilings of 56,000 and 34,000 cells hold both levels.
