@@ -264,3 +264,5 @@ model:
 
 include mk/ci.mk
 include mk/checks.mk
+include mk/backend_lane.mk
+include mk/backend_tile.mk
