@@ -67,7 +67,7 @@ LANE_STAMPS  := $(LANE_DIR)/stamps
 LANE_NETLIST := $(LANE_DIR)/synth/ntt_lane.v
 LANE_CONFIG  := flow/ntt_lane/config.mk
 
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(abspath $(LANE_DIR)) \
             SDC_FILE=$(abspath $(LANE_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -157,7 +157,7 @@ TILE_STAMPS  := $(TILE_DIR)/stamps
 TILE_NETLIST := $(TILE_DIR)/synth/ntt_tile.v
 TILE_CONFIG  := flow/ntt_tile/config.mk
 
-TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_DIR)) \
             LANE_VIEWS=$(abspath $(LANE_RESULTS)) \
             SDC_FILE=$(abspath $(TILE_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)

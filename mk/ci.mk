@@ -39,7 +39,7 @@ ci-sources:
 
 # Lane flow through global placement
 ci-layout:
-	$(call ci_step,gpl-lane,$(MAKE) --no-print-directory gpl-lane)
+	$(call ci_step,gpl-lane,$(MAKE) -j1 --no-print-directory gpl-lane)
 	$(call ci_step,netlist-lane,$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist NETLIST_STAGE=3_3_place_gp)
 	$(call ci_step,equiv-lane,tools/equiv.sh $(LANE_RESULTS)/3_3_place_gp.v $(LANE_DIR)/equiv)
@@ -47,7 +47,7 @@ ci-layout:
 # Early sign-off of the constraints
 	$(call ci_step,early-lane,signoff run signoff/ntt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def \
 	  --out build/signoff-early-lane)
-	$(call ci_step,synth-tile,$(MAKE) --no-print-directory synth-tile)
+	$(call ci_step,synth-tile,$(MAKE) -j1 --no-print-directory synth-tile)
 	$(call ci_step,early-tile,signoff run signoff/ntt_tile.toml --early $(TILE_NETLIST) --out build/signoff-early-tile)
 
 # Floorplan and scan rules, and their rejection of a bad lane
