@@ -2,3 +2,86 @@
 # backend_lane.mk
 # Clock tree, routing and GDS of the lane
 # =============================================================================
+
+.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane picture-lane-route
+
+# The stages after placement run on eight threads.
+LANE_BACKEND_FLOW = $(LANE_FLOW) NUM_CORES=8
+
+LANE_CTS_INPUTS   := $(LANE_CONFIG) flow/common.mk tools/flow.mk \
+                     flow/scripts/lane_cts_prepare.tcl flow/scripts/lane_cts_repair.tcl
+LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/lane_route_layers.tcl
+LANE_VIEWS        := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_STAMPS)/cts.sum: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_CTS_INPUTS))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sum
+	$(LANE_BACKEND_FLOW) do-cts
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+route-lane: $(LANE_RESULTS)/6_final.def
+
+$(LANE_STAMPS)/route.sum: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_ROUTE_INPUTS))
+
+# Global route with its repairs, detailed route and fill cells
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sum
+	$(LANE_BACKEND_FLOW) do-route
+
+# Density fill, final database, DEF and netlist
+$(LANE_RESULTS)/6_final.def: $(LANE_RESULTS)/5_route.odb
+	$(LANE_BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+gds-lane: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def flow/scripts/gds_pins.py
+	$(LANE_BACKEND_FLOW) do-gds
+	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py
+
+# -----------------------------------------------------------------------------
+# Views for the tile
+# -----------------------------------------------------------------------------
+
+views-lane: $(LANE_STAMPS)/views.done
+
+$(LANE_STAMPS)/views.sum: $(LANE_RESULTS)/6_final.def FORCE
+	$(call stamp,$(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_views.tcl)
+
+# One session a corner, because a session with several corners loaded
+# writes the slow clock-to-output into every view. The routed views take
+# the names of the placed abstract, which they replace.
+$(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.sum
+	$(foreach corner,$(LANE_CORNERS),$(LANE_BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) &&) true
+	ls $(LANE_VIEWS) > $@
+
+# -----------------------------------------------------------------------------
+# Picture and sign-off
+# -----------------------------------------------------------------------------
+
+$(PICTURE_DIR)/ntt_lane_route.png: PICTURE_PIXELS := 1000
+
+picture-lane-route: $(PICTURE_DIR)/ntt_lane_route.png
+
+$(PICTURE_DIR)/ntt_lane_route.png: $(LANE_RESULTS)/6_final.def flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	  DEF_STAGE=6_final PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=$(PICTURE_PIXELS)
+
+signoff-lane: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/views.done
+	signoff run signoff/ntt_lane.toml --out build/signoff/ntt_lane

@@ -78,3 +78,23 @@ export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Slew is aimed at the slow corner, below the 60 ps that sign-off allows at
+# the typical one.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -max_slew 50 -max_skew 25
+export PRE_CTS_TCL            = $(SCRIPTS)/lane_cts_prepare.tcl
+export POST_CTS_TCL           = $(SCRIPTS)/lane_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(SCRIPTS)/lane_route_layers.tcl
+export SKIP_REPORT_METRICS    = 1
