@@ -15,7 +15,10 @@ placement by the top-level Makefile, four threads a run. Timing is read at
 placement with ideal clocks, 5% derates and the uncertainties of the
 constraints. Setup is taken at the slow corner and hold at the fast corner.
 Overflow comes from a trial global route of the placed cells, which is not
-kept. No level has been routed, so no DRC count exists yet.
+kept. The lane is also taken through its clock tree, routing and GDS on
+eight threads. Its routed row is timed on the flow's own extraction with
+propagated clocks, and its overflow and DRC count are those of the kept
+global and detailed routes.
 
 The runs are listed in the following table. Slacks and totals are in ps, area
 in um2 (standard cells and macros), and cells count taps, buffers and macros.
@@ -26,6 +29,7 @@ run                         stage      WNS      TNS        hold   overflow  DRC 
 =========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
 ``lane_place``              placement  -48.6    -48.6      +0.8   1         --   10,046  41,251  7.4%
 ``lane_repair``             placement  +48.4    0.0        +0.8   2         --   10,041  41,064  9.7%
+``lane_route``              routing    +29.3    0.0        +5.6   0         0    10,445  46,049  8.7%
 ``tile_place``              placement  -369.7   -1,032,368 +0.4   7         --   157,116 52,065  6.7%
 ``tile_stations`` north     placement  -1,458.2 -2,751,053 --     1,118,021 --   158,991 65,676  --
 ``tile_stations`` W and E   placement  -441.4   -912,851   +0.5   4         --   157,540 54,261  --
@@ -39,12 +43,16 @@ The station rows are trials whose settings were dropped. The tile runs up to
 registers, and ``tile_ports`` is the placement of the current RTL. Each run
 has a record of its own under its name, beside that of the scan swap, and
 the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
+The sign-off run of the routed lane is recorded as ``lane_signoff``, and
+the picture of the routed lane shows ``lane_route``.
 
 2 Run times
 ===========
 
 The times of each make target, with every stage redone, are listed in the
-following table.
+following table. The lane's stages from the clock tree on ran on eight
+threads, and its route row holds global routing, detailed routing and the
+fill cells.
 
 =============== ====== ======
 target          lane   tile
@@ -56,4 +64,8 @@ place           22 s   27 s
 report          8 s    22 s
 abstract        12 s   --
 picture         3 s    5 s
+cts             33 s   --
+route           43 s   --
+final           10 s   --
+gds             16 s   --
 =============== ====== ======
