@@ -122,13 +122,22 @@ module ntt_beat_buffer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid == slot_full[read_slot[0]])
+  // Registers start in any state, so the checks wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) head_valid == slot_full[read_slot[0]])
     else $error("beat buffer head flag differs from the read slot");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_full[!read_slot[0]] |-> slot_full[read_slot[0]])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) slot_full[!read_slot[0]] |-> slot_full[read_slot[0]])
     else $error("beat buffer slots filled out of turn");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) read_slot == {GROUPS{read_slot[0]}})
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) read_slot == {GROUPS{read_slot[0]}})
     else $error("beat buffer read pointer copies differ");
 
 endmodule

@@ -123,7 +123,16 @@ module ntt_command_delay
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk_datapath) disable iff (reset !== 1'b0) push |-> !tail_valid || pop)
+  // Registers start in any state, so the checks wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_datapath) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_datapath) disable iff (reset !== 1'b0 || !checks_armed) push |-> !tail_valid || pop)
     else $error("pass records overflow");
 
 endmodule

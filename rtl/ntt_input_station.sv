@@ -178,13 +178,22 @@ module ntt_input_station
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) pop |-> head_valid)
+  // Registers start in any state, so the checks wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed) pop |-> head_valid)
     else $error("input buffer popped while empty");
 
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) !(take && discard))
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed) !(take && discard))
     else $error("input beat both taken and discarded");
 
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) push |-> buffer_count != 3'(DEPTH))
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed) push |-> buffer_count != 3'(DEPTH))
     else $error("input buffer overflow");
 
 endmodule

@@ -105,10 +105,19 @@ module ntt_output_station
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) push |-> count != 4'(DEPTH))
+  // Registers start in any state, so the checks wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed) push |-> count != 4'(DEPTH))
     else $error("output buffer overflow");
 
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
                    coef_out_valid && !coef_out_ready |=> coef_out_valid && $stable(coef_out_data) && $stable(coef_out_tag))
     else $error("output beat changed before it was taken");
 
