@@ -24,6 +24,7 @@ export ADDITIONAL_LEFS += $(LANE_VIEWS)/ntt_lane.lef
 export ADDITIONAL_LIBS += $(LANE_VIEWS)/ntt_lane_slow.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_typical.lib
 
 # -----------------------------------------------------------------------------
 # Netlist and constraints
@@ -59,6 +60,8 @@ export PLACE_DENSITY                 = 0.60
 export STATIONS                      ?= register_file key_in key_out
 export KEY_STREAM_REPEATER           = BUFx4f_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(SCRIPTS)/tile_stations.tcl
+export CHANNEL_PIN_KEEP              = 30.0
+export PRE_GLOBAL_PLACE_TCL          = $(SCRIPTS)/tile_channels.tcl
 export SCAN_CHAINS                   = {clk_core 96 11} {clk_fabric 107 1}
 export SCAN_MAX_LENGTH               = 1000
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
@@ -70,12 +73,31 @@ export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
 export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export CLOCK_MAX_SKEW         = 20
+export CLOCK_MAX_SLEW         = 50
+export CTS_ARGS               = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW) -sink_clustering_size 16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/tile_clock_repair.tcl
+export CLOCK_TREE_TUNE_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M7
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M7
+export LAYER_ADJUSTMENTS      = M2 0.25 M3-M5 0.15 M6-M7 0.10
+export PRE_GLOBAL_ROUTE_TCL   = $(SCRIPTS)/tile_route_layers.tcl
+
+# Repair after global route buffered 22,870 nets, 11,450 of them for sharper
+# edges into or over the lanes, and its incremental route began at an
+# overflow of 159,132 tracks. Timing is repaired after the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # -----------------------------------------------------------------------------
 # Reports
