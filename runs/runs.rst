@@ -24,19 +24,23 @@ The runs are listed in the following table. Slacks and totals are in ps, area
 in um2 (standard cells and macros), and cells count taps, buffers and macros.
 The SLVT share is that of the standard cells.
 
-=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
-run                         stage      WNS      TNS        hold   overflow  DRC  area    cells   SLVT
-=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
-``lane_place``              placement  -48.6    -48.6      +0.8   1         --   10,046  41,251  7.4%
-``lane_repair``             placement  +48.4    0.0        +0.8   2         --   10,041  41,064  9.7%
-``lane_route``              routing    +29.3    0.0        +5.6   0         0    10,445  46,049  8.7%
-``tile_place``              placement  -369.7   -1,032,368 +0.4   7         --   157,116 52,065  6.7%
-``tile_stations`` north     placement  -1,458.2 -2,751,053 --     1,118,021 --   158,991 65,676  --
-``tile_stations`` W and E   placement  -441.4   -912,851   +0.5   4         --   157,540 54,261  --
-``tile_scan_enable``        placement  +27.4    0.0        +1.6   530       --   157,121 52,348  2.9%
-``tile_key_stream``         placement  +36.6    0.0        +2.9   5         --   157,322 51,511  3.1%
-``tile_ports``              placement  +9.9     0.0        +0.8   2,231     --   157,556 46,920  3.7%
-=========================== ========== ======== ========== ====== ========= ==== ======= ======= =====
+============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
+run                           stage        WNS      TNS        hold   overflow  DRC  area    cells   SLVT
+============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
+``lane_place``                placement    -48.6    -48.6      +0.8   1         --   10,046  41,251  7.4%
+``lane_repair``               placement    +48.4    0.0        +0.8   2         --   10,041  41,064  9.7%
+``lane_route``                routing      +29.3    0.0        +5.6   0         0    10,445  46,049  8.7%
+``tile_place``                placement    -369.7   -1,032,368 +0.4   7         --   157,116 52,065  6.7%
+``tile_stations`` north       placement    -1,458.2 -2,751,053 --     1,118,021 --   158,991 65,676  --
+``tile_stations`` W and E     placement    -441.4   -912,851   +0.5   4         --   157,540 54,261  --
+``tile_scan_enable``          placement    +27.4    0.0        +1.6   530       --   157,121 52,348  2.9%
+``tile_key_stream``           placement    +36.6    0.0        +2.9   5         --   157,322 51,511  3.1%
+``tile_ports``                placement    +9.9     0.0        +0.8   2,231     --   157,556 46,920  3.7%
+``tile_channels``             placement    +17.7    0.0        -0.1   1,135     --   157,800 48,715  3.9%
+``tile_channels`` routed lane placement    -1.9     -1.9       -0.1   1,061     --   158,022 49,154  6.8%
+``tile_clock_tree``           clock tree   -44.4    -842.3     -5.6   --        --   158,088 --      --
+``tile_clock_tree``           global route -74.6    -2,979.4   -34.6  119       --   158,088 --      --
+============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
 ``tile_key_stream`` took the RTL from before the register-file port
@@ -45,6 +49,12 @@ has a record of its own under its name, beside that of the scan swap, and
 the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
 The sign-off run of the routed lane is recorded as ``lane_signoff``, and
 the picture of the routed lane shows ``lane_route``.
+
+The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
+routed lane views. The tree row is timed with propagated clocks on placed
+wires after its repair, and the global route row on the global routes with
+no repair after them. The overflow of that row is that of the kept global
+route. The picture of the tile after its tree shows ``tile_clock_tree``.
 
 2 Run times
 ===========
