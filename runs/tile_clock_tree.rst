@@ -116,6 +116,11 @@ The repair session itself ended at -57.3 ps and +10.0 ps. The reporting
 session reads the constraints afresh on the finished tree, and its mean
 arrival differs.
 
+A tree of BUFx12f, BUFx16f and BUFx24 cells alone, tried on the same
+placement, narrowed the spread from 248 to 195 ps and the worst slew from
+115 to 101 ps. Setup after repair, however, fell from -57.3 to -73.3 ps and
+hold repair took 9,111 buffers, so it was not kept.
+
 4 Not checked
 =============
 
