@@ -15,13 +15,15 @@ The picture shows the placed tile of run `tile_ports`, with the lanes as abstrac
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their floorplans, but clock trees, routing, extraction and the
-sign-off timing, layout and deck checks have not been run yet. The testbench,
-coverage and mutant figures come from the sign-off runs of the sources at
-commit `6e30b96`. The layout figures come from runs `lane_repair` and
-`tile_ports`, recorded at commit `f1bead4`, whose records in `runs/` name the
-RTL commit that each run took.
+The design is **not signed off**. The lane is routed to GDS and has been
+through the sign-off command whole (run `lane_signoff`). The tile is placed
+around the routed lanes and has a first clock tree and global route (runs
+`tile_channels` and `tile_clock_tree`), but it is not routed, and its sign-off
+timing, layout and deck checks have not been run. The testbench, coverage and
+mutant figures come from the sign-off runs of the sources at commit `5c3c3ee`,
+the lane's layout figures from run `lane_signoff` at commit `4583f8a`, and the
+tile's from the runs named, recorded at commit `0683176`. Each record in
+`runs/` names the RTL commit that its run took.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -29,37 +31,42 @@ RTL commit that each run took.
 | key stream, edge to edge | exactly 2 cycles | 2 cycles | testbench run `keystream` |
 | lone 4,096-point transform | 678 cycles (specification 5.9) | 678 cycles | testbench run `lone` |
 | bank latency | at most 6 cycles | 5 edges by construction, shown by run `lone` | specification 4.6, 5.9 |
-| testbench runs on the RTL | 12 pass | 12 pass | `signoff run --only bench` |
-| RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.3%; lane 99.1%, 99.0% | `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 85%; lane 96.7%, 90% | `signoff run --only mutants` |
-| lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,396 (5,591 flops) | run `lane_repair` |
+| testbench runs on RTL and lane netlists | all pass | 12 on the RTL, 24 on the lane netlists | sign-off bench and gatesim |
+| RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.3%; lane 99.1%, 99.0% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 85%; lane 96.7%, 90% | sign-off mutants |
+| lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | run `lane_signoff` |
 | top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,256 (8,587 flops) | run `tile_ports` |
-| core clock setup, placed, slow corner | WNS no worse than -47 ps at this stage | lane +48.4 ps, tile +9.9 ps, TNS 0 | runs `lane_repair`, `tile_ports` |
-| hold, placed, fast corner | 0 ps | lane +0.8 ps, tile +0.8 ps | same runs |
-| SLVT share | at most 25% of cells | lane 9.7%, tile 3.7% | same runs |
-| lane utilization | 52% at the outline | 52% from synthesis, 55% placed | runs `lane_place`, `lane_repair` |
+| lane setup, slow corner, extracted | 0 ps | +38.6 ps | run `lane_signoff` |
+| lane hold, fast corner, extracted | 0 ps | +5.6 ps | run `lane_signoff` |
+| lane clock-pin slew, typical | at most 60 ps | 36.4 ps | run `lane_signoff` |
+| lane static IR drop | at most 1.0% | 0.71% (SRAMs at 3 mW, an estimate) | run `lane_signoff` |
+| lane DRC, LVS, routing | clean | clean (stock-rule markers not judged) | run `lane_signoff` |
+| lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_route` |
+| SLVT share | at most 25% of cells | lane 8.7%, tile 6.8% | runs `lane_route`, `tile_channels` |
+| tile setup, placed, slow corner | WNS no worse than -47 ps at placement | -1.9 ps, TNS -1.9 ps | run `tile_channels` with routed lane views |
+| tile after its clock tree | 0 ps setup and hold | -44.4 ps setup, -5.6 ps hold | run `tile_clock_tree` (open) |
+| tile global route | no overflow | 119 tracks over | run `tile_clock_tree` (open) |
+| tile clock skew at port registers | within 30 ps | 248 ps spread | run `tile_clock_tree` (open) |
 | lane, tile outline | square | 137.448 um, 460.392 um | runs `lane_place`, `tile_place` |
-| trial global route of the placed tile | no overflow | 2,231 tracks over | run `tile_ports` (open) |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass | `make check-scan-lane check-scan-tile`, placed netlists |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| setup and hold with extracted parasitics, both corners | 0 ps | not run | open |
-| static IR drop | 1.0% lane, 2.0% top | not run | open |
-| DRC, LVS | clean | not run | open |
+| tile setup and hold, extracted, flat | 0 ps | not run | open |
+| tile static IR drop | at most 2.0% | not run | open |
+| tile DRC, LVS | clean | not run | open |
 
 ## Status
 
 Closed: the specification and its reference model, the full RTL of both levels,
 the self-checking testbench with coverage and mutants, the constraints of both
-modes at both levels, and the flow through detailed placement at both levels
-with scan chains stitched and placed timing met. The scan shift simulation and
-the four-state reset check pass on the placed netlists and the RTL.
+modes at both levels, both levels placed with timing met at placement, scan
+chains stitched and shifted, the four-state reset check, and the lane routed to
+GDS with every sign-off check passing in run `lane_signoff`.
 
-Open (each item stands in `signoff/pending` with its reason): clock trees,
-routing, GDS, extraction, sign-off timing in both modes at both corners, flat
-timing across the levels, the lane budgets checked in every placement, power and
-IR drop, DRC and LVS, and RTL freeze with the outlines taken from the frozen RTL.
-The tile's trial global route still overflows at the tops of the vertical
-channels.
+Open (each item stands in `signoff/pending` with its reason): the tile's clock
+tree (its spread and slew, the key-stream stations' branch), its routing
+(global route still overflows), GDS and sign-off, flat timing across the
+levels, the lane budgets in every placement, the summed IR drop, and RTL
+freeze with the outlines taken from the frozen RTL.
 
 ## Use
 
