@@ -88,3 +88,22 @@ The clock slew check counts the 5,591 register clock pins and not the SRAM
 clock pins, whose slew the flow read as 58.6 ps at the slow corner. The
 sign-off command does not judge the lane's timing views against its layout,
 so the views were read only for their clock insertion.
+
+5 Second and third runs
+=======================
+
+The design's checks in the tile's input station fired at 0 ns from the
+random start of the gate-level runs, before the synchronized core reset had
+acted. They now wait for the first reset (commit ``5c3c3ee``), and
+``gatesim`` then passed 24 of 24 runs. A second whole run with ``--record``
+passed every check but ``record``, whose open row still named both levels,
+and wrote the lane's figures to ``runs/signoff.csv``. With that row narrowed
+to the tile (commit ``4583f8a`` and after), a third whole run gave:
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ntt_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal the second run's: setup +38.6 ps at the slow corner, hold
++5.6 ps at the fast corner, 38,390 synthesized cells, 64.2 mW. The lane is
+signed off on this layout. The tile's own run, flat timing and the budgets in
+every placement are still to come, and they can call for lane changes.

@@ -15,8 +15,8 @@ The picture shows the placed tile of run `tile_ports`, with the lanes as abstrac
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS and has been
-through the sign-off command whole (run `lane_signoff`). The tile is placed
+The design is **not signed off**. The lane partition is: its whole run of
+the sign-off command gave SIGNOFF PASS (run `lane_signoff`, third run). The tile is placed
 around the routed lanes and has a first clock tree and global route (runs
 `tile_channels` and `tile_clock_tree`), but it is not routed, and its sign-off
 timing, layout and deck checks have not been run. The testbench, coverage and
@@ -60,7 +60,7 @@ Closed: the specification and its reference model, the full RTL of both levels,
 the self-checking testbench with coverage and mutants, the constraints of both
 modes at both levels, both levels placed with timing met at placement, scan
 chains stitched and shifted, the four-state reset check, and the lane routed to
-GDS with every sign-off check passing in run `lane_signoff`.
+GDS and signed off (SIGNOFF PASS, run `lane_signoff`).
 
 Open (each item stands in `signoff/pending` with its reason): the tile's clock
 tree (its spread and slew, the key-stream stations' branch), its routing
