@@ -4,6 +4,7 @@
 # =============================================================================
 
 include tools/flow.mk
+include tools/clock.mk
 include flow/common.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -11,7 +12,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       ?= python3
 
-.PHONY: synth-lane floorplan-lane gpl-lane place-lane report-lane abstract-lane picture-lane
+.PHONY: synth-lane floorplan-lane gpl-lane place-lane report-lane picture-lane
 .PHONY: synth-tile floorplan-tile gpl-tile place-tile report-tile picture-tile
 .PHONY: model FORCE
 
@@ -133,19 +134,10 @@ report-lane: $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
 
-# Abstract for the tile, one session a corner
-LANE_CORNERS  := slow typical fast
-LANE_ABSTRACT := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
-
-abstract-lane: $(LANE_ABSTRACT)
-
-$(LANE_STAMPS)/abstract.sum: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_abstract.tcl)
-
-$(LANE_ABSTRACT) &: $(LANE_STAMPS)/abstract.sum
-	$(foreach corner,$(LANE_CORNERS),$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_STAGE=3_place ABSTRACT_CORNER=$(corner) \
-	  ABSTRACT_SDC=$(abspath $(LANE_VIEW_SDC)) &&) true
+# Timing views for the tile, written from the routed lane, one session a
+# corner (mk/backend_lane.mk)
+LANE_CORNERS    := slow typical fast
+LANE_VIEW_FILES := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
 
 # -----------------------------------------------------------------------------
 # Tile
@@ -159,11 +151,11 @@ TILE_CONFIG  := flow/ntt_tile/config.mk
 
 TILE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_DIR)) \
-            LANE_VIEWS=$(abspath $(LANE_RESULTS)) \
+            LANE_VIEWS=$(abspath $(LANE_RESULTS)) CTS_ARGS="$(TILE_CTS_ARGS)" \
             SDC_FILE=$(abspath $(TILE_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
 TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.mk tools/flow.mk \
-                         $(LANE_ABSTRACT) flow/scripts/tile_outline.tcl \
+                         $(LANE_VIEW_FILES) flow/scripts/tile_outline.tcl \
                          flow/scripts/scan_swap.tcl flow/scripts/tile_lanes.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl
 TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk \
@@ -188,7 +180,7 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
 # Floorplan
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.def
 
-$(TILE_STAMPS)/floorplan.sum: $(TILE_NETLIST) $(LANE_ABSTRACT) FORCE
+$(TILE_STAMPS)/floorplan.sum: $(TILE_NETLIST) $(LANE_STAMPS)/views.done FORCE
 	$(call stamp,$(TILE_FLOORPLAN_INPUTS),$(TILE_SDC))
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sum
@@ -266,3 +258,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/backend_lane.mk
 include mk/backend_tile.mk
+include mk/own_checks.mk

@@ -11,7 +11,6 @@ LANE_BACKEND_FLOW = $(LANE_FLOW) NUM_CORES=8
 LANE_CTS_INPUTS   := $(LANE_CONFIG) flow/common.mk tools/flow.mk \
                      flow/scripts/lane_cts_prepare.tcl flow/scripts/lane_cts_repair.tcl
 LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/lane_route_layers.tcl
-LANE_VIEWS        := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -62,12 +61,11 @@ $(LANE_STAMPS)/views.sum: $(LANE_RESULTS)/6_final.def FORCE
 	$(call stamp,$(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_views.tcl)
 
 # One session a corner, because a session with several corners loaded
-# writes the slow clock-to-output into every view. The routed views take
-# the names of the placed abstract, which they replace.
+# writes the slow clock-to-output into every view.
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.sum
 	$(foreach corner,$(LANE_CORNERS),$(LANE_BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) &&) true
-	ls $(LANE_VIEWS) > $@
+	ls $(LANE_VIEW_FILES) > $@
 
 # -----------------------------------------------------------------------------
 # Picture and sign-off
