@@ -79,8 +79,17 @@ if {[info exists scan_enable_held] && $scan_enable_held} {
   set ahb_input        900
   set ahb_output       900
 }
-set core_scan_budget   [expr {0.5 * $core_period}]
-set fabric_scan_budget [expr {0.5 * $fabric_period}]
+
+# Scan ports are held still in functional operation, so there they keep a
+# quarter period, which bounds the wires from the south-edge ports to the
+# chains in the far lanes. They take half the period while shifting.
+if {[info exists scan_enable_held] && $scan_enable_held} {
+  set scan_share 0.5
+} else {
+  set scan_share 0.25
+}
+set core_scan_budget   [expr {$scan_share * $core_period}]
+set fabric_scan_budget [expr {$scan_share * $fabric_period}]
 
 set core_scan_in  {}
 set core_scan_out {}
@@ -168,4 +177,4 @@ set_false_path -hold                               -from $held_transfer -to [get
 set_max_delay  $core_period -ignore_clock_latency -from $held_read     -to [get_clocks clk_fabric]
 set_false_path -hold                               -from $held_read     -to [get_clocks clk_fabric]
 
-unset -nocomplain core_period fabric_period fabric_setup_uncertainty scan_enable_held
+unset -nocomplain core_period fabric_period fabric_setup_uncertainty scan_enable_held scan_share

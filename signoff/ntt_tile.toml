@@ -52,11 +52,12 @@ name     = ["rst_fabric_n"]
 modes    = ["func"]
 input_ns = [0.0, 0.900]
 
+# Held still in functional operation
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
+input_pct  = [0, 25]
+output_pct = [0, 25]
 
 [[timing.port]]
 name       = ["*"]
