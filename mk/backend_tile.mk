@@ -4,11 +4,12 @@
 # =============================================================================
 
 .PHONY: cts-tile report-cts-tile grt-tile report-grt-tile route-trial-tile picture-cts-tile
+.PHONY: route-tile gds-tile signoff-tile picture-tile-route
 
 TILE_PLACE_INPUTS += flow/scripts/tile_channels.tcl
 
-TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock_tree.tcl \
-                   flow/scripts/tile_clock_repair.tcl
+TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock.mk tools/clock_tree.tcl \
+                   flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl
 TILE_GRT_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/tile_route_layers.tcl
 
 # -----------------------------------------------------------------------------
@@ -38,10 +39,14 @@ report-cts-tile: $(TILE_RESULTS)/4_cts.odb
 grt-tile: $(TILE_RESULTS)/5_1_grt.odb
 
 $(TILE_STAMPS)/grt.sum: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TILE_RESULTS)/4_cts.odb $(TILE_GRT_INPUTS))
+	$(call stamp,$(TILE_RESULTS)/4_cts.odb $(TILE_GRT_INPUTS),$(TILE_GRT_ARGS))
+
+# The overflow above the layer reserves was still falling after the stock
+# 30 rounds, so the global route gets more.
+TILE_GRT_ARGS := -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.sum
-	$(TILE_FLOW) do-5_1_grt
+	$(TILE_FLOW) GLOBAL_ROUTE_ARGS="$(TILE_GRT_ARGS)" do-5_1_grt
 
 # Trial route of the tree stage with the step's layer reserve, not kept
 TRIAL_ROUTE_ARGS ?= -congestion_iterations 30
@@ -55,8 +60,42 @@ report-grt-tile: $(TILE_RESULTS)/5_1_grt.odb
 	  RUN_LOG_NAME_STEM=5_1_grt_clock REPORT_STAGE=5_1_grt
 
 # -----------------------------------------------------------------------------
+# Detailed route, fill and GDS
+# -----------------------------------------------------------------------------
+
+# The stages after the global route run on eight threads.
+TILE_BACKEND_FLOW = $(TILE_FLOW) NUM_CORES=8
+
+route-tile: $(TILE_RESULTS)/6_final.def
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.def: $(TILE_RESULTS)/5_route.odb
+	$(TILE_BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The lane's GDS is merged in, and the tile's own pins are copied onto drawn
+# metal as the lane's are.
+gds-tile: $(TILE_RESULTS)/6_final.gds
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
+	$(TILE_BACKEND_FLOW) do-gds
+	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py
+
+signoff-tile: $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/ntt_tile.toml --out build/signoff/ntt_tile
+
+# -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
+
+$(PICTURE_DIR)/ntt_tile_route.png: $(TILE_RESULTS)/6_final.def flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	  DEF_STAGE=6_final PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=2000
+
+picture-tile-route: $(PICTURE_DIR)/ntt_tile_route.png
 
 $(PICTURE_DIR)/ntt_tile_cts.png: $(TILE_RESULTS)/4_cts.def flow/scripts/picture.tcl
 	@mkdir -p $(@D)

@@ -17,7 +17,7 @@ export NUM_CORES       = 4
 
 include $(PROJECT_DIR)/flow/common.mk
 
-# Every lane instance takes the placed lane's abstract and timing views.
+# Every lane instance takes the routed lane's abstract, timing views and GDS.
 LANE_VIEWS = $(PROJECT_DIR)/build/ntt_lane/results/asap7/ntt_lane/base
 
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/ntt_lane.lef
@@ -25,6 +25,7 @@ export ADDITIONAL_LIBS += $(LANE_VIEWS)/ntt_lane_slow.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/ntt_lane_typical.lib
+export ADDITIONAL_GDS    = $(LANE_VIEWS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Netlist and constraints
@@ -77,11 +78,11 @@ export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
 # -----------------------------------------------------------------------------
 
 export CLOCK_MAX_SKEW         = 20
-export CLOCK_MAX_SLEW         = 50
-export CTS_ARGS               = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW) -sink_clustering_size 16
+export CLOCK_MAX_SLEW         = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/tile_clock_repair.tcl
 export CLOCK_TREE_TUNE_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
+export CLOCK_BALANCE_TCL      = $(SCRIPTS)/tile_clock_balance.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------------------

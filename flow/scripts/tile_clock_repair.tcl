@@ -22,6 +22,8 @@ report_worst_slack -min -digits 1
 if {[env_var_exists_and_non_empty CLOCK_TREE_TUNE_TCL]} {
   source $::env(CLOCK_TREE_TUNE_TCL)
 }
+estimate_parasitics -placement
+source $::env(CLOCK_BALANCE_TCL)
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
