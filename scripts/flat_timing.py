@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# =============================================================================
+# flat_timing.py
+# Flat setup and hold of the tile with routed lanes
+# =============================================================================
+
+import argparse
+import os
+import sys
+import tomllib
+
+from own_timing import Missing, inner_paths, missing_files, number, paths, read_summary, verdict
+
+KEY = "ntt_flat_timing"
+SHOWN = 10
+IN_FULL = 3
+
+# Setup is judged at the slow corner and hold at the fast one.
+JUDGED = {"setup": "slow", "hold": "fast"}
+
+
+def mark(path):
+    domains = path["domains"]
+    if len(set(domains)) > 1:
+        return "crosses " + " > ".join(domains)
+    return "inside " + domains[0] if domains and domains[0] != "top" else "top only"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judges flat setup and hold of both levels.")
+    parser.add_argument("--runs", required=True, help="folder with one session folder for each mode_corner")
+    parser.add_argument("--lane-runs", required=True, help="folder with the lane's own sessions")
+    parser.add_argument("--config", required=True, help="sign-off configuration that lists the modes")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--inputs", nargs="+", default=[])
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    missing = missing_files(arguments.inputs)
+    if missing:
+        return verdict(KEY, [f"missing input {', '.join(missing)}"], "not timed")
+
+    try:
+        with open(arguments.config, "rb") as handle:
+            modes = {mode["name"]: " ".join(mode["sdc"]) for mode in tomllib.load(handle).get("mode", [])}
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        return verdict(KEY, [f"modes unread in {arguments.config}: {error}"], "not timed")
+    if not modes:
+        return verdict(KEY, [f"no mode in {arguments.config}"], "not timed")
+
+    failures = []
+    rows = []
+    worst = {"setup": None, "hold": None}
+    sections = []
+    for mode in modes:
+        for corner in arguments.corners:
+            run = f"{mode}_{corner}"
+            folder = os.path.join(arguments.runs, run)
+            try:
+                summary = read_summary(folder)
+                if summary.get("sdc") != modes[mode]:
+                    failures.append(f"{run} read {summary.get('sdc')}, not {modes[mode]}")
+                figures = {side: number(summary, f"{side}_wns", folder) for side in ("setup", "hold")}
+                totals = {side: number(summary, f"{side}_tns", folder) for side in ("setup", "hold")}
+                reported = {side: paths(os.path.join(folder, f"{side}.rpt")) for side in ("setup", "hold")}
+                through = {side: paths(os.path.join(folder, f"{side}_lanes.rpt")) for side in ("setup", "hold")}
+                inner = inner_paths(folder)
+            except Missing as error:
+                failures.append(f"{run}: {error}")
+                continue
+            rows.append((mode, corner, figures["setup"], totals["setup"], figures["hold"], totals["hold"]))
+            for side, judged_corner in JUDGED.items():
+                if corner != judged_corner:
+                    continue
+                if not reported[side]:
+                    failures.append(f"{run} reported no {side} path")
+                if figures[side] < 0:
+                    failures.append(f"{side} {figures[side]:.1f} ps in {mode} at {corner}")
+                if worst[side] is None or figures[side] < worst[side][0]:
+                    worst[side] = (figures[side], run)
+            sections.append((run, reported, through, inner))
+
+    lane_inner = {}
+    for corner in arguments.corners:
+        try:
+            lane_inner[corner] = inner_paths(os.path.join(arguments.lane_runs, corner)).get("lane", {})
+        except Missing:
+            lane_inner[corner] = {}
+
+    with open(arguments.report, "w") as out:
+        out.write("Flat timing of the tile with routed lanes, slack in ps\n\n")
+        out.write(f"{'mode':<8}{'corner':<8}{'setup WNS':>12}{'setup TNS':>14}{'hold WNS':>12}{'hold TNS':>14}\n")
+        for mode, corner, setup, setup_total, hold, hold_total in rows:
+            out.write(f"{mode:<8}{corner:<8}{setup:>12.1f}{setup_total:>14.1f}{hold:>12.1f}{hold_total:>14.1f}\n")
+        out.write("\nSetup is judged at the slow corner and hold at the fast one.\n")
+
+        out.write("\nRegister-to-register paths inside each lane, worst slack in ps (alone: the lane with its own\n"
+                  "constraints in func mode)\n\n")
+        for run, reported, through, inner in sections:
+            for side in ("max", "min"):
+                values = [(slack, group) for group, sides in inner.items()
+                          if (slack := sides.get(side)) is not None]
+                if not values:
+                    continue
+                slack, group = min(values)
+                mode, corner = run.split("_", 1)
+                alone = lane_inner.get(corner, {}).get(side) if mode == "func" else None
+                alone_text = f"{alone:.1f}" if alone is not None else "--"
+                word = "setup" if side == "max" else "hold"
+                out.write(f"{run:<14}{word:<6} flat {slack:>8.1f} ({group})   alone {alone_text:>8}\n")
+
+        for run, reported, through, inner in sections:
+            for side in ("setup", "hold"):
+                for title, found in (("paths", reported[side]), ("paths through lane pins", through[side])):
+                    out.write(f"\n{'=' * 78}\n{run}, {side}: worst {min(SHOWN, len(found))} of {len(found)} reported {title}\n")
+                    out.write(f"{'=' * 78}\n")
+                    for path in found[:SHOWN]:
+                        out.write(f"{path['slack']:>9.1f}  {path['start']} -> {path['end']}  [{mark(path)}]\n")
+                    for path in found[:IN_FULL]:
+                        out.write(f"\n[{mark(path)}]\n{path['text']}\n")
+
+    crossing = sum(len(set(path["domains"])) > 1 for _, reported, _, _ in sections
+                   for side in reported.values() for path in side[:SHOWN])
+    parts = []
+    for side in ("setup", "hold"):
+        if worst[side] is not None:
+            parts.append(f"{side} WNS {worst[side][0]:.1f} ps ({worst[side][1]})")
+    for side, corner in JUDGED.items():
+        values = [through[side][0]["slack"] for run, _, through, _ in sections
+                  if run.endswith("_" + corner) and through[side]]
+        if values:
+            parts.append(f"{side} through lane pins {min(values):.1f} ps")
+    figure = ", ".join(parts) or "no slack read"
+    figure += f", {crossing} of the worst {SHOWN} of each run and side cross a lane boundary, report {arguments.report}"
+    return verdict(KEY, failures, figure)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

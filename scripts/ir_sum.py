@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# =============================================================================
+# ir_sum.py
+# Static IR drop of lane and top summed per rail
+# =============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+
+from own_timing import verdict
+
+KEY = "ntt_ir_sum"
+DROP = re.compile(r"^\s*(-?[\d.]+)\s*%")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def rail_drops(path):
+    """{rail: percent} from the ir check of a sign-off report, or an error text."""
+    if not os.path.isfile(path):
+        return f"missing report {path}"
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        check = report["checks"]["ir"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return f"no ir check read in {path} ({error.__class__.__name__})"
+    if check.get("status") not in ("pass", "fail"):
+        return f"the ir check in {path} is {check.get('status')}"
+
+    # The drop is measured on the layout that the report names, so a DEF
+    # changed since then makes the figure stale.
+    for name, digest in report.get("inputs", {}).items():
+        if name.endswith(".def") and os.path.isfile(name) and sha256(name) != digest:
+            return f"{path} was written for an earlier {name}"
+
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = DROP.match(item.get("text", ""))
+        if not match:
+            return f"drop of {name} unread in {path}"
+        drops[name.split("/", 1)[1]] = float(match.group(1))
+    if not drops:
+        return f"no rail drop in the ir check of {path}"
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sums the lane's and the top's static IR drop for each rail.")
+    parser.add_argument("--lane", required=True, help="the lane's sign-off report.json")
+    parser.add_argument("--tile", required=True, help="the tile's sign-off report.json")
+    parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply for each rail")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    failures = []
+    levels = {}
+    for level, path in (("lane", arguments.lane), ("top", arguments.tile)):
+        drops = rail_drops(path)
+        if isinstance(drops, str):
+            failures.append(drops)
+        else:
+            levels[level] = drops
+
+    sums = {}
+    if len(levels) == 2:
+        for rail in sorted(set(levels["lane"]) | set(levels["top"])):
+            if rail not in levels["lane"] or rail not in levels["top"]:
+                failures.append(f"{rail} is measured at one level only")
+                continue
+            sums[rail] = levels["lane"][rail] + levels["top"][rail]
+            if sums[rail] > arguments.limit:
+                failures.append(f"{rail} drops {sums[rail]:.2f}%, over {arguments.limit:g}%")
+
+    with open(arguments.report, "w") as out:
+        out.write("Static IR drop per rail, lane and top summed, in percent of the supply\n\n")
+        out.write(f"{'rail':<8}{'lane':>8}{'top':>8}{'sum':>8}{'limit':>8}\n")
+        for rail in sorted(set().union(*levels.values()) if levels else []):
+            values = [levels.get(level, {}).get(rail) for level in ("lane", "top")]
+            cells = "".join(f"{value:>8.3f}" if value is not None else f"{'--':>8}" for value in values)
+            total = f"{sums[rail]:>8.3f}" if rail in sums else f"{'--':>8}"
+            out.write(f"{rail:<8}{cells}{total}{arguments.limit:>8.1f}\n")
+        out.write(f"\nLane from {arguments.lane}, top from {arguments.tile}.\n")
+
+    if sums:
+        rail = max(sums, key=sums.get)
+        figure = f"worst rail {rail} {sums[rail]:.2f}% of {arguments.limit:g}% (lane {levels['lane'][rail]:.2f}, top {levels['top'][rail]:.2f})"
+    else:
+        figure = "no sum"
+    return verdict(KEY, failures, figure)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# =============================================================================
+# bad_inputs.py
+# Input copies that the own checks must reject
+# =============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+RAISED_DROP = 2.5
+RECORDED_SKEW_NS = 0.001
+CUT_SHARE = 0.05
+
+
+def budget(text):
+    """Lane constraints with both port budgets cut to 5% of the period."""
+    return re.sub(r"(set_(?:input|output)_delay\s.*-max \[expr \{)[\d.]+( \* \$core_period\}\])",
+                  rf"\g<1>{CUT_SHARE}\g<2>", text)
+
+
+def skew(text):
+    """A lane sign-off report that records 1 ps of clock skew."""
+    report = json.loads(text)
+    report["figures"]["clock_skew_ns"] = RECORDED_SKEW_NS
+    return json.dumps(report, indent=1)
+
+
+def rail(text):
+    """A sign-off report whose VDD drop is raised to 2.5%."""
+    report = json.loads(text)
+    items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD"]
+    if not items:
+        raise KeyError("drop/VDD")
+    for item in items:
+        item["text"] = re.sub(r"^\s*[\d.]+\s*%", f"{RAISED_DROP:.5f} %", item["text"])
+    return json.dumps(report, indent=1)
+
+
+def slvt(text):
+    """A DEF with every LVT standard cell swapped to its SLVT twin."""
+    return re.sub(r"(\w+_ASAP7_75t_)L\b", r"\1SL", text)
+
+
+def main():
+    faults = {"budget": budget, "skew": skew, "rail": rail, "slvt": slvt}
+    parser = argparse.ArgumentParser(description="Writes a copy of an input with one fault.")
+    parser.add_argument("fault", choices=sorted(faults))
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    arguments = parser.parse_args()
+
+    try:
+        with open(arguments.source) as handle:
+            text = handle.read()
+        changed = faults[arguments.fault](text)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"bad_inputs: no {arguments.fault} copy of {arguments.source} ({error})")
+        return 1
+    if changed == text:
+        print(f"bad_inputs: the {arguments.fault} fault changed nothing in {arguments.source}")
+        return 1
+    with open(arguments.copy, "w") as handle:
+        handle.write(changed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
