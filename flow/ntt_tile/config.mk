@@ -80,6 +80,7 @@ export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
 export CLOCK_MAX_SKEW         = 20
 export CLOCK_MAX_SLEW         = 40
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SCRIPTS)/tile_clock_prepare.tcl
 export POST_CTS_TCL           = $(SCRIPTS)/tile_clock_repair.tcl
 export CLOCK_TREE_TUNE_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
 export CLOCK_BALANCE_TCL      = $(SCRIPTS)/tile_clock_balance.tcl
