@@ -42,6 +42,10 @@ set tile_chains          12
 set lane_top_layer       M5
 set tile_top_layer       M7
 
+# Outlines fixed at RTL freeze, from the frozen RTL's synthesis at 52% and
+# from the lanes, channels and strips
+set frozen_side [dict create lane 137.448 tile 460.392]
+
 # -----------------------------------------------------------------------------
 # Verdicts
 # -----------------------------------------------------------------------------
@@ -118,6 +122,16 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+
+# -----------------------------------------------------------------------------
+# Frozen outline
+# -----------------------------------------------------------------------------
+
+set frozen [dict get $frozen_side $level]
+set width  [expr {$die_right - $die_left}]
+set height [expr {$die_top - $die_bottom}]
+verdict frozen_outline [expr {abs($width - $frozen) < 0.001 && abs($height - $frozen) < 0.001}] \
+  [format "die %.3f x %.3f um (frozen at %.3f um square)" $width $height $frozen]
 
 # Orientations that flip a macro but never turn it
 set upright {R0 MX MY R180}
