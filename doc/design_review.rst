@@ -182,10 +182,11 @@ pending.
        and inputs that may change at 0 ns need hold delay equal to the
        insertion delay.
      - serious
-     - Not built yet. The key-stream stations take an early branch of
-       their own, and the sign-off timing run checks every port budget
-       with the insertion delay at both corners (floorplan 5).
-     - top clock tree run (pending)
+     - Fixed. The port budgets count from the mean clock arrival at the
+       top's registers, so the insertion delay is not taken from them.
+       The stations stay on the common tree, and every port register is
+       held within 5% of the period of the mean (floorplan 5).
+     - tile sign-off run, port skew
    * - S3
      - A transform that names an invalid table set after a core reset can
        hang the input port.

@@ -134,18 +134,20 @@ The SRAM row of section 4.1 fits within the smallest of these outlines.
 5 Clock
 =======
 
-The core clock enters on the south edge, runs to the middle of the centre cell
-and branches to its four corners. The two lane clock pins at each corner are
-then within about 12 um of equal distance from the root.
+The core clock enters on the south edge. Its tree is built over the whole
+tile from that port, and its first buffers run up the middle to the centre
+cell, from which it branches. The lane clock pins are sinks with the lanes'
+insertion delay from their timing views, so the top's own registers, the
+crossbar station among them, are clocked late by that delay and are balanced
+with the lane flops that they exchange data with (design review, R15).
 
-The top's own registers, the crossbar station among them, are clocked late by
-the lanes' internal insertion delay, taken from the lane timing views, so that
-they are balanced with the lane flops that they exchange data with (design
-review, R15). The key-stream stations are the exception. They exchange data
-only with tile ports, whose budgets count from the clock port, so they take an
-early branch of their own (design review, S2). The register-file stations
-face both ports and lanes, so their port budgets are checked with the
-insertion delay at both corners.
+The port budgets count from the mean clock arrival at the top's registers,
+so the insertion delay takes nothing from them. Every register on a
+functional port path must instead lie within 5% of the period of that mean
+at every corner. The key-stream and register-file stations therefore stay on
+the common tree and take no branch of their own (design review, S2). The
+station regions that hold them in the edge strips are released before the
+tree is built, so that its leaves stand among the station registers.
 
 6 Bank latency
 ==============
