@@ -258,4 +258,5 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/backend_lane.mk
 include mk/backend_tile.mk
+include mk/signoff.mk
 include mk/own_checks.mk

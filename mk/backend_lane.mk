@@ -82,4 +82,5 @@ $(PICTURE_DIR)/ntt_lane_route.png: $(LANE_RESULTS)/6_final.def flow/scripts/pict
 	  DEF_STAGE=6_final PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=$(PICTURE_PIXELS)
 
 signoff-lane: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/views.done
-	signoff run signoff/ntt_lane.toml --out build/signoff/ntt_lane
+	@mkdir -p build/signoff
+	signoff run signoff/ntt_lane.toml --out build/signoff/ntt_lane | tee build/signoff/ntt_lane.log

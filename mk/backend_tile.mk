@@ -83,7 +83,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final
 	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/ntt_tile.toml --out build/signoff/ntt_tile
+	@mkdir -p build/signoff
+	signoff run signoff/ntt_tile.toml --out build/signoff/ntt_tile | tee build/signoff/ntt_tile.log
 
 # -----------------------------------------------------------------------------
 # Pictures

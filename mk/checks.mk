@@ -34,12 +34,17 @@ $(CHECK_CELLS): $(CELL_MODELS)
 # -----------------------------------------------------------------------------
 
 # $(call stage_netlist,flow,results,log): writes the netlist of SCAN_STAGE
-# from its database, and fails where the database is missing.
+# from its database, and fails where the database is missing. The final
+# stage keeps the flow's own netlist, which the flat timing reads too.
 define stage_netlist
 	@mkdir -p $(dir $(3))
 	@test -f $(2)/$(SCAN_STAGE).odb || { echo "FAIL  netlist: no $(2)/$(SCAN_STAGE).odb"; exit 1; }
-	@$(1) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=$(SCAN_STAGE)_netlist \
-	  NETLIST_STAGE=$(SCAN_STAGE) > $(3) 2>&1 || { tail -5 $(3); echo "FAIL  netlist: $(2)/$(SCAN_STAGE).v"; exit 1; }
+	@if [ $(SCAN_STAGE) = 6_final ]; then \
+	  test -f $(2)/6_final.v || { echo "FAIL  netlist: no $(2)/6_final.v"; exit 1; }; \
+	else \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=$(SCAN_STAGE)_netlist \
+	    NETLIST_STAGE=$(SCAN_STAGE) > $(3) 2>&1 || { tail -5 $(3); echo "FAIL  netlist: $(2)/$(SCAN_STAGE).v"; exit 1; }; \
+	fi
 endef
 
 LANE_STAGE_NETLIST := $(LANE_RESULTS)/$(SCAN_STAGE).v

@@ -1,0 +1,44 @@
+# =============================================================================
+# signoff.mk
+# Both levels rebuilt to GDS, signed off and checked
+# =============================================================================
+
+.PHONY: signoff signoff-build
+
+SIGNOFF_DIR := $(BUILD_DIR)/signoff-all
+
+# $(call signoff_step,name,command): as ci_step, with the log under
+# SIGNOFF_DIR, so that every step runs whatever an earlier one gave.
+define signoff_step
+	@echo "---- $(1)"
+	@if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then \
+	  tail -1 $(SIGNOFF_DIR)/$(1).log; \
+	  echo "PASS  $(1)" | tee -a $(SIGNOFF_DIR)/results; \
+	else \
+	  tail -25 $(SIGNOFF_DIR)/$(1).log; \
+	  echo "FAIL  $(1)" | tee -a $(SIGNOFF_DIR)/results; \
+	fi
+endef
+
+# The lane is built and signed off first, since the tile takes its views
+# and GDS. Only the sign-off command's SIGNOFF PASS counts for a level, so
+# an open verdict fails its step here.
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_step,build-lane,$(MAKE) --no-print-directory gds-lane views-lane)
+	$(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane; \
+	  tail -1 build/signoff/ntt_lane.log | grep -q '^SIGNOFF PASS')
+	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile)
+	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile; \
+	  tail -1 build/signoff/ntt_tile.log | grep -q '^SIGNOFF PASS')
+	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final)
+	$(call signoff_step,scan-rejects,$(MAKE) --no-print-directory check-scan-rejects SCAN_STAGE=6_final)
+	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset)
+	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)
+	$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
+	$(call signoff_step,own-checks-rejects,$(MAKE) --no-print-directory own-checks-rejects)
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/results); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
