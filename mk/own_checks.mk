@@ -6,7 +6,8 @@
 .PHONY: own-checks own-checks-rejects own-flat-timing own-lane-budgets own-clock-report
 .PHONY: own-ir-sum own-slvt-share own-tile-estimate
 
-OWN_DIR ?= $(BUILD_DIR)/own_checks
+OWN_DIR     ?= $(BUILD_DIR)/own_checks
+OWN_REPORTS ?= $(OWN_DIR)
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -55,8 +56,8 @@ OWN_LIBS_fast    := $(call own_libs,FF)
 # With OWN_TILE=trial the tile is a placed database with its clock tree, and
 # its parasitics are estimated from the placement. Only the routed tile's
 # extracted SPEF counts for sign-off.
-TRIAL_DEF  ?= $(TILE_RESULTS)/4_cts.def
-TRIAL_DIR  := $(BUILD_DIR)/own_checks_dev/trial
+TRIAL_DEF      ?= $(TILE_RESULTS)/4_cts.def
+TRIAL_DIR      := $(BUILD_DIR)/own_checks_dev/trial
 TRIAL_PHYSICAL := $(patsubst %VT,TAPCELL_ASAP7_75t_%,$(ASAP7_USE_VT))
 
 ifeq ($(OWN_TILE),trial)
@@ -124,8 +125,8 @@ $(OWN_DIR)/flat/%/summary.txt: $(OWN_DIR)/flat/inputs.sum scripts/flat_session.t
 
 $(OWN_DIR)/lane/%/summary.txt: $(OWN_DIR)/lane/inputs.sum scripts/lane_session.tcl scripts/timing_dump.tcl
 	$(call own_session,$(LANE_INPUTS),scripts/lane_session.tcl,\
-	  LANE_OUT=$(@D) LANE_CORNER=$* LANE_LIBS="$(OWN_LIBS_$*)" LANE_MODE_SDC="$(LANE_MODE_SDC)" TIMING_LEFS="$(TIMING_LEFS)" \
-	  LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF))
+	  LANE_OUT=$(@D) LANE_CORNER=$* LANE_LIBS="$(OWN_LIBS_$*)" LANE_MODE_SDC="$(LANE_MODE_SDC)" \
+	  TIMING_LEFS="$(TIMING_LEFS)" LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF))
 
 FLAT_TIMING_RUNS := $(foreach mode,$(TILE_MODES),$(mode)_slow $(mode)_fast)
 CLOCK_RUNS       := $(foreach mode,$(TILE_MODES),$(mode)_slow $(mode)_typical $(mode)_fast)
@@ -137,28 +138,36 @@ LANE_RUNS        := slow typical fast
 
 own-flat-timing: $(FLAT_TIMING_RUNS:%=$(OWN_DIR)/flat/%/summary.txt) \
                  $(OWN_DIR)/lane/slow/summary.txt $(OWN_DIR)/lane/fast/summary.txt
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/ntt_flat_timing.rpt
 	@$(PYTHON) scripts/flat_timing.py --runs $(OWN_DIR)/flat --lane-runs $(OWN_DIR)/lane \
-	  --config $(TILE_SIGNOFF_CONFIG) --inputs $(FLAT_INPUTS) --report $(OWN_DIR)/ntt_flat_timing.rpt
+	  --config $(TILE_SIGNOFF_CONFIG) --inputs $(FLAT_INPUTS) --report $(OWN_REPORTS)/ntt_flat_timing.rpt
 
 own-lane-budgets: $(OWN_DIR)/flat/func_slow/summary.txt
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/ntt_lane_budgets.rpt
 	@$(PYTHON) scripts/lane_budgets.py --run $(OWN_DIR)/flat/func_slow --lane-sdc $(LANE_BUDGET_SDC) \
-	  --tile-sdc $(TILE_SDC) --inputs $(FLAT_INPUTS) --report $(OWN_DIR)/ntt_lane_budgets.rpt
+	  --tile-sdc $(TILE_SDC) --inputs $(FLAT_INPUTS) --report $(OWN_REPORTS)/ntt_lane_budgets.rpt
 
 own-clock-report: $(CLOCK_RUNS:%=$(OWN_DIR)/flat/%/summary.txt) $(LANE_RUNS:%=$(OWN_DIR)/lane/%/summary.txt)
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/ntt_clock_report.rpt
 	@$(PYTHON) scripts/clock_report.py --flat-runs $(OWN_DIR)/flat --lane-runs $(OWN_DIR)/lane \
 	  --lane-signoff $(LANE_SIGNOFF_REPORT) --tile-sdc $(TILE_SDC) --early "$(EARLY_REGISTERS)" \
 	  --sdc $(sort $(wildcard constraints/*.sdc)) --inputs $(FLAT_INPUTS) \
-	  --report $(OWN_DIR)/ntt_clock_report.rpt
+	  --report $(OWN_REPORTS)/ntt_clock_report.rpt
 
 own-ir-sum:
-	@mkdir -p $(OWN_DIR)
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/ntt_ir_sum.rpt
 	@$(PYTHON) scripts/ir_sum.py --lane $(LANE_SIGNOFF_REPORT) --tile $(TILE_SIGNOFF_REPORT) \
-	  --report $(OWN_DIR)/ntt_ir_sum.rpt
+	  --report $(OWN_REPORTS)/ntt_ir_sum.rpt
 
 own-slvt-share:
-	@mkdir -p $(OWN_DIR)
+	@mkdir -p $(OWN_REPORTS)
+	@rm -f $(OWN_REPORTS)/ntt_slvt_share.rpt
 	@$(PYTHON) scripts/slvt_share.py --lef $(OWN_LEFS) --def lane=$(LANE_FINAL_DEF) tile=$(TILE_FINAL_DEF) \
-	  --report $(OWN_DIR)/ntt_slvt_share.rpt
+	  --report $(OWN_REPORTS)/ntt_slvt_share.rpt
 
 # Every check runs, whatever an earlier one gave.
 OWN_CHECKS := flat-timing lane-budgets clock-report ir-sum slvt-share
@@ -183,7 +192,7 @@ REJECT_DIR := $(OWN_DIR)/rejects
 # $(call own_reject,key,make arguments,reason,bad input): the check must end
 # with an error and give its FAIL line with the reason.
 define own_reject
-	@$(MAKE) --no-print-directory $(2) > $(REJECT_DIR)/$(1).log 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory $(2) OWN_REPORTS=$(REJECT_DIR) > $(REJECT_DIR)/$(1).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)  ' $(REJECT_DIR)/$(1).log | sed 's/^/    /'; \
 	if [ $$status -ne 0 ] && grep -Eq '^FAIL  $(1):.*$(3)' $(REJECT_DIR)/$(1).log; then \
 	  echo "PASS  rejects $(1): failed on $(4)" | tee -a $(REJECT_DIR)/results; \

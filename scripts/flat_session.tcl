@@ -30,7 +30,10 @@ read_spef $::env(TILE_SPEF)
 foreach instance $instances {
   read_spef -path $instance $::env(LANE_SPEF)
 }
-report_parasitic_annotation
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+regexp {(\d+) unannotated} $annotation -> unannotated
+regexp {(\d+) partially} $annotation -> partially
 
 # The constraints come after the parasitics, so that the port budgets count
 # from the extracted clock arrival. The top file is read again because the
@@ -91,4 +94,6 @@ write_summary $out/summary.txt [list \
   setup_wns [first_value $setup_wns] \
   hold_wns  [first_value $hold_wns] \
   setup_tns [first_value $setup_tns] \
-  hold_tns  [first_value $hold_tns]]
+  hold_tns  [first_value $hold_tns] \
+  drivers_without_parasitics [expr {[info exists unannotated] ? $unannotated : "none"}] \
+  drivers_partly_without     [expr {[info exists partially] ? $partially : "none"}]]

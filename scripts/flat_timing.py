@@ -18,6 +18,11 @@ IN_FULL = 3
 # Setup is judged at the slow corner and hold at the fast one.
 JUDGED = {"setup": "slow", "hold": "fast"}
 
+# A few lane nets have loads that the lane SPEF leaves unjoined. Many more
+# drivers with parasitics on part of their net only mean that a SPEF does not
+# fit its netlist or was read at the wrong instance.
+PARTLY_ANNOTATED_LIMIT = 50
+
 
 def mark(path):
     domains = path["domains"]
@@ -68,7 +73,11 @@ def main():
             except Missing as error:
                 failures.append(f"{run}: {error}")
                 continue
-            rows.append((mode, corner, figures["setup"], totals["setup"], figures["hold"], totals["hold"]))
+            partly = summary.get("drivers_partly_without", "none")
+            if not partly.isdigit() or int(partly) > PARTLY_ANNOTATED_LIMIT:
+                failures.append(f"{run}: {partly} drivers have parasitics on part of their net only")
+            rows.append((mode, corner, figures["setup"], totals["setup"], figures["hold"], totals["hold"],
+                         summary.get("drivers_without_parasitics", "--"), summary.get("drivers_partly_without", "--")))
             for side, judged_corner in JUDGED.items():
                 if corner != judged_corner:
                     continue
@@ -89,10 +98,14 @@ def main():
 
     with open(arguments.report, "w") as out:
         out.write("Flat timing of the tile with routed lanes, slack in ps\n\n")
-        out.write(f"{'mode':<8}{'corner':<8}{'setup WNS':>12}{'setup TNS':>14}{'hold WNS':>12}{'hold TNS':>14}\n")
-        for mode, corner, setup, setup_total, hold, hold_total in rows:
-            out.write(f"{mode:<8}{corner:<8}{setup:>12.1f}{setup_total:>14.1f}{hold:>12.1f}{hold_total:>14.1f}\n")
-        out.write("\nSetup is judged at the slow corner and hold at the fast one.\n")
+        out.write(f"{'mode':<8}{'corner':<8}{'setup WNS':>12}{'setup TNS':>14}{'hold WNS':>12}{'hold TNS':>14}"
+                  f"{'no RC':>8}{'part RC':>9}\n")
+        for mode, corner, setup, setup_total, hold, hold_total, bare, partly in rows:
+            out.write(f"{mode:<8}{corner:<8}{setup:>12.1f}{setup_total:>14.1f}{hold:>12.1f}{hold_total:>14.1f}"
+                      f"{bare:>8}{partly:>9}\n")
+        out.write("\nSetup is judged at the slow corner and hold at the fast one. No RC and part RC count the\n"
+                  "drivers whose nets have no parasitics or only some (unread inputs, ties and unused bank\n"
+                  "outputs among them).\n")
 
         out.write("\nRegister-to-register paths inside each lane, worst slack in ps (alone: the lane with its own\n"
                   "constraints in func mode)\n\n")
@@ -119,8 +132,6 @@ def main():
                     for path in found[:IN_FULL]:
                         out.write(f"\n[{mark(path)}]\n{path['text']}\n")
 
-    crossing = sum(len(set(path["domains"])) > 1 for _, reported, _, _ in sections
-                   for side in reported.values() for path in side[:SHOWN])
     parts = []
     for side in ("setup", "hold"):
         if worst[side] is not None:
@@ -131,7 +142,7 @@ def main():
         if values:
             parts.append(f"{side} through lane pins {min(values):.1f} ps")
     figure = ", ".join(parts) or "no slack read"
-    figure += f", {crossing} of the worst {SHOWN} of each run and side cross a lane boundary, report {arguments.report}"
+    figure += f", report {arguments.report}"
     return verdict(KEY, failures, figure)
 
 
