@@ -33,10 +33,6 @@ LANE_BUDGET_SDC     ?= $(LANE_SDC)
 LANE_INSTANCES   := $(foreach index,0 1 2 3 4 5 6 7,u_lane$(index))
 LANE_CLOCK_PORTS := clk_core
 
-# The key-stream stations take an early branch of the tree, so they are left
-# out of the mean that the top's registers must keep with the lanes.
-EARLY_REGISTERS ?= u_key_stream.*
-
 OWN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(patsubst %VT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef,$(ASAP7_USE_VT))
 
@@ -153,7 +149,7 @@ own-clock-report: $(CLOCK_RUNS:%=$(OWN_DIR)/flat/%/summary.txt) $(LANE_RUNS:%=$(
 	@mkdir -p $(OWN_REPORTS)
 	@rm -f $(OWN_REPORTS)/ntt_clock_report.rpt
 	@$(PYTHON) scripts/clock_report.py --flat-runs $(OWN_DIR)/flat --lane-runs $(OWN_DIR)/lane \
-	  --lane-signoff $(LANE_SIGNOFF_REPORT) --tile-sdc $(TILE_SDC) --early "$(EARLY_REGISTERS)" \
+	  --lane-signoff $(LANE_SIGNOFF_REPORT) --tile-sdc $(TILE_SDC) \
 	  --sdc $(sort $(wildcard constraints/*.sdc)) --inputs $(FLAT_INPUTS) \
 	  --report $(OWN_REPORTS)/ntt_clock_report.rpt
 

@@ -5,7 +5,6 @@
 # =============================================================================
 
 import argparse
-import fnmatch
 import json
 import math
 import os
@@ -56,14 +55,12 @@ def main():
     parser.add_argument("--lane-runs", required=True)
     parser.add_argument("--lane-signoff", required=True, help="the lane's sign-off report.json")
     parser.add_argument("--tile-sdc", required=True)
-    parser.add_argument("--early", default="", help="patterns of top registers on an early branch")
     parser.add_argument("--sdc", nargs="+", default=[], help="constraint files searched for a clock slew limit")
     parser.add_argument("--inputs", nargs="+", default=[])
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     failures = []
-    early = arguments.early.split()
     lines = ["Clock latency and skew of the lane and the tile, in ps\n\n",
              "Latency is taken at register clock pins, midway between early and late arrival, with the\n",
              "banks and clock gates left out. Skew is the spread of latency across a group.\n"]
@@ -117,12 +114,11 @@ def main():
             continue
         groups = clocks.get(CLOCK, {})
         top = groups.get("top", {})
-        late = {pin: value for pin, value in top.items() if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in early)}
         lanes = {pin: value for group, pins in groups.items() if group != "top" for pin, value in pins.items()}
-        if not late or not lanes:
-            failures.append(f"flat func at {corner} read no {'top' if not late else 'lane'} register")
+        if not top or not lanes:
+            failures.append(f"flat func at {corner} read no {'top' if not top else 'lane'} register")
             continue
-        means[corner] = (statistics.mean(value for value, _ in late.values()),
+        means[corner] = (statistics.mean(value for value, _ in top.values()),
                          statistics.mean(value for value, _ in lanes.values()))
         gap = abs(means[corner][0] - means[corner][1])
         if period is not None and gap > MEAN_SHARE * period:
@@ -157,21 +153,14 @@ def main():
             top = groups.get("top", {})
             if top:
                 lines.append(row(f"top, {clock}", spread(value for value, _ in top.values())))
-            if clock == CLOCK and early:
-                late = [value for pin, (value, _) in top.items()
-                        if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in early)]
-                if late:
-                    lines.append(row("top, late branch", spread(late)))
             lanes = [value for group, pins in groups.items() if group != "top" for value, _ in pins.values()]
             if lanes:
                 lines.append(row("lanes flat, all", spread(lanes)))
             for group in sorted(group for group in groups if group != "top"):
                 lines.append(row(f"lanes flat, {group}", spread(value for value, _ in groups[group].values())))
         if corner in means:
-            lines.append(f"  top late branch mean {means[corner][0]:.1f} against lanes {means[corner][1]:.1f}: "
+            lines.append(f"  top mean {means[corner][0]:.1f} against lanes {means[corner][1]:.1f}: "
                          f"{means[corner][0] - means[corner][1]:+.1f}\n")
-    if early:
-        lines.append(f"\nThe late branch leaves out the early registers ({' '.join(early)}).\n")
     if recorded is not None:
         lines.append(f"The lane's sign-off records a skew of {recorded:.1f} ps.\n")
     if limits:
