@@ -55,10 +55,21 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_edge   [at_mean_arrival clk_core]
-set lane_inputs [all_inputs -no_clocks]
+set scan_inputs [get_ports scan_in*]
+set lane_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$port ni $scan_inputs} {
+    lappend lane_inputs $port
+  }
+}
 
 set_input_delay  {*}$core_edge -max [expr {0.55 * $core_period}] $lane_inputs
 set_input_delay  {*}$core_edge -min 0                            $lane_inputs
+
+# A scan input feeds the first register of its chain alone, so the tile may
+# take three quarters of the period to bring it from its far ports.
+set_input_delay  {*}$core_edge -max [expr {0.75 * $core_period}] $scan_inputs
+set_input_delay  {*}$core_edge -min 0                            $scan_inputs
 set_output_delay {*}$core_edge -max [expr {0.75 * $core_period}] [all_outputs]
 set_output_delay {*}$core_edge -min 0                            [all_outputs]
 

@@ -224,22 +224,27 @@ from the lanes are registered at both ends.
 =================
 
 One set of lane I/O budgets serves all eight placements. It is set by the
-longest placement, whose hops are 172 um. As a first split, lane inputs
-arrive 55% of the period after the clock (515.6 ps) and lane outputs leave
-within 25% of it (234.4 ps). The following table shows the time that each
-side then has. The 30 ps of uncertainty is taken from the two paths that end
-at a register.
+longest placement, whose hops are 172 um. Lane inputs arrive 55% of the
+period after the mean clock arrival at the lane's registers (515.6 ps), and
+the outside of a lane output takes 75% of it (703.1 ps). The lane's
+constraints charge the 30 ps of setup uncertainty to the lane on both sides.
+A scan input feeds the first register of its chain alone, so its outside may
+take 75% of the period, which covers the wire from the tile's south-edge scan
+ports to the far lanes. The following table shows the time that each side
+then has.
 
 ================= ============================================ ==============
 side              path                                         time
 ================= ============================================ ==============
 lane, input       lane pin to first register                   391.9 ps
-lane, output      clock to lane pin                            234.4 ps
-top, transmit     lane pin to crossbar station                 673.1 ps
+lane, output      clock to lane pin                            204.4 ps
+lane, scan input  lane pin to first scan register              204.4 ps
+top, transmit     lane pin to crossbar station                 703.1 ps
 top, receive      crossbar station to lane pin                 515.6 ps
+top, scan input   scan port to lane pin                        703.1 ps
 ================= ============================================ ==============
 
-Against the hop estimates of section 6 the transmit hop keeps about 420 ps and
+Against the hop estimates of section 6 the transmit hop keeps about 450 ps and
 the receive hop about 340 ps of margin. A script of the project checks every
 placement against flat timing.
 

@@ -17,6 +17,7 @@ CLOCK = "clk_core"
 PERIOD = r"set core_period ([\d.]+)"
 UNCERTAINTY = r"set_clock_uncertainty -setup\s+([\d.]+)\s+\[get_clocks clk_core\]"
 INPUT_SHARE = r"set_input_delay\s.*-max \[expr \{([\d.]+) \* \$core_period\}\]"
+SCAN_SHARE = r"set_input_delay\s.*-max \[expr \{([\d.]+) \* \$core_period\}\] \$scan_inputs"
 OUTPUT_SHARE = r"set_output_delay\s.*-max \[expr \{([\d.]+) \* \$core_period\}\]"
 
 
@@ -43,6 +44,7 @@ def main():
         period = sdc_value(lane_text, PERIOD, arguments.lane_sdc)
         lane_uncertainty = sdc_value(lane_text, UNCERTAINTY, arguments.lane_sdc)
         input_budget = sdc_value(lane_text, INPUT_SHARE, arguments.lane_sdc) * period
+        scan_budget = sdc_value(lane_text, SCAN_SHARE, arguments.lane_sdc) * period
         output_budget = sdc_value(lane_text, OUTPUT_SHARE, arguments.lane_sdc) * period
         tile_period = sdc_value(tile_text, PERIOD, arguments.tile_sdc)
         tile_uncertainty = sdc_value(tile_text, UNCERTAINTY, arguments.tile_sdc)
@@ -64,7 +66,7 @@ def main():
     other = 0
     for row in rows:
         instance, port, direction = row[:3]
-        lane = lanes.setdefault(instance, {"input": [], "output": []})
+        lane = lanes.setdefault(instance, {"input": [], "scan": [], "output": []})
         if row[3] == "none":
             untimed.setdefault(port, set()).add(instance)
             continue
@@ -74,6 +76,8 @@ def main():
             continue
         if direction == "output":
             lane["output"].append((port, late(row[6:9:2], min)))
+        elif port.startswith("scan_in"):
+            lane["scan"].append((port, late(row[6:9:2], max)))
         else:
             lane["input"].append((port, late(row[6:9:2], max)))
 
@@ -86,12 +90,12 @@ def main():
             continue
         mean = statistics.mean(latency for latency, _ in pins.values())
         worst = {}
-        for direction, budget in (("input", input_budget), ("output", output_budget)):
+        for direction, budget in (("input", input_budget), ("scan", scan_budget), ("output", output_budget)):
             shares = []
             for port, time in lanes[instance][direction]:
                 if time is None:
                     continue
-                if direction == "input":
+                if direction != "output":
                     share = time - mean + tile_uncertainty - lane_uncertainty
                 else:
                     share = mean + tile_period - lane_uncertainty - time
@@ -111,13 +115,14 @@ def main():
     with open(arguments.report, "w") as out:
         out.write("Lane budgets against each placement, flat timing in func mode at the slow corner\n\n")
         out.write(f"Budgets from {arguments.lane_sdc}: inputs arrive within {input_budget:.1f} ps of the lane's mean\n"
-                  f"register clock arrival, outputs leave {output_budget:.1f} ps for the outside path, with\n"
+                  f"register clock arrival, scan inputs within {scan_budget:.1f} ps, outputs leave {output_budget:.1f} ps for the outside path, with\n"
                   f"{lane_uncertainty:.1f} ps of setup uncertainty charged to the lane ({tile_uncertainty:.1f} ps at the top).\n\n")
         out.write(f"{'lane':<9}{'mean clock':>11}  {'worst input':<22}{'outside':>9}{'margin':>9}{'over':>7}"
+                  f"  {'worst scan input':<22}{'outside':>9}{'margin':>9}{'over':>7}"
                   f"  {'worst output':<22}{'outside':>9}{'margin':>9}{'over':>7}\n")
         for instance, mean, worst in table:
             line = f"{instance:<9}{mean:>11.1f}"
-            for direction, budget in (("input", input_budget), ("output", output_budget)):
+            for direction, budget in (("input", input_budget), ("scan", scan_budget), ("output", output_budget)):
                 if direction in worst:
                     share, port, over, count = worst[direction]
                     line += f"  {port:<22}{share:>9.1f}{budget - share:>9.1f}{over:>4}/{count:<3}"
@@ -134,7 +139,7 @@ def main():
             out.write(f"\n{other} times at lane pins came from other clocks or edges and were not judged.\n")
 
     parts = []
-    for direction, budget in (("input", input_budget), ("output", output_budget)):
+    for direction, budget in (("input", input_budget), ("scan", scan_budget), ("output", output_budget)):
         values = [(worst[direction][0], instance) for instance, _, worst in table if direction in worst]
         if values:
             share, instance = max(values)
