@@ -105,3 +105,25 @@ $(PICTURE_DIR)/ntt_tile_cts.png: $(TILE_RESULTS)/4_cts.def flow/scripts/picture.
 	  DEF_STAGE=4_cts PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=2000
 
 picture-cts-tile: $(PICTURE_DIR)/ntt_tile_cts.png
+
+# -----------------------------------------------------------------------------
+# ECO on the routed tile
+# -----------------------------------------------------------------------------
+
+# The ECO is a flow variant of its own: its script writes the variant's fill
+# stage from the routed base, and the stock final report and GDS follow.
+.PHONY: eco-tile
+
+TILE_ECO_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco
+TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
+
+eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
+
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/tile_eco.tcl
+	@mkdir -p $(@D)
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_HOLD_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L
+
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
+	$(TILE_ECO_FLOW) do-6_report do-gds
+	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py

@@ -8,8 +8,9 @@ design  = "designs/ntt_tile.json"
 
 [files]
 synth = "build/ntt_tile/synth/ntt_tile.v"
-def   = "build/ntt_tile/results/asap7/ntt_tile/base/6_final.def"
-gds   = "build/ntt_tile/results/asap7/ntt_tile/base/6_final.gds"
+# The routed tile after its ECO stage
+def   = "build/ntt_tile/results/asap7/ntt_tile/eco/6_final.def"
+gds   = "build/ntt_tile/results/asap7/ntt_tile/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -135,7 +136,6 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the top 
 # a pitch against the other rail. A bump feeds its M9 strap at three points
 # along the 16 um of strap that its pad covers.
 [power]
-macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
   ["M9",    5.68,    8.20], ["M9",    5.68,   14.20], ["M9",    5.68,   20.20],
   ["M9",   48.88,    8.20], ["M9",   48.88,   14.20], ["M9",   48.88,   20.20],
