@@ -8,6 +8,9 @@
 
 TILE_PLACE_INPUTS += flow/scripts/tile_channels.tcl
 
+# The routed tile after its ECO stage, which sign-off reads
+TILE_ECO_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco
+
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock.mk tools/clock_tree.tcl \
                    flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl
 TILE_GRT_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/tile_route_layers.tcl
@@ -82,7 +85,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final
 	$(TILE_BACKEND_FLOW) do-gds
 	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py
 
-signoff-tile: $(TILE_RESULTS)/6_final.gds
+signoff-tile: $(TILE_ECO_RESULTS)/6_final.gds
 	@mkdir -p build/signoff
 	signoff run signoff/ntt_tile.toml --out build/signoff/ntt_tile | tee build/signoff/ntt_tile.log
 
@@ -114,7 +117,6 @@ picture-cts-tile: $(PICTURE_DIR)/ntt_tile_cts.png
 # stage from the routed base, and the stock final report and GDS follow.
 .PHONY: eco-tile
 
-TILE_ECO_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco
 TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds

@@ -48,7 +48,9 @@ define stage_netlist
 endef
 
 LANE_STAGE_NETLIST := $(LANE_RESULTS)/$(SCAN_STAGE).v
-TILE_STAGE_NETLIST := $(TILE_RESULTS)/$(SCAN_STAGE).v
+# The tile's final netlist is that of its ECO variant (TILE_SCAN_RESULTS).
+TILE_SCAN_RESULTS  ?= $(TILE_RESULTS)
+TILE_STAGE_NETLIST  = $(TILE_SCAN_RESULTS)/$(SCAN_STAGE).v
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -65,7 +67,7 @@ check-scan-lane: $(CHECK_CELLS)
 # Every lane runs as its own netlist inside the tile netlist.
 check-scan-tile: $(CHECK_CELLS)
 	$(call stage_netlist,$(LANE_FLOW),$(LANE_RESULTS),$(CHECK_DIR)/scan-tile/lane_netlist.log)
-	$(call stage_netlist,$(TILE_FLOW),$(TILE_RESULTS),$(CHECK_DIR)/scan-tile/netlist.log)
+	$(call stage_netlist,$(TILE_FLOW),$(TILE_SCAN_RESULTS),$(CHECK_DIR)/scan-tile/netlist.log)
 	@$(PYTHON) scripts/scan_shift.py --netlist $(TILE_STAGE_NETLIST) --report $(TILE_STITCH) \
 	  --lane-netlist $(LANE_STAGE_NETLIST) --lane-report $(LANE_STITCH) \
 	  --cells $(CHECK_CELLS) --out $(CHECK_DIR)/scan-tile; trace=$$?; \
@@ -98,7 +100,7 @@ check-xreset:
 
 check-xreset-tile: $(CHECK_CELLS)
 	$(call stage_netlist,$(LANE_FLOW),$(LANE_RESULTS),$(CHECK_DIR)/xreset-tile/lane_netlist.log)
-	$(call stage_netlist,$(TILE_FLOW),$(TILE_RESULTS),$(CHECK_DIR)/xreset-tile/netlist.log)
+	$(call stage_netlist,$(TILE_FLOW),$(TILE_SCAN_RESULTS),$(CHECK_DIR)/xreset-tile/netlist.log)
 	@$(PYTHON) scripts/xreset.py --out $(CHECK_DIR)/xreset-tile --netlist $(TILE_STAGE_NETLIST) \
 	  --lane-netlist $(LANE_STAGE_NETLIST) --cells $(CHECK_CELLS)
 	@tools/simulate.sh --gate xreset_tb $(CHECK_DIR)/xreset-tile/files.f $(CHECK_DIR)/xreset-tile/xreset.log

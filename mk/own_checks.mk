@@ -16,9 +16,9 @@ OWN_REPORTS ?= $(OWN_DIR)
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 LANE_FINAL_SPEF    ?= $(LANE_RESULTS)/6_final.spef
 LANE_FINAL_DEF     ?= $(LANE_RESULTS)/6_final.def
-TILE_FINAL_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TILE_FINAL_SPEF    ?= $(TILE_RESULTS)/6_final.spef
-TILE_FINAL_DEF     ?= $(TILE_RESULTS)/6_final.def
+TILE_FINAL_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
+TILE_FINAL_SPEF    ?= $(TILE_ECO_RESULTS)/6_final.spef
+TILE_FINAL_DEF     ?= $(TILE_ECO_RESULTS)/6_final.def
 
 LANE_SIGNOFF_REPORT ?= build/signoff/ntt_lane/report.json
 TILE_SIGNOFF_REPORT ?= build/signoff/ntt_tile/report.json

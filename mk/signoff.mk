@@ -29,10 +29,11 @@ signoff:
 	$(call signoff_step,build-lane,$(MAKE) --no-print-directory gds-lane views-lane)
 	$(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane; \
 	  tail -1 build/signoff/ntt_lane.log | grep -q '^SIGNOFF PASS')
-	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile)
+	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile eco-tile)
 	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile; \
 	  tail -1 build/signoff/ntt_tile.log | grep -q '^SIGNOFF PASS')
-	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final)
+	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final \
+	  TILE_SCAN_RESULTS=$(TILE_ECO_RESULTS))
 	$(call signoff_step,scan-rejects,$(MAKE) --no-print-directory check-scan-rejects SCAN_STAGE=6_final)
 	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset)
 	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)

@@ -29,9 +29,9 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
-set before [dict create]
+set ::before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 # -----------------------------------------------------------------------------
@@ -87,28 +87,34 @@ puts "ECO port buffers: $moved_loads loads moved behind their buffers, $new_buff
 # Hold
 # -----------------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # -----------------------------------------------------------------------------
 # Legal places for new and resized cells only
 # -----------------------------------------------------------------------------
 
-set touched {}
-foreach inst [$block getInsts] {
+proc changed {inst} {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend touched $inst
-  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
-    lappend touched $inst
-  } elseif {[$inst getPlacementStatus] ne "LOCKED" && [$inst isPlaced]} {
+  if {![dict exists $::before $name]} {
+    return 1
+  }
+  lassign [dict get $::before $name] location master
+  expr {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master}
+}
+
+foreach inst [$block getInsts] {
+  if {![changed $inst] && [$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  if {[changed $inst]} {
+    lappend touched $inst
+  } elseif {[dict exists $::before $name]} {
+    $inst setPlacementStatus [lindex [dict get $::before $name] 2]
   }
 }
 
