@@ -115,12 +115,11 @@ cells of the synthesized netlist and the six SRAMs over the core area:
 
     A_core = (A_cells + 6 x 702.2 um2) / 0.52,     L = sqrt(A_core).
 
-The cell area A_cells comes from the frozen RTL's synthesis and is recorded in
-runs/, together with the outline that follows from it. Until then the
-following estimates stand. The first row uses the planned 28,000 cells. The
-second row counts six Montgomery multipliers at 3,250 to 4,900 cells each and
-about 4,300 scan flops of 0.3645 um2, which raise the average cell area above
-0.12 um2.
+The cell area A_cells comes from the frozen RTL's synthesis. The estimates
+made before the RTL existed are listed in the following table. The first row
+uses the planned 28,000 cells. The second row counts six Montgomery
+multipliers at 3,250 to 4,900 cells each and about 4,300 scan flops of
+0.3645 um2, which raise the average cell area above 0.12 um2.
 
 ============================= ================== ================= ============= =============
 estimate                      cells              A_cells (um2)     L (um)        T (um)
@@ -128,6 +127,20 @@ estimate                      cells              A_cells (um2)     L (um)       
 planned count, 0.12 um2       28,000             3,360             121           411
 full count, 0.12 to 0.13 um2  31,000 to 41,000   3,720 to 5,330    124 to 135    420 to 453
 ============================= ================== ================= ============= =============
+
+The outlines were fixed at RTL freeze (commit ``5c3c3ee``) and are held by
+the floorplan rules. They are listed in the following table.
+
+====== ============================================== ============ ==============
+level  from                                           side (um)    die (um2)
+====== ============================================== ============ ==============
+lane   38,390 cells of 5,301.3 um2 and six SRAMs at   137.448      18,891.95
+       52%, a core of 135.27 um with 1.08 um margins
+tile   3 x 137.448 + 2 x 12.024 (channels) +          460.392      211,960.79
+       2 x 12 (strips)
+====== ============================================== ============ ==============
+
+The channels measure 12.024 um between the lanes as placed.
 
 The SRAM row of section 4.1 fits within the smallest of these outlines.
 

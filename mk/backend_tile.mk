@@ -93,9 +93,9 @@ signoff-tile: $(TILE_ECO_RESULTS)/6_final.gds
 # Pictures
 # -----------------------------------------------------------------------------
 
-$(PICTURE_DIR)/ntt_tile_route.png: $(TILE_RESULTS)/6_final.def flow/scripts/picture.tcl
+$(PICTURE_DIR)/ntt_tile_route.png: $(TILE_ECO_RESULTS)/6_final.def flow/scripts/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run OPENROAD_EXE=$(PICTURE_EXE) \
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) FLOW_VARIANT=eco run OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_route \
 	  DEF_STAGE=6_final PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=2000
 

@@ -40,6 +40,10 @@ run                           stage        WNS      TNS        hold   overflow  
 ``tile_channels`` routed lane placement    -1.9     -1.9       -0.1   1,061     --   158,022 49,154  6.8%
 ``tile_clock_tree``           clock tree   -44.4    -842.3     -5.6   --        --   158,088 --      --
 ``tile_clock_tree``           global route -74.6    -2,979.4   -34.6  119       --   158,088 --      --
+``tile_strips_tree``          clock tree   +102.8   0.0        +10.0  --        --   --      --      --
+``tile_signoff`` first        routing      +115.8   0.0        -10.7  84        0    157,838 39,249  0.8%
+``lane_scan_budget``          routing      +26.2    0.0        +2.3   0         0    10,405  44,326  8.5%
+``tile_signoff`` ECO          routing      +115.4   0.0        +8.8   21        0    157,877 40,159  0.8%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -49,6 +53,15 @@ has a record of its own under its name, beside that of the scan swap, and
 the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
 The sign-off run of the routed lane is recorded as ``lane_signoff``, and
 the picture of the routed lane shows ``lane_route``.
+
+The rows of ``tile_signoff`` and ``lane_scan_budget`` are the sign-off
+command's figures on its own extraction, setup at the slow corner and hold
+at the fast one, and their overflow is that of the kept global route. The
+ECO row's tile was built again on the views of ``lane_scan_budget``, and its
+global route ended at 21 tracks. The tree row is the router's estimate at
+the tree stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
+and they were made from commit ``f4fe336``. The picture of the routed tile
+shows the ECO row.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed

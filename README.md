@@ -9,21 +9,21 @@ SRAMs each, 48 in all) stand in a ring around the top (`ntt_tile`), which holds
 the transpose crossbar, the pass sequencer, the control registers on the AHB-Lite
 fabric clock and the 512-bit key-stream pass-through.
 
-<img src="runs/images/ntt_tile_place.png" width="360" alt="placed tile">
+<img src="runs/images/ntt_tile_route.png" width="360" alt="routed tile">
 
-The picture shows the placed tile of run `tile_ports`, with the lanes as abstracts.
+The picture shows the routed tile after its ECO stage (run `tile_signoff`),
+with the lanes as abstracts and the supply straps hidden.
 
 ## Targets and results
 
 The design is **not signed off**. The lane partition is: its whole run of
-the sign-off command gave SIGNOFF PASS (run `lane_signoff`, third run). The tile is placed
-around the routed lanes and has a first clock tree and global route (runs
-`tile_channels` and `tile_clock_tree`), but it is not routed, and its sign-off
-timing, layout and deck checks have not been run. The testbench, coverage and
-mutant figures come from the sign-off runs of the sources at commit `5c3c3ee`,
-the lane's layout figures from run `lane_signoff` at commit `4583f8a`, and the
-tile's from the runs named, recorded at commit `0683176`. Each record in
-`runs/` names the RTL commit that its run took.
+the sign-off command gave SIGNOFF PASS (run `lane_scan_budget`). The tile's
+whole run (run `tile_signoff`, second run) passed every check but the static
+IR drop, where the command draws each lane's power at one node of its supply
+pins (see Status). The RTL is frozen at commit `5c3c3ee`, and both layouts
+were built from it. The figures below come from the sign-off runs of commit
+`f4fe336` unless another run is named. Each record in `runs/` names the
+commit of its run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,42 +31,51 @@ tile's from the runs named, recorded at commit `0683176`. Each record in
 | key stream, edge to edge | exactly 2 cycles | 2 cycles | testbench run `keystream` |
 | lone 4,096-point transform | 678 cycles (specification 5.9) | 678 cycles | testbench run `lone` |
 | bank latency | at most 6 cycles | 5 edges by construction, shown by run `lone` | specification 4.6, 5.9 |
-| testbench runs on RTL and lane netlists | all pass | 12 on the RTL, 24 on the lane netlists | sign-off bench and gatesim |
-| RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.3%; lane 99.1%, 99.0% | sign-off coverage |
+| testbench runs on RTL and netlists | all pass | 12 on the RTL, 24 on each level's netlists | sign-off bench and gatesim |
+| RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.4%; lane 99.1%, 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 85%; lane 96.7%, 90% | sign-off mutants |
-| lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | run `lane_signoff` |
-| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,256 (8,587 flops) | run `tile_ports` |
-| lane setup, slow corner, extracted | 0 ps | +38.6 ps | run `lane_signoff` |
-| lane hold, fast corner, extracted | 0 ps | +5.6 ps | run `lane_signoff` |
-| lane clock-pin slew, typical | at most 60 ps | 36.4 ps | run `lane_signoff` |
-| lane static IR drop | at most 1.0% | 0.71% (SRAMs at 3 mW, an estimate) | run `lane_signoff` |
-| lane DRC, LVS, routing | clean | clean (stock-rule markers not judged) | run `lane_signoff` |
-| lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_route` |
-| SLVT share | at most 25% of cells | lane 8.7%, tile 6.8% | runs `lane_route`, `tile_channels` |
-| tile setup, placed, slow corner | WNS no worse than -47 ps at placement | -1.9 ps, TNS -1.9 ps | run `tile_channels` with routed lane views |
-| tile after its clock tree | 0 ps setup and hold | -44.4 ps setup, -5.6 ps hold | run `tile_clock_tree` (open) |
-| tile global route | no overflow | 119 tracks over | run `tile_clock_tree` (open) |
-| tile clock skew at port registers | within 30 ps | 248 ps spread | run `tile_clock_tree` (open) |
-| lane, tile outline | square | 137.448 um, 460.392 um | runs `lane_place`, `tile_place` |
-| scan shift through every chain | every chain | 12 lane and 108 tile chains pass | `make check-scan-lane check-scan-tile`, placed netlists |
+| lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | run `lane_scan_budget` |
+| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,266 (8,587 flops) | run `tile_signoff` |
+| lane setup, slow / hold, fast | 0 ps | +26.2 ps / +2.3 ps | run `lane_scan_budget` |
+| tile setup, slow / hold, fast | 0 ps | +115.4 ps / +8.8 ps | run `tile_signoff` |
+| flat setup, slow / hold, fast (both levels) | 0 ps | +22.0 ps / +5.0 ps | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out | worst 464.6 of 515.6 ps in, 543.8 of 703.1 scan, 572.0 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 11.6 ps; tile 19.0 ps | runs `lane_scan_budget`, `tile_signoff` |
+| clock-pin slew, typical | at most 60 ps | lane 32.1 ps; tile 25.8 ps | runs `lane_scan_budget`, `tile_signoff` |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 29.1, 27.0 and 26.0 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| lane static IR drop | at most 1.0% | 0.67% (SRAMs at 3 mW, an estimate) | run `lane_scan_budget` |
+| tile static IR drop | at most 2.0% | 9.13% VDD, 7.97% VSS, read at the lanes' single draw nodes (open) | run `tile_signoff` |
+| lane and tile IR drop summed | at most 3% a rail | over on both rails (open) | `make own-ir-sum` |
+| DRC, LVS, routing | clean | clean at both levels (stock-rule markers not judged) | both sign-off runs |
+| lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
+| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.6% (0.8%) | `make own-slvt-share` |
+| outlines, fixed at RTL freeze | square | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | floorplan rules, both sign-off runs |
+| scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-lane check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| tile setup and hold, extracted, flat | 0 ps | not run | open |
-| tile static IR drop | at most 2.0% | not run | open |
-| tile DRC, LVS | clean | not run | open |
 
 ## Status
 
-Closed: the specification and its reference model, the full RTL of both levels,
-the self-checking testbench with coverage and mutants, the constraints of both
-modes at both levels, both levels placed with timing met at placement, scan
-chains stitched and shifted, the four-state reset check, and the lane routed to
-GDS and signed off (SIGNOFF PASS, run `lane_signoff`).
+Closed: the specification and its reference model, the RTL of both levels
+(frozen at `5c3c3ee`), the self-checking testbench with coverage and
+mutants, the constraints of both modes at both levels, both levels taken to
+GDS with scan chains stitched and shifted, the lane signed off (SIGNOFF
+PASS), the tile's clock tree with every port register within the spread and
+every clock pin within the slew limit, the tile's routing, ECO and GDS with
+clean timing, DRC and LVS, and the project's own checks of flat timing, lane
+budgets, clock latencies and SLVT share.
 
-Open (each item stands in `signoff/pending` with its reason): the tile's clock
-tree (its spread and slew, the key-stream stations' branch), its routing
-(global route still overflows), GDS and sign-off, flat timing across the
-levels, the lane budgets in every placement, the summed IR drop, and RTL
-freeze with the outlines taken from the frozen RTL.
+Open (each item stands in `signoff/pending` with its figure):
+
+- `ntt_tile:ir`, a fault of the command: its static solver draws each lane's
+  whole 64.2 mW at one node of its supply pins, while the lane's own run
+  feeds the lane over all 25 of its M5 straps. The tile therefore reads
+  9.13% (VDD) and 7.97% (VSS) at those nodes, against 2.0%. No check of the
+  project's own measures the top's drop with the lanes' current spread over
+  their straps yet, so the tile's IR drop is not shown to be within its
+  limit.
+- `ntt_ir_sum`, the project's sum of the two levels' drops, which fails with
+  the tile's figure above.
+- Four testbench checks that no short run can reach (`ntt_tile_tb/*`).
 
 ## Use
 
@@ -77,15 +86,24 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
-constraints and the project's own floorplan, scan and placement rules. Other
-targets: `make synth-lane`, `make place-lane`, `make place-tile`, `make
-picture-lane`, `make picture-tile`, `make model`, `make check-scan-lane`, `make
-check-scan-tile` and `make check-xreset`.
+constraints and the project's own floorplan, scan and placement rules.
+
+    make signoff
+
+rebuilds both levels from a clean checkout to GDS (the tile with its ECO
+stage), runs the sign-off command on each, the scan and reset checks on the
+final netlists and the project's own checks with their rejects. It takes
+about two hours on 15 cores, most of it in the deck checks. Other targets:
+`make gds-lane`, `make views-lane`, `make gds-tile`, `make eco-tile`, `make
+own-checks`, `make own-checks-rejects`, `make check-scan-lane`, `make
+check-scan-tile`, `make check-xreset` and the pictures (`make picture-lane`,
+`make picture-tile-route`).
 
 The project needs the machine's sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Verilator and Python 3. The implementation tools, their
-versions and the step each runs are listed in `tools/README.rst`.
+platform, OpenROAD, KLayout, Verilator and Python 3. The implementation
+tools, their versions and the step each runs are listed in
+`tools/README.rst`.
 
 ## Contents
 
@@ -95,10 +113,11 @@ versions and the step each runs are listed in `tools/README.rst`.
 | `model/` | reference transforms, schedule model, prime search, generators |
 | `rtl/` | SystemVerilog of the lane and the tile |
 | `tb/` | testbench and simulation models |
-| `tests/cases/` | reference cases and a bad lane for the rule checks |
+| `tests/` | reference cases, a bad lane for the rule checks, scan and check inputs |
 | `constraints/` | SDC of both levels by mode |
-| `flow/` | flow settings and layout scripts |
-| `scripts/` | the project's own rule checks |
+| `flow/` | flow settings and layout scripts, the tile's ECO stage among them |
+| `scripts/` | the project's own rule checks, flat timing and clock, budget, IR and SLVT checks |
+| `mk/` | make includes for CI, checks, both back ends, sign-off and the own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table, run records and layout pictures |
