@@ -92,8 +92,9 @@ constraints and the project's own floorplan, scan and placement rules.
 
 rebuilds both levels from a clean checkout to GDS (the tile with its ECO
 stage), runs the sign-off command on each, the scan and reset checks on the
-final netlists and the project's own checks with their rejects. It takes
-about two hours on 15 cores, most of it in the deck checks. Other targets:
+final netlists and the project's own checks with their rejects. The two
+sign-off runs in it took 26 and 67 minutes (runs `lane_scan_budget` and
+`tile_signoff`), and the layout of both levels about 25. Other targets:
 `make gds-lane`, `make views-lane`, `make gds-tile`, `make eco-tile`, `make
 own-checks`, `make own-checks-rejects`, `make check-scan-lane`, `make
 check-scan-tile`, `make check-xreset` and the pictures (`make picture-lane`,
