@@ -4,7 +4,7 @@
 # =============================================================================
 
 .PHONY: own-checks own-checks-rejects own-flat-timing own-lane-budgets own-clock-report
-.PHONY: own-ir-sum own-slvt-share own-tile-estimate
+.PHONY: own-ir-sum own-ir-top own-slvt-share own-tile-estimate
 
 OWN_DIR     ?= $(BUILD_DIR)/own_checks
 OWN_REPORTS ?= $(OWN_DIR)
@@ -159,6 +159,30 @@ own-ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --lane $(LANE_SIGNOFF_REPORT) --tile $(TILE_SIGNOFF_REPORT) \
 	  --report $(OWN_REPORTS)/ntt_ir_sum.rpt
 
+# The lanes' power is spread over current sinks on their straps, and the
+# lane sign-off's power is multiplied by IR_LANE_SCALE.
+IR_LANE_SCALE ?= 1
+IR_TOP_DIR    ?= $(OWN_DIR)/ir_top
+IR_TOP_ENV     = IR_OUT=$(IR_TOP_DIR) IR_REPORT=$(OWN_REPORTS)/ntt_ir_top.rpt \
+                 IR_LIMIT_PCT=2.0 IR_LANE_SCALE=$(IR_LANE_SCALE) \
+                 IR_LEFS="$(TIMING_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_RESULTS)/ntt_lane.lef" \
+                 IR_LIBS="$(OWN_LIBS_typical) $(LANE_RESULTS)/ntt_lane_typical.lib" \
+                 IR_DEF=$(TILE_FINAL_DEF) IR_SPEF=$(TILE_FINAL_SPEF) IR_SDC=$(TILE_MODE_SDC_func) \
+                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(TILE_SIGNOFF_CONFIG) \
+                 IR_RC="$(PLATFORM_DIR)/setRC.tcl flow/scripts/tile_layer_rc.tcl"
+
+own-ir-top:
+	@mkdir -p $(OWN_REPORTS) $(IR_TOP_DIR)
+	@rm -f $(OWN_REPORTS)/ntt_ir_top.rpt
+	@$(IR_TOP_ENV) $(PNR) -no_init -no_splash -exit scripts/ir_top.tcl > $(IR_TOP_DIR)/session.log 2>&1; \
+	status=$$?; \
+	line=$$(grep -E '^(PASS|FAIL)  ntt_ir_top:' $(IR_TOP_DIR)/session.log | tail -1); \
+	if [ -z "$$line" ] || { [ $$status -ne 0 ] && echo "$$line" | grep -q '^PASS'; }; then \
+	  line="FAIL  ntt_ir_top: session ended with status $$status, see $(IR_TOP_DIR)/session.log"; \
+	fi; \
+	echo "$$line"; \
+	echo "$$line" | grep -q '^PASS'
+
 own-slvt-share:
 	@mkdir -p $(OWN_REPORTS)
 	@rm -f $(OWN_REPORTS)/ntt_slvt_share.rpt
@@ -166,7 +190,7 @@ own-slvt-share:
 	  --report $(OWN_REPORTS)/ntt_slvt_share.rpt
 
 # Every check runs, whatever an earlier one gave.
-OWN_CHECKS := flat-timing lane-budgets clock-report ir-sum slvt-share
+OWN_CHECKS := flat-timing lane-budgets clock-report ir-sum ir-top slvt-share
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -202,6 +226,7 @@ REJECT_FLAT   := own-flat-timing OWN_DIR=$(REJECT_DIR)/flat LANE_FINAL_SPEF=$(RE
 REJECT_BUDGET := own-lane-budgets LANE_BUDGET_SDC=$(REJECT_DIR)/ntt_lane.sdc
 REJECT_CLOCK  := own-clock-report LANE_SIGNOFF_REPORT=$(REJECT_DIR)/lane_report.json
 REJECT_IR     := own-ir-sum TILE_SIGNOFF_REPORT=$(REJECT_DIR)/tile_report.json
+REJECT_IR_TOP := own-ir-top IR_LANE_SCALE=20 IR_TOP_DIR=$(REJECT_DIR)/ir_top
 REJECT_SLVT   := own-slvt-share LANE_FINAL_DEF=$(REJECT_DIR)/ntt_lane.def
 
 own-checks-rejects:
@@ -214,6 +239,7 @@ own-checks-rejects:
 	$(call own_reject,ntt_clock_report,$(REJECT_CLOCK),lane skew,a lane report that records 1 ps of skew)
 	@$(BAD_INPUTS) rail $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/tile_report.json
 	$(call own_reject,ntt_ir_sum,$(REJECT_IR),over 3,a tile report with VDD raised to 2.5%)
+	$(call own_reject,ntt_ir_top,$(REJECT_IR_TOP),over 2,each lane's power multiplied by 20)
 	@$(BAD_INPUTS) slvt $(LANE_FINAL_DEF) $(REJECT_DIR)/ntt_lane.def
 	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT cells swapped to SLVT)
 	@passed=$$(grep -c '^PASS' $(REJECT_DIR)/results); \
