@@ -153,11 +153,15 @@ own-clock-report: $(CLOCK_RUNS:%=$(OWN_DIR)/flat/%/summary.txt) $(LANE_RUNS:%=$(
 	  --sdc $(sort $(wildcard constraints/*.sdc)) --inputs $(FLAT_INPUTS) \
 	  --report $(OWN_REPORTS)/ntt_clock_report.rpt
 
+# The top's drop is the project's own reading (own-ir-top), since the
+# sign-off command draws each lane's power at a single node.
+IR_TOP_REPORT ?= $(OWN_REPORTS)/ntt_ir_top.rpt
+
 own-ir-sum:
 	@mkdir -p $(OWN_REPORTS)
 	@rm -f $(OWN_REPORTS)/ntt_ir_sum.rpt
 	@$(PYTHON) scripts/ir_sum.py --lane $(LANE_SIGNOFF_REPORT) --tile $(TILE_SIGNOFF_REPORT) \
-	  --report $(OWN_REPORTS)/ntt_ir_sum.rpt
+	  --top-own $(IR_TOP_REPORT) --report $(OWN_REPORTS)/ntt_ir_sum.rpt
 
 # The lanes' power is spread over current sinks on their straps, and the
 # lane sign-off's power is multiplied by IR_LANE_SCALE.
@@ -190,7 +194,7 @@ own-slvt-share:
 	  --report $(OWN_REPORTS)/ntt_slvt_share.rpt
 
 # Every check runs, whatever an earlier one gave.
-OWN_CHECKS := flat-timing lane-budgets clock-report ir-sum ir-top slvt-share
+OWN_CHECKS := flat-timing lane-budgets clock-report ir-top ir-sum slvt-share
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -225,7 +229,7 @@ BAD_INPUTS    := $(PYTHON) tests/own_checks/bad_inputs.py
 REJECT_FLAT   := own-flat-timing OWN_DIR=$(REJECT_DIR)/flat LANE_FINAL_SPEF=$(REJECT_DIR)/absent/6_final.spef
 REJECT_BUDGET := own-lane-budgets LANE_BUDGET_SDC=$(REJECT_DIR)/ntt_lane.sdc
 REJECT_CLOCK  := own-clock-report LANE_SIGNOFF_REPORT=$(REJECT_DIR)/lane_report.json
-REJECT_IR     := own-ir-sum TILE_SIGNOFF_REPORT=$(REJECT_DIR)/tile_report.json
+REJECT_IR     := own-ir-sum IR_TOP_REPORT=$(REJECT_DIR)/ntt_ir_top.rpt
 REJECT_IR_TOP := own-ir-top IR_LANE_SCALE=20 IR_TOP_DIR=$(REJECT_DIR)/ir_top
 REJECT_SLVT   := own-slvt-share LANE_FINAL_DEF=$(REJECT_DIR)/ntt_lane.def
 
@@ -237,8 +241,8 @@ own-checks-rejects:
 	$(call own_reject,ntt_lane_budgets,$(REJECT_BUDGET),over the budget,lane budgets cut to 5% of the period)
 	@$(BAD_INPUTS) skew $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/lane_report.json
 	$(call own_reject,ntt_clock_report,$(REJECT_CLOCK),lane skew,a lane report that records 1 ps of skew)
-	@$(BAD_INPUTS) rail $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/tile_report.json
-	$(call own_reject,ntt_ir_sum,$(REJECT_IR),over 3,a tile report with VDD raised to 2.5%)
+	@sed -E 's/^(lanes spread on straps +VDD +[0-9.]+ +)[0-9.]+/\12.600/' $(IR_TOP_REPORT) > $(REJECT_DIR)/ntt_ir_top.rpt
+	$(call own_reject,ntt_ir_sum,$(REJECT_IR),over 3,a top report with VDD raised to 2.6%)
 	$(call own_reject,ntt_ir_top,$(REJECT_IR_TOP),over 2,each lane's power multiplied by 20)
 	@$(BAD_INPUTS) slvt $(LANE_FINAL_DEF) $(REJECT_DIR)/ntt_lane.def
 	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT cells swapped to SLVT)

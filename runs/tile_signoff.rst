@@ -110,14 +110,21 @@ of 91 mA enters the tile's grid through the vias of one crossing. The
 lane's own run feeds its grid over all 25 straps. A diagnostic rerun of the
 command's solver script outside the project, with the lanes' power set to
 zero, read 1.65% at the tile's own cells, the worst in the east strip. The
+project's own check reads 0.86% for the top's cells alone. Its instance
+powers come from an activity of 0.2 rather than the workload, and its bumps
+are squares of 1.6 um, which can account for part of the difference, so the
+own figure is an estimate with less margin than it shows. The
 item is open with a 'tool:' reason, and the open items were updated after
 the run, so a third run would give an open verdict instead of a failure.
 
 5 Not checked
 =============
 
-The static IR drop of the tile is not shown to be within its limit, since
-the command's reading rests on the lanes' single draw nodes and no check of
-the project's own measures it otherwise. The hold repair of the ECO stage
+The static IR drop of the tile stands on the project's own check alone
+(``make own-ir-top``), which spreads each lane's power over the 625 via
+points of each rail on its straps and reads 1.11% (VDD) and 0.75% (VSS)
+against 2.0%. Its top cells take STA's power at an activity of 0.2 (40.2 mW,
+against 42.4 mW of the workload in the sign-off run). The command's own
+reading stays open with a 'tool:' reason. The hold repair of the ECO stage
 added 909 buffers for 13 failing ends, most of them padding to the margin;
 no trial with a smaller margin was run.

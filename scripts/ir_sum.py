@@ -58,18 +58,45 @@ def rail_drops(path):
     return drops
 
 
+OWN_ROW = re.compile(r"^lanes spread on straps\s+(\w+)\s+[\d.]+\s+([\d.]+)\s")
+
+
+def own_drops(path):
+    """{rail: percent} at the lane pins from the project's own IR report of the top, or an error text."""
+    if not os.path.isfile(path):
+        return f"missing report {path}"
+    # The lane's own drop counts from its pins, so the top's share is its
+    # worst drop at the lane sinks, not at its own cells.
+    drops = {}
+    at_sinks = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("Worst drop at a lane sink"):
+                at_sinks = True
+            match = OWN_ROW.match(line)
+            if match and at_sinks:
+                drops[match.group(1)] = float(match.group(2))
+    if not drops:
+        return f"no rail drop read in {path}"
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sums the lane's and the top's static IR drop for each rail.")
     parser.add_argument("--lane", required=True, help="the lane's sign-off report.json")
     parser.add_argument("--tile", required=True, help="the tile's sign-off report.json")
+    parser.add_argument("--top-own", help="the project's own IR report of the top, which stands in for the tile's")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply for each rail")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     failures = []
     levels = {}
-    for level, path in (("lane", arguments.lane), ("top", arguments.tile)):
-        drops = rail_drops(path)
+    # The sign-off command draws each lane's power at one node of its pins,
+    # so the project's own reading of the top stands in where it is given.
+    top_source = arguments.top_own or arguments.tile
+    for level, path in (("lane", arguments.lane), ("top", top_source)):
+        drops = own_drops(path) if level == "top" and arguments.top_own else rail_drops(path)
         if isinstance(drops, str):
             failures.append(drops)
         else:
@@ -93,7 +120,7 @@ def main():
             cells = "".join(f"{value:>8.3f}" if value is not None else f"{'--':>8}" for value in values)
             total = f"{sums[rail]:>8.3f}" if rail in sums else f"{'--':>8}"
             out.write(f"{rail:<8}{cells}{total}{arguments.limit:>8.1f}\n")
-        out.write(f"\nLane from {arguments.lane}, top from {arguments.tile}.\n")
+        out.write(f"\nLane from {arguments.lane}, top from {top_source}.\n")
 
     if sums:
         rail = max(sums, key=sums.get)

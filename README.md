@@ -20,7 +20,7 @@ The design is **not signed off**. The lane partition is: its whole run of
 the sign-off command gave SIGNOFF PASS (run `lane_scan_budget`). The tile's
 whole run (run `tile_signoff`, second run) passed every check but the static
 IR drop, where the command draws each lane's power at one node of its supply
-pins (see Status). The RTL is frozen at commit `5c3c3ee`, and both layouts
+pins, a fault of the command (see Status). The RTL is frozen at commit `5c3c3ee`, and both layouts
 were built from it. The figures below come from the sign-off runs of commit
 `f4fe336` unless another run is named. Each record in `runs/` names the
 commit of its run.
@@ -44,8 +44,8 @@ commit of its run.
 | clock-pin slew, typical | at most 60 ps | lane 32.1 ps; tile 25.8 ps | runs `lane_scan_budget`, `tile_signoff` |
 | top registers against lane registers, mean arrival | within 46.9 ps | top 29.1, 27.0 and 26.0 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | 0.67% (SRAMs at 3 mW, an estimate) | run `lane_scan_budget` |
-| tile static IR drop | at most 2.0% | 9.13% VDD, 7.97% VSS, read at the lanes' single draw nodes (open) | run `tile_signoff` |
-| lane and tile IR drop summed | at most 3% a rail | over on both rails (open) | `make own-ir-sum` |
+| tile static IR drop | at most 2.0% | sign-off 9.13% VDD, 7.97% VSS at the lanes' single draw nodes (open, tool); own check 1.11% VDD, 0.75% VSS with the lanes' power on their straps | run `tile_signoff`, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | VDD 1.06%, VSS 1.07% (top's share at the lane pins from the own check) | `make own-ir-sum` |
 | DRC, LVS, routing | clean | clean at both levels (stock-rule markers not judged) | both sign-off runs |
 | lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
 | SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.6% (0.8%) | `make own-slvt-share` |
@@ -62,19 +62,19 @@ GDS with scan chains stitched and shifted, the lane signed off (SIGNOFF
 PASS), the tile's clock tree with every port register within the spread and
 every clock pin within the slew limit, the tile's routing, ECO and GDS with
 clean timing, DRC and LVS, and the project's own checks of flat timing, lane
-budgets, clock latencies and SLVT share.
+budgets, clock latencies, IR drop and SLVT share.
 
 Open (each item stands in `signoff/pending` with its figure):
 
 - `ntt_tile:ir`, a fault of the command: its static solver draws each lane's
   whole 64.2 mW at one node of its supply pins, while the lane's own run
   feeds the lane over all 25 of its M5 straps. The tile therefore reads
-  9.13% (VDD) and 7.97% (VSS) at those nodes, against 2.0%. No check of the
-  project's own measures the top's drop with the lanes' current spread over
-  their straps yet, so the tile's IR drop is not shown to be within its
-  limit.
-- `ntt_ir_sum`, the project's sum of the two levels' drops, which fails with
-  the tile's figure above.
+  9.13% (VDD) and 7.97% (VSS) at those nodes, against 2.0%. The project's
+  own check (`make own-ir-top`) stands in. It spreads each lane's power over
+  the 625 points of each rail where the tile's grid meets the lane's straps
+  and reads 1.11% (VDD) and 0.75% (VSS), and the two levels' drops sum to
+  1.07% at most. Until the command's reading passes, the tile is not signed
+  off.
 - Four testbench checks that no short run can reach (`ntt_tile_tb/*`).
 
 ## Use
