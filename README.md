@@ -20,9 +20,11 @@ The design is **not signed off**. The lane partition is: its whole run of
 the sign-off command gave SIGNOFF PASS (run `lane_scan_budget`). The tile's
 whole run (run `tile_signoff`, second run) passed every check but the static
 IR drop, where the command draws each lane's power at one node of its supply
-pins, a fault of the command (see Status). The RTL is frozen at commit `5c3c3ee`, and both layouts
-were built from it. The figures below come from the sign-off runs of commit
-`f4fe336` unless another run is named. Each record in `runs/` names the
+pins, a fault of the command (see Status). The RTL is frozen at commit
+`5c3c3ee`, and both layouts were built from it. The figures below come from
+the sign-off runs of the layouts of commit `f4fe336`, and those of the
+project's own checks (`make own-*`) from commit `795c534` on the same
+layouts. Each record in `runs/` names the
 commit of its run.
 
 | target | limit | measured | source |
