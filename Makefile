@@ -158,7 +158,8 @@ TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.
                          $(LANE_VIEW_FILES) flow/scripts/tile_outline.tcl \
                          flow/scripts/scan_swap.tcl flow/scripts/tile_lanes.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl
-TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk \
+# Placement is timed on the lane views, so they are inputs of it too.
+TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk $(LANE_VIEW_FILES) \
                          flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl \
                          flow/scripts/tile_stations.tcl flow/scripts/place_repair.tcl
 
