@@ -1,6 +1,6 @@
 # =============================================================================
 # tile_eco.tcl
-# Port buffers, slew and hold repair on the routed tile
+# Port buffers and hold repair on the routed tile
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -84,12 +84,9 @@ foreach port [all_inputs -no_clocks] {
 puts "ECO port buffers: $moved_loads loads moved behind their buffers, $new_buffers buffers added"
 
 # -----------------------------------------------------------------------------
-# Slew and hold
+# Hold
 # -----------------------------------------------------------------------------
 
-# The flow's last slew repair ran on placement estimates, and a few routed
-# nets exceed the cells' slew limit at the slow corner.
-repair_design -slew_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # -----------------------------------------------------------------------------
