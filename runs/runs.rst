@@ -44,6 +44,7 @@ run                           stage        WNS      TNS        hold   overflow  
 ``tile_signoff`` first        routing      +115.8   0.0        -10.7  84        0    157,838 39,249  0.8%
 ``lane_scan_budget``          routing      +26.2    0.0        +2.3   0         0    10,405  44,326  8.5%
 ``tile_signoff`` ECO          routing      +115.4   0.0        +8.8   21        0    157,877 40,159  0.8%
+``tile_signoff`` clean        routing      +94.8    0.0        +9.9   26        0    --      --      0.6%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -58,8 +59,10 @@ The rows of ``tile_signoff`` and ``lane_scan_budget`` are the sign-off
 command's figures on its own extraction, setup at the slow corner and hold
 at the fast one, and their overflow is that of the kept global route. The
 ECO row's tile was built again on the views of ``lane_scan_budget``, and its
-global route ended at 21 tracks. The tree row is the router's estimate at
-the tree stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
+global route ended at 21 tracks, but its placement was still that of the
+earlier views. The clean row is the rebuild from a clean checkout with the
+tile placed on the new views, which the build folder now equals. The tree
+row is the router's estimate at the tree stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
 and they were made from commit ``f4fe336``. The picture of the routed tile
 shows the ECO row.
 

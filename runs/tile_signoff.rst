@@ -117,7 +117,46 @@ own figure is an estimate with less margin than it shows. The
 item is open with a 'tool:' reason, and the open items were updated after
 the run, so a third run would give an open verdict instead of a failure.
 
-5 Not checked
+5 Rebuild from a clean checkout
+===============================
+
+``make signoff`` in a clean checkout rebuilt the lane byte for byte, but
+placed the tile differently. The tile's placement stamp did not count the
+lane views, so the layout of the second run had been placed on the views
+from before ``lane_scan_budget`` and only its ECO stage had run again. The
+stamp now counts them, and the tile in the project's build folder was
+rebuilt the same way and equals the clean rebuild byte for byte.
+
+The clean rebuild's sign-off run was stopped in the deck check, which was
+then run on its own and had not finished when this record was written. Every other check passed but two:
+
+    FAIL  electrical   9 of 13 items passed, 266 s
+            fail slew/func/SS: 16 pins over; worst remap22421/A2 0.4828 ns (at most 0.32), _20792_/A2 0.4726 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst remap22421/A2 0.3268 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 268 s
+    OPEN  ir           0 of 2 items passed, 1103 s
+    PASS  lvs          7 of 7 items passed, 1355 s
+    PASS  clocks       16 of 16 items passed, 1464 s
+
+Setup is +94.8 ps at the slow corner and hold +9.9 ps at the fast corner.
+A slew repair added to the ECO stage (569 buffers, 444 cells resized) cured
+the slew misses, but its buffers on the output ports and the output
+buffer's slot selects cost ``coef_out_data[260]`` 83 ps of setup in flat
+timing, and a setup repair after it did not win that back. The slew repair
+was taken out again, and the 16 pins stay open with their figure.
+
+The project's own checks on this layout gave:
+
+    PASS  ntt_flat_timing: setup WNS 22.0 ps (func_slow), hold WNS 10.5 ps (func_fast), setup through lane pins 142.9 ps, hold through lane pins 29.4 ps
+    PASS  ntt_lane_budgets: worst input 514.2 ps of 515.6 (u_lane6), worst scan 550.3 ps of 703.1 (u_lane0), worst output 606.6 ps of 703.1 (u_lane2)
+    PASS  ntt_clock_report: top mean +17.1 ps from the lanes' at slow, lane skew 17.6 ps at slow (recorded 17.6)
+    PASS  ntt_ir_top: VDD 1.16%, VSS 0.72% (top alone VDD 0.94%, VSS 0.64%)
+    PASS  ntt_ir_sum: worst rail VDD 1.07% of 3% (lane 0.51, top 0.57)
+    PASS  ntt_slvt_share: lane 6.0% of the area (8.5% of the cells), tile 0.4% of the area (0.6% of the cells), at most 25%
+
+The lane budget at ``u_lane6/rst_n`` keeps only 1.4 ps.
+
+6 Not checked
 =============
 
 The static IR drop of the tile stands on the project's own check alone

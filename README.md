@@ -17,15 +17,17 @@ with the lanes as abstracts and the supply straps hidden.
 ## Targets and results
 
 The design is **not signed off**. The lane partition is: its whole run of
-the sign-off command gave SIGNOFF PASS (run `lane_scan_budget`). The tile's
-whole run (run `tile_signoff`, second run) passed every check but the static
-IR drop, where the command draws each lane's power at one node of its supply
-pins, a fault of the command (see Status). The RTL is frozen at commit
-`5c3c3ee`, and both layouts were built from it. The figures below come from
-the sign-off runs of the layouts of commit `f4fe336`, and those of the
-project's own checks (`make own-*`) from commit `795c534` on the same
-layouts. Each record in `runs/` names the
-commit of its run.
+the sign-off command gave SIGNOFF PASS (run `lane_scan_budget`). The tile,
+rebuilt from a clean checkout by `make signoff`, passed every check of its
+sign-off run but two (run `tile_signoff`, section 5): 16 pins over the
+cells' slew limit at the slow corner, and the static IR drop, where the
+command draws each lane's power at one node of its supply pins, a fault of
+the command (see Status). That run was stopped in the deck check, which
+ran on its own afterwards (not finished when this was written; the deck passed on both earlier layouts). The RTL is frozen at commit `5c3c3ee`,
+and both layouts were built from it. The tile figures below come from the
+layout of commit `daaa6a1`, which equals the clean rebuild, and the lane's
+from commit `f4fe336`. The project's own checks (`make own-*`) ran at
+commit `daaa6a1` on the same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -39,18 +41,19 @@ commit of its run.
 | lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | run `lane_scan_budget` |
 | top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,266 (8,587 flops) | run `tile_signoff` |
 | lane setup, slow / hold, fast | 0 ps | +26.2 ps / +2.3 ps | run `lane_scan_budget` |
-| tile setup, slow / hold, fast | 0 ps | +115.4 ps / +8.8 ps | run `tile_signoff` |
-| flat setup, slow / hold, fast (both levels) | 0 ps | +22.0 ps / +5.0 ps | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out | worst 464.6 of 515.6 ps in, 543.8 of 703.1 scan, 572.0 of 703.1 out | `make own-lane-budgets` |
-| port registers from the mean clock arrival | at most 46.9 ps | lane 11.6 ps; tile 19.0 ps | runs `lane_scan_budget`, `tile_signoff` |
-| clock-pin slew, typical | at most 60 ps | lane 32.1 ps; tile 25.8 ps | runs `lane_scan_budget`, `tile_signoff` |
-| top registers against lane registers, mean arrival | within 46.9 ps | top 29.1, 27.0 and 26.0 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| tile setup, slow / hold, fast | 0 ps | +94.8 ps / +9.9 ps | run `tile_signoff`, section 5 |
+| flat setup, slow / hold, fast (both levels) | 0 ps | +22.0 ps / +10.5 ps | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out | worst 514.2 of 515.6 ps in (`u_lane6/rst_n`), 550.3 of 703.1 scan, 606.6 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 11.6 ps; tile passed (19.0 ps on the layout of the second run) | runs `lane_scan_budget`, `tile_signoff` |
+| clock-pin slew, typical | at most 60 ps | lane 32.1 ps; tile passed (25.8 ps on the layout of the second run) | runs `lane_scan_budget`, `tile_signoff` |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 17.1, 7.0 and 0.6 ps after the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | 0.67% (SRAMs at 3 mW, an estimate) | run `lane_scan_budget` |
-| tile static IR drop | at most 2.0% | sign-off 9.13% VDD, 7.97% VSS at the lanes' single draw nodes (open, tool); own check 1.11% VDD, 0.75% VSS with the lanes' power on their straps | run `tile_signoff`, `make own-ir-top` |
-| lane and tile IR drop summed | at most 3% a rail | VDD 1.06%, VSS 1.07% (top's share at the lane pins from the own check) | `make own-ir-sum` |
-| DRC, LVS, routing | clean | clean at both levels (stock-rule markers not judged) | both sign-off runs |
+| tile static IR drop | at most 2.0% | sign-off 9.13% VDD, 7.97% VSS at the lanes' single draw nodes (open, tool); own check 1.16% VDD, 0.72% VSS with the lanes' power on their straps | run `tile_signoff`, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | VDD 1.07%, VSS 1.07% (top's share at the lane pins from the own check) | `make own-ir-sum` |
+| signal slew and capacitance | cells' limits | lane clean; tile 16 pins over 320 ps at the slow corner, worst 482.8 ps (open) | run `tile_signoff`, section 5 |
+| DRC, LVS, routing | clean | lane clean; tile LVS and routing clean, DRC clean on the two earlier layouts, not finished on this one (stock-rule markers not judged) | runs `lane_scan_budget`, `tile_signoff` |
 | lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
-| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.6% (0.8%) | `make own-slvt-share` |
+| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.4% (0.6%) | `make own-slvt-share` |
 | outlines, fixed at RTL freeze | square | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | floorplan rules, both sign-off runs |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-lane check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
@@ -63,7 +66,7 @@ mutants, the constraints of both modes at both levels, both levels taken to
 GDS with scan chains stitched and shifted, the lane signed off (SIGNOFF
 PASS), the tile's clock tree with every port register within the spread and
 every clock pin within the slew limit, the tile's routing, ECO and GDS with
-clean timing, DRC and LVS, and the project's own checks of flat timing, lane
+setup and hold met, and the project's own checks of flat timing, lane
 budgets, clock latencies, IR drop and SLVT share.
 
 Open (each item stands in `signoff/pending` with its figure):
@@ -77,6 +80,11 @@ Open (each item stands in `signoff/pending` with its figure):
   and reads 1.11% (VDD) and 0.75% (VSS), and the two levels' drops sum to
   1.07% at most. Until the command's reading passes, the tile is not signed
   off.
+- `ntt_tile:electrical`: 16 pins over the cells' slew limit at the slow
+  corner and one at the typical corner on the tile rebuilt from a clean
+  checkout. A slew repair in the ECO stage cured them but cost the
+  coefficient outputs up to 83 ps of setup, so it was taken out again.
+- The lane budget check passes with 1.4 ps to spare at `u_lane6/rst_n`.
 - Four testbench checks that no short run can reach (`ntt_tile_tb/*`).
 
 ## Use
