@@ -128,7 +128,12 @@ stamp now counts them, and the tile in the project's build folder was
 rebuilt the same way and equals the clean rebuild byte for byte.
 
 The clean rebuild's sign-off run was stopped in the deck check, which was
-then run on its own and had not finished when this record was written. Every other check passed but two:
+then run on its own and passed:
+
+    PASS  drc          3 of 3 items passed, 2860 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+Every other check passed but two:
 
     FAIL  electrical   9 of 13 items passed, 266 s
             fail slew/func/SS: 16 pins over; worst remap22421/A2 0.4828 ns (at most 0.32), _20792_/A2 0.4726 ns (at most 0.32)

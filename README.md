@@ -23,7 +23,7 @@ sign-off run but two (run `tile_signoff`, section 5): 16 pins over the
 cells' slew limit at the slow corner, and the static IR drop, where the
 command draws each lane's power at one node of its supply pins, a fault of
 the command (see Status). That run was stopped in the deck check, which
-ran on its own afterwards (not finished when this was written; the deck passed on both earlier layouts). The RTL is frozen at commit `5c3c3ee`,
+ran on its own afterwards and passed. The RTL is frozen at commit `5c3c3ee`,
 and both layouts were built from it. The tile figures below come from the
 layout of commit `daaa6a1`, which equals the clean rebuild, and the lane's
 from commit `f4fe336`. The project's own checks (`make own-*`) ran at
@@ -51,7 +51,7 @@ commit `daaa6a1` on the same layouts.
 | tile static IR drop | at most 2.0% | sign-off 9.13% VDD, 7.97% VSS at the lanes' single draw nodes (open, tool); own check 1.16% VDD, 0.72% VSS with the lanes' power on their straps | run `tile_signoff`, `make own-ir-top` |
 | lane and tile IR drop summed | at most 3% a rail | VDD 1.07%, VSS 1.07% (top's share at the lane pins from the own check) | `make own-ir-sum` |
 | signal slew and capacitance | cells' limits | lane clean; tile 16 pins over 320 ps at the slow corner, worst 482.8 ps (open) | run `tile_signoff`, section 5 |
-| DRC, LVS, routing | clean | lane clean; tile LVS and routing clean, DRC clean on the two earlier layouts, not finished on this one (stock-rule markers not judged) | runs `lane_scan_budget`, `tile_signoff` |
+| DRC, LVS, routing | clean | clean at both levels (stock-rule markers not judged) | runs `lane_scan_budget`, `tile_signoff` |
 | lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
 | SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.4% (0.6%) | `make own-slvt-share` |
 | outlines, fixed at RTL freeze | square | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | floorplan rules, both sign-off runs |
