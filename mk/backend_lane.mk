@@ -83,4 +83,4 @@ $(PICTURE_DIR)/ntt_lane_route.png: $(LANE_RESULTS)/6_final.def flow/scripts/pict
 
 signoff-lane: $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/views.done
 	@mkdir -p build/signoff
-	signoff run signoff/ntt_lane.toml --out build/signoff/ntt_lane | tee build/signoff/ntt_lane.log
+	signoff run signoff/ntt_lane.toml $(SIGNOFF_ARGS) --out build/signoff/ntt_lane | tee build/signoff/ntt_lane.log

@@ -87,7 +87,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final
 
 signoff-tile: $(TILE_ECO_RESULTS)/6_final.gds
 	@mkdir -p build/signoff
-	signoff run signoff/ntt_tile.toml --out build/signoff/ntt_tile | tee build/signoff/ntt_tile.log
+	signoff run signoff/ntt_tile.toml $(SIGNOFF_ARGS) --out build/signoff/ntt_tile | tee build/signoff/ntt_tile.log
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -124,7 +124,8 @@ eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/tile_eco.tcl
 	@mkdir -p $(@D)
 	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_HOLD_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L
+	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_HOLD_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
+	  ECO_SLEW_LIMIT=280
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	$(TILE_ECO_FLOW) do-6_report do-gds

@@ -7,6 +7,10 @@
 
 SIGNOFF_DIR := $(BUILD_DIR)/signoff-all
 
+# Extra options of the whole sign-off runs: SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv after a change that moves them.
+SIGNOFF_ARGS ?=
+
 # $(call signoff_step,name,command): as ci_step, with the log under
 # SIGNOFF_DIR, so that every step runs whatever an earlier one gave.
 define signoff_step

@@ -21,6 +21,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
+set ::block $block
 
 # -----------------------------------------------------------------------------
 # Starting point
@@ -84,10 +85,130 @@ foreach port [all_inputs -no_clocks] {
 puts "ECO port buffers: $moved_loads loads moved behind their buffers, $new_buffers buffers added"
 
 # -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# A few single-strength scan flops of the output buffer drive a load across
+# the station, over the cells' slew limit at the slow corner. A general slew
+# repair also buffered the coefficient outputs and cost them setup, so only
+# the drivers of the violating nets change: each takes the next stronger size
+# of its own cell, and a driver without one gets a buffer at its output.
+
+# Nets with a pin over its slew limit at a corner, read from the report
+proc slew_nets {corner round} {
+  set file $::env(REPORTS_DIR)/eco_slew_${corner}_$round.rpt
+  report_check_types -max_slew -violators -corner $corner -digits 1 > $file
+  set nets [dict create]
+  set f [open $file]
+  foreach line [split [read $f] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "ECO slew: pin $name of $file not found"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [$iterm getNet]
+    }
+    dict set nets [$net getName] $net
+  }
+  close $f
+  return $nets
+}
+
+# The smallest cell of the same function and threshold voltage with more area
+proc stronger {master} {
+  if {![regexp {^(.*?)x(?:[0-9]+|p[0-9]+)(?:p[0-9]+)?f?(_ASAP7_75t_[A-Z]+)$} $master -> stem vt]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells $master] 0] area]
+  set best ""
+  set best_area 0
+  foreach cell [get_lib_cells -quiet ${stem}x*$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${stem}x(\\d+|p\\d+)(p\\d+)?f?${vt}\$" $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq "" || $cell_area < $best_area)} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+# The routed parasitics of a net stay with it through the ECO, so a net that
+# got a buffer still reads its old slew here; it is buffered once only.
+set ::slew_buffered [dict create]
+
+proc repair_slew {label} {
+  set sized 0
+  set buffered 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [slew_nets slow ${label}_$round]
+    puts "ECO slew ($label, round $round): [dict size $nets] nets over ECO_SLEW_LIMIT at the slow corner"
+    set changes 0
+    dict for {name net} $nets {
+      if {[dict exists $::slew_buffered $name]} {
+        continue
+      }
+      set driver [lindex [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {set iterm} else continue
+      }] 0]
+      if {$driver eq ""} {
+        puts "ECO slew: net $name is driven by a port"
+        dict set ::slew_buffered $name 1
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set cell [stronger $master]
+      if {$cell ne ""} {
+        replace_cell [get_cells [$inst getName]] $cell
+        puts "ECO slew: [$inst getName] $master -> $cell"
+        incr sized
+      } else {
+        # The buffer starts beside the driver and drives the long wire.
+        set pins [lmap iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {get_pins [$iterm getName]} else continue
+        }]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $pins \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_slew_buffer -net_name eco_slew_net
+        puts "ECO slew: buffer after [$inst getName] ($master) on $name"
+        dict set ::slew_buffered $name 1
+        incr buffered
+      }
+      incr changes
+    }
+    if {!$changes} {
+      break
+    }
+  }
+  puts "ECO slew ($label): $sized drivers sized up, $buffered buffers added"
+}
+
+# Sign-off extracts more wire capacitance than the router's estimate here:
+# the worst pin read 441 ps in this session and 483 ps at sign-off. The
+# repair therefore aims below the cells' limit, at ECO_SLEW_LIMIT.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+repair_slew before_hold
+
+# -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold buffers on long wires may break the slew limit in their turn.
+repair_slew after_hold
+slew_nets fast after_hold
 
 # -----------------------------------------------------------------------------
 # Legal places for new and resized cells only
