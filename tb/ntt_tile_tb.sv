@@ -29,6 +29,13 @@ module ntt_tile_tb;
   // First input beat taken to first output beat of a lone transform.
   localparam int LONE_LATENCY_LIMIT = 678;
 
+  // Port register, input buffer and set flag lie between a beat and STATUS.
+  localparam int STATUS_LAG_CYCLES = 3;
+
+  // STATUS reads through a reload
+  localparam int RELOAD_POLLS        = 48;
+  localparam int RELOAD_POLLS_INSIDE = 3;
+
   // --------------------------------------------------------------------------
   // Register map and bus codes
   // --------------------------------------------------------------------------
@@ -128,6 +135,8 @@ module ntt_tile_tb;
     int          waits;
     int          start;
     int          finish;
+    realtime     start_time;
+    realtime     finish_time;
   } ahb_response_t;
 
   // --------------------------------------------------------------------------
@@ -1074,12 +1083,14 @@ module ntt_tile_tb;
     error_first  = 1'b0;
     ahb_responses.delete();
     foreach (ahb_requests[index]) begin
-      response.rdata   = 'x;
-      response.error   = 1'b0;
-      response.aborted = 1'b0;
-      response.waits   = 0;
-      response.start   = -1;
-      response.finish  = -1;
+      response.rdata       = 'x;
+      response.error       = 1'b0;
+      response.aborted     = 1'b0;
+      response.waits       = 0;
+      response.start       = -1;
+      response.finish      = -1;
+      response.start_time  = 0;
+      response.finish_time = 0;
       ahb_responses.push_back(response);
     end
 
@@ -1138,8 +1149,9 @@ module ntt_tile_tb;
           end else if (error_first) begin
             fail("ERROR response ended with OKAY");
           end
-          ahb_responses[data_slot].rdata  = ahb_hrdata;
-          ahb_responses[data_slot].finish = fabric_cycle;
+          ahb_responses[data_slot].rdata       = ahb_hrdata;
+          ahb_responses[data_slot].finish      = fabric_cycle;
+          ahb_responses[data_slot].finish_time = $realtime;
           error_first = 1'b0;
           data_slot   = -1;
         end
@@ -1150,7 +1162,8 @@ module ntt_tile_tb;
       if (ready) begin
         data_slot = address_slot;
         if (address_slot >= 0) begin
-          ahb_responses[address_slot].start = fabric_cycle;
+          ahb_responses[address_slot].start      = fabric_cycle;
+          ahb_responses[address_slot].start_time = $realtime;
         end
         address_slot = -1;
       end
@@ -2154,6 +2167,98 @@ module ntt_tile_tb;
   // Run: tables
   // --------------------------------------------------------------------------
 
+  realtime load_first_time = 0;
+  realtime load_last_time  = 0;
+
+  always @(posedge clk_core) begin : load_monitor
+    if (coef_in_valid === 1'b1 && coef_in_ready === 1'b1 && input_current.load >= 0) begin
+      if (input_current.beat == 0) begin
+        load_first_time = $realtime;
+      end
+      if (input_current.last) begin
+        load_last_time = $realtime;
+      end
+    end
+  end
+
+  // A set is reloaded on an idle tile while STATUS is read back to back. A
+  // read that straddles the first or the last beat may show either value.
+  task automatic poll_status_through_reload(int set);
+    realtime       lag;
+    realtime       first;
+    realtime       last;
+    logic [31:0]   mask;
+    ahb_response_t response;
+    bit            valid;
+    bit            previous;
+    int            polls_before;
+    int            polls_inside;
+    int            polls_after;
+    int            changes;
+
+    ahb_requests.delete();
+    repeat (RELOAD_POLLS) begin
+      ahb_requests.push_back(expect_response(ahb_request(1'b0, REG_STATUS), EXPECT_OKAY, "STATUS during a reload"));
+    end
+    load_first_time = 0;
+    load_last_time  = 0;
+    fork
+      ahb_execute();
+      begin
+        wait_fabric(16);
+        queue_load(set);
+      end
+    join
+    wait_input_idle();
+
+    lag   = STATUS_LAG_CYCLES * 2 * core_half_period;
+    first = load_first_time;
+    last  = load_last_time;
+    mask  = ~(32'h1 << set);
+    if (first == 0 || last <= first) begin
+      fail($sformatf("reload of set %0d not seen at the port", set));
+      return;
+    end
+
+    polls_before = 0;
+    polls_inside = 0;
+    polls_after  = 0;
+    changes      = 0;
+    previous     = 1'b1;
+    foreach (ahb_responses[index]) begin
+      response = ahb_responses[index];
+      valid    = response.rdata[set];
+      if ((response.rdata & mask) !== (status_model(0, 0) & mask)) begin
+        fail($sformatf("STATUS %h in poll %0d of the reload of set %0d, expected %h outside bit %0d",
+                       response.rdata, index, set, status_model(0, 0), set));
+      end
+      if (response.finish_time <= first) begin
+        polls_before++;
+        require(valid === 1'b1, $sformatf("set %0d invalid in poll %0d, which ended %0.2f ns before its reload began",
+                                          set, index, (first - response.finish_time) / 1.0ns));
+      end else if (response.start_time >= first + lag && response.finish_time <= last) begin
+        polls_inside++;
+        require(valid === 1'b0, $sformatf("set %0d valid in poll %0d, from %0.2f to %0.2f ns into its reload of %0.2f ns",
+                                          set, index, (response.start_time - first) / 1.0ns,
+                                          (response.finish_time - first) / 1.0ns, (last - first) / 1.0ns));
+      end else if (response.start_time >= last + lag) begin
+        polls_after++;
+        require(valid === 1'b1, $sformatf("set %0d invalid in poll %0d, which began %0.2f ns after its reload ended",
+                                          set, index, (response.start_time - last) / 1.0ns));
+      end
+      if (valid !== previous) begin
+        changes++;
+      end
+      previous = valid;
+    end
+    $display("reload of set %0d: %0d STATUS polls before, %0d inside, %0d after", set, polls_before, polls_inside,
+             polls_after);
+    require(polls_before > 0 && polls_inside >= RELOAD_POLLS_INSIDE && polls_after > 0,
+            $sformatf("reload of set %0d polled %0d times before, %0d inside and %0d after", set, polls_before,
+                      polls_inside, polls_after));
+    require(changes == 2, $sformatf("valid bit of set %0d changed %0d times in its reload, not twice", set, changes));
+  endtask
+
   task automatic run_tables();
     send_options_t options;
     int            first;
@@ -2221,6 +2326,9 @@ module ntt_tile_tb;
     queue_transform(0, 6, options, spare_transform);
     wait_drained("tables");
     require(completed_count == 5, "transforms of the table run missing");
+
+    // STATUS through a reload
+    poll_status_through_reload(0);
     check_registers("after the table run", ERROR_FRAMING, 21);
   endtask
 
