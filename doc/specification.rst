@@ -429,8 +429,11 @@ descriptor register.
 * A first beat of a load binds the descriptor register of its set as the set's
   context and invalidates the set. Beat b of a load writes the lane-L slice to
   T1 address b for b < 256 and to T2 address b - 256 otherwise, in every lane.
-  The set is valid after its last beat. The first beat of a load waits at the
-  head of the input buffer while its set is in use (section 5.4).
+  The set is valid after its last beat. ``STATUS`` shows the set invalid
+  from at most three core cycles after the first beat is taken at the port,
+  and valid again at most three cycles after the last. The first beat of a
+  load waits at the head of the input buffer while its set is in use
+  (section 5.4).
 * A first beat of a transform whose set is valid is held until the sequencer
   starts its pass 1, and the transform's beats are then taken one per cycle.
 * A first beat of a transform whose set is not valid, and every beat after it
