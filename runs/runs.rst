@@ -45,6 +45,7 @@ run                           stage        WNS      TNS        hold   overflow  
 ``lane_scan_budget``          routing      +26.2    0.0        +2.3   0         0    10,405  44,326  8.5%
 ``tile_signoff`` ECO          routing      +115.4   0.0        +8.8   21        0    157,877 40,159  0.8%
 ``tile_signoff`` clean        routing      +94.8    0.0        +9.9   26        0    --      --      0.6%
+``tile_signoff`` recorded     routing      +93.9    0.0        +9.9   26        0    157,856 41,128  0.6%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -61,10 +62,13 @@ at the fast one, and their overflow is that of the kept global route. The
 ECO row's tile was built again on the views of ``lane_scan_budget``, and its
 global route ended at 21 tracks, but its placement was still that of the
 earlier views. The clean row is the rebuild from a clean checkout with the
-tile placed on the new views, which the build folder now equals. The tree
-row is the router's estimate at the tree stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
-and they were made from commit ``f4fe336``. The picture of the routed tile
-shows the ECO row.
+tile placed on the new views. The recorded row adds the ECO stage's slew
+repair to that layout and is the whole run of ``make signoff
+SIGNOFF_ARGS=--record`` in a clean checkout of commit ``b947b98``, which
+the build folder equals. The tree row is the router's estimate at the tree
+stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
+and they were made from commit ``f4fe336``, the recorded row from commit
+``b947b98``. The picture of the routed tile shows the recorded row.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed

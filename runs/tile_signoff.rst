@@ -161,14 +161,83 @@ The project's own checks on this layout gave:
 
 The lane budget at ``u_lane6/rst_n`` keeps only 1.4 ps.
 
-6 Not checked
+6 Slew repair and the recorded run
+==================================
+
+The 16 pins over the slew limit lay on five nets. Four were driven by
+single-strength scan flops of the output buffer (``SDFHx1``), each with one
+load about 118 um away across the output station, and one by an
+``OAI22x1``. The ECO stage now repairs slew on those nets alone, before the
+hold repair and again after it. A violating net's driver takes the next
+stronger size of its own cell, and a driver that has none gets a buffer
+beside it. Sign-off's extraction read the worst pin about 10% slower than
+the router's (483 against 441 ps), so the repair aims at 280 ps rather than
+320. It changed six nets:
+
+    ECO slew (before_hold, round 1): 6 nets over ECO_SLEW_LIMIT at the slow corner
+    ECO slew (before_hold): 5 drivers sized up, 1 buffers added
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 954 hold buffers.
+    ECO slew (after_hold): 0 drivers sized up, 0 buffers added
+    ECO: 2173 cells placed or resized, 3728 nets rerouted
+
+``make signoff SIGNOFF_ARGS=--record`` then ran in a clean checkout of
+commit ``b947b98``. It rebuilt both levels byte for byte equal to the
+project's build folder and took 1 hour 38 minutes. The lane gave SIGNOFF
+PASS again with the same figures, and the tile's whole run, which took 62
+minutes, renewed its record in ``runs/signoff.csv``:
+
+    PASS  electrical   13 of 13 items passed, 349 s
+    PASS  slack        36 of 36 items passed, 355 s
+    OPEN  ir           0 of 2 items passed, 1222 s
+    PASS  lvs          7 of 7 items passed, 1491 s
+    PASS  clocks       16 of 16 items passed, 1763 s
+    PASS  drc          3 of 3 items passed, 3737 s
+    SIGNOFF OPEN ntt_tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check has nothing to compare in a checkout outside the project's
+own folder. The figures of the recorded run are compared with the clean
+rebuild's in the following table. Slacks are in ps.
+
+=============================== ============ ============ ============
+item                            clean        recorded     limit
+=============================== ============ ============ ============
+setup WNS, slow                 +94.8        +93.9        0
+hold WNS, fast                  +9.9         +9.9         0
+worst slew, slow (ps)           482.8        286.9        320
+pins over the slew limit        17           0            0
+port skew, slow (ps)            --           16.7         46.9
+clock-pin slew, typical (ps)    --           25.6         60
+cell area (um2)                 --           6,720        --
+power (mW), lanes included      --           555.4        --
+IR drop, VDD                    9.13%        9.13%        2.0%
+=============================== ============ ============ ============
+
+The static IR drop is unchanged and stays open with its 'tool:' reason.
+The command of version 1.6d reads it the same way as version 1.6. The scan
+shift, the four-state reset check and the project's own checks ran in the
+same ``make signoff`` and passed:
+
+    PASS  ntt_flat_timing: setup WNS 22.0 ps (func_slow), hold WNS 10.5 ps (func_fast), setup through lane pins 149.4 ps, hold through lane pins 29.4 ps
+    PASS  ntt_lane_budgets: worst input 514.2 ps of 515.6 (u_lane6), worst scan 549.3 ps of 703.1 (u_lane0), worst output 600.1 ps of 703.1 (u_lane2)
+    PASS  ntt_clock_report: top mean +17.1 ps from the lanes' at slow, lane skew 17.6 ps at slow (recorded 17.6)
+    PASS  ntt_ir_top: VDD 1.16%, VSS 0.72% (top alone VDD 0.94%, VSS 0.64%)
+    PASS  ntt_ir_sum: worst rail VDD 1.07% of 3% (lane 0.51, top 0.57)
+    PASS  ntt_slvt_share: lane 6.0% of the area (8.5% of the cells), tile 0.4% of the area (0.6% of the cells), at most 25%
+
+The ``make signoff`` target itself ended with 9 steps passed and 1 failed,
+the tile's sign-off step, because only SIGNOFF PASS counts there.
+
+7 Not checked
 =============
 
 The static IR drop of the tile stands on the project's own check alone
 (``make own-ir-top``), which spreads each lane's power over the 625 via
-points of each rail on its straps and reads 1.11% (VDD) and 0.75% (VSS)
+points of each rail on its straps and reads 1.16% (VDD) and 0.72% (VSS)
 against 2.0%. Its top cells take STA's power at an activity of 0.2 (40.2 mW,
 against 42.4 mW of the workload in the sign-off run). The command's own
 reading stays open with a 'tool:' reason. The hold repair of the ECO stage
-added 909 buffers for 13 failing ends, most of them padding to the margin;
-no trial with a smaller margin was run.
+added 954 buffers for 6 failing ends, most of them padding to the margin;
+no trial with a smaller margin was run. The slew repair judges only the
+slow corner, on the router's extraction, and leaves 33 ps to the limit at
+sign-off.
