@@ -37,3 +37,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 137.448 um square, 52% utilization of the frozen
+# netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 18892

@@ -86,3 +86,19 @@ max    = 800
 figure = "bench_ks_latency_cycles"
 min    = 2
 max    = 2
+
+# Cycles from a word leaving a lane's engine to its write into the
+# destination bank, the farthest lane included, without contention.
+[[goal]]
+figure = "bench_bank_latency_cycles"
+max    = 6
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 460.392 um square, eight lane outlines, 12 um channels
+# and edge strips around the centre cell.
+[[goal]]
+figure = "die_area_um2"
+max    = 211961
