@@ -37,9 +37,23 @@ $(LANE_STAMPS)/route.sum: $(LANE_RESULTS)/4_cts.odb FORCE
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sum
 	$(LANE_BACKEND_FLOW) do-route
 
-# Density fill, final database, DEF and netlist
-$(LANE_RESULTS)/6_final.def: $(LANE_RESULTS)/5_route.odb
+# Density fill, final database, DEF and netlist, then a hold ECO on the
+# routed lane: the final stages run once more from its database. The routed
+# database before the ECO is kept in route_final.
+LANE_ECO_HOLD_MARGIN ?= 8
+LANE_ECO_SOURCE := $(LANE_RESULTS)/route_final
+LANE_ECO_ARGS   := ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl
+
+$(LANE_STAMPS)/eco.sum: $(LANE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/5_route.odb flow/scripts/eco.tcl tools/eco_hold.tcl,$(LANE_ECO_ARGS))
+
+$(LANE_RESULTS)/6_final.def: $(LANE_STAMPS)/eco.sum
 	$(LANE_BACKEND_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@mkdir -p $(LANE_ECO_SOURCE)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_SOURCE)/
+	$(LANE_BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(abspath $(LANE_ECO_SOURCE)) $(LANE_ECO_ARGS)
+	$(LANE_BACKEND_FLOW) do-6_final.sdc do-6_report
 
 # -----------------------------------------------------------------------------
 # GDS

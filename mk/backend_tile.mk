@@ -121,11 +121,17 @@ TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
 
-$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/tile_eco.tcl
+# Hold is repaired only at the ends under the margin. The margin is the
+# policy's 5 ps of hold and 1 ps for the router's extraction, which read the
+# tile's worst hold ends up to 0.6 ps better than sign-off's on the recorded
+# run.
+TILE_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
+                 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
+
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/eco.tcl tools/eco_hold.tcl
 	@mkdir -p $(@D)
-	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_HOLD_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
-	  ECO_SLEW_LIMIT=280
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) $(TILE_ECO_ARGS)
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	$(TILE_ECO_FLOW) do-6_report do-gds

@@ -1,6 +1,6 @@
 # =============================================================================
-# tile_eco.tcl
-# Port buffers and hold repair on the routed tile
+# eco.tcl
+# Port buffers, slew and hold repair on a routed block
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
 set moved_loads 0
 set new_buffers 0
 set rewired [dict create]
-foreach port [all_inputs -no_clocks] {
+set ports {}
+if {[env_var_equals ECO_PORT_REPAIR 1]} {
+  set ports [all_inputs -no_clocks]
+}
+foreach port $ports {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -169,7 +173,12 @@ proc repair_slew {label} {
       set master [[$inst getMaster] getName]
       set cell [stronger $master]
       if {$cell ne ""} {
+        # A key-stream repeater is dont_touch against repairs, not against
+        # this deliberate sizing.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         replace_cell [get_cells [$inst getName]] $cell
+        $inst setDoNotTouch $kept
         puts "ECO slew: [$inst getName] $master -> $cell"
         incr sized
       } else {
@@ -197,18 +206,27 @@ proc repair_slew {label} {
 # Sign-off extracts more wire capacitance than the router's estimate here:
 # the worst pin read 441 ps in this session and 483 ps at sign-off. The
 # repair therefore aims below the cells' limit, at ECO_SLEW_LIMIT.
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-repair_slew before_hold
+set slew_repair [env_var_exists_and_non_empty ECO_SLEW_LIMIT]
+if {$slew_repair} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  repair_slew before_hold
+}
 
 # -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[env_var_exists_and_non_empty ECO_HOLD_TCL]} {
+  source $::env(ECO_HOLD_TCL)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Hold buffers on long wires may break the slew limit in their turn.
-repair_slew after_hold
-slew_nets fast after_hold
+if {$slew_repair} {
+  repair_slew after_hold
+  slew_nets fast after_hold
+}
 
 # -----------------------------------------------------------------------------
 # Legal places for new and resized cells only

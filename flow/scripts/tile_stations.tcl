@@ -259,6 +259,42 @@ if {"key_out" in $::env(STATIONS)} {
 }
 
 # -----------------------------------------------------------------------------
+# Lane reset register
+# -----------------------------------------------------------------------------
+
+# The register that drives the lanes' rst_n and its output gate stand at the
+# centre of the eight rst_n pins, where the lanes' pin corners meet. Left to
+# the placer they went towards the north-east lanes, and the reset reached
+# u_lane6 with 1.4 ps of its input budget left.
+set reset_pins [get_pins u_lane*/rst_n]
+set reset_x 0
+set reset_y 0
+foreach pin $reset_pins {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set reset_x [expr {$reset_x + ([$box xMin] + [$box xMax]) / 2}]
+  set reset_y [expr {$reset_y + ([$box yMin] + [$box yMax]) / 2}]
+}
+set reset_x [expr {$reset_x / [llength $reset_pins]}]
+set reset_y [expr {$reset_y / [llength $reset_pins]}]
+
+set reset_cells {}
+foreach cell [get_fanin -to $reset_pins -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isBlock]} {
+    lappend reset_cells $inst
+  }
+}
+set reset_starts [get_fanin -to $reset_pins -startpoints_only -only_cells -flat]
+if {[llength $reset_pins] != 8 || [llength $reset_starts] != 1 || [llength $reset_cells] > 3} {
+  error "tile_stations: the lane resets come from [llength $reset_starts] registers through [llength $reset_cells] cells"
+}
+foreach inst $reset_cells {
+  place_near $inst $reset_x $reset_y
+}
+puts [format "Lane reset: %d cells at %.1f %.1f um" [llength $reset_cells] \
+        [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]]
+
+# -----------------------------------------------------------------------------
 # Regions
 # -----------------------------------------------------------------------------
 
