@@ -11,57 +11,76 @@ Easterly-NTT tile floorplan
 ===========
 
 The tile is a square 3x3 grid. The eight lanes fill the ring, and the centre
-cell, which has the size of a lane, holds the crossbar, the pass sequencer and
-the clock root. Plain channels of 12 um separate the lanes, and strips of
-12 um on all four edges hold the port stations, the key-stream stations and
-the control registers. The crossbar region in the centre cell is not a
-channel, so the 12 um limit does not apply to it. With a lane side L, the
-tile side is
+cell, which has the size of a lane, holds the crossbar, the pass sequencer,
+the buffers of both register-file stations and the control registers.
+Channels separate the lanes, and strips on all four edges hold the port
+stations. The centre cell is not a channel, so the channel width does not
+bound it. With a lane side L, a channel C and a strip S, the tile side is
 
-    T = 3 L + 2 x 12 um (channels) + 2 x 12 um (strips) = 3 L + 48 um.
+    T = 3 L + 2 C + 2 S = 3 x 137.448 + 2 x 12.024 + 2 x 12.000 = 460.392 um.
 
-In its own orientation a lane has all its signal pins and its clock pin in one
-cluster at its south-east corner, on the south edge (M5) and on the east edge
-(M4) near the corner. Every lane is placed so that this corner faces the
-centre cell, which brings two lanes to each corner of the centre cell. The
-placements are listed in the following table. The lanes are flipped, and none
-is turned by 90 degrees (S is the flip in both axes).
+The strip is set to 12 um. The channel is set to 12 um and widened to
+12.024 um, the next size that puts every lane origin on the 48 nm track grid
+of M4 and M5. The core keeps a margin of 1.08 um inside the die. The centre
+cell spans 161.472 to 298.920 um on both axes.
 
-=========== ============ ============= =====================================
-position    instance     orientation   pin corner at the centre cell
-=========== ============ ============= =====================================
-north-west  ``u_lane0``  N             north-west
-north       ``u_lane1``  FN            north-west
-north-east  ``u_lane2``  FN            north-east
-east        ``u_lane3``  S             north-east
-south-east  ``u_lane4``  S             south-east
-south       ``u_lane5``  FS            south-east
-south-west  ``u_lane6``  FS            south-west
-west        ``u_lane7``  N             south-west
-=========== ============ ============= =====================================
+In its own orientation a lane has all its signal pins and its clock pin
+within 27 um of its south-east corner. The command, feed, reset and scan
+inputs stand on the south edge on M5 (x from 110.5 to 136.1 um), and the
+transmit, receive and scan outputs on the east edge on M4 (y from 2.8 to
+26.9 um). Every lane is placed so that this corner faces the centre cell,
+which brings two lanes to each corner of the centre cell. The lanes are
+flipped, and none is turned by 90 degrees (S is the flip in both axes). The
+placements, as read from the DEF of the routed tile (run ``tile_paths``),
+are listed in the following table.
+
+=========== ============ ============= ===================== ===================
+position    instance     orientation   origin (um)           pin corner at the
+                                                             centre cell
+=========== ============ ============= ===================== ===================
+north-west  ``u_lane0``  N             12.000, 310.944       north-west
+north       ``u_lane1``  FN            161.472, 310.944      north-west
+north-east  ``u_lane2``  FN            310.944, 310.944      north-east
+east        ``u_lane3``  S             310.944, 161.472      north-east
+south-east  ``u_lane4``  S             310.944, 12.000       south-east
+south       ``u_lane5``  FS            161.472, 12.000       south-east
+south-west  ``u_lane6``  FS            12.000, 12.000        south-west
+west        ``u_lane7``  N             12.000, 161.472       south-west
+=========== ============ ============= ===================== ===================
+
+The transmit pins of one lane and the receive pins of another are at most
+353.0 um apart (Manhattan), between ``u_lane0`` and ``u_lane4`` and between
+``u_lane2`` and ``u_lane6``, in both directions.
 
 2 Interfaces
 ============
 
-Each interface has its pins on one edge of the tile and its first or last
-registers in the strip along that edge. The edges are given in the following
-table.
+Each interface has its pins on one edge of the tile. The edges and the
+places of the first and last registers in the routed tile (run
+``tile_paths``) are given in the following table.
 
-===================== ======= ====== =============================================
+===================== ======= ====== ==================================================
 interface             edge    pins   registers
-===================== ======= ====== =============================================
-register file in      north   458    input station, north strip
-register file out     north   458    output station, north strip
+===================== ======= ====== ==================================================
+register file in      north   458    port registers in the north strip, buffer and
+                                     feed registers in and just above the centre cell
+register file out     north   458    slot registers in the north strip, beat registers
+                                     in and just above the centre cell
 key stream in         west    513    first key-stream station, west strip
 key stream out        east    513    second key-stream station, east strip
-AHB-Lite              south   114    control registers, south strip
-clocks and resets     south   4      clock root in the centre cell
+AHB-Lite              south   114    slave and control registers in the centre cell
+clocks and resets     south   4      clock port at x = 235.2 um
 scan                  south   217    chains of the lanes and the top
-===================== ======= ====== =============================================
+===================== ======= ====== ==================================================
 
-The register-file buses run from the north stations down the two vertical
-channels to the lane pin corners. The key stream crosses the middle row on M6,
-with repeaters in the channels and the centre cell.
+The register-file ports are spread evenly over the north edge, inputs and
+outputs alternating. The buses run between the north strip and the centre
+cell down the two channels of the north row, which soft blockages keep clear
+of the placer above their lowest 30 um. The key-stream pins are spread over
+the middle row on both edges, each bit leaving the east edge at the height
+at which it entered the west edge. Each bit crosses the middle row on M6
+with a repeater in each channel beside the centre cell (1,026 repeaters in
+all).
 
 3 Routing layers
 ================
@@ -73,13 +92,13 @@ over them. The layers are assigned as in the following table.
 level    layers           use
 ======== ================ ==================================================
 lane     M1 to M5         signals and supply, supply pins on M5
-top      M1 to M7         signals, mostly on M6 and M7 over the lanes
+top      M2 to M7         signals, mostly on M6 and M7 over the lanes
 top      M6 and M7        supply straps down to the lane supply pins on M5
 top      M8 and M9        supply mesh, fed from bump points on M9
 ======== ================ ==================================================
 
 The bump pitch on M9 is set by the IR-drop analysis against the shares of
-section 10.
+section 11.
 
 4 Lane
 ======
@@ -93,15 +112,12 @@ width every 0.768 um. Unturned, it stands 42 um tall with its pins on a
 vertical edge, so the pins leave on horizontal M4 and the lane's vertical M5
 straps cross its supply stripes.
 
-Six SRAMs cannot all face the logic along two lane edges, because that takes
-6 x 42 = 252 um of edge and the north and west edges of a 121 um lane offer
-about 225 um once the corner is shared. In the lane's own orientation, five
-SRAMs therefore stand unturned in a row along the north edge with gaps of about
-6 um, through which their pins escape on M3 and M5. The row is
-5 x 16.72 + 5 x 6 = 113.6 um long. The sixth SRAM stands on the west edge
-below the row with its pins facing east. The logic fills the rest of the lane
-toward the pin corner, with the data banks and twiddle banks nearest the
-stations and multipliers they serve.
+In the lane's own orientation (routed lane of run ``lane_scan_budget``),
+five SRAMs stand unturned in a row along the north edge, their tops at 136.368 um, with gaps of 6 um through which their
+pins escape. The row runs from x = 7.08 to 114.68 um, which is
+5 x 16.72 + 4 x 6 = 107.6 um. The sixth SRAM (``g_table[0]``) stands on the
+west edge below the row at (1.08, 46.368) um, flipped so that its pins face
+east. The logic fills the rest of the lane toward the pin corner.
 
 No SRAM is turned by 90 degrees. A turned SRAM would have its M4 pins on a
 horizontal edge, along which M4 cannot leave, and its supply stripes would run
@@ -115,21 +131,9 @@ cells of the synthesized netlist and the six SRAMs over the core area:
 
     A_core = (A_cells + 6 x 702.2 um2) / 0.52,     L = sqrt(A_core).
 
-The cell area A_cells comes from the frozen RTL's synthesis. The estimates
-made before the RTL existed are listed in the following table. The first row
-uses the planned 28,000 cells. The second row counts six Montgomery
-multipliers at 3,250 to 4,900 cells each and about 4,300 scan flops of
-0.3645 um2, which raise the average cell area above 0.12 um2.
-
-============================= ================== ================= ============= =============
-estimate                      cells              A_cells (um2)     L (um)        T (um)
-============================= ================== ================= ============= =============
-planned count, 0.12 um2       28,000             3,360             121           411
-full count, 0.12 to 0.13 um2  31,000 to 41,000   3,720 to 5,330    124 to 135    420 to 453
-============================= ================== ================= ============= =============
-
-The outlines were fixed at RTL freeze (commit ``5c3c3ee``) and are held by
-the floorplan rules. They are listed in the following table.
+The planned 28,000 cells gave a lane of 121 um. The outlines were fixed at
+RTL freeze (commit ``5c3c3ee``) from the frozen RTL's synthesis, and are held
+by the floorplan rules. They are listed in the following table.
 
 ====== ============================================== ============ ==============
 level  from                                           side (um)    die (um2)
@@ -140,149 +144,251 @@ tile   3 x 137.448 + 2 x 12.024 (channels) +          460.392      211,960.79
        2 x 12 (strips)
 ====== ============================================== ============ ==============
 
-The channels measure 12.024 um between the lanes as placed.
-
-The SRAM row of section 4.1 fits within the smallest of these outlines.
+The routed lane fills 57% of its outline (run ``lane_scan_budget``).
 
 5 Clock
 =======
 
 The core clock enters on the south edge. Its tree is built over the whole
-tile from that port, and its first buffers run up the middle to the centre
-cell, from which it branches. The lane clock pins are sinks with the lanes'
-insertion delay from their timing views, so the top's own registers, the
-crossbar station among them, are clocked late by that delay and are balanced
-with the lane flops that they exchange data with (design review, R15).
+tile from that port, balanced to a skew of 20 ps, and its first buffers run
+up the middle to the centre cell, from which it branches. The lane clock pins
+are sinks with the lanes' insertion delay from their timing views, so the
+top's own registers, the crossbar station among them, are clocked late by
+that delay and are balanced with the lane flops that they exchange data with
+(design review, R15).
 
 The port budgets count from the mean clock arrival at the top's registers,
 so the insertion delay takes nothing from them. Every register on a
-functional port path must instead lie within 5% of the period of that mean
-at every corner. The key-stream and register-file stations therefore stay on
-the common tree and take no branch of their own (design review, S2). The
-station regions that hold them in the edge strips are released before the
-tree is built, so that its leaves stand among the station registers.
+functional port path must instead lie within 5% of the period (46.9 ps) of
+that mean at every corner. The key-stream and register-file stations
+therefore stay on the common tree and take no branch of their own (design
+review, S2). The station regions that hold them in the edge strips are
+released before the tree is built, so that its leaves stand among the
+station registers.
+
+The built tree gives the figures of the following table.
+
+============================================== ============ ===========================
+item                                           measured     run
+============================================== ============ ===========================
+port registers from the mean arrival, slow     16.7 ps      ``tile_signoff``, recorded
+clock-pin slew, typical                        25.6 ps      ``tile_signoff``, recorded
+top's mean arrival after the lanes', slow      17.1 ps      ``make own-clock-report``
+top's mean arrival after the lanes', fast      0.6 ps       ``make own-clock-report``
+============================================== ============ ===========================
 
 6 Bank latency
 ==============
 
 A word must reach its destination bank at most 6 cycles after it leaves a
-lane's engine. The registered edges on its path are listed in the following
-table.
+lane's engine (specification, 4.6). The registered edges on its path are
+listed in the following table.
 
-====== ============================== ========================
+====== ============================== ==============================
 edge   register                       place
-====== ============================== ========================
+====== ============================== ==============================
 0      pair buffer output             source lane
 1      transmit station               source lane, pin corner
-2      crossbar station, after 8:1    centre cell
+2      crossbar station, after 8:1    centre cell, north half
 3      receive station                destination lane, pin corner
 4      bank write register            destination lane
 5      SRAM write                     destination lane
-====== ============================== ========================
+====== ============================== ==============================
 
 The SRAM writes the word 5 cycles after edge 0, so one cycle of the six is in
-reserve. The top has no register between a lane pin and the crossbar station,
-so each of the hops 1 to 2 and 2 to 3 must close in one cycle of
-937.5 - 30 = 907.5 ps.
+reserve. Each hop between two edges must close in one cycle. Its data path,
+the clock skew it pays, the capturing register's setup time, the 30 ps of
+uncertainty and its setup slack add up to the period of 937.5 ps. The top
+has no register between a lane pin and the crossbar station, so hops 1 to 2
+and 2 to 3 each run from a lane's pin corner to the centre cell or back.
 
-Each hop runs from a lane's pin corner to the middle of the centre cell. Its
-routed length is L from the corner of the centre cell to its middle, 24 um
-across the channel crossing and up to 27 um along the pin cluster, so 145 to
-172 um for L = 121 um. Repeated M6 and M7 wire costs about 0.4 to 0.55 ps/um
-at the slow corner, which gives the estimates of the following table.
+The hops of the worst placement, measured flat at the slow corner (``make
+own-path-classes``, run ``tile_paths``), are listed in the following table.
+Each row is the placement or lane pair with the least setup slack, and the
+hold slack is the least of all placements at the fast corner. Times are in
+ps, and lib is the capturing register's setup time.
 
-================= ============== ============ ==========================================
-hop               length         wire         top part of the hop
-================= ============== ============ ==========================================
-transmit, 1 to 2  145 to 172 um  58 to 95 ps  about 250 ps, lane pin through the 8:1
-                                              multiplexer to the crossbar station
-receive, 2 to 3   145 to 172 um  58 to 95 ps  about 175 ps, crossbar station to lane pin
-================= ============== ============ ==========================================
+======== ======================= =========== ======= ====== ======= ======== ======
+hop      placement               span (um)   delay   skew   lib     slack    hold
+======== ======================= =========== ======= ====== ======= ======== ======
+0 to 1   every lane              15          136.2   17.7   24.0    +729.5   +19.0
+1 to 2   ``u_lane4`` to          324         490.4   34.7   34.6    +347.7   +73.9
+         ``u_lane6``
+2 to 3   ``u_lane4``             352         493.2   66.4   21.6    +326.2   +68.5
+3 to 4   every lane              26          181.3   12.6   26.6    +687.0   +20.0
+4 to 5   every lane              126         506.7   12.7   50.0    +338.1   +30.5
+======== ======================= =========== ======= ====== ======= ======== ======
 
-The hop delays are estimates until flat timing of the routed tile. The SRAM
-write at edge 5 rests on the abstract SRAM model, so its margin is an
-estimate too.
+The hops of the farthest lane pair, ``u_lane6`` to ``u_lane2``, are listed
+in the following table. Of the four pairs 353.0 um apart, it has the least
+setup slack on hop 1 to 2.
+
+======== ======================= =========== ======= ====== ======= ======== ======
+hop      placement               span (um)   delay   skew   lib     slack    hold
+======== ======================= =========== ======= ====== ======= ======== ======
+0 to 1   ``u_lane6``             15          136.2   17.7   24.0    +729.5   +19.0
+1 to 2   ``u_lane6`` to          339         469.2   27.2   31.9    +379.1   +139.9
+         ``u_lane2``
+2 to 3   ``u_lane2``             221         336.4   70.1   30.7    +470.3   +77.0
+3 to 4   ``u_lane2``             26          181.4   12.6   26.6    +687.0   +20.0
+4 to 5   ``u_lane2``             126         506.7   12.7   50.0    +338.1   +30.5
+======== ======================= =========== ======= ====== ======= ======== ======
+
+The span is the Manhattan length through the placed cells of the path. The
+crossbar station stands in the north half of the centre cell (y from 256 to
+305 um), so the south row's hops are longer than those of the farthest pair,
+and hop 2 to 3 into ``u_lane4`` keeps the least slack. Hop 4 to 5 runs from
+the bank write enable through the bank's address select to the SRAM, and
+its setup of 50 ps comes from the abstract SRAM model, so its slack is an
+estimate. Every hop keeps more than 326 ps, so the five edges hold with a
+cycle in reserve at every placement.
 
 7 Key-stream budget
 ===================
 
 The key stream is registered once in the west strip and once in the east
-strip, and it must cross the tile in exactly two cycles. The port budgets
-leave the following times inside the tile, each less 30 ps of uncertainty.
+strip, and it must cross the tile in exactly two cycles. Both stations are
+sinks of the common tree like every other top register (section 5), so they
+are clocked late by the lane insertion delay, which the port budgets do not
+pay. The port budgets leave the times of the following table inside the
+tile, each less 30 ps of uncertainty, against which the measured segments
+are set (``make own-path-classes``, run ``tile_paths``, setup at the slow
+corner and hold at the fast one). Times are in ps.
 
-============================ =============================== ============
-segment                      time                            after 30 ps
-============================ =============================== ============
-west port to first station   937.5 - 515 = 422.5 ps          392.5 ps
-first to second station      937.5 ps, about 390 um          907.5 ps
-second station to east port  937.5 - 470 = 467.5 ps          437.5 ps
-============================ =============================== ============
+============================ ======== ======== ======= ====== ======= ======== ======
+segment                      budget   inside   delay   skew   lib     slack    hold
+============================ ======== ======== ======= ====== ======= ======== ======
+west port to first station   515.0    392.5    185.0   58.8   22.0    +126.7   +18.6
+first to second station      --       907.5    553.1   38.9   34.1    +281.4   +92.7
+second station to east port  470.0    437.5    268.9   46.3   --      +122.2   +34.1
+============================ ======== ======== ======= ====== ======= ======== ======
 
-The 390 um between the stations cost about 156 to 215 ps of repeated wire.
-A station clocked late by the lane insertion delay would lose that delay from
-the output segment and would need as much hold delay on the input segment,
-so both stations are clocked early (section 5).
+The hop between the stations spans 551 um through its two repeaters. The
+skew of a port segment is that of its register against the mean arrival,
+derates on the clock path included. The least hold slack is at the west
+ports, where the input's minimum delay is 0.
 
 8 Register-file budget
 ======================
 
 The register-file ports have an input and an output delay of 375 ps, which
-leaves 937.5 - 375 = 562.5 ps inside the tile each way. The nearest lane pin
-corner is about 145 um from the north edge and the farthest about 280 um, and
-each bus fans out to all eight lanes. The first and last registers of both
-coefficient ports therefore stand in the north strip, and the buses to and
-from the lanes are registered at both ends.
+leaves 937.5 - 375 - 30 = 532.5 ps inside the tile each way. The port
+registers and the output slot registers stand in the north strip, and the
+buses to and from the lanes are registered at both ends, by the feed
+registers and the beat registers in and just above the centre cell. The
+segments measured flat (``make own-path-classes``, run ``tile_paths``) are
+listed in the following table, with the worst lane for the buses. Times are
+in ps.
+
+============================== ============= ======= ======= ====== ======= ======== ======
+segment                        placement     inside  delay   skew   lib     slack    hold
+============================== ============= ======= ======= ====== ======= ======== ======
+input ports to first registers north strip   532.5   329.8   53.9   18.2    +130.6   +21.6
+last registers to output ports north strip   532.5   424.3   53.4   --      +54.8    +30.1
+feed registers to lane         ``u_lane7``   907.5   423.3   58.4   22.0    +403.8   +53.8
+lane to beat registers         ``u_lane4``   907.5   337.2   30.0   37.2    +503.1   +29.4
+============================== ============= ======= ======= ====== ======= ======== ======
+
+The worst input is ``coef_out_ready``, which reaches the output slot
+pointer. The worst output is ``coef_out_data[318]``, whose path from the
+slot pointer through the output multiplexer spans 223 um. It is the tightest
+port path of the tile.
 
 9 Lane I/O budget
 =================
 
-One set of lane I/O budgets serves all eight placements. It is set by the
-longest placement, whose hops are 172 um. Lane inputs arrive 55% of the
-period after the mean clock arrival at the lane's registers (515.6 ps), and
-the outside of a lane output takes 75% of it (703.1 ps). The lane's
-constraints charge the 30 ps of setup uncertainty to the lane on both sides.
-A scan input feeds the first register of its chain alone, so its outside may
-take 75% of the period, which covers the wire from the tile's south-edge scan
-ports to the far lanes. The following table shows the time that each side
-then has.
+One set of lane I/O budgets serves all eight placements. Lane inputs arrive
+55% of the period after the mean clock arrival at the lane's registers
+(515.6 ps), and the outside of a lane output takes 75% of it (703.1 ps). The
+lane's constraints charge the 30 ps of setup uncertainty to the lane on both
+sides. A scan input feeds the first register of its chain alone, so its
+outside may take 75% of the period, which covers the wire from the tile's
+south-edge scan ports to the far lanes. The following table shows the time
+that each side then has, and the worst outside share measured in the eight
+placements (``make own-lane-budgets``, run ``tile_signoff``, section 6).
 
-================= ============================================ ==============
-side              path                                         time
-================= ============================================ ==============
-lane, input       lane pin to first register                   391.9 ps
-lane, output      clock to lane pin                            204.4 ps
-lane, scan input  lane pin to first scan register              204.4 ps
-top, transmit     lane pin to crossbar station                 703.1 ps
-top, receive      crossbar station to lane pin                 515.6 ps
-top, scan input   scan port to lane pin                        703.1 ps
-================= ============================================ ==============
+================= ============================== ============= ==============================
+side              path                           time (ps)     worst measured (ps)
+================= ============================== ============= ==============================
+lane, input       lane pin to first register     391.9         --
+lane, output      clock to lane pin              204.4         --
+lane, scan input  lane pin to first scan         204.4         --
+                  register
+top, input        top register to lane pin       515.6         514.2 (``u_lane6/rst_n``)
+top, output       lane pin to top register       703.1         600.1 (``u_lane2``)
+top, scan input   scan port to lane pin          703.1         549.3 (``u_lane0``)
+================= ============================== ============= ==============================
 
-Against the hop estimates of section 6 the transmit hop keeps about 450 ps and
-the receive hop about 340 ps of margin. A script of the project checks every
-placement against flat timing.
+The lane reset keeps 1.4 ps of its budget in ``u_lane6``, because its
+register stands north-east of the centre, 332 um of path from that lane.
 
-10 IR drop
+10 Margins
+==========
+
+A figure that meets its limit must also keep the margins of the following
+table, so that a rebuild with small changes does not fail.
+
+========================================= ============== ==================================
+item                                      margin         read by
+========================================= ============== ==================================
+every lane port budget, every placement   20 ps          ``make own-lane-budgets``
+hold, lane, tile and flat                 5 ps           sign-off of each level,
+                                                         ``make own-flat-timing``
+setup, lane, tile and flat                10 ps          sign-off of each level,
+                                                         ``make own-flat-timing``
+signal slew                               10% below      sign-off of each level
+                                          the cells'
+                                          limit
+========================================= ============== ==================================
+
+The lane budget margin covers the shift of the top's mean clock arrival
+against the lanes' (17.1 ps at the slow corner, section 5). The hold margin
+is that to which the tile's ECO stage repairs. The setup and slew margins
+cover the difference between the router's extraction, on which the layout is
+repaired, and sign-off's, which read the worst slew about 10% slower (run
+``tile_signoff``, section 6). A figure that keeps less than its margin is a
+miss. Misses are listed with their figures in the run records.
+
+11 IR drop
 ==========
 
 The static IR-drop limit is 3% per rail. Because the drops of the two levels
-add, the limit is shared out between them as in the following table.
+add, the limit is shared out between them as in the following table, with
+the drops measured so far.
 
-========= ======= ==================================================
-level     share   measured from
-========= ======= ==================================================
-lane      1.0%    the lane's supply pins on M5
-top       2.0%    the bumps on M9 to the lane supply pins
-========= ======= ==================================================
+========= ======= ===================================== ============= =========================
+level     share   measured from                         drop          run
+========= ======= ===================================== ============= =========================
+lane      1.0%    the lane's supply pins on M5          0.67%         ``lane_scan_budget``
+top       2.0%    the bumps on M9 to the lane supply    VDD 1.16%,    ``make own-ir-top``,
+                  pins                                  VSS 0.72%     ``tile_signoff``
+========= ======= ===================================== ============= =========================
 
-Each SRAM is taken at 3 mW, which puts 18 mW of SRAM load in each lane. This
-figure is an estimate, since the SRAM model is abstract.
+The two levels sum to 1.07% at most (``make own-ir-sum``). The sign-off
+command draws each lane's power at one node of its supply pins and reads
+9.13%, which stays open as a fault of the command. Each SRAM is taken at
+3 mW, which puts 18 mW of SRAM load in each lane. This figure is an estimate,
+since the SRAM model is abstract.
 
-11 Status of the figures
-========================
+12 Sources of the figures
+=========================
 
-No figure in this note comes from a run yet. The lane cell area and outline
-are taken from the frozen RTL's synthesis and recorded in runs/. The wire and
-hop delays are estimates until flat timing with extracted parasitics, and
-every figure that rests on the SRAM model, its timing and its power, is an
-estimate because the model is abstract and characterized at the typical
+The figures of this note come from the runs of the following table. Each
+run has its record under its name.
+
+=============================== ============================ =================================
+run                             target                       layout read
+=============================== ============================ =================================
+``tile_paths``                  ``make own-path-classes``    routed tile after its ECO stage,
+                                                             database sha256
+                                                             ``fca48131696ff535``, with the
+                                                             lane of ``lane_scan_budget``
+``tile_signoff``, section 6     ``make signoff``, with the   the same tile and lane
+                                own checks
+``lane_scan_budget``            sign-off of the lane         routed lane, database sha256
+                                                             ``204fc262bd096c57``
+=============================== ============================ =================================
+
+Every figure that rests on the SRAM model, its timing and its power, is an
+estimate, because the model is abstract and characterized at the typical
 corner only.
