@@ -338,7 +338,6 @@ def breakdown(path, side, floor):
     span = floor.span(path)
     span_text = f"{span:.0f} um" if span is not None else "an unplaced span"
     wire, wire_pin = path["longest_wire"]
-    check = "setup" if side == "setup" else "hold"
     external = f", {path['external_side']} delay {abs(path['external']):.1f}" if path["external_side"] else ""
     launch = f"clock to Q {path['clock_to_q']:.1f}" if path["clock_to_q"] else "from the port"
     return [
@@ -347,7 +346,7 @@ def breakdown(path, side, floor):
         f"  data:   {launch}, {path['depth']} cells {path['cell_delay']:.1f}, "
         f"wires {path['wire_delay']:.1f}, {path['data']:.1f} in all over {span_text}, fanout up to {path['fanout']}",
         f"          longest wire {wire:.1f} into {wire_pin}",
-        f"  check:  library {check} {abs(path['check']):.1f}, uncertainty {abs(path['uncertainty']):.1f}{external}",
+        f"  check:  library {side} {abs(path['check']):.1f}, uncertainty {abs(path['uncertainty']):.1f}{external}",
     ]
 
 
