@@ -4,7 +4,7 @@
 # =============================================================================
 
 .PHONY: own-checks own-checks-rejects own-flat-timing own-lane-budgets own-clock-report
-.PHONY: own-ir-sum own-ir-top own-slvt-share own-tile-estimate
+.PHONY: own-ir-sum own-ir-top own-slvt-share own-tile-estimate bump-plan
 
 OWN_DIR     ?= $(BUILD_DIR)/own_checks
 OWN_REPORTS ?= $(OWN_DIR)
@@ -172,7 +172,7 @@ IR_TOP_ENV     = IR_OUT=$(IR_TOP_DIR) IR_REPORT=$(OWN_REPORTS)/ntt_ir_top.rpt \
                  IR_LEFS="$(TIMING_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_RESULTS)/ntt_lane.lef" \
                  IR_LIBS="$(OWN_LIBS_typical) $(LANE_RESULTS)/ntt_lane_typical.lib" \
                  IR_DEF=$(TILE_FINAL_DEF) IR_SPEF=$(TILE_FINAL_SPEF) IR_SDC=$(TILE_MODE_SDC_func) \
-                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(TILE_SIGNOFF_CONFIG) \
+                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(BUMP_TOML) \
                  IR_RC="$(PLATFORM_DIR)/setRC.tcl flow/scripts/tile_layer_rc.tcl"
 
 own-ir-top:
@@ -186,6 +186,25 @@ own-ir-top:
 	fi; \
 	echo "$$line"; \
 	echo "$$line" | grep -q '^PASS'
+
+# -----------------------------------------------------------------------------
+# Bump plan
+# -----------------------------------------------------------------------------
+
+# The generator writes the bumps that sign-off and own-ir-top feed and the
+# mesh that the flow draws under them. The target rewrites them and fails
+# where they differ from the committed files.
+BUMP_TOML  := signoff/ntt_tile_bumps.toml
+BUMP_FILES := $(BUMP_TOML) flow/ntt_tile/bumps.tcl
+
+bump-plan:
+	@$(PYTHON) scripts/bump_plan.py
+	@changed=$$(git status --porcelain -- $(BUMP_FILES)); \
+	if [ -n "$$changed" ]; then \
+	  git diff --stat -- $(BUMP_FILES); \
+	  echo "FAIL  bump plan: the generated files differ from the committed ones: $$changed"; exit 1; \
+	fi
+	@echo "PASS  bump plan: $(BUMP_FILES) as committed"
 
 own-slvt-share:
 	@mkdir -p $(OWN_REPORTS)

@@ -27,8 +27,13 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid tile -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid tile -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 2.0
+
+# The mesh follows the bump plan, with the ground strap first in each pair.
+source [file join [file dirname [info script]] .. ntt_tile bumps.tcl]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid tile -layer $layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with GROUND
+}
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
