@@ -164,16 +164,17 @@ own-ir-sum:
 	  --top-own $(IR_TOP_REPORT) --report $(OWN_REPORTS)/ntt_ir_sum.rpt
 
 # The lanes' power is spread over current sinks on their straps, and the
-# lane sign-off's power is multiplied by IR_LANE_SCALE.
+# lane sign-off's power is multiplied by IR_LANE_SCALE. The top's cells take
+# the workload's power from the tile's sign-off run, which must have read
+# the same DEF, and the bumps are the plan's.
 IR_LANE_SCALE ?= 1
+IR_POWER_RUN  ?= $(patsubst %/,%,$(dir $(TILE_SIGNOFF_REPORT)))
 IR_TOP_DIR    ?= $(OWN_DIR)/ir_top
 IR_TOP_ENV     = IR_OUT=$(IR_TOP_DIR) IR_REPORT=$(OWN_REPORTS)/ntt_ir_top.rpt \
                  IR_LIMIT_PCT=2.0 IR_LANE_SCALE=$(IR_LANE_SCALE) \
                  IR_LEFS="$(TIMING_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_RESULTS)/ntt_lane.lef" \
-                 IR_LIBS="$(OWN_LIBS_typical) $(LANE_RESULTS)/ntt_lane_typical.lib" \
-                 IR_DEF=$(TILE_FINAL_DEF) IR_SPEF=$(TILE_FINAL_SPEF) IR_SDC=$(TILE_MODE_SDC_func) \
-                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(BUMP_TOML) \
-                 IR_RC="$(PLATFORM_DIR)/setRC.tcl flow/scripts/tile_layer_rc.tcl"
+                 IR_DEF=$(TILE_FINAL_DEF) IR_POWER_RUN=$(IR_POWER_RUN) \
+                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(BUMP_TOML)
 
 own-ir-top:
 	@mkdir -p $(OWN_REPORTS) $(IR_TOP_DIR)
@@ -245,11 +246,13 @@ define own_reject
 endef
 
 BAD_INPUTS    := $(PYTHON) tests/own_checks/bad_inputs.py
+OWN_REJECTS   := $(OWN_CHECKS) ir-top-power
 REJECT_FLAT   := own-flat-timing OWN_DIR=$(REJECT_DIR)/flat LANE_FINAL_SPEF=$(REJECT_DIR)/absent/6_final.spef
 REJECT_BUDGET := own-lane-budgets LANE_BUDGET_SDC=$(REJECT_DIR)/ntt_lane.sdc
 REJECT_CLOCK  := own-clock-report LANE_SIGNOFF_REPORT=$(REJECT_DIR)/lane_report.json
 REJECT_IR     := own-ir-sum IR_TOP_REPORT=$(REJECT_DIR)/ntt_ir_top.rpt
 REJECT_IR_TOP := own-ir-top IR_LANE_SCALE=20 IR_TOP_DIR=$(REJECT_DIR)/ir_top
+REJECT_POWER  := own-ir-top IR_POWER_RUN=$(REJECT_DIR)/power_run IR_TOP_DIR=$(REJECT_DIR)/ir_power
 REJECT_SLVT   := own-slvt-share LANE_FINAL_DEF=$(REJECT_DIR)/ntt_lane.def
 
 own-checks-rejects:
@@ -263,9 +266,13 @@ own-checks-rejects:
 	@sed -E 's/^(lanes spread on straps +VDD +[0-9.]+ +)[0-9.]+/\12.600/' $(IR_TOP_REPORT) > $(REJECT_DIR)/ntt_ir_top.rpt
 	$(call own_reject,ntt_ir_sum,$(REJECT_IR),over 3,a top report with VDD raised to 2.6%)
 	$(call own_reject,ntt_ir_top,$(REJECT_IR_TOP),over 2,each lane's power multiplied by 20)
+	@mkdir -p $(REJECT_DIR)/power_run/power
+	@cp $(IR_POWER_RUN)/report.json $(REJECT_DIR)/power_run/
+	@head -n 1000 $(IR_POWER_RUN)/power/instances.tsv > $(REJECT_DIR)/power_run/power/instances.tsv
+	$(call own_reject,ntt_ir_top,$(REJECT_POWER),have no row,a power table cut to its first 999 instances)
 	@$(BAD_INPUTS) slvt $(LANE_FINAL_DEF) $(REJECT_DIR)/ntt_lane.def
 	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT cells swapped to SLVT)
 	@passed=$$(grep -c '^PASS' $(REJECT_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(REJECT_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq $(words $(OWN_CHECKS))
+	test $$failed -eq 0 -a $$passed -eq $(words $(OWN_REJECTS))

@@ -59,6 +59,7 @@ def rail_drops(path):
 
 
 OWN_ROW = re.compile(r"^lanes spread on straps\s+(\w+)\s+[\d.]+\s+([\d.]+)\s")
+OWN_DESIGN = re.compile(r"^Design\s+(\S+) \(sha256 ([0-9a-f]{64})\)")
 
 
 def own_drops(path):
@@ -68,14 +69,21 @@ def own_drops(path):
     # The lane's own drop counts from its pins, so the top's share is its
     # worst drop at the lane sinks, not at its own cells.
     drops = {}
-    at_sinks = False
+    design = None
+    section = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("Worst drop at a lane sink"):
-                at_sinks = True
+            if match := OWN_DESIGN.match(line):
+                design = match.groups()
+            if line.startswith("Worst drop at"):
+                section = line.strip()
             match = OWN_ROW.match(line)
-            if match and at_sinks:
+            if match and section == "Worst drop at a lane sink":
                 drops[match.group(1)] = float(match.group(2))
+    if design is None:
+        return f"no design digest in {path}"
+    if os.path.isfile(design[0]) and sha256(design[0]) != design[1]:
+        return f"{path} was written for an earlier {design[0]}"
     if not drops:
         return f"no rail drop read in {path}"
     return drops
