@@ -122,10 +122,11 @@ TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
 
 # Hold is repaired only at the ends under the margin. The margin is the
-# policy's 5 ps of hold and 1 ps for the router's extraction, which read the
-# tile's worst hold ends up to 0.6 ps better than sign-off's on the recorded
-# run.
-TILE_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
+# policy's 5 ps of hold and 7 ps for the router's extraction: with 6 ps, the
+# router left every end at 6 ps or more, and sign-off read the input station's
+# port_data[151] at 0.0 ps at the slow corner, its clock 65 ps after the
+# reference register's.
+TILE_ECO_ARGS := ECO_HOLD_MARGIN=12 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
                  ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
 
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/eco.tcl tools/eco_hold.tcl
