@@ -1,0 +1,570 @@
+.. ===========================================================================
+.. integration.rst
+.. Tile clocks, supply, pins, views and scan for chip integration
+.. ===========================================================================
+
+=============================================
+Easterly-NTT tile integration notes
+=============================================
+
+1 Design
+========
+
+The tile is one hard block of 460.392 um square in ASAP7, routed to GDS. It
+holds eight instances of the hardened lane partition ``ntt_lane`` (137.448 um
+square, six ``fakeram_256x64`` SRAMs each, 48 in all) in a ring around the
+top, which holds the transpose crossbar, the pass sequencer, the control
+registers and the 512-bit key-stream pass-through. The tile has two clocks,
+two resets, one supply pair on M9 and 2,277 signal pins on its four edges.
+Its functions and registers are defined in the tile specification and the
+tile interface, and its floorplan in the floorplan note.
+
+The lane is signed off. The tile is not, because its static IR drop is
+open (sections 4.3 and 11). Every figure below names
+its run, as listed in the implementation runs, and the commit it was made
+from. Most come from the recorded run ``tile_signoff``, a whole
+``make signoff`` in a clean checkout of commit ``b947b98``, which rebuilt
+both levels from the frozen RTL (commit ``5c3c3ee``). The figures stand in
+tables so that the release can renew them.
+
+2 Clocks
+========
+
+2.1 Clock ports
+---------------
+
+The tile takes two clocks, which are asynchronous to each other. Both enter
+on the south edge, at the places that the routed tile of run
+``tile_signoff`` (commit ``b947b98``) gives them. They are listed in the
+following table.
+
+============== ========= ============ ========== ================== ==================================
+port           layer     x (um)       functional shift              synchronous to it
+============== ========= ============ ========== ================== ==================================
+``clk_core``   M5        235.164      937.5 ps   10 ns (100 MHz)    coefficient ports, key stream
+``clk_fabric`` M5        300.156      2.0 ns     10 ns (100 MHz)    AHB-Lite slave, ``rst_fabric_n``
+============== ========= ============ ========== ================== ==================================
+
+The core clock runs at 1.067 GHz. Its tree is built over the whole tile from
+the port, whose placement is held within 10 um of the middle of the south
+edge, below the centre cell where the tree branches. The control registers
+sit in the core domain, and the AHB-Lite slave reaches them by a request
+and acknowledge handshake through two-flop synchronizers. The two clocks
+therefore need no phase relation at the chip. In shift mode both clock
+ports carry the 100 MHz shift clock (section 9).
+
+2.2 Memory controller and key stream
+------------------------------------
+
+The specification relates the core clock to the memory side in one place
+only. It gives the core clock as one sixth of the 6.4 Gb/s HBM3 pin rate
+(specification, section 1). It names no memory controller, says nothing of
+that controller's clock or of its phase against ``clk_core``, and gives the
+key stream no timing against any clock but ``clk_core`` (specification,
+section 5.8, and the tile interface, section 4). The key stream has no
+ready and no synchronizer, so a source in another clock domain needs its
+crossing outside the tile.
+
+2.3 Insertion delay
+-------------------
+
+The port budgets count from the mean clock arrival at the tile's own
+registers, not from the clock port (section 8). The chip must therefore
+know the tile's insertion delay. The mean arrivals from the clock port are
+listed in the following table, in ps.
+
+================================ ======= ======= ======= ===========================
+item                             slow    typical fast    run
+================================ ======= ======= ======= ===========================
+``clk_core``, top registers      451.1   342.8   280.2   ``tile_signoff``, b947b98
+``clk_fabric``, top registers    138.6   108.2   91.1    ``tile_signoff``, b947b98
+port registers from the mean     16.7    14.6    14.4    ``tile_signoff``, b947b98
+worst clock-pin slew             --      25.6    --      ``tile_signoff``, b947b98
+================================ ======= ======= ======= ===========================
+
+Every port register must lie within 5% of the period (46.9 ps) of the mean,
+and every clock pin within 60 ps of slew at the typical corner.
+
+3 Resets
+========
+
+Both resets are active low, and both clocks must run during either reset.
+The resets are listed in the following table.
+
+================ ================================== =================================== ==============================
+port             timing                             minimum length                      constraint
+================ ================================== =================================== ==============================
+``rst_core_n``   asynchronous, both edges           16 core cycles and 4 fabric cycles  one core period, no hold check
+``rst_fabric_n`` released synchronously, HRESETn    8 fabric cycles                     900 ps input delay, fabric
+================ ================================== =================================== ==============================
+
+``rst_core_n`` is synchronized by two flops in the core domain, which then
+use it as a synchronous reset, and by two flops in the fabric domain for the
+ERROR response of the slave. ``rst_fabric_n`` comes from the fabric with the
+bus and is used as a synchronous reset.
+
+The effect of each reset alone is given in the following table
+(specification, section 6.1, and the tile interface, sections 6.2 and 6.3).
+
+================ ==========================================================================
+reset            effect alone
+================ ==========================================================================
+``rst_core_n``   Empties the input and output buffers, stops every pass, loses every
+                 transform in flight, invalidates both table sets and returns the
+                 registers to their reset values. ``coef_in_ready`` and
+                 ``coef_out_valid`` are low, and every AHB-Lite transfer ends with an
+                 ERROR response. Afterwards the input station drops beats up to the
+                 first beat with the first mark. The key stream is not affected.
+``rst_fabric_n`` Returns the AHB-Lite slave to idle. A transfer in progress gets no
+                 response, and a write that had reached the core domain may still take
+                 effect there. Core registers, passes, coefficient ports and key stream
+                 are not affected.
+================ ==========================================================================
+
+The exact windows of both resets, edge by edge, are those of the tile
+interface, section 6.
+
+4 Supply
+========
+
+4.1 Grid
+--------
+
+The tile has one voltage domain with the nets ``VDD`` and ``VSS`` at 0.7 V.
+Its supply pins are the M9 straps of the top's mesh, 21 of ``VDD`` and 22 of
+``VSS``, which run the full height of the tile. The lanes bring their
+supplies out as 25 M5 straps a rail, which the top's M6 straps cross. The
+grid is given in the following table.
+
+====== ============== ========= ========== ==================================================
+layer  direction      width     pitch      use
+====== ============== ========= ========== ==================================================
+M1, M2 rails          0.018 um  0.54 um    standard cell rows of the top
+M5     vertical       0.12 um   5.4 um     top's cells in strips, channels and centre cell,
+                                           and the lanes' own straps and supply pins
+M6     horizontal     0.288 um  5.4 um     straps over everything, down to the lanes' M5
+M7     vertical       0.544 um  10.8 um    straps over everything
+M8     horizontal     1.6 um    21.6 um    mesh
+M9     vertical       1.6 um    21.6 um    mesh and the tile's supply pins, fed by the bumps
+====== ============== ========= ========== ==================================================
+
+A pitch is that of one rail, and the other rail's strap stands beside it.
+On M8 and M9 the ``VSS`` strap lies 2.6 um west of or below its ``VDD``
+strap (1.0 um of space).
+
+4.2 Bump plan
+-------------
+
+The bumps sit on the M9 straps. Each rail has a bump on every second strap
+of its own and every 43.2 um along it, so the bump pitch is two strap
+pitches each way. The ``VSS`` grid is staggered against the ``VDD`` grid by
+half a bump pitch along the straps (21.6 um) and by 19.0 um across them,
+which places each ``VSS`` bump near the middle of a square of four ``VDD``
+bumps. A bump feeds its strap at three points 6 um apart, along the 16 um
+of strap that its pad covers. The plan is given in the following table,
+with bump centres in tile coordinates.
+
+====== ======= ================================ ================================ ============
+rail   bumps   x of the columns (um)            y of the rows (um)               feed points
+====== ======= ================================ ================================ ============
+VDD    121     5.68 to 437.68, 11 columns       14.2 to 446.2, 11 rows           363
+VSS    110     24.68 to 456.68, 11 columns      35.8 to 424.6, 10 rows           330
+====== ======= ================================ ================================ ============
+
+The plan has one generator, ``scripts/bump_plan.py`` (``make bump-plan``).
+It writes the feed points into ``signoff/ntt_tile_bumps.toml``, which the
+tile's sign-off configuration includes and the project's own IR check
+reads, and the M8 and M9 mesh pitch and offset into
+``flow/ntt_tile/bumps.tcl``, which the tile's grid script sources, so that
+bumps and mesh cannot drift apart. ``make bump-plan`` fails where the
+generated files differ from those committed. The generated points equal,
+coordinate for coordinate, the list that run ``tile_signoff`` read. A chip
+bump map must put a bump of the right rail at each centre above, or the IR
+figures of section 4.3 no longer apply.
+
+4.3 Power and IR drop
+---------------------
+
+The static IR limit is 3% a rail, shared out as 1.0% for the lane from its
+M5 supply pins and 2.0% for the top from the bumps to the lane supply pins
+(floorplan note, section 11). The power and the readings of run
+``tile_signoff`` are listed in the following table.
+
+================================ ========= ================================== ============================
+item                             limit     figure                             run
+================================ ========= ================================== ============================
+lane power                       --        64.2 mW                            ``tile_signoff``, b947b98
+tile power, lanes included       --        555.4 mW (8 x 64.2 mW and 41.8 mW  ``tile_signoff``, b947b98
+                                           of the top)
+lane IR drop, VDD                1.0%      0.51%                              ``tile_signoff``, b947b98
+lane IR drop, VSS                1.0%      0.67%                              ``tile_signoff``, b947b98
+tile IR drop, sign-off, VDD      2.0%      9.13% at ``u_lane5`` (open)        ``tile_signoff``, b947b98
+tile IR drop, sign-off, VSS      2.0%      7.97% at ``u_lane3`` (open)        ``tile_signoff``, b947b98
+tile IR drop, own check, VDD     2.0%      1.16% (top alone 0.94%)            ``tile_signoff``, b947b98
+tile IR drop, own check, VSS     2.0%      0.72% (top alone 0.64%)            ``tile_signoff``, b947b98
+lane and top summed, VDD         3%        1.07% (lane 0.51, top 0.57)        ``tile_signoff``, b947b98
+lane and top summed, VSS         3%        1.07% (lane 0.67, top 0.41)        ``tile_signoff``, b947b98
+================================ ========= ================================== ============================
+
+The lane's figures are those of its step in the same ``make signoff`` and
+equal those of run ``lane_scan_budget`` (commit ``f4fe336``). Power is that
+of the workload test at the typical corner, about 0.79 A a rail for the
+tile at 0.7 V.
+
+The sign-off command's reading of the tile is a fault of the command. Its
+static solver draws each lane's whole 64.2 mW at one node of the lane's
+supply pins (9.13% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own
+run feeds the lane over all 25 of its straps. The project's own check
+(``make own-ir-top``) stands in for it. It spreads each lane's power over
+the 625 points of each rail where the tile's grid meets the lane's straps,
+and its drop at those points is the top's part of the sum.
+
+In the recorded run the own check took the top's cells at an activity of
+0.2 and the platform's wire values. Commit ``bbc4de4`` calibrated it on the
+command's own reading of the top alone, with each lane at 1 pW, and now
+gives it the workload's instance powers of the sign-off run and the kit's
+sheet and cut resistances. On the same layout it then reads over the limit.
+No run record holds these readings yet. They are listed in the following
+table.
+
+================================ ========= ================================== ============================
+item                             limit     figure                             source
+================================ ========= ================================== ============================
+sign-off, top alone, VDD         2.0%      1.67%                              ``bbc4de4``
+sign-off, top alone, VSS         2.0%      1.53%                              ``bbc4de4``
+own check, top alone, VDD        2.0%      1.71%                              ``bbc4de4``
+own check, top alone, VSS        2.0%      1.64%                              ``bbc4de4``
+own check, VDD                   2.0%      2.33% at the east edge (over)      ``bbc4de4``
+own check, VSS                   2.0%      2.11% at the east edge (over)      ``bbc4de4``
+own check at the lane pins, VDD  2.0%      1.51%                              ``bbc4de4``
+own check at the lane pins, VSS  2.0%      1.62%                              ``bbc4de4``
+lane and top summed, VDD         3%        2.01% (lane 0.51, top 1.51)        ``bbc4de4``
+lane and top summed, VSS         3%        2.29% (lane 0.67, top 1.62)        ``bbc4de4``
+================================ ========= ================================== ============================
+
+Every row reads the layout of run ``tile_signoff``. The worst drop lies
+among the top's own cells at the east edge (459.1, 160.1 um), just
+south of the east key-stream pins. The drop at the lane pins and the
+sum with the lane stay within their limits, but the tile's own grid does
+not, so the static IR drop of the tile is open on the project's own figure
+as well as on the command's.
+
+5 Edges and pins
+================
+
+5.1 Pin groups
+--------------
+
+Each interface has its pins on one edge and its first or last registers in
+the 12 um strip along that edge (floorplan note, section 2). The pin groups
+of the routed tile (``eco/6_final.def`` of run ``tile_signoff``, commit
+``b947b98``) are listed in the following table.
+
+====== ====================================== ====== ====== ============================ =========
+edge   ports                                  pins   layer  span along the edge (um)     status
+====== ====================================== ====== ====== ============================ =========
+north  ``coef_in_*``, ``coef_out_*``          916    M5     x 21.804 to 439.020          fixed
+west   ``ks_in_data``, ``ks_in_valid``        513    M4     y 168.732 to 291.612         fixed
+east   ``ks_out_data``, ``ks_out_valid``      513    M4     y 168.732 to 291.612         fixed
+south  ``ahb_*``, clocks, resets, scan        335    M5     x 0.732 to 459.612           placed
+all    ``VDD``, ``VSS``                       43     M9     full height, 21.6 um pitch   fixed
+====== ====================================== ====== ====== ============================ =========
+
+On the north edge the bits of ``coef_in_data`` and ``coef_out_data``
+alternate, bit 0 at the west end, and the valid, ready and tag pins follow
+at the east end. The key-stream pins stand at 0.24 um pitch beside the
+middle row of lanes, bit 0 lowest, and bit n of ``ks_out_data`` lies at the
+same height as bit n of ``ks_in_data``. The north, west and east pins were
+placed with their stations before global placement and are fixed. The
+south pins were placed by the router's pin placer and can move in a
+rebuild, so the chip must take them from the hand-off views and not from
+this table.
+
+5.2 South edge
+--------------
+
+The south edge carries the bus, the clocks, the resets and the scan ports.
+Its groups are listed in the following table.
+
+==================================== ====== ==============================
+ports                                pins   x (um)
+==================================== ====== ==============================
+``clk_core``                         1      235.164
+``scan_en``                          1      235.644
+``clk_fabric``                       1      300.156
+``rst_core_n``, ``rst_fabric_n``     2      301.596, 301.884
+``ahb_*``                            114    0.732 to 459.612
+``scan_in``                          108    4.284 to 321.180
+``scan_out``                         108    31.548 to 312.636
+==================================== ====== ==============================
+
+The AHB-Lite pins in use gather between about 250 and 310 um. The inputs
+that the slave never reads (``ahb_haddr[31:12]``, ``ahb_hburst``,
+``ahb_hprot`` and most write-data bits) and the constant read-data bits
+stand toward both ends of the edge.
+
+6 Key stream
+============
+
+The key stream passes through exactly two registered stations, one in the
+west strip next to the input pins and one in the east strip next to the
+output pins. ``ks_out_valid`` at core edge n + 2 equals ``ks_in_valid`` at
+edge n, and ``ks_out_data`` then equals ``ks_in_data`` of edge n. The
+stations have no reset and no clock gate, so the stream passes unchanged,
+exactly two core cycles late, through core resets, fabric resets and stalls
+(specification, section 5.8). Between the stations the stream crosses the
+middle row on M6, with repeaters in the channels and the centre cell.
+
+The contract and its budgets are listed in the following table.
+
+=============================== ====================== ============================
+item                            value                  source
+=============================== ====================== ============================
+edge to edge                    exactly 2 core cycles  specification, section 5.8
+measured edge to edge           2 cycles               testbench run ``keystream``
+                                                       in ``tile_signoff``, b947b98
+west pin to west station        422.5 ps less 30 ps    floorplan note, section 7
+west station to east station    937.5 ps less 30 ps    floorplan note, section 7
+east station to east pin        467.5 ps less 30 ps    floorplan note, section 7
+=============================== ====================== ============================
+
+The times inside follow from the port budgets of section 8.1, and the
+segments as measured flat are given in the floorplan note, section 7 (run
+``tile_paths``). Both stations
+are port registers on the common core tree, so their budgets count from the
+mean clock arrival like those of every other port (section 2.3). Wherever
+the chip connects the stream, the tile's insertion delay must be counted.
+
+7 Timing views
+==============
+
+7.1 Views and corners
+---------------------
+
+The tile is timed on the lanes' Liberty views, not flat, and setup is judged
+at the slow corner and hold at the fast one. The views are listed in the
+following table.
+
+=================== ======================================== ===========================================
+view                slow, typical, fast                      note
+=================== ======================================== ===========================================
+standard cells      ASAP7 NLDM, SS, TT and FF                LVT and SLVT cells
+lane                ``ntt_lane_slow.lib``,                   written from the routed lane, one session
+                    ``ntt_lane_typical.lib``,                a corner, with the lane's view constraints
+                    ``ntt_lane_fast.lib``
+SRAM                ``fakeram_256x64.lib`` at every corner   the kit's only view, typical (section 10)
+parasitics          a SPEF a corner from the sign-off        one set of RC rules for all three corners
+                    extraction
+constraints, func   ``constraints/ntt_tile_func.sdc``        ``scan_en`` held low
+constraints, shift  ``constraints/ntt_tile_shift.sdc``       ``scan_en`` held high, both clocks 10 ns
+=================== ======================================== ===========================================
+
+Both mode files source ``constraints/ntt_tile.sdc``, and the lane has the
+same pair (``ntt_lane_func.sdc``, ``ntt_lane_shift.sdc``) and a third for
+its views. The project's constraints take their reference pins from the
+sign-off command's SDC helper (``at_mean_arrival``), and they name instances
+of the tile's netlist in their crossing exceptions. A chip flow that reads
+them as they stand needs the tile's own netlist and that helper. Because
+one set of RC rules serves every corner in sign-off, its three SPEF files
+carry the same wire parasitics (209.7 pF of wire in the tile), and only the
+cells differ between corners.
+
+The views that chip integration receives, and their files, are described in
+the hand-off notes.
+
+7.2 Slack by corner
+-------------------
+
+The slacks of both modes are listed in the following table, in ps.
+
+============================== ======= ======= ======= ================================
+item                           slow    typical fast    run
+============================== ======= ======= ======= ================================
+tile setup, func               +93.9   +192.0  +234.5  ``tile_signoff``, b947b98
+tile hold, func                +23.7   +16.0   +9.9    ``tile_signoff``, b947b98
+tile setup, shift              +4452.0 +4598.2 +4681.6 ``tile_signoff``, b947b98
+lane setup, func               +26.2   +79.5   +107.2  ``lane_scan_budget``, f4fe336
+lane hold, func                +15.7   +10.1   +2.3    ``lane_scan_budget``, f4fe336
+flat, both levels, setup       +22.0   --      --      ``tile_signoff``, b947b98, own
+flat, both levels, hold        --      --      +10.5   ``tile_signoff``, b947b98, own
+============================== ======= ======= ======= ================================
+
+The flat rows come from the project's own check (``make own-flat-timing``),
+which times the routed lanes and the top together.
+
+8 Budgets
+=========
+
+8.1 Derivation
+--------------
+
+Port budgets are external delays counted from the clock at the register
+nearest the mean clock arrival, with a minimum of 0 ps on every input and
+output. No input may therefore change before the clock reaches the tile's
+registers, which is up to 451.1 ps after the edge at the clock port at the
+slow corner and 280.2 ps at the fast one (section 2.3). Every input is
+driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Setup
+uncertainty is 30 ps on the core clock and 60 ps on the fabric clock (30 ps
+in shift mode), hold uncertainty 8 ps on both. Cells and wires take a 5%
+derate, and the SRAM cells 10%.
+
+The tile's port budgets in functional mode are listed in the following
+table. Inside is the period less the external delay.
+
+=================== ======== ========= ========= ==================================================
+ports               clock    input     output    reason
+=================== ======== ========= ========= ==================================================
+``coef_*``          core     375 ps    375 ps    562.5 ps inside each way, first and last registers
+                                                 in the north strip (floorplan note, section 8)
+``ks_in_*``         core     515 ps    --        422.5 ps to the west station (section 6)
+``ks_out_*``        core     --        470 ps    467.5 ps from the east station (section 6)
+``ahb_*``           fabric   900 ps    900 ps    1,100 ps inside
+``rst_fabric_n``    fabric   900 ps    --        comes with the bus
+``scan_*``          core     25%       25%       held still, 234.4 ps, which bounds the wires to
+                                                 the far lanes
+``scan_*[107]``     fabric   25%       25%       held still, 500 ps
+``rst_core_n``      --       --        --        one core period to its synchronizers
+=================== ======== ========= ========= ==================================================
+
+In shift mode every port takes half the 10 ns period (5 ns).
+
+8.2 Lane budgets
+----------------
+
+One set of lane budgets serves all eight placements and is set by the
+longest, whose hops are 172 um (floorplan note, section 9). It is given as a
+share of the period after the mean clock arrival at the lane's registers.
+The budgets and the worst use across the eight placements are listed in
+the following table.
+
+=================== ============ ========== ===================== ===============================
+lane ports          outside      ps         worst use (ps)        run
+=================== ============ ========== ===================== ===============================
+inputs              55%          515.6      514.2 (``u_lane6``)   ``tile_signoff``, b947b98, own
+scan inputs         75%          703.1      549.3 (``u_lane0``)   ``tile_signoff``, b947b98, own
+outputs             75%          703.1      600.1 (``u_lane2``)   ``tile_signoff``, b947b98, own
+=================== ============ ========== ===================== ===============================
+
+The use is read by the project's own check (``make own-lane-budgets``) on
+the flat routed tile. The worst input is ``u_lane6/rst_n``, which keeps
+1.4 ps.
+
+9 Scan
+======
+
+9.1 Chains
+----------
+
+Each level stitches its chains by location after global placement. The
+tile's 108 chains are listed in the following table (``make check-scan-tile
+SCAN_STAGE=6_final`` in run ``tile_signoff``, commit ``b947b98``).
+
+============== ====================== ============== ============= ==========
+chains         level                  clock          flops each    inverted
+============== ====================== ============== ============= ==========
+12 L + j       chain j < 11 of lane L ``clk_core``   466           no
+12 L + 11      chain 11 of lane L     ``clk_core``   465           yes
+96 to 105      top                    ``clk_core``   778           no
+106            top                    ``clk_core``   774           no
+107            top                    ``clk_fabric`` 33            yes
+============== ====================== ============== ============= ==========
+
+The tile ports ``scan_in[12 L + j]`` and ``scan_out[12 L + j]`` connect
+straight to the lane's chain j, so a lane chain is a tile chain with no flop
+of the top in it. Each flop passes its inverted output to the next, so a
+chain of odd length returns its data complemented. The key-stream stations
+are scan flops of the top's chains, so the stream does not pass while the
+chains shift.
+
+9.2 Shift mode
+--------------
+
+For shift, ``scan_en`` is high and both clock ports carry the 100 MHz shift
+clock. ``scan_en`` also drives the test pin of every clock gate, so that
+every scan flop is clocked while the chains shift. It must be low in
+functional operation, where the constraints hold it at 0. The project's
+shift check of the final netlists ran 842 shift cycles, the longest chain
+and 64 more, and every chain passed.
+
+Every chain has its own pair of ports, so the chip may join or compress
+them as its test plan needs. A join between chain 107 and a core chain
+crosses from one clock tree to the other, whose mean arrivals differ by
+about 312 ps at the slow corner (section 2.3), so it must be timed for hold
+in the chip's shift mode. The stitch of each level refuses a chain of more
+than 1,000 flops.
+
+10 Estimates
+============
+
+The SRAM is the kit's abstract ``fakeram_256x64``, which has one typical
+Liberty view, a LEF and no layout. Every figure that rests on it is an
+estimate. These are listed in the following table.
+
+====================== ================================================== ============================================
+item                   what the flow and sign-off take                    effect
+====================== ================================================== ============================================
+SRAM timing            the typical Liberty (0.7 V, 25 C) in the slow and  Cells take 1.91 times as long at slow as at
+                       fast library lists of the flow and of sign-off,    fast (run ``lane_scan_budget``), while the
+                       with 10% derates at every corner                   SRAM's arcs change by the derate alone.
+                                                                          Every path to or from an SRAM is an
+                                                                          estimate, and so is the bank write at edge
+                                                                          5 (floorplan note, section 6).
+SRAM power             3 mW a bank in the lane's limits, added by the     The lane's 64.2 mW holds 36.0 mW of macro
+                       sign-off command to the Liberty's own 3.0 mW at    power, 6.0 mW a bank (run
+                       the workload                                       ``lane_scan_budget``). The lane and tile
+                                                                          power and IR drops rest on it.
+IR inside the lane     the SRAM's power drawn at the bank, its supply     The lane's 0.67% does not cover the drop
+                       as the LEF's M4 stripes                            inside the banks.
+SRAM layout            an empty cell in the GDS, taken as its LEF pins    DRC and LVS of both levels do not cover the
+                       in DRC and LVS                                     48 banks.
+SRAM behaviour         the project's own simulation model                 The kit's model ORs each write into the
+                                                                          word and is not used.
+====================== ================================================== ============================================
+
+The power row counts each bank twice, once from its Liberty and once from
+the limits. Whether the command means the two to add has not been settled,
+so the power and IR figures of section 4.3 may hold 18 mW a lane (144 mW a
+tile) that no bank draws.
+
+11 Open items
+=============
+
+The tile is not signed off. Until the sign-off command's IR reading
+passes, the tile's step of ``make signoff`` fails. The open items, each
+with its entry in the project's pending list, are listed in the following
+table.
+
+============================================ ============ ==================================================
+item                                         class        state
+============================================ ============ ==================================================
+``ntt_tile:ir``                              layout, tool 9.13% (VDD) and 7.97% (VSS) against 2.0% at the
+                                                          lanes' single draw nodes, versions 1.6 and 1.6d
+                                                          alike. The own check read 1.16% and 0.72% in
+                                                          the recorded run, and 2.33% and 2.11% since its
+                                                          calibration (section 4.3).
+``ntt_tile:goals:bench_bank_latency_cycles`` goal, tool   The command's bench check refuses every probe
+                                                          that could read the figure's two ends inside the
+                                                          tile. The latency is 5 edges by construction,
+                                                          shown by the lone transform of 678 cycles, and the
+                                                          project's own probe check measures it.
+``ntt_tile_tb/done_count_wrap``              testbench    ``DONE_COUNT`` wraps at 65,536 transforms, which
+                                                          no short run reaches.
+``ntt_tile_tb/error_write_race``             testbench    An ``ERROR`` write in the cycle of a new error
+                                                          cannot be placed on one core cycle.
+``ntt_tile_tb/stall_positions``              testbench    Stall places inside passes 1 and 2 cannot be seen
+                                                          at the ports.
+============================================ ============ ==================================================
+
+Two figures pass their limits but keep less than the margins of the
+floorplan note, section 10, and count as misses there. The lane budget at
+``u_lane6/rst_n`` keeps 1.4 ps against a margin of 20 ps, and the lane's
+hold at the fast corner 2.3 ps against 5 ps. In the recorded run
+the ECO stage's hold repair added 954 buffers for 6 failing ends, and its
+slew repair judged the slow corner alone, on the router's extraction. It
+left 33 ps to the slew limit at sign-off (run ``tile_signoff``, section 7).
+
+The layout flow has changed since commit ``b947b98``. The ECO stage now
+repairs hold on both levels only at the ends under its margin, and each
+lane's reset register is placed at the centre of its ``rst_n`` pins. No
+recorded run has read these layouts yet, so every figure above is still
+that of run ``tile_signoff``.
