@@ -261,4 +261,5 @@ include mk/backend_lane.mk
 include mk/backend_tile.mk
 include mk/signoff.mk
 include mk/own_checks.mk
+include mk/probes.mk
 include mk/path_classes.mk

@@ -2333,6 +2333,199 @@ module ntt_tile_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: done_count_wrap
+  // --------------------------------------------------------------------------
+
+  // Not a sign-off run. The probe checks set DONE_COUNT just below the wrap
+  // from +done_start before the run starts, so the reads cross it.
+  task automatic run_done_count_wrap();
+    localparam int COUNT = 5;
+    send_options_t options;
+    int            start;
+    int            transform;
+
+    start = 65533;
+    void'($value$plusargs("done_start=%d", start));
+    void'($value$plusargs("done_expected_start=%d", start));
+    require(start % 65536 + COUNT > 65536, $sformatf("%0d transforms from %0d do not cross the wrap", COUNT, start));
+
+    options = default_options();
+    load_set(0, "fwd1024_p5");
+    wait_input_idle();
+    reg_expect(REG_DONE_COUNT, 32'(start % 65536), "DONE_COUNT as set");
+    for (int index = 1; index <= COUNT; index++) begin
+      stage_case(random_scale(prime_value(5)));
+      queue_transform(0, index, options, transform);
+      wait_transform_done(transform);
+      wait_core(4);
+      reg_expect(REG_DONE_COUNT, 32'((start + index) % 65536), $sformatf("DONE_COUNT after transform %0d", index));
+    end
+    require(completed_count == COUNT, "transforms of the wrap run missing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: error_write_race
+  // --------------------------------------------------------------------------
+
+  localparam int RACE_STEPS   = 30;
+  localparam int RACE_LEADS   = 3;
+  localparam int RACE_LEAD    = 2;
+  localparam int RACE_SPACING = 32;
+
+  int  race_trial      = -1;
+  int  race_trials_run = 0;
+  bit  race_reads       [256];
+  real race_offset      [256];
+  int  race_start_cycle [256];
+
+  // The fabric clock's next low phase is stretched, which moves every later
+  // fabric edge by the given time against the core clock.
+  task automatic shift_fabric_phase(realtime shift);
+    @(posedge clk_fabric);
+    fabric_half_period = 1.0ns + shift;
+    @(negedge clk_fabric);
+    fabric_half_period = 1.0ns;
+  endtask
+
+  // Not a sign-off run. Each trial writes 1 to FRAMING while a stray beat
+  // raises FRAMING a few core cycles later. Trials start on core cycles
+  // 32 apart, which span 15 fabric cycles, and the fabric clock moves by
+  // 0.1 ns before each, so the write's arrival in the core domain sweeps past
+  // the error. The probe checks tell which trials met in one cycle.
+  task automatic run_error_write_race();
+    logic [31:0]   value;
+    realtime       start_time;
+    ahb_response_t response;
+
+    // Stray beats set FRAMING only once an item has been taken after reset.
+    load_set(0, "fwd1024_p5");
+    wait_input_idle();
+
+    for (int lead = RACE_LEAD; lead < RACE_LEAD + RACE_LEADS; lead++) begin
+      for (int step = 0; step < RACE_STEPS; step++) begin
+        shift_fabric_phase(0.1ns);
+        @(posedge clk_core);
+        while (core_cycle % RACE_SPACING != 0) begin
+          @(posedge clk_core);
+        end
+        start_time = $realtime;
+        race_trial = race_trials_run;
+        race_start_cycle[race_trial] = core_cycle;
+
+        queue_beat('0, make_tag(1'b0, 1'b0, 0, 0), lead, -1, 0, 1'b1);
+        ahb_do(expect_response(ahb_request(1'b1, REG_ERROR, ERROR_FRAMING), EXPECT_OKAY, "race write"), response);
+        race_offset[race_trial] = (response.start_time - start_time) / 1.0ns;
+        wait_input_idle();
+
+        reg_read(REG_ERROR, value);
+        race_reads[race_trial] = value[1];
+        race_trial = -1;
+        race_trials_run++;
+      end
+    end
+    require(race_trials_run == RACE_STEPS * RACE_LEADS, "race trials missing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: stall_positions
+  // --------------------------------------------------------------------------
+
+  localparam int STALL_TARGETS = 16;
+
+  // A beat withheld for STALL_INPUT_GAP cycles stalls pass 1 at the position
+  // before it. Ready held low from output beat c stalls the position that the
+  // sequencer issues STALL_OUTPUT_LEAD positions later, in the last pass of
+  // the same transform or, past its end, in pass 2 of the next. Both leads
+  // were measured on the RTL and hold in the netlists.
+  localparam int STALL_INPUT_LEAD  = 1;
+  localparam int STALL_INPUT_GAP   = 6;
+  localparam int STALL_OUTPUT_LEAD = 60;
+  localparam int STALL_OUTPUT_HOLD = 8;
+
+  int stall_target_count = 0;
+  int stall_target_transform [STALL_TARGETS];
+  int stall_target_pass      [STALL_TARGETS];
+  int stall_target_position  [STALL_TARGETS];
+
+  function automatic void add_stall_target(int transform, int pass, int position);
+    stall_target_transform[stall_target_count] = transform;
+    stall_target_pass[stall_target_count]      = pass;
+    stall_target_position[stall_target_count]  = position;
+    stall_target_count++;
+  endfunction
+
+  // The check runs a quarter cycle after the rising edge, clear of the output
+  // monitor, and the ready change then acts from the next falling edge.
+  task automatic hold_output(int transform, int beat, int cycles);
+    do begin
+      @(posedge clk_core);
+      #(core_half_period / 2);
+    end while (!(expect_queue.size() > 0 && expect_queue[0].transform == transform && expect_queue[0].beat == beat));
+    ready_mode = READY_LOW;
+    wait_core(cycles);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // Not a sign-off run. Three back-to-back 4,096-point transforms with
+  // stalls placed at chosen positions of passes 1, 2 and 3. The probe checks
+  // read the positions that the lanes held.
+  task automatic run_stall_positions();
+    localparam int COUNT = 3;
+    send_options_t options;
+    int            transforms [COUNT];
+    int            beat;
+
+    // transform, pass, position, with the output holds in the order of
+    // their output beats
+    add_stall_target(0, 1, 100);
+    add_stall_target(1, 1, 40);
+    add_stall_target(1, 1, 130);
+    add_stall_target(1, 1, 250);
+    add_stall_target(0, 3, 100);
+    add_stall_target(0, 3, 180);
+    add_stall_target(0, 3, 240);
+    add_stall_target(1, 2, 10);
+    add_stall_target(1, 2, 40);
+    add_stall_target(1, 3, 150);
+
+    options = default_options();
+    load_set(0, "fwd4096_p0");
+    for (int index = 0; index < COUNT; index++) begin
+      stage_case(random_scale(prime_value(0)));
+      queue_transform(0, index + 1, options, transforms[index]);
+    end
+
+    // input gaps
+    for (int target = 0; target < stall_target_count; target++) begin
+      if (stall_target_pass[target] == 1) begin
+        beat = stall_target_position[target] + STALL_INPUT_LEAD;
+        foreach (input_queue[index]) begin
+          if (input_queue[index].transform == transforms[stall_target_transform[target]] &&
+              input_queue[index].beat == beat) begin
+            input_queue[index].gap = STALL_INPUT_GAP;
+          end
+        end
+      end
+    end
+
+    // output holds
+    fork
+      for (int target = 0; target < stall_target_count; target++) begin
+        if (stall_target_pass[target] == 3) begin
+          hold_output(transforms[stall_target_transform[target]],
+                      stall_target_position[target] - STALL_OUTPUT_LEAD, STALL_OUTPUT_HOLD);
+        end else if (stall_target_pass[target] == 2) begin
+          hold_output(transforms[stall_target_transform[target] - 1],
+                      stall_target_position[target] + 256 - STALL_OUTPUT_LEAD, STALL_OUTPUT_HOLD);
+        end
+      end
+    join_none
+
+    wait_drained("stall_positions");
+    require(completed_count == COUNT, "transforms of the stall run missing");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
@@ -2439,7 +2632,31 @@ module ntt_tile_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "keystream", "lone", "size1024", "inverse", "mixed", "backpressure", "reset_core", "reset_fabric", "resets_together", "ahb", "tables"})) begin
+    if (test_name == "done_count_wrap") begin
+      run_done_count_wrap();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "error_write_race") begin
+      run_error_write_race();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stall_positions") begin
+      run_stall_positions();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "keystream", "lone", "size1024", "inverse", "mixed", "backpressure", "reset_core", "reset_fabric", "resets_together", "ahb", "tables", "done_count_wrap", "error_write_race", "stall_positions"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1'b1;
     end
