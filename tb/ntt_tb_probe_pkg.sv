@@ -12,7 +12,6 @@ package ntt_tb_probe_pkg;
   localparam int SLOT_POSITIONS  = 16;
 
   localparam logic [2:0] OP_NONE  = 3'd0;
-  localparam logic [2:0] OP_PASS1 = 3'd2;
   localparam logic [2:0] OP_PASS3 = 3'd4;
 
   // Edge 0 to the bank write, the specification's bound
