@@ -544,27 +544,28 @@ item                                         class        state
                                                           calibration (section 4.3).
 ``ntt_tile:goals:bench_bank_latency_cycles`` goal, tool   The command's bench check refuses every probe
                                                           that could read the figure's two ends inside the
-                                                          tile. The latency is 5 edges by construction,
-                                                          shown by the lone transform of 678 cycles, and the
-                                                          project's own probe check measures it.
-``ntt_tile_tb/done_count_wrap``              testbench    ``DONE_COUNT`` wraps at 65,536 transforms, which
-                                                          no short run reaches.
-``ntt_tile_tb/error_write_race``             testbench    An ``ERROR`` write in the cycle of a new error
-                                                          cannot be placed on one core cycle.
-``ntt_tile_tb/stall_positions``              testbench    Stall places inside passes 1 and 2 cannot be seen
-                                                          at the ports.
+                                                          tile. The project's own probe check (``make
+                                                          check-probes``, commit ``856e68b``) reads 5
+                                                          cycles over all 64 lane pairs, on the RTL and
+                                                          the final netlists, against the specification's
+                                                          6.
 ============================================ ============ ==================================================
+
+The three testbench checks that no short run of the sign-off bench could
+reach (the ``DONE_COUNT`` wrap, an ``ERROR`` write in the cycle of a new
+error and stalls placed by pass and position) are now probe checks of the
+same target, and they have left the pending list.
 
 Two figures pass their limits but keep less than the margins of the
 floorplan note, section 10, and count as misses there. The lane budget at
 ``u_lane6/rst_n`` keeps 1.4 ps against a margin of 20 ps, and the lane's
-hold at the fast corner 2.3 ps against 5 ps. In the recorded run
-the ECO stage's hold repair added 954 buffers for 6 failing ends, and its
-slew repair judged the slow corner alone, on the router's extraction. It
-left 33 ps to the slew limit at sign-off (run ``tile_signoff``, section 7).
+hold at the fast corner 2.3 ps against 5 ps. In the recorded run the ECO
+stage's hold repair added 954 buffers for 6 failing ends, and its slew
+repair judged the slow corner alone, on the router's extraction. It left
+33 ps to the slew limit at sign-off (run ``tile_signoff``, section 7).
 
 The layout flow has changed since commit ``b947b98``. The ECO stage now
 repairs hold on both levels only at the ends under its margin, and each
 lane's reset register is placed at the centre of its ``rst_n`` pins. No
-recorded run has read these layouts yet, so every figure above is still
-that of run ``tile_signoff``.
+recorded run has read these layouts yet, so the layout figures above are
+still those of run ``tile_signoff``.
