@@ -263,3 +263,4 @@ include mk/signoff.mk
 include mk/own_checks.mk
 include mk/probes.mk
 include mk/path_classes.mk
+include mk/handoff.mk
