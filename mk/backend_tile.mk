@@ -129,7 +129,10 @@ eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
 TILE_ECO_ARGS := ECO_HOLD_MARGIN=12 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
                  ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
 
-$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.def flow/scripts/eco.tcl tools/eco_hold.tcl
+$(TILE_STAMPS)/eco.sum: $(TILE_RESULTS)/6_final.def FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef flow/scripts/eco.tcl tools/eco_hold.tcl,$(TILE_ECO_ARGS))
+
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco.sum
 	@mkdir -p $(@D)
 	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) $(TILE_ECO_ARGS)
