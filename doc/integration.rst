@@ -277,8 +277,8 @@ middle row of lanes, bit 0 lowest, and bit n of ``ks_out_data`` lies at the
 same height as bit n of ``ks_in_data``. The north, west and east pins were
 placed with their stations before global placement and are fixed. The
 south pins were placed by the router's pin placer and can move in a
-rebuild, so the chip must take them from the hand-off views and not from
-this table.
+rebuild, so the chip must take them from the pin order of the hand-off
+folder (tile hand-off notes, section 6) and not from this table.
 
 5.2 South edge
 --------------
@@ -363,14 +363,19 @@ Both mode files source ``constraints/ntt_tile.sdc``, and the lane has the
 same pair (``ntt_lane_func.sdc``, ``ntt_lane_shift.sdc``) and a third for
 its views. The project's constraints take their reference pins from the
 sign-off command's SDC helper (``at_mean_arrival``), and they name instances
-of the tile's netlist in their crossing exceptions. A chip flow that reads
-them as they stand needs the tile's own netlist and that helper. Because
-one set of RC rules serves every corner in sign-off, its three SPEF files
-carry the same wire parasitics (209.7 pF of wire in the tile), and only the
-cells differ between corners.
+of the tile's netlist in their crossing exceptions, so they need the tile's
+own netlist and that helper. The kit's extraction rules hold one process
+model, so the three SPEF files of sign-off carry the same wire parasitics
+(209.7 pF of wire in the tile), and only the cells differ between corners.
 
-The views that chip integration receives, and their files, are described in
-the hand-off notes.
+Chip integration receives each level as a Liberty timing model a corner,
+a SPEF a corner, an abstract, the GDS, the netlists and stand-alone
+constraints a mode, in which every port delay is written out against its
+reference pin and no helper is sourced. These files, how they were made
+and how they were read back are described in the tile hand-off notes,
+sections 2 to 7. The tile's timing models leave out the exceptions of the
+AHB-Lite handshake that are given with ``-to``, so they are tighter than
+its constraints on those crossing paths (tile hand-off notes, section 4).
 
 7.2 Slack by corner
 -------------------
