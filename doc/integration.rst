@@ -20,9 +20,8 @@ Its functions and registers are defined in the tile specification and the
 tile interface, and its floorplan in the floorplan note.
 
 The lane is signed off. The tile is not, because its static IR drop is
-open (sections 4.3 and 11). Every figure below names
-its run, as listed in the implementation runs, and the commit it was made
-from. Most come from the recorded run ``tile_signoff``, a whole
+open (sections 4.3 and 11). Every figure below names its run, as listed in
+the implementation runs, and the commit it was made from. Most come from the recorded run ``tile_signoff``, a whole
 ``make signoff`` in a clean checkout of commit ``b947b98``, which rebuilt
 both levels from the frozen RTL (commit ``5c3c3ee``). The figures stand in
 tables so that the release can renew them.
@@ -313,7 +312,8 @@ edge n, and ``ks_out_data`` then equals ``ks_in_data`` of edge n. The
 stations have no reset and no clock gate, so the stream passes unchanged,
 exactly two core cycles late, through core resets, fabric resets and stalls
 (specification, section 5.8). Between the stations the stream crosses the
-middle row on M6, with repeaters in the channels and the centre cell.
+middle row on M6, through one repeater in each channel beside the centre
+cell (floorplan note, section 2).
 
 The contract and its budgets are listed in the following table.
 
@@ -330,10 +330,10 @@ east station to east pin        467.5 ps less 30 ps    floorplan note, section 7
 
 The times inside follow from the port budgets of section 8.1, and the
 segments as measured flat are given in the floorplan note, section 7 (run
-``tile_paths``). Both stations
-are port registers on the common core tree, so their budgets count from the
-mean clock arrival like those of every other port (section 2.3). Wherever
-the chip connects the stream, the tile's insertion delay must be counted.
+``tile_paths``). Both stations are port registers on the common core tree,
+so their budgets count from the mean clock arrival like those of every
+other port (section 2.3). Wherever the chip connects the stream, the tile's
+insertion delay must be counted.
 
 7 Timing views
 ==============
