@@ -1,0 +1,301 @@
+.. ===========================================================================
+.. handoff.rst
+.. Hand-off folder of the lane and the tile
+.. ===========================================================================
+
+=============================================
+Easterly-NTT tile hand-off notes
+=============================================
+
+1 Design
+========
+
+The hand-off folder holds the views of both hardened levels that chip
+integration needs: the lane partition ``ntt_lane`` (137.448 um square, six
+``fakeram_256x64`` SRAMs) and the tile ``ntt_tile`` (460.392 um square) with
+its eight lanes. Every view is made from the final database of its level,
+which is the database that sign-off read. For the lane this is the base
+variant of its flow, and for the tile the variant after its ECO stage. The
+hand-off never rebuilds a level. A missing final database stops it.
+
+``make handoff`` writes the folder to ``build/handoff`` (``HANDOFF_DIR``) and
+its session logs to ``build/h_handoff`` (``HANDOFF_WORK``). The router makes
+the layout views in sessions of the project's scripts, one session for each
+corner and for each mode, on four threads (``HANDOFF_THREADS``). It must be
+run without ``-j``, because every session takes those threads. The views are
+then read back, and a manifest is written last. None of these files is
+committed. On the databases of run ``tile_signoff``, a whole ``make
+handoff`` into an empty folder took 5 minutes 56 seconds, of which the
+readback's timing session took 212 seconds (``make handoff`` at commit
+``13e2cca``).
+
+2 Views
+=======
+
+The files of one level are listed in the following table, in which ``L``
+stands for ``ntt_lane`` or ``ntt_tile``.
+
+====================== ========================================= ===============================================
+view                   file                                      made by
+====================== ========================================= ===============================================
+database               ``L.odb``, ``L.def``                      copies of ``6_final.odb`` and ``6_final.def``.
+                                                                 The DEF serves tools that cannot read the
+                                                                 router's database.
+GDS                    ``L.gds``                                 copy of ``6_final.gds``. The tile's GDS holds
+                                                                 the lane's layout merged.
+abstract               ``L.lef``                                 abstract of the routed level, with every layer
+                                                                 in use blocked over the die and the pins kept
+timing models          ``L_slow.lib``, ``L_typical.lib``,        the level as one Liberty cell, one session a
+                       ``L_fast.lib``                            corner (section 4)
+netlist                ``L.v``, ``L.pg.v``                       routed netlist without and with the supply
+                                                                 connections. Tap, fill and decap cells are
+                                                                 left out.
+parasitics             ``L_slow.spef``, ``L_typical.spef``,      extraction with the kit's rules, one session a
+                       ``L_fast.spef``                           corner
+constraints            ``L_func.sdc``, ``L_shift.sdc``           each mode's constraints with the port delays
+                                                                 resolved (section 5)
+budgets                ``L_budgets.txt``,                        port delays of both modes as a table, and as
+                       ``L_budgets_func.sdc``,                   SDC with the clocks they refer to
+                       ``L_budgets_shift.sdc``
+pin order              ``L_pins.txt``                            signal pins by edge (section 6)
+====================== ========================================= ===============================================
+
+The folder also holds ``readback.txt`` (section 7) and ``manifest.txt``. The
+manifest gives the commit that made the folder and whether the working tree
+differed from it, the path, size, date and SHA-256 of each final database
+file, and the SHA-256 and size of each file of the folder.
+
+3 Corners and modes
+===================
+
+The three corners are listed in the following table. The SRAM has only a
+typical view, which the constraints derate by twice the cells' derate.
+
+========= =================================== ============================ ========================
+corner    standard cells                      SRAM                         lane (tile only)
+========= =================================== ============================ ========================
+slow      ASAP7 NLDM SS, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt_lane_slow.lib``
+typical   ASAP7 NLDM TT, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt_lane_typical.lib``
+fast      ASAP7 NLDM FF, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt_lane_fast.lib``
+========= =================================== ============================ ========================
+
+The kit's extraction rules hold one process model, and every corner is
+extracted with it. The three SPEF files of a level therefore carry the same
+values, and only the cells differ between corners.
+
+The modes are ``func``, in which ``scan_en`` is held low, and ``shift``, in
+which ``scan_en`` is held high and both clocks run at 10 ns.
+
+4 Timing models
+===============
+
+Each Liberty view is written in a session of its own, with the libraries of
+one corner alone. A session with several corners loaded writes the slow
+corner's clock-to-output into every view, which would hide hold misses at
+the chip. The view constraints leave out the ports' driving cells, because
+the view writer adds the driver's delay to every arc, clock ports included.
+The lane's view constraints read the lane constraints with their switch for
+views. The tile's view constraints (``constraints/ntt_tile_view.sdc``) read
+the tile constraints with ``set_driving_cell`` made to do nothing. Both
+leave ``scan_en`` free, as the flow does. The source latency is set to zero
+before a view is written, so each arc carries the level's own clock tree.
+
+The tile's sessions take the lane's hand-off views for its lanes. These
+differ from the views that the tile was built on only by rounding in the
+last digit, in 521 to 549 of about 15,000 lines a corner, because they come
+from the hand-off's own extraction.
+
+The view writer leaves out path exceptions given with ``-through`` or
+``-to``, so the tile's models are tighter than its constraints on the
+crossing paths of the AHB-Lite handshake.
+
+5 Constraints and budgets
+=========================
+
+The project's constraints source the sign-off command's helper, which
+places each port delay against the register nearest the mean clock arrival.
+The hand-off constraints stand alone. They are written from a session that
+holds the final database, its parasitics at all three corners and the
+mode's constraints, so they hold plain values, each port delay with its
+reference pin. No hand-off SDC sources a file or calls a procedure of a
+tool. The writer names the first corner's library in every
+``set_driving_cell``, which a timer then takes at every corner, so that
+option is dropped and each corner takes its own ``BUFx4_ASAP7_75t_L``.
+
+The reference pins of ``make handoff`` at commit ``13e2cca`` are listed in
+the following table.
+
+========== ============== ====================================================
+level      clock          reference pin
+========== ============== ====================================================
+ntt_lane   ``clk_core``   ``u_weight.u_low_mul.quotient_3[1]$_DFF_P_/CLK``
+ntt_tile   ``clk_core``   ``u_input_station.u_buffer.slot_data[93]$_DFFE_PP_/CLK``
+ntt_tile   ``clk_fabric`` ``u_fabric_reset_sync.stage2$_DFF_P_/CLK``
+========== ============== ====================================================
+
+Each line of ``L_budgets.txt`` gives one port of one mode with its
+direction, clock, clock edge, minimum and maximum delay in ps, the maximum
+as a share of the clock period and the reference pin. The budgets of the
+same run are summarized in the following table. Every minimum delay is 0.
+
+========== ===== ============================================= ============== ========= =======
+level      mode  ports                                         clock          max (ps)  share
+========== ===== ============================================= ============== ========= =======
+ntt_lane   func  148 inputs                                    ``clk_core``   515.625   55%
+ntt_lane   func  12 scan inputs                                ``clk_core``   703.125   75%
+ntt_lane   func  69 outputs                                    ``clk_core``   703.125   75%
+ntt_lane   shift the same ports at the 10 ns shift period      ``clk_core``   5,500     55%
+                                                                              7,500     75%
+ntt_tile   func  458 coefficient inputs, 458 outputs           ``clk_core``   375       40%
+ntt_tile   func  513 key-stream inputs                         ``clk_core``   515       54.9%
+ntt_tile   func  513 key-stream outputs                        ``clk_core``   470       50.1%
+ntt_tile   func  80 AHB-Lite inputs and ``rst_fabric_n``       ``clk_fabric`` 900       45%
+ntt_tile   func  34 AHB-Lite outputs                           ``clk_fabric`` 900       45%
+ntt_tile   func  107 core scan inputs and ``scan_en``,         ``clk_core``   234.375   25%
+                 107 core scan outputs
+ntt_tile   func  fabric scan input and output                  ``clk_fabric`` 500       25%
+ntt_tile   shift every port                                    both           5,000     50%
+========== ===== ============================================= ============== ========= =======
+
+6 Pin order
+===========
+
+Each line of ``L_pins.txt`` gives one signal pin, and lines that begin with
+``#`` are comments. The second comment line gives the die box in um. The
+columns are listed in the following table.
+
+============ ==============================================================
+column       content
+============ ==============================================================
+edge         ``N``, ``E``, ``S`` or ``W``, the die edge that the pin shape
+             touches, or else the nearest one
+order        position along that edge from 1, by rising x on ``N`` and
+             ``S`` and by rising y on ``E`` and ``W``
+pin          port name, with a bus bit as ``name[i]``
+direction    ``input``, ``output`` or ``inout``
+layer        routing layer of the pin shape
+x_um, y_um   centre of the pin shape from the die origin, in um
+============ ==============================================================
+
+A line of the tile's file reads as follows.
+
+::
+
+    S          1  ahb_haddr[12]       input      M5         0.732      0.042
+
+Supply pins are not listed. The lane's ``VDD`` and ``VSS`` are its M5
+straps and the tile's are its M9 straps, and both are given in the
+abstract. The lane has 230 signal pins (104 on the south edge, 126 on the
+east edge) and the tile 2,277 (916 north, 513 east, 335 south, 513 west).
+
+7 Readback
+==========
+
+7.1 Checks
+----------
+
+The readback reads every view once. A missing file, a view that does not
+parse and an error of the timing session each give a ``FAIL`` line and a
+nonzero exit, and the report is then not copied into the folder. The checks
+are listed in the following table.
+
+=========== ================ ====================================================
+view        read by          check
+=========== ================ ====================================================
+all         Python           every file is present and not empty
+LEF         KLayout          one macro named after the level, of the die's size,
+                             with the pins of the DEF
+GDS         KLayout          one top cell of the die's size. In the tile the lane
+                             cell holds the lane's layout and is placed as often
+                             as the DEF places it (8).
+Liberty     Python, OpenSTA  the cell is named after the level and its
+                             clock-to-output falls from slow to typical to fast
+SPEF        Python, OpenSTA  the design name, every net that begins also ends,
+                             and every driver with a load is annotated
+SDC         Python, OpenSTA  every line is a known SDC command, and no line
+                             sources a file, calls a tool's procedure or ties a
+                             driving cell to one library
+netlist     OpenSTA          links with no black box. The netlists with supply
+                             pins are parsed only.
+pin order   Python           one line for each signal pin of the DEF
+=========== ================ ====================================================
+
+The timing session reads the kit's Liberty and the lane's views at all
+three corners. It links the tile's netlist with the lanes as their Liberty
+cells, reads the tile's SPEF and its ``func`` constraints, and reports setup
+and hold at every corner. It then reads the tile's ``shift`` constraints
+and both budget files, links the lane's netlist and does the same for the
+lane. The tile is linked first, since ``ntt_lane`` would link as the lane's
+netlist once that is read. A slack of a microsecond or more means that no
+path was timed, and it fails the check. The ``shift`` mode and the budget
+files are read but not timed.
+
+7.2 Results
+-----------
+
+The worst slacks of the ``func`` mode from ``make handoff`` at commit
+``13e2cca`` are listed in the following table, in ps, beside the sign-off
+figures. The lane's come from its sign-off report in the build folder,
+which read the same DEF. The tile's sign-off report is not in the build
+folder, so the recorded figures of run ``tile_signoff`` stand beside it,
+which give setup at the slow corner and hold at the fast one only.
+
+========== ====== ========= ========== ==========
+level      check  corner    readback   sign-off
+========== ====== ========= ========== ==========
+ntt_lane   setup  slow      +22.0      +26.2
+ntt_lane   setup  typical   +78.9      +79.5
+ntt_lane   setup  fast      +107.6     +107.2
+ntt_lane   hold   slow      +17.2      +15.7
+ntt_lane   hold   typical   +10.5      +10.1
+ntt_lane   hold   fast      +2.6       +2.3
+ntt_tile   setup  slow      +87.8      +93.9
+ntt_tile   setup  typical   +191.5     \-
+ntt_tile   setup  fast      +234.3     \-
+ntt_tile   hold   slow      +23.5      \-
+ntt_tile   hold   typical   +16.2      \-
+ntt_tile   hold   fast      +10.4      +9.9
+========== ====== ========= ========== ==========
+
+Setup reads 4.2 ps lower in the lane and 6.1 ps lower in the tile than in
+sign-off. The router's extraction gives the lane 36.513 pF of net
+capacitance, 9.3% more than the 33.407 pF of the sign-off command's, and
+the tile 218.638 pF.
+
+7.3 Rejects
+-----------
+
+``make handoff-rejects`` reads back copies of the folder with one file
+spoiled, and passes only if each readback fails with the expected ``FAIL``
+line. The cases and the lines that they gave are listed in the following
+table.
+
+================== ================================== =========================================================
+case               spoiled file                       FAIL line
+================== ================================== =========================================================
+missing LEF        ``ntt_lane.lef`` removed           ``files: 35 of 36 present, missing or empty: ntt_lane.lef``
+sourcing SDC       ``ntt_tile_func.sdc`` sources the  ``sdc ntt_tile_func.sdc: 6848 commands; unknown: source
+                   sign-off helper                    (line 1)``
+truncated SPEF     ``ntt_tile_slow.spef`` cut to half ``spef ntt_tile slow: unparsed: 27387 nets begin and
+                                                      27386 end``
+unknown cell       one cell of ``ntt_tile.v`` takes   ``sta: sta ntt_tile netlist: ntt_tile does not link``
+                   a master that no library has
+slow fast view     ``ntt_lane_fast.lib`` replaced by  ``lib ntt_lane: clock to output ... slow 330.1 ps,
+                   the slow view                      typical 245.5 ps, fast 330.1 ps``
+================== ================================== =========================================================
+
+8 Open points
+=============
+
+The following points were not checked or remain open.
+
+* The ``shift`` mode is read back but not timed, and neither are the
+  budget files.
+* The netlists with supply pins are parsed but not linked.
+* The hand-off parasitics come from the router's extraction, which reads
+  more capacitance than the sign-off command's (section 7.2).
+* The tile's sign-off report is missing from the build folder, and the
+  sign-off parasitics there belong to an earlier layout of the tile (43,396
+  nets against 42,852), so they were not compared.
+* The tile's timing models leave out its exceptions with ``-to``
+  (section 4).
