@@ -21,4 +21,6 @@ Easterly-NTT tile specification number system, transforms, lane, top, clocks and
 Easterly-NTT tile interface     ports, coefficient protocol, key stream, registers, resets
 Easterly-NTT tile floorplan     tile grid, lane floorplan, clock plan and derived budgets
 Easterly-NTT design review      review findings with their fixes and covering tests
+Easterly-NTT tile integration   clocks, resets, supplies and bumps, pins, views, budgets, scan
+Easterly-NTT tile hand-off      hand-off views of both levels, how each is made, pin order
 =============================== ===========================================================

@@ -77,9 +77,10 @@ core chains and chain 107 is its fabric chain.
 2.2 Port timing
 ---------------
 
-Port budgets are given as external delays against the clock at the tile's
-own clock port, as in the timing constraints. Every input may change from the
-clock edge on (minimum input delay 0 ps), and no output may change before the
+Port budgets are given as external delays, as in the timing constraints,
+counted from the clock edge at the tile's register nearest to the mean clock
+arrival of its registers, not from the clock port. Every input may change from
+that edge on (minimum input delay 0 ps), and no output may change before the
 edge (minimum output delay 0 ps). Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each
 output drives 10 fF.
 
