@@ -28,6 +28,12 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 
+# The last pair of the 5.4 um pitch stops about 4 um short of the east core
+# edge, where the port buffers of the output strip sit densest. One more
+# pair 1.4 um from the edge keeps their M1 and M2 rails short.
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 456.6 \
+  -number_of_straps 1
+
 # The mesh follows the bump plan, with the ground strap first in each pair.
 source [file join [file dirname [info script]] .. ntt_tile bumps.tcl]
 foreach layer {M8 M9} {
