@@ -157,7 +157,7 @@ TILE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) flow/common.mk tools/flow.mk \
                          $(LANE_VIEW_FILES) flow/scripts/tile_outline.tcl \
                          flow/scripts/scan_swap.tcl flow/scripts/tile_lanes.tcl \
-                         flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl
+                         flow/scripts/tapcell.tcl flow/scripts/tile_pdn.tcl flow/ntt_tile/bumps.tcl
 # Placement is timed on the lane views, so they are inputs of it too.
 TILE_PLACE_INPUTS     := $(TILE_CONFIG) flow/common.mk tools/flow.mk $(LANE_VIEW_FILES) \
                          flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl \
