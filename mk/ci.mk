@@ -50,6 +50,9 @@ ci-layout:
 	$(call ci_step,synth-tile,$(MAKE) -j1 --no-print-directory synth-tile)
 	$(call ci_step,early-tile,signoff run signoff/ntt_tile.toml --early $(TILE_NETLIST) --out build/signoff-early-tile)
 
+# Bump plan, mesh and feed points as generated
+	$(call ci_step,bump-plan,$(MAKE) --no-print-directory bump-plan)
+
 # Floorplan and scan rules, and their rejection of a bad lane
 	$(call ci_step,floorplan-lane,FLOORPLAN_LEVEL=lane openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	$(call ci_step,floorplan-rejects,FLOORPLAN_LEVEL=lane FLOORPLAN_DEF=tests/cases/floorplan_bad_lane.def \
