@@ -122,11 +122,11 @@ TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
 
 # Hold is repaired only at the ends under the margin. The margin is the
-# policy's 5 ps of hold and 7 ps for the router's extraction: with 6 ps, the
-# router left every end at 6 ps or more, and sign-off read the input station's
-# port_data[151] at 0.0 ps at the slow corner, its clock 65 ps after the
-# reference register's.
-TILE_ECO_ARGS := ECO_HOLD_MARGIN=12 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
+# policy's 5 ps of hold and 9 ps for the router's extraction, which read
+# clock skew between far branches of the tree up to 9 ps smaller than
+# sign-off: with 12 ps, the router left every end at 12 ps or more, and
+# sign-off read a scan path of the output buffer at 3.4 ps at the fast corner.
+TILE_ECO_ARGS := ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
                  ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
 
 $(TILE_STAMPS)/eco.sum: $(TILE_RESULTS)/6_final.def FORCE

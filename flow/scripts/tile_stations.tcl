@@ -259,40 +259,53 @@ if {"key_out" in $::env(STATIONS)} {
 }
 
 # -----------------------------------------------------------------------------
-# Lane reset register
+# Lane control registers
 # -----------------------------------------------------------------------------
 
-# The register that drives the lanes' rst_n and its output gate stand at the
-# centre of the eight rst_n pins, where the lanes' pin corners meet. Left to
-# the placer they went towards the north-east lanes, and the reset reached
-# u_lane6 with 1.4 ps of its input budget left.
-set reset_pins [get_pins u_lane*/rst_n]
-set reset_x 0
-set reset_y 0
-foreach pin $reset_pins {
+# The registers that drive the lanes' rst_n and cmd_* pins, and the gates at
+# their outputs, stand at the centre of those pins, where the lanes' pin
+# corners meet. Left to the placer they went to one corner of the centre
+# cell: the reset reached u_lane6 with 1.4 ps of its input budget left, and
+# later cmd_tw_addr[4] reached u_lane6 and u_lane7 28 ps over it.
+set control_pins [get_pins -quiet [list u_lane*/rst_n u_lane*/cmd_*]]
+set control_x 0
+set control_y 0
+foreach pin $control_pins {
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  set reset_x [expr {$reset_x + ([$box xMin] + [$box xMax]) / 2}]
-  set reset_y [expr {$reset_y + ([$box yMin] + [$box yMax]) / 2}]
+  set control_x [expr {$control_x + ([$box xMin] + [$box xMax]) / 2}]
+  set control_y [expr {$control_y + ([$box yMin] + [$box yMax]) / 2}]
 }
-set reset_x [expr {$reset_x / [llength $reset_pins]}]
-set reset_y [expr {$reset_y / [llength $reset_pins]}]
+set control_x [expr {$control_x / [llength $control_pins]}]
+set control_y [expr {$control_y / [llength $control_pins]}]
 
-set reset_cells {}
-foreach cell [get_fanin -to $reset_pins -flat -only_cells] {
+set control_cells {}
+foreach cell [get_fanin -to $control_pins -flat -only_cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {![[$inst getMaster] isBlock]} {
-    lappend reset_cells $inst
+    lappend control_cells $inst
   }
 }
-set reset_starts [get_fanin -to $reset_pins -startpoints_only -only_cells -flat]
-if {[llength $reset_pins] != 8 || [llength $reset_starts] != 1 || [llength $reset_cells] > 3} {
-  error "tile_stations: the lane resets come from [llength $reset_starts] registers through [llength $reset_cells] cells"
+set control_starts [get_fanin -to $control_pins -startpoints_only -only_cells -flat]
+if {[llength $control_cells] > 2 * [llength $control_starts]} {
+  error "tile_stations: the lane control pins come from [llength $control_starts] registers through [llength $control_cells] cells"
 }
-foreach inst $reset_cells {
-  place_near $inst $reset_x $reset_y
+
+# Each cell takes the nearest row around the centre that has a free site
+# within reach.
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $control_cells] {
+  set placed 0
+  for {set step 0} {$step < 40 && !$placed} {incr step} {
+    set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $row_height}]
+    if {![catch {place_near $inst $control_x [expr {$control_y + $shift}]}]} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    error "tile_stations: no free site for [$inst getName] near the lanes' control pins"
+  }
 }
-puts [format "Lane reset: %d cells at %.1f %.1f um" [llength $reset_cells] \
-        [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]]
+puts [format "Lane control: %d registers, %d cells at %.1f %.1f um" [llength $control_starts] \
+        [llength $control_cells] [expr {$control_x / double($dbu)}] [expr {$control_y / double($dbu)}]]
 
 # -----------------------------------------------------------------------------
 # Regions
