@@ -8,12 +8,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 # Project constraints with the scan enable free, so that shift paths get
-# their hold repair too, on the routed parasitics of each corner
+# their hold repair too, on the routed parasitics of each corner. The port
+# budgets count from the mean clock arrival when the constraints are read,
+# so the parasitics come first: read before them, the budgets counted from
+# an unloaded tree, and sign-off read station inputs 10 ps worse in hold
+# than the repair had left them. The parasitics are read again after the
+# constraints, which drop the port loads.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
