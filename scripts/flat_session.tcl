@@ -87,6 +87,28 @@ write_inner_paths $out/inner.tsv $groups
 write_clock_pins $out/clock_pins.tsv $instances top
 write_lane_pins $out/lane_pins.tsv $instances $::env(LANE_CLOCK_PORTS)
 
+# Paths between registers and macros, apart from the tile's ports. A port's
+# budget counts from a register near the mean clock arrival, which flat
+# timing takes among the lanes' registers and the tile's sign-off among the
+# top's own, so port paths are the tile's sign-off's to judge.
+set macros     [get_cells -hierarchical -quiet -filter "is_memory == 1"]
+set from_pins  [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $macros -filter "is_clock == 1"]]
+set to_pins    [concat [all_registers -data_pins] \
+                  [get_pins -quiet -of_objects $macros -filter "direction == input && is_clock == 0"]]
+foreach delay {max min} {
+  set ends [find_timing_paths -path_delay $delay -from $from_pins -to $to_pins -group_path_count 1 -sort_by_slack]
+  set internal_wns($delay) [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+  set ends [concat [find_timing_paths -path_delay $delay -from [all_inputs] -group_path_count 1 -sort_by_slack] \
+                   [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -sort_by_slack]]
+  set port_wns($delay) "none"
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$port_wns($delay) eq "none" || $slack < $port_wns($delay)} {
+      set port_wns($delay) $slack
+    }
+  }
+}
+
 write_summary $out/summary.txt [list \
   mode      $::env(FLAT_MODE) \
   corner    $::env(FLAT_CORNER) \
@@ -95,5 +117,9 @@ write_summary $out/summary.txt [list \
   hold_wns  [first_value $hold_wns] \
   setup_tns [first_value $setup_tns] \
   hold_tns  [first_value $hold_tns] \
+  internal_setup_wns $internal_wns(max) \
+  internal_hold_wns  $internal_wns(min) \
+  port_setup_wns     $port_wns(max) \
+  port_hold_wns      $port_wns(min) \
   drivers_without_parasitics [expr {[info exists unannotated] ? $unannotated : "none"}] \
   drivers_partly_without     [expr {[info exists partially] ? $partially : "none"}]]

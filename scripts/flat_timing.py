@@ -65,7 +65,9 @@ def main():
                 summary = read_summary(folder)
                 if summary.get("sdc") != modes[mode]:
                     failures.append(f"{run} read {summary.get('sdc')}, not {modes[mode]}")
-                figures = {side: number(summary, f"{side}_wns", folder) for side in ("setup", "hold")}
+                overall = {side: number(summary, f"{side}_wns", folder) for side in ("setup", "hold")}
+                figures = {side: number(summary, f"internal_{side}_wns", folder) for side in ("setup", "hold")}
+                ports = {side: number(summary, f"port_{side}_wns", folder) for side in ("setup", "hold")}
                 totals = {side: number(summary, f"{side}_tns", folder) for side in ("setup", "hold")}
                 reported = {side: paths(os.path.join(folder, f"{side}.rpt")) for side in ("setup", "hold")}
                 through = {side: paths(os.path.join(folder, f"{side}_lanes.rpt")) for side in ("setup", "hold")}
@@ -76,7 +78,8 @@ def main():
             partly = summary.get("drivers_partly_without", "none")
             if not partly.isdigit() or int(partly) > PARTLY_ANNOTATED_LIMIT:
                 failures.append(f"{run}: {partly} drivers have parasitics on part of their net only")
-            rows.append((mode, corner, figures["setup"], totals["setup"], figures["hold"], totals["hold"],
+            rows.append((mode, corner, overall["setup"], totals["setup"], overall["hold"], totals["hold"],
+                         figures["setup"], figures["hold"], ports["setup"], ports["hold"],
                          summary.get("drivers_without_parasitics", "--"), summary.get("drivers_partly_without", "--")))
             for side, judged_corner in JUDGED.items():
                 if corner != judged_corner:
@@ -99,13 +102,17 @@ def main():
     with open(arguments.report, "w") as out:
         out.write("Flat timing of the tile with routed lanes, slack in ps\n\n")
         out.write(f"{'mode':<8}{'corner':<8}{'setup WNS':>12}{'setup TNS':>14}{'hold WNS':>12}{'hold TNS':>14}"
-                  f"{'no RC':>8}{'part RC':>9}\n")
-        for mode, corner, setup, setup_total, hold, hold_total, bare, partly in rows:
+                  f"{'reg setup':>11}{'reg hold':>10}{'port setup':>12}{'port hold':>11}{'no RC':>8}{'part RC':>9}\n")
+        for (mode, corner, setup, setup_total, hold, hold_total, reg_setup, reg_hold, port_setup, port_hold,
+             bare, partly) in rows:
             out.write(f"{mode:<8}{corner:<8}{setup:>12.1f}{setup_total:>14.1f}{hold:>12.1f}{hold_total:>14.1f}"
-                      f"{bare:>8}{partly:>9}\n")
-        out.write("\nSetup is judged at the slow corner and hold at the fast one. No RC and part RC count the\n"
-                  "drivers whose nets have no parasitics or only some (unread inputs, ties and unused bank\n"
-                  "outputs among them).\n")
+                      f"{reg_setup:>11.1f}{reg_hold:>10.1f}{port_setup:>12.1f}{port_hold:>11.1f}{bare:>8}{partly:>9}\n")
+        out.write("\nSetup is judged at the slow corner and hold at the fast one, on the paths between registers\n"
+                  "and macros (reg). Port paths are listed but judged by the tile's sign-off: a port's budget\n"
+                  "counts from a register near the mean clock arrival, which flat timing takes among the lanes'\n"
+                  "registers and the tile's sign-off among the top's own. No RC and part RC count the drivers\n"
+                  "whose nets have no parasitics or only some (unread inputs, ties and unused bank outputs among\n"
+                  "them).\n")
 
         out.write("\nRegister-to-register paths inside each lane, worst slack in ps (alone: the lane with its own\n"
                   "constraints in func mode)\n\n")
