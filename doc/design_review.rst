@@ -166,7 +166,7 @@ pending.
      - The top's registers are clocked late by the lane insertion delay
        (floorplan 5).
      - top clock tree run, flat timing for setup at SS and hold at FF
-       (pending)
+       (``make own-flat-timing``, runs ``tile_signoff`` and ``closure``)
    * - S1
      - Cyclic transforms give wrong RNS-CKKS products. Modulo X^4096 + 1,
        X^4095 times X must give q - 1 at coefficient 0.
