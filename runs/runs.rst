@@ -46,6 +46,12 @@ run                           stage        WNS      TNS        hold   overflow  
 ``tile_signoff`` ECO          routing      +115.4   0.0        +8.8   21        0    157,877 40,159  0.8%
 ``tile_signoff`` clean        routing      +94.8    0.0        +9.9   26        0    --      --      0.6%
 ``tile_signoff`` recorded     routing      +93.9    0.0        +9.9   26        0    157,856 41,128  0.6%
+``closure`` margin 6          routing      --       --         0.0    --        --   --      --      --
+``closure`` margin 12         routing      +122.5   0.0        +6.7   --        --   --      --      --
+``closure`` new grid          routing      +104.5   0.0        +3.4   40        --   --      --      --
+``closure`` margin 14         routing      +105.3   0.0        +3.7   --        --   --      --      --
+``release`` lane              routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
+``release`` tile              routing      +62.7    0.0        +7.2   93        0    157,977 41,525  0.4%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -69,6 +75,14 @@ the build folder equals. The tree row is the router's estimate at the tree
 stage. The RTL was frozen at commit ``5c3c3ee`` before these runs,
 and they were made from commit ``f4fe336``, the recorded row from commit
 ``b947b98``. The picture of the routed tile shows the recorded row.
+
+The ``closure`` rows are trials of the hold repair, the lane control
+registers and the new grid in clean clones, timed by the sign-off command's
+slack group alone (the margin-6 trial missed hold at the slow corner by
+0.0 ps). The ``release`` rows are the whole sign-off runs of release 1.0,
+from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+``dffdbee``, whose layouts equal those of the last closure trial. The
+picture of the routed tile shows the release.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed
