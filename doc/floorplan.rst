@@ -31,8 +31,8 @@ transmit, receive and scan outputs on the east edge on M4 (y from 2.8 to
 26.9 um). Every lane is placed so that this corner faces the centre cell,
 which brings two lanes to each corner of the centre cell. The lanes are
 flipped, and none is turned by 90 degrees (S is the flip in both axes). The
-placements, as read from the DEF of the routed tile (run ``tile_paths``),
-are listed in the following table.
+placements, as read from the DEF of the routed tile (run ``release``,
+commit ``dffdbee``), are listed in the following table.
 
 =========== ============ ============= ===================== ===================
 position    instance     orientation   origin (um)           pin corner at the
@@ -112,12 +112,13 @@ width every 0.768 um. Unturned, it stands 42 um tall with its pins on a
 vertical edge, so the pins leave on horizontal M4 and the lane's vertical M5
 straps cross its supply stripes.
 
-In the lane's own orientation (routed lane of run ``lane_scan_budget``),
-five SRAMs stand unturned in a row along the north edge, their tops at 136.368 um, with gaps of 6 um through which their
-pins escape. The row runs from x = 7.08 to 114.68 um, which is
-5 x 16.72 + 4 x 6 = 107.6 um. The sixth SRAM (``g_table[0]``) stands on the
-west edge below the row at (1.08, 46.368) um, flipped so that its pins face
-east. The logic fills the rest of the lane toward the pin corner.
+In the lane's own orientation (routed lane of run ``release``), five SRAMs
+stand unturned in a row along the north edge, their tops at 136.368 um, with
+gaps of 6 um through which their pins escape. The row runs from x = 7.08 to
+114.68 um, which is 5 x 16.72 + 4 x 6 = 107.6 um. The sixth SRAM
+(``g_table[0]``) stands on the west edge below the row at (1.08, 46.368) um,
+flipped so that its pins face east. The logic fills the rest of the lane
+toward the pin corner.
 
 No SRAM is turned by 90 degrees. A turned SRAM would have its M4 pins on a
 horizontal edge, along which M4 cannot leave, and its supply stripes would run
@@ -144,7 +145,7 @@ tile   3 x 137.448 + 2 x 12.024 (channels) +          460.392      211,960.79
        2 x 12 (strips)
 ====== ============================================== ============ ==============
 
-The routed lane fills 57% of its outline (run ``lane_scan_budget``).
+The routed lane fills 57% of its outline (run ``release``).
 
 5 Clock
 =======
@@ -166,15 +167,16 @@ review, S2). The station regions that hold them in the edge strips are
 released before the tree is built, so that its leaves stand among the
 station registers.
 
-The built tree gives the figures of the following table.
+The built tree gives the figures of the following table. The own check of
+the last two rows is ``make own-clock-report``.
 
 ============================================== ============ ===========================
 item                                           measured     run
 ============================================== ============ ===========================
-port registers from the mean arrival, slow     16.7 ps      ``tile_signoff``, recorded
-clock-pin slew, typical                        25.6 ps      ``tile_signoff``, recorded
-top's mean arrival after the lanes', slow      17.1 ps      ``make own-clock-report``
-top's mean arrival after the lanes', fast      0.6 ps       ``make own-clock-report``
+port registers from the mean arrival, slow     18.7 ps      ``release``, sign-off
+clock-pin slew, typical                        26.2 ps      ``release``, sign-off
+top's mean arrival after the lanes', slow      39.1 ps      ``release``, own check
+top's mean arrival after the lanes', fast      21.3 ps      ``release``, own check
 ============================================== ============ ===========================
 
 6 Bank latency
@@ -203,7 +205,7 @@ has no register between a lane pin and the crossbar station, so hops 1 to 2
 and 2 to 3 each run from a lane's pin corner to the centre cell or back.
 
 The hops of the worst placement, measured flat at the slow corner (``make
-own-path-classes``, run ``tile_paths``), are listed in the following table.
+own-path-classes``, run ``release``), are listed in the following table.
 Each row is the placement or lane pair with the least setup slack, and the
 hold slack is the least of all placements at the fast corner. Times are in
 ps, and lib is the capturing register's setup time.
@@ -212,36 +214,39 @@ ps, and lib is the capturing register's setup time.
 hop      placement               span (um)   delay   skew   lib     slack    hold
 ======== ======================= =========== ======= ====== ======= ======== ======
 0 to 1   every lane              15          136.2   17.7   24.0    +729.5   +19.0
-1 to 2   ``u_lane4`` to          324         490.4   34.7   34.6    +347.7   +73.9
-         ``u_lane6``
-2 to 3   ``u_lane4``             352         493.2   66.4   21.6    +326.2   +68.5
+1 to 2   ``u_lane6`` to          328         485.2   6.9    36.3    +379.2   +47.1
+         ``u_lane5``
+2 to 3   ``u_lane4``             349         449.6   100.2  21.6    +336.1   +101.0
 3 to 4   every lane              26          181.3   12.6   26.6    +687.0   +20.0
 4 to 5   every lane              126         506.7   12.7   50.0    +338.1   +30.5
 ======== ======================= =========== ======= ====== ======= ======== ======
 
-The hops of the farthest lane pair, ``u_lane6`` to ``u_lane2``, are listed
-in the following table. Of the four pairs 353.0 um apart, it has the least
-setup slack on hop 1 to 2.
+The hops of the farthest lane pair, ``u_lane4`` to ``u_lane0``, are listed
+in the following table (run ``release``). Of the four pairs 353.0 um apart,
+it has the least setup slack on hop 1 to 2.
 
 ======== ======================= =========== ======= ====== ======= ======== ======
 hop      placement               span (um)   delay   skew   lib     slack    hold
 ======== ======================= =========== ======= ====== ======= ======== ======
-0 to 1   ``u_lane6``             15          136.2   17.7   24.0    +729.5   +19.0
-1 to 2   ``u_lane6`` to          339         469.2   27.2   31.9    +379.1   +139.9
-         ``u_lane2``
-2 to 3   ``u_lane2``             221         336.4   70.1   30.7    +470.3   +77.0
-3 to 4   ``u_lane2``             26          181.4   12.6   26.6    +687.0   +20.0
-4 to 5   ``u_lane2``             126         506.7   12.7   50.0    +338.1   +30.5
+0 to 1   ``u_lane4``             15          136.2   17.7   24.0    +729.5   +19.0
+1 to 2   ``u_lane4`` to          301         489.6   -0.7   31.2    +387.4   +105.1
+         ``u_lane0``
+2 to 3   ``u_lane0``             233         349.7   99.2   33.9    +424.7   +101.0
+3 to 4   ``u_lane0``             26          181.3   12.6   26.6    +687.0   +20.0
+4 to 5   ``u_lane0``             126         506.7   12.7   50.0    +338.1   +30.5
 ======== ======================= =========== ======= ====== ======= ======== ======
 
 The span is the Manhattan length through the placed cells of the path. The
-crossbar station stands in the north half of the centre cell (y from 256 to
-305 um), so the south row's hops are longer than those of the farthest pair,
-and hop 2 to 3 into ``u_lane4`` keeps the least slack. Hop 4 to 5 runs from
-the bank write enable through the bank's address select to the SRAM, and
-its setup of 50 ps comes from the abstract SRAM model, so its slack is an
-estimate. Every hop keeps more than 326 ps, so the five edges hold with a
-cycle in reserve at every placement.
+crossbar station stands in the north half of the centre cell (its registers
+from y = 265 to 305 um), so the hops of the south row are longer than those
+of the farthest pair, and hop 2 to 3 into ``u_lane4`` keeps the least slack.
+Hop 4 to 5 runs from the bank write enable through the bank's address
+select to the SRAM, and its setup of 50 ps comes from the abstract SRAM
+model, so its slack is an estimate. Every hop keeps more than 336 ps, so the
+five edges hold with a cycle in reserve at every placement. The project's
+probe check reads 5 cycles from a lane's engine to the bank write over all
+64 lane pairs, on the RTL, the tile's final netlist and both levels' final
+netlists (``make check-probes``, run ``release``).
 
 7 Key-stream budget
 ===================
@@ -252,21 +257,26 @@ sinks of the common tree like every other top register (section 5), so they
 are clocked late by the lane insertion delay, which the port budgets do not
 pay. The port budgets leave the times of the following table inside the
 tile, each less 30 ps of uncertainty, against which the measured segments
-are set (``make own-path-classes``, run ``tile_paths``, setup at the slow
+are set (``make own-path-classes``, run ``release``, setup at the slow
 corner and hold at the fast one). Times are in ps.
 
 ============================ ======== ======== ======= ====== ======= ======== ======
 segment                      budget   inside   delay   skew   lib     slack    hold
 ============================ ======== ======== ======= ====== ======= ======== ======
-west port to first station   515.0    392.5    185.0   58.8   22.0    +126.7   +18.6
-first to second station      --       907.5    553.1   38.9   34.1    +281.4   +92.7
-second station to east port  470.0    437.5    268.9   46.3   --      +122.2   +34.1
+west port to first station   515.0    392.5    198.2   49.8   15.5    +129.0   -0.5
+first to second station      --       907.5    511.8   25.1   33.5    +337.2   +88.9
+second station to east port  470.0    437.5    284.9   87.5   --      +65.1    +59.9
 ============================ ======== ======== ======= ====== ======= ======== ======
 
-The hop between the stations spans 551 um through its two repeaters. The
+The hop between the stations spans 523 um through its two repeaters. The
 skew of a port segment is that of its register against the mean arrival,
 derates on the clock path included. The least hold slack is at the west
-ports, where the input's minimum delay is 0.
+ports, where the input's minimum delay is 0. Flat timing counts a port's
+budget from a register near the mean arrival of all registers, most of
+which are the lanes', while the tile's sign-off counts it from the top's
+own, whose clock is later (run ``closure``, section 4). The flat hold of
+-0.5 ps at the west ports therefore reads lower than sign-off's, and the
+port paths are judged by the tile's sign-off (section 10).
 
 8 Register-file budget
 ======================
@@ -276,23 +286,27 @@ leaves 937.5 - 375 - 30 = 532.5 ps inside the tile each way. The port
 registers and the output slot registers stand in the north strip, and the
 buses to and from the lanes are registered at both ends, by the feed
 registers and the beat registers in and just above the centre cell. The
-segments measured flat (``make own-path-classes``, run ``tile_paths``) are
+segments measured flat (``make own-path-classes``, run ``release``) are
 listed in the following table, with the worst lane for the buses. Times are
 in ps.
 
 ============================== ============= ======= ======= ====== ======= ======== ======
 segment                        placement     inside  delay   skew   lib     slack    hold
 ============================== ============= ======= ======= ====== ======= ======== ======
-input ports to first registers north strip   532.5   329.8   53.9   18.2    +130.6   +21.6
-last registers to output ports north strip   532.5   424.3   53.4   --      +54.8    +30.1
-feed registers to lane         ``u_lane7``   907.5   423.3   58.4   22.0    +403.8   +53.8
-lane to beat registers         ``u_lane4``   907.5   337.2   30.0   37.2    +503.1   +29.4
+input ports to first registers north strip   532.5   360.8   50.0   36.5    +85.2    -1.1
+last registers to output ports north strip   532.5   427.2   66.0   --      +39.3    +46.9
+feed registers to lane         ``u_lane6``   907.5   418.4   102.5  43.8    +342.8   +80.0
+lane to beat registers         ``u_lane4``   907.5   348.3   -0.1   31.9    +527.4   +14.2
 ============================== ============= ======= ======= ====== ======= ======== ======
 
-The worst input is ``coef_out_ready``, which reaches the output slot
-pointer. The worst output is ``coef_out_data[318]``, whose path from the
-slot pointer through the output multiplexer spans 223 um. It is the tightest
-port path of the tile.
+The worst input is ``coef_in_data[294]`` into its port register. The worst
+output is ``coef_out_data[305]``, whose path from the slot pointer
+(``read_slot[4]``) through the output multiplexer spans 207 um. It is the
+tightest port path of the tile in flat timing. The tile's sign-off reads
+the input ``coef_in_data[294]`` as its worst port path, at +62.7 ps, and the
+output ``coef_out_data[305]`` at +112.0 ps (run ``release``). The input
+hold of -1.1 ps (``coef_in_data[142]``) is a flat reading of a port path,
+like that of the key stream (section 7).
 
 9 Lane I/O budget
 =================
@@ -305,70 +319,115 @@ sides. A scan input feeds the first register of its chain alone, so its
 outside may take 75% of the period, which covers the wire from the tile's
 south-edge scan ports to the far lanes. The following table shows the time
 that each side then has, and the worst outside share measured in the eight
-placements (``make own-lane-budgets``, run ``tile_signoff``, section 6).
+placements (``make own-lane-budgets``, run ``release``).
 
-================= ============================== ============= ==============================
+================= ============================== ============= ==================================
 side              path                           time (ps)     worst measured (ps)
-================= ============================== ============= ==============================
+================= ============================== ============= ==================================
 lane, input       lane pin to first register     391.9         --
 lane, output      clock to lane pin              204.4         --
 lane, scan input  lane pin to first scan         204.4         --
                   register
-top, input        top register to lane pin       515.6         514.2 (``u_lane6/rst_n``)
-top, output       lane pin to top register       703.1         600.1 (``u_lane2``)
-top, scan input   scan port to lane pin          703.1         549.3 (``u_lane0``)
-================= ============================== ============= ==============================
+top, input        top register to lane pin       515.6         492.5 (``u_lane0/cmd_prime[0]``)
+top, output       lane pin to top register       703.1         579.6 (``u_lane2/scan_out[0]``)
+top, scan input   scan port to lane pin          703.1         534.6 (``u_lane0/scan_in[8]``)
+================= ============================== ============= ==================================
 
-The lane reset keeps 1.4 ps of its budget in ``u_lane6``, because its
-register stands north-east of the centre, 332 um of path from that lane.
+The registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins, and the
+inverters at their outputs, are placed at the centre of those pins, where
+the pin corners of the lanes meet (run ``closure``, section 3). The worst
+input, ``cmd_prime[0]`` of ``u_lane0``, keeps 23.1 ps of its budget.
 
 10 Margins
 ==========
 
 A figure that meets its limit must also keep the margins of the following
-table, so that a rebuild with small changes does not fail.
+table, so that a rebuild with small changes does not fail. The figures of
+run ``release`` are listed against them.
 
-========================================= ============== ==================================
-item                                      margin         read by
-========================================= ============== ==================================
-every lane port budget, every placement   20 ps          ``make own-lane-budgets``
-hold, lane, tile and flat                 5 ps           sign-off of each level,
-                                                         ``make own-flat-timing``
-setup, lane, tile and flat                10 ps          sign-off of each level,
-                                                         ``make own-flat-timing``
-signal slew                               10% below      sign-off of each level
-                                          the cells'
-                                          limit
-========================================= ============== ==================================
+=============================== ============ ================================= ===========================
+item                            margin       run ``release``                   read by
+=============================== ============ ================================= ===========================
+lane port budget, each lane     20 ps        23.1 ps, ``u_lane0``              ``make own-lane-budgets``
+hold, lane                      5 ps         +7.8 ps, fast                     sign-off of the lane
+hold, tile                      5 ps         +7.2 ps, fast                     sign-off of the tile
+hold, flat                      5 ps         +14.0 ps, fast                    ``make own-flat-timing``
+setup, lane                     10 ps        +26.2 ps, slow                    sign-off of the lane
+setup, tile                     10 ps        +62.7 ps, slow                    sign-off of the tile
+setup, flat                     10 ps        +22.0 ps, slow                    ``make own-flat-timing``
+signal slew, lane               10% below    260.3 of 320 ps, 18.7% below      sign-off of the lane
+                                the cells'
+                                limit
+signal slew, tile               as above     286.2 of 320 ps, 10.6% below      sign-off of the tile
+=============================== ============ ================================= ===========================
 
-The lane budget margin covers the shift of the top's mean clock arrival
-against the lanes' (17.1 ps at the slow corner, section 5). The hold margin
-is that to which the tile's ECO stage repairs. The setup and slew margins
-cover the difference between the router's extraction, on which the layout is
-repaired, and sign-off's, which read the worst slew about 10% slower (run
-``tile_signoff``, section 6). A figure that keeps less than its margin is a
-miss. Misses are listed with their figures in the run records.
+The lane budget margin was set to cover the shift of the top's mean clock
+arrival against the lanes' (17.1 ps at the slow corner in run
+``tile_signoff``). In run ``release`` the shift is 39.1 ps (section 5),
+more than the margin. The budgets are measured flat, so the shift is
+contained in the figures of section 9.
+
+The tile's ECO stage repairs hold to 14 ps and the lane's to 8 ps. Each is
+the policy's 5 ps and the difference between the router's extraction and
+sign-off's measured at that level in run ``closure`` (9 ps at the tile and
+3 ps at the lane). The setup and slew margins cover the same difference,
+for which sign-off read the worst slew about 10% slower (run
+``tile_signoff``, section 6). Flat timing judges the paths between registers
+and macros. It lists the tile's port paths apart, since it counts their
+budgets from the lanes' registers (section 7), and these are judged by the
+tile's sign-off. Flat port hold reads -8.7 ps at the slow corner and
+-1.1 ps at the fast one, where the tile's sign-off reads its worst hold, at
+the port path of ``coef_in_data[346]``, as +11.2 and +7.2 ps (run
+``release``).
+
+A figure that keeps less than its margin is a miss. Misses are listed with
+their figures in the run records. Every figure of run ``release`` in the
+table above keeps its margin.
 
 11 IR drop
 ==========
 
-The static IR-drop limit is 3% per rail. Because the drops of the two levels
-add, the limit is shared out between them as in the following table, with
-the drops measured so far.
+The static IR-drop limit is the specification's 3% per rail. Because the
+drops of the two levels add, the limit is shared out between them as in the
+following table, with the drops of run ``release``.
 
-========= ======= ===================================== ============= =========================
-level     share   measured from                         drop          run
-========= ======= ===================================== ============= =========================
-lane      1.0%    the lane's supply pins on M5          0.67%         ``lane_scan_budget``
-top       2.0%    the bumps on M9 to the lane supply    VDD 1.16%,    ``make own-ir-top``,
-                  pins                                  VSS 0.72%     ``tile_signoff``
-========= ======= ===================================== ============= =========================
+========= ======= ====================================== ================== =========================
+level     share   measured from                          drop               read by
+========= ======= ====================================== ================== =========================
+lane      1.0%    the lane's supply pins on M5           VDD 0.51%,         sign-off of the lane
+                                                         VSS 0.67%
+top       2.0%    the bumps on M9 to the lane supply     VDD 0.82%,         ``make own-ir-top``
+                  pins                                   VSS 0.93%
+top       2.0%    the bumps on M9 to the top's own       VDD 1.41%,         ``make own-ir-top``
+                  cells                                  VSS 1.63%
+sum       3%      the bumps to the lane's cells          VDD 1.32%,         ``make own-ir-sum``
+                                                         VSS 1.60%
+========= ======= ====================================== ================== =========================
 
-The two levels sum to 1.07% at most (``make own-ir-sum``). The sign-off
-command draws each lane's power at one node of its supply pins and reads
-9.13%, which stays open as a fault of the command. Each SRAM is taken at
-3 mW, which puts 18 mW of SRAM load in each lane. This figure is an estimate,
-since the SRAM model is abstract.
+The top's figures come from the project's own check, which spreads each
+lane's power over the 625 vias a rail where the tile's M6 straps land on the
+lane's M5 straps. Its worst drops lie on a port buffer of the east strip
+(VDD, at 452.7, 160.1 um) and on a clock buffer of the west strip (VSS, at
+10.5, 187.9 um). The check is calibrated on the sign-off command's reading
+of the top's cells alone, with each lane at 1 pW (run ``tile_ir``, section
+4). On the rebuilt grid it read the top's cells alone 8% (VDD) and 19% (VSS)
+higher than the command (run ``tile_ir``, section 6). Run ``release`` did
+not repeat the command's reading of the top alone, so the calibration was
+not checked on the release layout. The tile's grid has an M8 and M9 mesh of
+10.8 um pitch a rail and one more M5 pair at the east core edge (run
+``tile_ir``, section 6).
+
+The sign-off command draws each lane's whole power at one node of its
+supply pins. It reads 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
+``u_lane3`` (run ``release``), against 2.0%. This reading stays open as a
+fault of the command, so the tile is not signed off.
+
+The sign-off command adds the specification's 3 mW a bank to the SRAM
+model's own power, so each lane carries 36.0 mW of SRAM power (run
+``release``). That is twice the 18 mW of six banks at 3 mW, which earlier
+issues of this note gave. If the model's power was meant as the whole, the
+lane power and both drops are pessimistic. All of these figures are
+estimates, since the SRAM model is abstract.
 
 12 Sources of the figures
 =========================
@@ -379,14 +438,19 @@ run has its record under its name.
 =============================== ============================ =================================
 run                             target                       layout read
 =============================== ============================ =================================
-``tile_paths``                  ``make own-path-classes``    routed tile after its ECO stage,
+``release``, commit ``dffdbee`` ``make own-path-classes``    routed tile after its ECO stage,
                                                              database sha256
-                                                             ``fca48131696ff535``, with the
-                                                             lane of ``lane_scan_budget``
-``tile_signoff``, section 6     ``make signoff``, with the   the same tile and lane
+                                                             ``9fe45463c0477be1``, DEF sha256
+                                                             ``9e91e3901fe2f84c``, with the
+                                                             routed lane, database sha256
+                                                             ``0bfd54288a4c55ea``
+``release``                     ``make signoff``, with the   the same tile and lane
                                 own checks
-``lane_scan_budget``            sign-off of the lane         routed lane, database sha256
-                                                             ``204fc262bd096c57``
+``release``                     ``make check-probes``        the RTL and the final netlists
+``closure``, ``tile_ir``        trials of the margins and of earlier layouts of the tile
+                                the grid
+``tile_paths``                  ``make own-path-classes``    the places of section 2, on an
+                                                             earlier layout of the tile
 =============================== ============================ =================================
 
 Every figure that rests on the SRAM model, its timing and its power, is an
