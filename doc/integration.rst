@@ -19,12 +19,14 @@ two resets, one supply pair on M9 and 2,277 signal pins on its four edges.
 Its functions and registers are defined in the tile specification and the
 tile interface, and its floorplan in the floorplan note.
 
-The lane is signed off. The tile is not, because its static IR drop is
-open (sections 4.3 and 11). Every figure below names its run, as listed in
-the implementation runs, and the commit it was made from. Most come from the recorded run ``tile_signoff``, a whole
-``make signoff`` in a clean checkout of commit ``b947b98``, which rebuilt
-both levels from the frozen RTL (commit ``5c3c3ee``). The figures stand in
-tables so that the release can renew them.
+The lane is signed off. The tile is not signed off, because the sign-off
+command's static IR reading of it is open (sections 4.3 and 11). Every
+figure below names its run, as listed in the implementation runs, and the
+commit it was made from. Most come from run ``release``, which is release
+1.0 of the tile. In a clean checkout of commit ``dffdbee``, both levels were
+built from the frozen RTL (commit ``5c3c3ee``). ``make signoff``, the flat
+path classes and ``make handoff`` then read the same layouts, and the probe
+checks the same netlists.
 
 2 Clocks
 ========
@@ -33,15 +35,14 @@ tables so that the release can renew them.
 ---------------
 
 The tile takes two clocks, which are asynchronous to each other. Both enter
-on the south edge, at the places that the routed tile of run
-``tile_signoff`` (commit ``b947b98``) gives them. They are listed in the
-following table.
+on the south edge, at the places that the routed tile of run ``release``
+(commit ``dffdbee``) gives them. They are listed in the following table.
 
 ============== ========= ============ ========== ================== ==================================
 port           layer     x (um)       functional shift              synchronous to it
 ============== ========= ============ ========== ================== ==================================
 ``clk_core``   M5        235.164      937.5 ps   10 ns (100 MHz)    coefficient ports, key stream
-``clk_fabric`` M5        300.156      2.0 ns     10 ns (100 MHz)    AHB-Lite slave, ``rst_fabric_n``
+``clk_fabric`` M5        294.492      2.0 ns     10 ns (100 MHz)    AHB-Lite slave, ``rst_fabric_n``
 ============== ========= ============ ========== ================== ==================================
 
 The core clock runs at 1.067 GHz. Its tree is built over the whole tile from
@@ -75,10 +76,10 @@ listed in the following table, in ps.
 ================================ ======= ======= ======= ===========================
 item                             slow    typical fast    run
 ================================ ======= ======= ======= ===========================
-``clk_core``, top registers      451.1   342.8   280.2   ``tile_signoff``, b947b98
-``clk_fabric``, top registers    138.6   108.2   91.1    ``tile_signoff``, b947b98
-port registers from the mean     16.7    14.6    14.4    ``tile_signoff``, b947b98
-worst clock-pin slew             --      25.6    --      ``tile_signoff``, b947b98
+``clk_core``, top registers      475.1   362.6   298.5   ``release``, dffdbee
+``clk_fabric``, top registers    153.2   119.2   100.3   ``release``, dffdbee
+port registers from the mean     18.7    19.6    22.2    ``release``, dffdbee
+worst clock-pin slew             --      26.2    --      ``release``, dffdbee
 ================================ ======= ======= ======= ===========================
 
 Every port register must lie within 5% of the period (46.9 ps) of the mean,
@@ -130,7 +131,7 @@ interface, section 6.
 --------
 
 The tile has one voltage domain with the nets ``VDD`` and ``VSS`` at 0.7 V.
-Its supply pins are the M9 straps of the top's mesh, 21 of ``VDD`` and 22 of
+Its supply pins are the M9 straps of the top's mesh, 42 of ``VDD`` and 43 of
 ``VSS``, which run the full height of the tile. The lanes bring their
 supplies out as 25 M5 straps a rail, which the top's M6 straps cross. The
 grid is given in the following table.
@@ -140,22 +141,27 @@ layer  direction      width     pitch      use
 ====== ============== ========= ========== ==================================================
 M1, M2 rails          0.018 um  0.54 um    standard cell rows of the top
 M5     vertical       0.12 um   5.4 um     top's cells in strips, channels and centre cell,
-                                           and the lanes' own straps and supply pins
+                                           and the lanes' own straps and supply pins. One
+                                           more pair stands 1.4 um inside the east core
+                                           edge, under the output port buffers.
 M6     horizontal     0.288 um  5.4 um     straps over everything, down to the lanes' M5
 M7     vertical       0.544 um  10.8 um    straps over everything
-M8     horizontal     1.6 um    21.6 um    mesh
-M9     vertical       1.6 um    21.6 um    mesh and the tile's supply pins, fed by the bumps
+M8     horizontal     1.6 um    10.8 um    mesh
+M9     vertical       1.6 um    10.8 um    mesh and the tile's supply pins, fed by the bumps
 ====== ============== ========= ========== ==================================================
 
 A pitch is that of one rail, and the other rail's strap stands beside it.
 On M8 and M9 the ``VSS`` strap lies 2.6 um west of or below its ``VDD``
-strap (1.0 um of space).
+strap (1.0 um of space). The grid is that of the routed tile of run
+``release``. The M8 and M9 pitch was halved from 21.6 um, and the east M5
+pair added, to bring the tile's own IR drop within its share (run
+``tile_ir``).
 
 4.2 Bump plan
 -------------
 
-The bumps sit on the M9 straps. Each rail has a bump on every second strap
-of its own and every 43.2 um along it, so the bump pitch is two strap
+The bumps sit on the M9 straps. Each rail has a bump on every fourth strap
+of its own and every 43.2 um along it, so the bump pitch is four strap
 pitches each way. The ``VSS`` grid is staggered against the ``VDD`` grid by
 half a bump pitch along the straps (21.6 um) and by 19.0 um across them,
 which places each ``VSS`` bump near the middle of a square of four ``VDD``
@@ -172,81 +178,78 @@ VSS    110     24.68 to 456.68, 11 columns      35.8 to 424.6, 10 rows          
 
 The plan has one generator, ``scripts/bump_plan.py`` (``make bump-plan``).
 It writes the feed points into ``signoff/ntt_tile_bumps.toml``, which the
-tile's sign-off configuration includes and the project's own IR check
-reads, and the M8 and M9 mesh pitch and offset into
-``flow/ntt_tile/bumps.tcl``, which the tile's grid script sources, so that
-bumps and mesh cannot drift apart. ``make bump-plan`` fails where the
-generated files differ from those committed. The generated points equal,
-coordinate for coordinate, the list that run ``tile_signoff`` read. A chip
-bump map must put a bump of the right rail at each centre above, or the IR
-figures of section 4.3 no longer apply.
+tile's sign-off configuration includes and the project's own IR check reads,
+and the M8 and M9 mesh pitch and offset into ``flow/ntt_tile/bumps.tcl``,
+which the tile's grid script sources, so that bumps and mesh cannot drift
+apart. ``make bump-plan`` fails where the generated files differ from those
+committed. The generated points equal, coordinate for coordinate, the list
+that the tile's sign-off read in run ``release``. A chip bump map must put a
+bump of the right rail at each centre above, or the IR figures of section
+4.3 no longer apply.
 
 4.3 Power and IR drop
 ---------------------
 
-The static IR limit is 3% a rail, shared out as 1.0% for the lane from its
-M5 supply pins and 2.0% for the top from the bumps to the lane supply pins
-(floorplan note, section 11). The power and the readings of run
-``tile_signoff`` are listed in the following table.
+The static IR limit is the specification's 3% a rail, shared out as 1.0%
+for the lane from its M5 supply pins and 2.0% for the top from the bumps to
+the lane supply pins (floorplan note, section 11). The power and the
+readings of run ``release`` are listed in the following table.
 
 ================================ ========= ================================== ============================
 item                             limit     figure                             run
 ================================ ========= ================================== ============================
-lane power                       --        64.2 mW                            ``tile_signoff``, b947b98
-tile power, lanes included       --        555.4 mW (8 x 64.2 mW and 41.8 mW  ``tile_signoff``, b947b98
+lane power                       --        64.2 mW, 36.0 mW of it SRAM        ``release``, dffdbee
+tile power, lanes included       --        556.8 mW (8 x 64.2 mW and 43.3 mW  ``release``, dffdbee
                                            of the top)
-lane IR drop, VDD                1.0%      0.51%                              ``tile_signoff``, b947b98
-lane IR drop, VSS                1.0%      0.67%                              ``tile_signoff``, b947b98
-tile IR drop, sign-off, VDD      2.0%      9.13% at ``u_lane5`` (open)        ``tile_signoff``, b947b98
-tile IR drop, sign-off, VSS      2.0%      7.97% at ``u_lane3`` (open)        ``tile_signoff``, b947b98
-tile IR drop, own check, VDD     2.0%      1.16% (top alone 0.94%)            ``tile_signoff``, b947b98
-tile IR drop, own check, VSS     2.0%      0.72% (top alone 0.64%)            ``tile_signoff``, b947b98
-lane and top summed, VDD         3%        1.07% (lane 0.51, top 0.57)        ``tile_signoff``, b947b98
-lane and top summed, VSS         3%        1.07% (lane 0.67, top 0.41)        ``tile_signoff``, b947b98
+lane IR drop, VDD                1.0%      0.51%                              ``release``, dffdbee
+lane IR drop, VSS                1.0%      0.67%                              ``release``, dffdbee
+tile IR drop, sign-off, VDD      2.0%      6.17% at ``u_lane5`` (open)        ``release``, dffdbee
+tile IR drop, sign-off, VSS      2.0%      5.40% at ``u_lane3`` (open)        ``release``, dffdbee
+tile IR drop, own check, VDD     2.0%      1.41% (lane pins 0.82%, top alone  ``release``, dffdbee
+                                           1.06%)
+tile IR drop, own check, VSS     2.0%      1.63% (lane pins 0.93%, top alone  ``release``, dffdbee
+                                           1.22%)
+lane and top summed, VDD         3%        1.32% (lane 0.51, top 0.82)        ``release``, dffdbee
+lane and top summed, VSS         3%        1.60% (lane 0.67, top 0.93)        ``release``, dffdbee
 ================================ ========= ================================== ============================
 
-The lane's figures are those of its step in the same ``make signoff`` and
-equal those of run ``lane_scan_budget`` (commit ``f4fe336``). Power is that
-of the workload test at the typical corner, about 0.79 A a rail for the
-tile at 0.7 V.
+Power is that of the workload test at the typical corner, about 0.80 A a
+rail for the tile at 0.7 V. The lane's power holds the specification's
+3 mW a bank, which the sign-off command adds to the SRAM model's own power
+(section 10).
 
 The sign-off command's reading of the tile is a fault of the command. Its
-static solver draws each lane's whole 64.2 mW at one node of the lane's
-supply pins (9.13% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own
-run feeds the lane over all 25 of its straps. The project's own check
-(``make own-ir-top``) stands in for it. It spreads each lane's power over
-the 625 points of each rail where the tile's grid meets the lane's straps,
+static solver draws each lane's whole power at one node of the lane's supply
+pins (6.17% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own sign-off
+feeds the lane over all 25 of its straps. The project's own check (``make
+own-ir-top``) stands in for it. It spreads each lane's power over the 625
+points of each rail where the tile's M6 straps land on the lane's straps,
 and its drop at those points is the top's part of the sum.
 
-In the recorded run the own check took the top's cells at an activity of
-0.2 and the platform's wire values. Commit ``bbc4de4`` calibrated it on the
-command's own reading of the top alone, with each lane at 1 pW, and now
-gives it the workload's instance powers of the sign-off run and the kit's
-sheet and cut resistances. On the same layout it then reads over the limit.
-No run record holds these readings yet. They are listed in the following
-table.
+The own check is calibrated on the command's reading of the top's cells
+alone, with each lane at 1 pW, and takes the workload's instance powers of
+the sign-off run and the kit's sheet and cut resistances. The two readings
+of the top alone are compared in the following table, from run
+``tile_ir``. That run also halved the M8 and M9 pitch to 10.8 um and added
+the east M5 pair (section 4.1).
 
-================================ ========= ================================== ============================
-item                             limit     figure                             source
-================================ ========= ================================== ============================
-sign-off, top alone, VDD         2.0%      1.67%                              ``bbc4de4``
-sign-off, top alone, VSS         2.0%      1.53%                              ``bbc4de4``
-own check, top alone, VDD        2.0%      1.71%                              ``bbc4de4``
-own check, top alone, VSS        2.0%      1.64%                              ``bbc4de4``
-own check, VDD                   2.0%      2.33% at the east edge (over)      ``bbc4de4``
-own check, VSS                   2.0%      2.11% at the east edge (over)      ``bbc4de4``
-own check at the lane pins, VDD  2.0%      1.51%                              ``bbc4de4``
-own check at the lane pins, VSS  2.0%      1.62%                              ``bbc4de4``
-lane and top summed, VDD         3%        2.01% (lane 0.51, top 1.51)        ``bbc4de4``
-lane and top summed, VSS         3%        2.29% (lane 0.67, top 1.62)        ``bbc4de4``
-================================ ========= ================================== ============================
+================================ ============= ============= ============ ============
+layout                           rail          command       own check    difference
+================================ ============= ============= ============ ============
+earlier tile, 21.6 um mesh       VDD           1.67%         1.71%        +2.4%
+earlier tile, 21.6 um mesh       VSS           1.53%         1.64%        +7.0%
+rebuilt tile, 10.8 um mesh       VDD           0.85%         0.92%        +8%
+rebuilt tile, 10.8 um mesh       VSS           0.99%         1.17%        +19%
+================================ ============= ============= ============ ============
 
-Every row reads the layout of run ``tile_signoff``. The worst drop lies
-among the top's own cells at the east edge (459.1, 160.1 um), just
-south of the east key-stream pins. The drop at the lane pins and the
-sum with the lane stay within their limits, but the tile's own grid does
-not, so the static IR drop of the tile is open on the project's own figure
-as well as on the command's.
+On the rebuilt grid the own check reads higher than the command, so its
+figure is the more pessimistic one. Run ``release`` did not repeat the
+command's top-alone reading, so the calibration was not checked on the
+release layout. In run ``release`` the own check's worst drop lies on a
+port buffer of the east strip for VDD (452.7, 160.1 um) and on a clock
+buffer of the west strip for VSS (10.5, 187.9 um). Every figure of the own
+check meets its limit, but the tile's static IR drop stays open on the
+command's figure.
 
 5 Edges and pins
 ================
@@ -256,8 +259,8 @@ as well as on the command's.
 
 Each interface has its pins on one edge and its first or last registers in
 the 12 um strip along that edge (floorplan note, section 2). The pin groups
-of the routed tile (``eco/6_final.def`` of run ``tile_signoff``, commit
-``b947b98``) are listed in the following table.
+of the routed tile (``eco/6_final.def`` of run ``release``, commit
+``dffdbee``) are listed in the following table.
 
 ====== ====================================== ====== ====== ============================ =========
 edge   ports                                  pins   layer  span along the edge (um)     status
@@ -266,7 +269,7 @@ north  ``coef_in_*``, ``coef_out_*``          916    M5     x 21.804 to 439.020 
 west   ``ks_in_data``, ``ks_in_valid``        513    M4     y 168.732 to 291.612         fixed
 east   ``ks_out_data``, ``ks_out_valid``      513    M4     y 168.732 to 291.612         fixed
 south  ``ahb_*``, clocks, resets, scan        335    M5     x 0.732 to 459.612           placed
-all    ``VDD``, ``VSS``                       43     M9     full height, 21.6 um pitch   fixed
+all    ``VDD``, ``VSS``                       85     M9     full height, 10.8 um pitch   fixed
 ====== ====================================== ====== ====== ============================ =========
 
 On the north edge the bits of ``coef_in_data`` and ``coef_out_data``
@@ -289,18 +292,18 @@ Its groups are listed in the following table.
 ports                                pins   x (um)
 ==================================== ====== ==============================
 ``clk_core``                         1      235.164
-``scan_en``                          1      235.644
-``clk_fabric``                       1      300.156
-``rst_core_n``, ``rst_fabric_n``     2      301.596, 301.884
+``scan_en``                          1      236.028
+``clk_fabric``                       1      294.492
+``rst_core_n``, ``rst_fabric_n``     2      301.500, 301.308
 ``ahb_*``                            114    0.732 to 459.612
-``scan_in``                          108    4.284 to 321.180
-``scan_out``                         108    31.548 to 312.636
+``scan_in``                          108    4.572 to 384.156
+``scan_out``                         108    8.988 to 384.060
 ==================================== ====== ==============================
 
-The AHB-Lite pins in use gather between about 250 and 310 um. The inputs
+The AHB-Lite pins in use gather between about 290 and 302 um. The inputs
 that the slave never reads (``ahb_haddr[31:12]``, ``ahb_hburst``,
 ``ahb_hprot`` and most write-data bits) and the constant read-data bits
-stand toward both ends of the edge.
+stand elsewhere on the edge, most of them toward its ends.
 
 6 Key stream
 ============
@@ -322,7 +325,7 @@ item                            value                  source
 =============================== ====================== ============================
 edge to edge                    exactly 2 core cycles  specification, section 5.8
 measured edge to edge           2 cycles               testbench run ``keystream``
-                                                       in ``tile_signoff``, b947b98
+                                                       in ``release``, dffdbee
 west pin to west station        422.5 ps less 30 ps    floorplan note, section 7
 west station to east station    937.5 ps less 30 ps    floorplan note, section 7
 east station to east pin        467.5 ps less 30 ps    floorplan note, section 7
@@ -330,7 +333,7 @@ east station to east pin        467.5 ps less 30 ps    floorplan note, section 7
 
 The times inside follow from the port budgets of section 8.1, and the
 segments as measured flat are given in the floorplan note, section 7 (run
-``tile_paths``). Both stations are port registers on the common core tree,
+``release``). Both stations are port registers on the common core tree,
 so their budgets count from the mean clock arrival like those of every
 other port (section 2.3). Wherever the chip connects the stream, the tile's
 insertion delay must be counted.
@@ -362,20 +365,22 @@ constraints, shift  ``constraints/ntt_tile_shift.sdc``       ``scan_en`` held hi
 Both mode files source ``constraints/ntt_tile.sdc``, and the lane has the
 same pair (``ntt_lane_func.sdc``, ``ntt_lane_shift.sdc``) and a third for
 its views. The project's constraints take their reference pins from the
-sign-off command's SDC helper (``at_mean_arrival``), and they name instances
-of the tile's netlist in their crossing exceptions, so they need the tile's
-own netlist and that helper. The kit's extraction rules hold one process
-model, so the three SPEF files of sign-off carry the same wire parasitics
-(209.7 pF of wire in the tile), and only the cells differ between corners.
+sign-off command's SDC procedure (``at_mean_arrival``), and they name
+instances of the tile's netlist in their crossing exceptions, so they need
+the tile's own netlist and that procedure. The kit's extraction rules hold
+one process model, so the three SPEF files of sign-off carry the same wire
+parasitics (213.0 pF of wire in the tile in run ``release``), and only the
+cells differ between corners.
 
-Chip integration receives each level as a Liberty timing model a corner,
-a SPEF a corner, an abstract, the GDS, the netlists and stand-alone
+Chip integration receives each level as a Liberty timing model a corner, a
+SPEF a corner, an abstract, the GDS, the netlists and stand-alone
 constraints a mode, in which every port delay is written out against its
-reference pin and no helper is sourced. These files, how they were made
-and how they were read back are described in the tile hand-off notes,
-sections 2 to 7. The tile's timing models leave out the exceptions of the
-AHB-Lite handshake that are given with ``-to``, so they are tighter than
-its constraints on those crossing paths (tile hand-off notes, section 4).
+reference pin and no procedure of the command is sourced. These files, how
+they were made and how they were read back are described in the tile
+hand-off notes, sections 2 to 7. The tile's timing models leave out the
+exceptions of the AHB-Lite handshake that are given with ``-to``, so they
+are tighter than its constraints on those crossing paths (tile hand-off
+notes, section 4).
 
 7.2 Slack by corner
 -------------------
@@ -385,17 +390,63 @@ The slacks of both modes are listed in the following table, in ps.
 ============================== ======= ======= ======= ================================
 item                           slow    typical fast    run
 ============================== ======= ======= ======= ================================
-tile setup, func               +93.9   +192.0  +234.5  ``tile_signoff``, b947b98
-tile hold, func                +23.7   +16.0   +9.9    ``tile_signoff``, b947b98
-tile setup, shift              +4452.0 +4598.2 +4681.6 ``tile_signoff``, b947b98
-lane setup, func               +26.2   +79.5   +107.2  ``lane_scan_budget``, f4fe336
-lane hold, func                +15.7   +10.1   +2.3    ``lane_scan_budget``, f4fe336
-flat, both levels, setup       +22.0   --      --      ``tile_signoff``, b947b98, own
-flat, both levels, hold        --      --      +10.5   ``tile_signoff``, b947b98, own
+tile setup, func               +62.7   +188.5  +231.2  ``release``, dffdbee
+tile hold, func                +11.2   +11.0   +7.2    ``release``, dffdbee
+tile setup, shift              +4445.3 +4583.7 +4661.5 ``release``, dffdbee
+lane setup, func               +26.2   +76.5   +103.3  ``release``, dffdbee
+lane hold, func                +15.7   +12.9   +7.8    ``release``, dffdbee
+flat, registers, setup         +22.0   --      +421.5  ``release``, dffdbee, own
+flat, registers, hold          +14.8   --      +14.0   ``release``, dffdbee, own
+flat, ports, setup             +39.3   --      +237.4  ``release``, dffdbee, own
+flat, ports, hold              -8.7    --      -1.1    ``release``, dffdbee, own
 ============================== ======= ======= ======= ================================
 
 The flat rows come from the project's own check (``make own-flat-timing``),
-which times the routed lanes and the top together.
+which times the routed lanes and the top together. It judges the paths
+between registers and macros. A port's budget counts from a register near
+the mean clock arrival, which flat timing takes among all registers, most of
+them the lanes', and the tile's sign-off among the top's own. The top's
+clock is later than the lanes' (floorplan note, section 5), so flat timing
+reads the tile's input hold lower than sign-off does, and the port paths are
+judged by the tile's sign-off.
+
+7.3 Hand-off
+------------
+
+``make handoff`` wrote the views of both levels from the final databases of
+run ``release`` and read them back (tile hand-off notes, section 7). Its
+manifest gives commit ``dffdbee`` with a clean tree. The readback, written
+to ``readback.txt`` in the hand-off folder, passed with 36 of 36 files
+present and 12 of 12 slacks read. Its slacks of the ``func`` mode are listed
+in the following table beside those of sign-off in run ``release``, in ps.
+
+========== ====== ========= ========== ==========
+level      check  corner    readback   sign-off
+========== ====== ========= ========== ==========
+ntt_lane   setup  slow      +22.0      +26.2
+ntt_lane   setup  typical   +78.6      +76.5
+ntt_lane   setup  fast      +105.7     +103.3
+ntt_lane   hold   slow      +17.2      +15.7
+ntt_lane   hold   typical   +14.2      +12.9
+ntt_lane   hold   fast      +9.2       +7.8
+ntt_tile   setup  slow      +57.2      +62.7
+ntt_tile   setup  typical   +185.6     +188.5
+ntt_tile   setup  fast      +228.9     +231.2
+ntt_tile   hold   slow      +14.9      +11.2
+ntt_tile   hold   typical   +16.8      +11.0
+ntt_tile   hold   fast      +14.0      +7.2
+========== ====== ========= ========== ==========
+
+The readback ran before the sign-off reports of run ``release`` were
+written, so its own file compares with the earlier recorded figures
+(+93.9 and +9.9 ps at the tile), and the sign-off column above was taken
+from the release's reports instead. The hand-off parasitics are the
+router's extraction, 36.514 pF in the lane and 223.144 pF in the tile,
+against the 33.41 pF of the lane and 213.0 pF of the tile in sign-off's
+extraction. Setup reads 4.2 ps lower in the lane and 5.5 ps lower in the
+tile than in sign-off. Hold reads higher at both levels, by 1.4 ps in the
+lane and 6.8 ps in the tile at the fast corner, so the views are that much
+optimistic for hold at the chip.
 
 8 Budgets
 =========
@@ -406,8 +457,8 @@ which times the routed lanes and the top together.
 Port budgets are external delays counted from the clock at the register
 nearest the mean clock arrival, with a minimum of 0 ps on every input and
 output. No input may therefore change before the clock reaches the tile's
-registers, which is up to 451.1 ps after the edge at the clock port at the
-slow corner and 280.2 ps at the fast one (section 2.3). Every input is
+registers, which is up to 475.1 ps after the edge at the clock port at the
+slow corner and 298.5 ps at the fast one (section 2.3). Every input is
 driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Setup
 uncertainty is 30 ps on the core clock and 60 ps on the fabric clock (30 ps
 in shift mode), hold uncertainty 8 ps on both. Cells and wires take a 5%
@@ -442,17 +493,19 @@ share of the period after the mean clock arrival at the lane's registers.
 The budgets and the worst use across the eight placements are listed in
 the following table.
 
-=================== ============ ========== ===================== ===============================
-lane ports          outside      ps         worst use (ps)        run
-=================== ============ ========== ===================== ===============================
-inputs              55%          515.6      514.2 (``u_lane6``)   ``tile_signoff``, b947b98, own
-scan inputs         75%          703.1      549.3 (``u_lane0``)   ``tile_signoff``, b947b98, own
-outputs             75%          703.1      600.1 (``u_lane2``)   ``tile_signoff``, b947b98, own
-=================== ============ ========== ===================== ===============================
+=================== ============ ========== ==================================== ====================
+lane ports          outside      ps         worst use (ps)                       run
+=================== ============ ========== ==================================== ====================
+inputs              55%          515.6      492.5 (``u_lane0/cmd_prime[0]``)     ``release``, own
+scan inputs         75%          703.1      534.6 (``u_lane0/scan_in[8]``)       ``release``, own
+outputs             75%          703.1      579.6 (``u_lane2/scan_out[0]``)      ``release``, own
+=================== ============ ========== ==================================== ====================
 
 The use is read by the project's own check (``make own-lane-budgets``) on
-the flat routed tile. The worst input is ``u_lane6/rst_n``, which keeps
-1.4 ps.
+the flat routed tile. The worst input keeps 23.1 ps of its budget. The
+registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins are placed at
+the centre of those pins, where the pin corners of the lanes meet (run
+``closure``, section 3).
 
 9 Scan
 ======
@@ -462,7 +515,7 @@ the flat routed tile. The worst input is ``u_lane6/rst_n``, which keeps
 
 Each level stitches its chains by location after global placement. The
 tile's 108 chains are listed in the following table (``make check-scan-tile
-SCAN_STAGE=6_final`` in run ``tile_signoff``, commit ``b947b98``).
+SCAN_STAGE=6_final`` in run ``release``, commit ``dffdbee``).
 
 ============== ====================== ============== ============= ==========
 chains         level                  clock          flops each    inverted
@@ -489,12 +542,12 @@ clock. ``scan_en`` also drives the test pin of every clock gate, so that
 every scan flop is clocked while the chains shift. It must be low in
 functional operation, where the constraints hold it at 0. The project's
 shift check of the final netlists ran 842 shift cycles, the longest chain
-and 64 more, and every chain passed.
+and 64 more, and every chain passed (run ``release``).
 
 Every chain has its own pair of ports, so the chip may join or compress
 them as its test plan needs. A join between chain 107 and a core chain
 crosses from one clock tree to the other, whose mean arrivals differ by
-about 312 ps at the slow corner (section 2.3), so it must be timed for hold
+about 322 ps at the slow corner (section 2.3), so it must be timed for hold
 in the chip's shift mode. The stitch of each level refuses a chain of more
 than 1,000 flops.
 
@@ -509,14 +562,14 @@ estimate. These are listed in the following table.
 item                   what the flow and sign-off take                    effect
 ====================== ================================================== ============================================
 SRAM timing            the typical Liberty (0.7 V, 25 C) in the slow and  Cells take 1.91 times as long at slow as at
-                       fast library lists of the flow and of sign-off,    fast (run ``lane_scan_budget``), while the
+                       fast library lists of the flow and of sign-off,    fast (run ``release``), while the
                        with 10% derates at every corner                   SRAM's arcs change by the derate alone.
                                                                           Every path to or from an SRAM is an
                                                                           estimate, and so is the bank write at edge
                                                                           5 (floorplan note, section 6).
-SRAM power             3 mW a bank in the lane's limits, added by the     The lane's 64.2 mW holds 36.0 mW of macro
+SRAM power             the specification's 3 mW a bank, added by the      The lane's 64.2 mW holds 36.0 mW of macro
                        sign-off command to the Liberty's own 3.0 mW at    power, 6.0 mW a bank (run
-                       the workload                                       ``lane_scan_budget``). The lane and tile
+                       the workload                                       ``release``). The lane and tile
                                                                           power and IR drops rest on it.
 IR inside the lane     the SRAM's power drawn at the bank, its supply     The lane's 0.67% does not cover the drop
                        as the LEF's M4 stripes                            inside the banks.
@@ -527,50 +580,59 @@ SRAM behaviour         the project's own simulation model                 The ki
 ====================== ================================================== ============================================
 
 The power row counts each bank twice, once from its Liberty and once from
-the limits. Whether the command means the two to add has not been settled,
-so the power and IR figures of section 4.3 may hold 18 mW a lane (144 mW a
-tile) that no bank draws.
+the limits. Whether the command means the two to add has not been settled.
+If the model's own power was meant as the whole, the power and IR figures
+of section 4.3 hold 18 mW a lane (144 mW a tile) that no bank draws, and
+are pessimistic by that much.
 
 11 Open items
 =============
 
-The tile is not signed off. Until the sign-off command's IR reading
-passes, the tile's step of ``make signoff`` fails. The open items, each
-with its entry in the project's pending list, are listed in the following
-table.
+The tile is not signed off, and the lane is. While the two items below are
+open, the tile's step of ``make signoff`` fails. The open items, each with
+its entry in the project's pending list and the reason 'tool:' there, are
+listed in the following table.
 
 ============================================ ============ ==================================================
 item                                         class        state
 ============================================ ============ ==================================================
-``ntt_tile:ir``                              layout, tool 9.13% (VDD) and 7.97% (VSS) against 2.0% at the
-                                                          lanes' single draw nodes, versions 1.6 and 1.6d
-                                                          alike. The own check read 1.16% and 0.72% in
-                                                          the recorded run, and 2.33% and 2.11% since its
-                                                          calibration (section 4.3).
+``ntt_tile:ir``                              layout, tool 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
+                                                          ``u_lane3`` against 2.0%, at the lanes' single
+                                                          draw nodes (run ``release``). The own check reads
+                                                          1.41% and 1.63%, and 1.32% and 1.60% summed with
+                                                          the lane (section 4.3).
 ``ntt_tile:goals:bench_bank_latency_cycles`` goal, tool   The command's bench check refuses every probe
                                                           that could read the figure's two ends inside the
                                                           tile. The project's own probe check (``make
-                                                          check-probes``, commit ``856e68b``) reads 5
-                                                          cycles over all 64 lane pairs, on the RTL and
-                                                          the final netlists, against the specification's
-                                                          6.
+                                                          check-probes``, run ``release``) reads 5 cycles
+                                                          over all 64 lane pairs, on the RTL, the tile's
+                                                          final netlist and both final netlists, against
+                                                          the specification's 6.
 ============================================ ============ ==================================================
 
 The three testbench checks that no short run of the sign-off bench could
 reach (the ``DONE_COUNT`` wrap, an ``ERROR`` write in the cycle of a new
-error and stalls placed by pass and position) are now probe checks of the
-same target, and they have left the pending list.
+error and stalls placed by pass and position) are probe checks of the same
+target. On the RTL all three passed in run ``release``. On the netlists the
+stall check passed, and the other two were not run, because the netlists
+keep no register names of the top to bind their probes to.
 
-Two figures pass their limits but keep less than the margins of the
-floorplan note, section 10, and count as misses there. The lane budget at
-``u_lane6/rst_n`` keeps 1.4 ps against a margin of 20 ps, and the lane's
-hold at the fast corner 2.3 ps against 5 ps. In the recorded run the ECO
-stage's hold repair added 954 buffers for 6 failing ends, and its slew
-repair judged the slow corner alone, on the router's extraction. It left
-33 ps to the slew limit at sign-off (run ``tile_signoff``, section 7).
+In run ``release`` the tile's sign-off passed 26 checks and left two open,
+``ir`` and ``goals``, the latter because the bench cannot print the bank
+latency. The lane's sign-off passed all 27 of its checks.
 
-The layout flow has changed since commit ``b947b98``. The ECO stage now
-repairs hold on both levels only at the ends under its margin, and each
-lane's reset register is placed at the centre of its ``rst_n`` pins. No
-recorded run has read these layouts yet, so the layout figures above are
-still those of run ``tile_signoff``.
+Every figure of run ``release`` keeps the margins of the floorplan note,
+section 10. The lane budget at ``u_lane0/cmd_prime[0]`` keeps 23.1 ps
+against 20 ps, the hold at the fast corner 7.8 ps in the lane and 7.2 ps in
+the tile against 5 ps, and the tile's worst slew stays 10.6% below the
+cells' limit against 10%. Three weaker points remain. Flat timing reads the
+tile's port hold at -8.7 ps (slow) and -1.1 ps (fast), and lists these
+paths for the tile's sign-off to judge (section 7.2). The top's mean clock
+arrival lies 39.1 ps after the lanes' at the slow corner, more than the
+20 ps lane budget margin that was meant to cover it. The hand-off views
+read hold up to 6.8 ps higher than sign-off (section 7.3).
+
+The ECO stage of each level repairs hold only at the ends under its margin,
+14 ps at the tile and 8 ps at the lane, and the registers that drive the
+lanes' ``rst_n`` and ``cmd_*`` pins are placed at the centre of those pins
+(run ``closure``). The layouts of run ``release`` have both changes.
