@@ -112,7 +112,7 @@ crossing paths of the AHB-Lite handshake.
 5 Constraints and budgets
 =========================
 
-The project's constraints source the sign-off command's helper, which
+The project's constraints source the sign-off command's SDC procedures, which
 places each port delay against the register nearest the mean clock arrival.
 The hand-off constraints stand alone. They are written from a session that
 holds the final database, its parasitics at all three corners and the
@@ -275,7 +275,7 @@ case               spoiled file                       FAIL line
 ================== ================================== =========================================================
 missing LEF        ``ntt_lane.lef`` removed           ``files: 35 of 36 present, missing or empty: ntt_lane.lef``
 sourcing SDC       ``ntt_tile_func.sdc`` sources the  ``sdc ntt_tile_func.sdc: 6848 commands; unknown: source
-                   sign-off helper                    (line 1)``
+                   sign-off SDC file                  (line 1)``
 truncated SPEF     ``ntt_tile_slow.spef`` cut to half ``spef ntt_tile slow: unparsed: 27387 nets begin and
                                                       27386 end``
 unknown cell       one cell of ``ntt_tile.v`` takes   ``sta: sta ntt_tile netlist: ntt_tile does not link``
