@@ -113,7 +113,7 @@ crossing paths of the AHB-Lite handshake.
 =========================
 
 The project's constraints source the sign-off command's SDC procedures, which
-places each port delay against the register nearest the mean clock arrival.
+place each port delay against the register nearest the mean clock arrival.
 The hand-off constraints stand alone. They are written from a session that
 holds the final database, its parasitics at all three corners and the
 mode's constraints, so they hold plain values, each port delay with its
