@@ -46,7 +46,7 @@ proc annotation {design} {
   foreach name $missing {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set net [get_nets -quiet -of_objects [get_ports $name]]
+      set net [get_nets -quiet $name]
     } else {
       set net [get_nets -quiet -of_objects $pin]
     }
