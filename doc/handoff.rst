@@ -24,10 +24,8 @@ the layout views in sessions of the project's scripts, one session for each
 corner and for each mode, on four threads (``HANDOFF_THREADS``). It must be
 run without ``-j``, because every session takes those threads. The views are
 then read back, and a manifest is written last. None of these files is
-committed. On the databases of run ``tile_signoff``, a whole ``make
-handoff`` into an empty folder took 5 minutes 56 seconds, of which the
-readback's timing session took 212 seconds (``make handoff`` at commit
-``13e2cca``).
+committed. In a clean checkout of commit ``13b0dee`` with the databases of
+run ``release``, the views took about 5 minutes and the readback about 4.
 
 2 Views
 =======
@@ -50,8 +48,8 @@ timing models          ``L_slow.lib``, ``L_typical.lib``,        the level as on
 netlist                ``L.v``, ``L.pg.v``                       routed netlist without and with the supply
                                                                  connections. Tap, fill and decap cells are
                                                                  left out.
-parasitics             ``L_slow.spef``, ``L_typical.spef``,      extraction with the kit's rules, one session a
-                       ``L_fast.spef``                           corner
+parasitics             ``L_slow.spef``, ``L_typical.spef``,      extraction of the final DEF with the kit's rules
+                       ``L_fast.spef``                           and cut resistances, as sign-off extracts
 constraints            ``L_func.sdc``, ``L_shift.sdc``           each mode's constraints with the port delays
                                                                  resolved (section 5)
 budgets                ``L_budgets.txt``,                        port delays of both modes as a table, and as
@@ -79,9 +77,12 @@ typical   ASAP7 NLDM TT, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt
 fast      ASAP7 NLDM FF, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt_lane_fast.lib``
 ========= =================================== ============================ ========================
 
-The kit's extraction rules hold one process model, and every corner is
-extracted with it. The three SPEF files of a level therefore carry the same
-values, and only the cells differ between corners.
+The parasitics are extracted once from the final DEF by the open extractor,
+with the kit's rules and cut resistances, as the sign-off command extracts
+them. The router's own extraction read 9% more wire capacitance on the lane,
+which left the views 4 to 7 ps off sign-off's slacks. The kit's rules hold
+one process model, so the three SPEF files of a level carry the same values,
+and only the cells differ between corners.
 
 The modes are ``func``, in which ``scan_en`` is held low, and ``shift``, in
 which ``scan_en`` is held high and both clocks run at 10 ns.
@@ -101,9 +102,8 @@ leave ``scan_en`` free, as the flow does. The source latency is set to zero
 before a view is written, so each arc carries the level's own clock tree.
 
 The tile's sessions take the lane's hand-off views for its lanes. These
-differ from the views that the tile was built on only by rounding in the
-last digit, in 521 to 549 of about 15,000 lines a corner, because they come
-from the hand-off's own extraction.
+differ from the views that the tile was built on in most lines, because
+those were written on the router's extraction and these on sign-off's.
 
 The view writer leaves out path exceptions given with ``-through`` or
 ``-to``, so the tile's models are tighter than its constraints on the
@@ -233,34 +233,33 @@ files are read but not timed.
 7.2 Results
 -----------
 
-The worst slacks of the ``func`` mode from ``make handoff`` at commit
-``13e2cca`` are listed in the following table, in ps, beside the sign-off
-figures. The lane's come from its sign-off report in the build folder,
-which read the same DEF. The tile's sign-off report is not in the build
-folder, so the recorded figures of run ``tile_signoff`` stand beside it,
-which give setup at the slow corner and hold at the fast one only.
+The worst slacks of the ``func`` mode from ``make handoff`` on the
+databases of run ``release`` are listed in the following table, in ps,
+beside the figures of that run's sign-off reports, which read the same DEFs.
 
 ========== ====== ========= ========== ==========
 level      check  corner    readback   sign-off
 ========== ====== ========= ========== ==========
-ntt_lane   setup  slow      +22.0      +26.2
-ntt_lane   setup  typical   +78.9      +79.5
-ntt_lane   setup  fast      +107.6     +107.2
-ntt_lane   hold   slow      +17.2      +15.7
-ntt_lane   hold   typical   +10.5      +10.1
-ntt_lane   hold   fast      +2.6       +2.3
-ntt_tile   setup  slow      +87.8      +93.9
-ntt_tile   setup  typical   +191.5     \-
-ntt_tile   setup  fast      +234.3     \-
-ntt_tile   hold   slow      +23.5      \-
-ntt_tile   hold   typical   +16.2      \-
-ntt_tile   hold   fast      +10.4      +9.9
+ntt_lane   setup  slow      +25.3      +26.2
+ntt_lane   setup  typical   +76.1      +76.5
+ntt_lane   setup  fast      +103.3     +103.3
+ntt_lane   hold   slow      +15.0      +15.7
+ntt_lane   hold   typical   +12.5      +12.9
+ntt_lane   hold   fast      +7.8       +7.8
+ntt_tile   setup  slow      +62.7      +62.7
+ntt_tile   setup  typical   +189.6     +188.5
+ntt_tile   setup  fast      +232.1     +231.2
+ntt_tile   hold   slow      +11.2      +11.2
+ntt_tile   hold   typical   +11.0      +11.0
+ntt_tile   hold   fast      +7.7       +7.2
 ========== ====== ========= ========== ==========
 
-Setup reads 4.2 ps lower in the lane and 6.1 ps lower in the tile than in
-sign-off. The router's extraction gives the lane 36.513 pF of net
-capacitance, 9.3% more than the 33.407 pF of the sign-off command's, and
-the tile 218.638 pF.
+The hand-off SPEF carries the same net capacitance as sign-off's, 33.408 pF
+in the lane and 213.044 pF in the tile, and every slack lies within 1.1 ps
+of sign-off's. The tile's hold at the fast corner reads 0.5 ps better and
+the lane's setup at the slow corner 0.9 ps worse. With the router's own
+extraction the tile had read +57.2 ps of setup and +14.0 ps of hold at the
+fast corner.
 
 7.3 Rejects
 -----------
@@ -292,10 +291,8 @@ The following points were not checked or remain open.
 * The ``shift`` mode is read back but not timed, and neither are the
   budget files.
 * The netlists with supply pins are parsed but not linked.
-* The hand-off parasitics come from the router's extraction, which reads
-  more capacitance than the sign-off command's (section 7.2).
-* The tile's sign-off report is missing from the build folder, and the
-  sign-off parasitics there belong to an earlier layout of the tile (43,396
-  nets against 42,852), so they were not compared.
+* The lane views in the hand-off are written on sign-off's extraction,
+  while the tile was built on views written on the router's, whose clock to
+  output differs by a few ps (section 4).
 * The tile's timing models leave out its exceptions with ``-to``
   (section 4).

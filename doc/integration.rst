@@ -414,39 +414,34 @@ judged by the tile's sign-off.
 ------------
 
 ``make handoff`` wrote the views of both levels from the final databases of
-run ``release`` and read them back (tile hand-off notes, section 7). Its
-manifest gives commit ``dffdbee`` with a clean tree. The readback, written
-to ``readback.txt`` in the hand-off folder, passed with 36 of 36 files
-present and 12 of 12 slacks read. Its slacks of the ``func`` mode are listed
-in the following table beside those of sign-off in run ``release``, in ps.
+run ``release`` and read them back (tile hand-off notes, section 7). It ran
+in a clean checkout of commit ``13b0dee``, whose hand-off extracts the
+final DEFs as sign-off does, and its manifest gives that commit with a clean
+tree. The readback, written to ``readback.txt`` in the hand-off folder,
+passed with 36 of 36 files present and 12 of 12 slacks read. Its slacks of
+the ``func`` mode are listed in the following table beside those of
+sign-off in run ``release``, in ps.
 
 ========== ====== ========= ========== ==========
 level      check  corner    readback   sign-off
 ========== ====== ========= ========== ==========
-ntt_lane   setup  slow      +22.0      +26.2
-ntt_lane   setup  typical   +78.6      +76.5
-ntt_lane   setup  fast      +105.7     +103.3
-ntt_lane   hold   slow      +17.2      +15.7
-ntt_lane   hold   typical   +14.2      +12.9
-ntt_lane   hold   fast      +9.2       +7.8
-ntt_tile   setup  slow      +57.2      +62.7
-ntt_tile   setup  typical   +185.6     +188.5
-ntt_tile   setup  fast      +228.9     +231.2
-ntt_tile   hold   slow      +14.9      +11.2
-ntt_tile   hold   typical   +16.8      +11.0
-ntt_tile   hold   fast      +14.0      +7.2
+ntt_lane   setup  slow      +25.3      +26.2
+ntt_lane   setup  typical   +76.1      +76.5
+ntt_lane   setup  fast      +103.3     +103.3
+ntt_lane   hold   slow      +15.0      +15.7
+ntt_lane   hold   typical   +12.5      +12.9
+ntt_lane   hold   fast      +7.8       +7.8
+ntt_tile   setup  slow      +62.7      +62.7
+ntt_tile   setup  typical   +189.6     +188.5
+ntt_tile   setup  fast      +232.1     +231.2
+ntt_tile   hold   slow      +11.2      +11.2
+ntt_tile   hold   typical   +11.0      +11.0
+ntt_tile   hold   fast      +7.7       +7.2
 ========== ====== ========= ========== ==========
 
-The readback ran before the sign-off reports of run ``release`` were
-written, so its own file compares with the earlier recorded figures
-(+93.9 and +9.9 ps at the tile), and the sign-off column above was taken
-from the release's reports instead. The hand-off parasitics are the
-router's extraction, 36.514 pF in the lane and 223.144 pF in the tile,
-against the 33.41 pF of the lane and 213.0 pF of the tile in sign-off's
-extraction. Setup reads 4.2 ps lower in the lane and 5.5 ps lower in the
-tile than in sign-off. Hold reads higher at both levels, by 1.4 ps in the
-lane and 6.8 ps in the tile at the fast corner, so the views are that much
-optimistic for hold at the chip.
+The hand-off parasitics carry sign-off's net capacitance, 33.408 pF in the
+lane and 213.044 pF in the tile, and every slack lies within 1.1 ps of
+sign-off's. The tile's hold at the fast corner reads 0.5 ps better.
 
 8 Budgets
 =========
@@ -630,7 +625,7 @@ tile's port hold at -8.7 ps (slow) and -1.1 ps (fast), and lists these
 paths for the tile's sign-off to judge (section 7.2). The top's mean clock
 arrival lies 39.1 ps after the lanes' at the slow corner, more than the
 20 ps lane budget margin that was meant to cover it. The hand-off views
-read hold up to 6.8 ps higher than sign-off (section 7.3).
+read the tile's hold 0.5 ps higher than sign-off (section 7.3).
 
 The ECO stage of each level repairs hold only at the ends under its margin,
 14 ps at the tile and 8 ps at the lane, and the registers that drive the

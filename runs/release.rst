@@ -157,25 +157,29 @@ of ``u_lane0`` 3.1 ps. Both are the thinnest margins of the release.
 6 Hand-off
 ==========
 
-``make handoff`` then built every view of both levels from the release
-databases into ``build/handoff/`` in 11 minutes, while the tile's sign-off
-ran. Its readback was made again once both sign-off reports stood, and
-passed. The manifest names commit ``dffdbee``, with two tracked files
-changed by the run itself (``runs/signoff.csv`` and the picture). The STA
-session on the hand-off views alone gave the following slacks, in ps,
-against sign-off's::
+``make handoff`` first built every view of both levels from the release
+databases in the release checkout, in 11 minutes. Its SPEF came from the
+router's extraction, and the views timed the tile at +57.2 ps of setup and
++14.0 ps of hold at the fast corner, against sign-off's +62.7 and +7.2 ps.
+The hand-off now extracts the final DEF as sign-off does, with the open
+extractor and the kit's cut resistances (commits ``1394a20`` and
+``13b0dee``). ``make handoff`` then ran again in a clean checkout of commit
+``13b0dee``, with the release's databases and sign-off reports copied in.
+Its manifest names that commit with a clean tree, and its readback passed.
+The STA session on the hand-off views alone gave the following slacks, in
+ps, against sign-off's::
 
     level     check  corner    readback  sign-off
-    ntt_lane  setup  slow          22.0      26.2
-    ntt_lane  hold   fast           9.2       7.8
-    ntt_tile  setup  slow          57.2      62.7
-    ntt_tile  hold   slow          14.9      11.2
-    ntt_tile  hold   fast          14.0       7.2
+    ntt_lane  setup  slow          25.3      26.2
+    ntt_lane  hold   fast           7.8       7.8
+    ntt_tile  setup  slow          62.7      62.7
+    ntt_tile  hold   slow          11.2      11.2
+    ntt_tile  hold   fast           7.7       7.2
     readback  PASS
 
-The hand-off SPEF is the router's extraction, which reads the tile's hold
-at its input stations up to 7 ps better than sign-off's (run ``closure``,
-section 2), so the hand-off views are optimistic in hold by that much.
+The hand-off SPEF carries the net capacitance of sign-off's, 33.408 pF in
+the lane and 213.044 pF in the tile, and every slack of the three corners
+lies within 1.1 ps of sign-off's.
 
 7 Release bars
 ==============
@@ -195,11 +199,11 @@ The tile's run with the release bars followed.
 The lane's equivalence check of the release bars noted that 1,286 of its
 17,281 compare points rest on 20,000 random cycles rather than a proof; the
 recorded run's check did not note it. The SRAM is an abstract model with a
-typical view only, so the paths into
-and out of the banks, the banks' power and the lanes' IR drop are estimates.
+typical view only, so the paths into and out of the banks, the banks'
+power and the lanes' IR drop are estimates.
 The sign-off command adds the specification's 3 mW a bank to the model's
 own power, so each lane carries 36.0 mW of SRAM power. The lanes' GDS holds
 the banks as empty cells, which DRC and LVS do not cover. Shift mode and the
-typical corner are not in the path-class report. The hand-off's timing
-session reads the router's extraction, whose hold at the tile's input
-stations reads up to 7 ps better than sign-off's.
+typical corner are not in the path-class report. The hand-off's lane
+timing models are written on sign-off's extraction, while the tile was
+built on models written on the router's.

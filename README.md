@@ -19,11 +19,13 @@ the lanes as abstracts and the supply straps hidden.
 Release 1.0 is built from commit `dffdbee`. In a clean checkout of that
 commit, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels from the
 frozen RTL (commit `5c3c3ee`), ran the sign-off command on each, the scan and
-reset checks and the project's own checks, and wrote `runs/signoff.csv`; `make
-handoff` then built the hand-off views from the same databases. The runs are
+reset checks and the project's own checks, and wrote `runs/signoff.csv`. `make
+handoff` built the hand-off views from the same databases, in a clean
+checkout of commit `13b0dee`, whose hand-off extracts the parasitics as
+sign-off does. The runs are
 recorded in `runs/release.rst` (run `release`), and the margins behind them in
-`runs/closure.rst`. The commits after `dffdbee` change documents, records and
-CI only.
+`runs/closure.rst`. The commits after `dffdbee` change the hand-off, documents,
+records and CI only, and no layout.
 
 **The tile is not signed off.** The lane partition is: its whole sign-off run
 gave SIGNOFF PASS, and so did its run with the release bars (`signoff run
@@ -75,7 +77,7 @@ is named; `runs/release.rst` holds the sign-off reports' lines.
 | outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +57.2 ps slow and hold +14.0 ps fast, against sign-off's +62.7 and +7.2 (the router's extraction) | `make handoff` |
+| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +62.7 ps slow and hold +7.7 ps fast, against sign-off's +62.7 and +7.2 | `make handoff` |
 
 ## Status
 
@@ -141,8 +143,8 @@ took 1 hour 31 minutes in two calls (run `release`, section 1), of which the two
 
 builds the hand-off views of both levels from their final databases into
 `build/handoff/`, with a manifest of checksums, and reads them back in
-KLayout and in one OpenSTA session (the tile hand-off notes). It took 11
-minutes for release 1.0.
+KLayout and in one OpenSTA session (the tile hand-off notes). For release
+1.0 it took about 9 minutes.
 
 Other targets: `make check-probes` (the probe checks on the RTL and the final
 netlists), `make own-path-classes` (the worst flat paths by class),
