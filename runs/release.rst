@@ -191,7 +191,18 @@ same checkout, one whole run at a time. The lane passed the release bars in
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ntt_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The tile's run with the release bars followed.
+The tile's run with the release bars followed and took 67 minutes. Its
+figures matched the new record, and it failed on the two open items, since
+a release allows none::
+
+    PASS  record       18 of 18 items passed, 0 s
+    FAIL  ir           0 of 2 items passed, 1315 s
+    PASS  drc          3 of 3 items passed, 4014 s
+    SIGNOFF FAIL ntt_tile (not signed off): 27 passed; failed: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.0 therefore stands with the lane released and the tile failing its
+release bars on the static IR drop and the bank latency goal, both faults of
+the command with the project's own checks standing in.
 
 8 Not checked
 =============

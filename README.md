@@ -39,8 +39,8 @@ but two, which stand in `signoff/pending` as faults of the command:
   the command's bench may not look. The project's own probe check measures 5
   cycles against 6.
 
-A run with the release bars fails while any item is open, so the tile's run
-with them fails (run `release`, section 7).
+The tile's run with the release bars gave SIGNOFF FAIL on those two items,
+since a release allows no open item (run `release`, section 7).
 
 ## Targets and results
 
