@@ -246,7 +246,9 @@ model, so its slack is an estimate. Every hop keeps more than 336 ps, so the
 five edges hold with a cycle in reserve at every placement. The project's
 probe check reads 5 cycles from a lane's engine to the bank write over all
 64 lane pairs, on the RTL, the tile's final netlist and both levels' final
-netlists (``make check-probes``, run ``release``).
+netlists (``make check-probes``, run ``release``). That check carries the
+bound, since the sign-off command's bench does not look inside the tile,
+and ``make signoff`` fails when a lane pair takes more than 6 cycles.
 
 7 Key-stream budget
 ===================

@@ -583,10 +583,10 @@ are pessimistic by that much.
 11 Open items
 =============
 
-The tile is not signed off, and the lane is. While the two items below are
-open, the tile's step of ``make signoff`` fails. The open items, each with
-its entry in the project's pending list and the reason 'tool:' there, are
-listed in the following table.
+The tile is not signed off, and the lane is. While the item below is open,
+the tile's step of ``make signoff`` fails. The open item, with its entry in
+the project's pending list and the reason 'tool:' there, is given in the
+following table.
 
 ============================================ ============ ==================================================
 item                                         class        state
@@ -596,14 +596,16 @@ item                                         class        state
                                                           draw nodes (run ``release``). The own check reads
                                                           1.41% and 1.63%, and 1.32% and 1.60% summed with
                                                           the lane (section 4.3).
-``ntt_tile:goals:bench_bank_latency_cycles`` goal, tool   The command's bench check refuses every probe
-                                                          that could read the figure's two ends inside the
-                                                          tile. The project's own probe check (``make
-                                                          check-probes``, run ``release``) reads 5 cycles
-                                                          over all 64 lane pairs, on the RTL, the tile's
-                                                          final netlist and both final netlists, against
-                                                          the specification's 6.
 ============================================ ============ ==================================================
+
+The bank latency bound of the specification (at most 6 cycles from a
+word leaving a lane's engine to its bank write) is not a figure of the
+sign-off command, whose bench stays outside the design. It is one of the
+targets that the project's own scripts measure. The probe check ``make
+check-probes`` reads it on the RTL, the tile's final netlist and both final
+netlists, and ``make signoff`` runs it as a step of its own, which fails
+when any of the 64 lane pairs takes more than 6 cycles. In run ``release``
+it read 5 cycles over all 64 pairs in every run.
 
 The three testbench checks that no short run of the sign-off bench could
 reach (the ``DONE_COUNT`` wrap, an ``ERROR`` write in the cycle of a new
@@ -613,8 +615,10 @@ stall check passed, and the other two were not run, because the netlists
 keep no register names of the top to bind their probes to.
 
 In run ``release`` the tile's sign-off passed 26 checks and left two open,
-``ir`` and ``goals``, the latter because the bench cannot print the bank
-latency. The lane's sign-off passed all 27 of its checks.
+``ir`` and ``goals``. The second came from a goal row of the bank latency in
+the tile's limits, which no run of the command's bench can print. That row
+has since left the limits, and the probe check above carries the bound.
+The lane's sign-off passed all 27 of its checks.
 
 Every figure of run ``release`` keeps the margins of the floorplan note,
 section 10. The lane budget at ``u_lane0/cmd_prime[0]`` keeps 23.1 ps

@@ -27,6 +27,11 @@ endef
 # The lane is built and signed off first, since the tile takes its views
 # and GDS. Only the sign-off command's SIGNOFF PASS counts for a level, so
 # an open verdict fails its step here.
+#
+# The probe checks carry the bank latency bound, which the command's bench
+# cannot read (its bench stays outside the design). The register probes run
+# on the RTL alone, since the netlists keep no register names of the top,
+# and report NOT RUN there; a NOT RUN is never counted as a pass.
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
@@ -39,6 +44,9 @@ signoff:
 	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final \
 	  TILE_SCAN_RESULTS=$(TILE_ECO_RESULTS))
 	$(call signoff_step,scan-rejects,$(MAKE) --no-print-directory check-scan-rejects SCAN_STAGE=6_final)
+	$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes PROBE_DIR=$(SIGNOFF_DIR)/probes)
+	@sed 's/^/  /' $(SIGNOFF_DIR)/probes/report.txt 2>/dev/null || echo "  no probe report"
+	$(call signoff_step,probes-rejects,$(MAKE) --no-print-directory check-probes-rejects PROBE_DIR=$(SIGNOFF_DIR)/probes)
 	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset)
 	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)
 	$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)

@@ -87,12 +87,6 @@ figure = "bench_ks_latency_cycles"
 min    = 2
 max    = 2
 
-# Cycles from a word leaving a lane's engine to its write into the
-# destination bank, the farthest lane included, without contention.
-[[goal]]
-figure = "bench_bank_latency_cycles"
-max    = 6
-
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
