@@ -137,7 +137,8 @@ own-flat-timing: $(FLAT_TIMING_RUNS:%=$(OWN_DIR)/flat/%/summary.txt) \
 	@mkdir -p $(OWN_REPORTS)
 	@rm -f $(OWN_REPORTS)/ntt_flat_timing.rpt
 	@$(PYTHON) scripts/flat_timing.py --runs $(OWN_DIR)/flat --lane-runs $(OWN_DIR)/lane \
-	  --config $(TILE_SIGNOFF_CONFIG) --inputs $(FLAT_INPUTS) --report $(OWN_REPORTS)/ntt_flat_timing.rpt
+	  --config $(TILE_SIGNOFF_CONFIG) --signoff $(TILE_SIGNOFF_REPORT) --inputs $(FLAT_INPUTS) \
+	  --report $(OWN_REPORTS)/ntt_flat_timing.rpt
 
 own-lane-budgets: $(OWN_DIR)/flat/func_slow/summary.txt
 	@mkdir -p $(OWN_REPORTS)
@@ -246,8 +247,12 @@ define own_reject
 endef
 
 BAD_INPUTS    := $(PYTHON) tests/own_checks/bad_inputs.py
-OWN_REJECTS   := $(OWN_CHECKS) ir-top-power
+OWN_REJECTS   := $(OWN_CHECKS) ir-top-power flat-timing-ports
 REJECT_FLAT   := own-flat-timing OWN_DIR=$(REJECT_DIR)/flat LANE_FINAL_SPEF=$(REJECT_DIR)/absent/6_final.spef
+REJECT_PORTS  := $(REJECT_DIR)/ports
+REJECT_INPUT  := own-flat-timing OWN_DIR=$(REJECT_PORTS) TILE_SIGNOFF_CONFIG=$(REJECT_PORTS)/ntt_tile.toml \
+                 TILE_SDC=$(REJECT_PORTS)/ntt_tile.sdc \
+                 $(foreach mode,$(TILE_MODES),TILE_MODE_SDC_$(mode)=$(REJECT_PORTS)/$(notdir $(TILE_MODE_SDC_$(mode))))
 REJECT_BUDGET := own-lane-budgets LANE_BUDGET_SDC=$(REJECT_DIR)/ntt_lane.sdc
 REJECT_CLOCK  := own-clock-report LANE_SIGNOFF_REPORT=$(REJECT_DIR)/lane_report.json
 REJECT_IR     := own-ir-sum IR_TOP_REPORT=$(REJECT_DIR)/ntt_ir_top.rpt
@@ -259,6 +264,11 @@ own-checks-rejects:
 	@rm -rf $(REJECT_DIR)
 	@mkdir -p $(REJECT_DIR)
 	$(call own_reject,ntt_flat_timing,$(REJECT_FLAT),missing input,a lane SPEF that is missing)
+	@mkdir -p $(REJECT_PORTS)
+	@$(BAD_INPUTS) inputs $(TILE_SDC) $(REJECT_PORTS)/ntt_tile.sdc
+	@cp $(foreach mode,$(TILE_MODES),$(TILE_MODE_SDC_$(mode))) $(REJECT_PORTS)/
+	@sed 's#constraints/ntt_tile_#$(REJECT_PORTS)/ntt_tile_#' $(TILE_SIGNOFF_CONFIG) > $(REJECT_PORTS)/ntt_tile.toml
+	$(call own_reject,ntt_flat_timing,$(REJECT_INPUT),port setup -[0-9.]+ ps in func at slow,coefficient inputs that arrive 500 ps after the clock)
 	@$(BAD_INPUTS) budget $(LANE_BUDGET_SDC) $(REJECT_DIR)/ntt_lane.sdc
 	$(call own_reject,ntt_lane_budgets,$(REJECT_BUDGET),over the budget,lane budgets cut to 5% of the period)
 	@$(BAD_INPUTS) skew $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/lane_report.json

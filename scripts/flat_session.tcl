@@ -39,11 +39,13 @@ regexp {(\d+) partially} $annotation -> partially
 # from the extracted clock arrival. The top file is read again because the
 # timer loses a port load that is set after the parasitics.
 set ::clock_tree_built 1
+budget_reference::install $instances
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(TILE_SPEF)
+set references [budget_reference::summary]
 
 # -----------------------------------------------------------------------------
 # Slack
@@ -58,6 +60,15 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   -format full -digits 2 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full -digits 2 > $out/hold.rpt
+
+# Paths from or to the tile's ports
+set inputs [all_inputs -no_clocks]
+foreach {side delay} {setup max hold min} {
+  report_checks -path_delay $delay -from $inputs -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full -digits 2 > $out/${side}_ports.rpt
+  report_checks -path_delay $delay -to [all_outputs] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full -digits 2 >> $out/${side}_ports.rpt
+}
 
 # Paths through the lane pins
 set lane_pins {}
@@ -87,10 +98,7 @@ write_inner_paths $out/inner.tsv $groups
 write_clock_pins $out/clock_pins.tsv $instances top
 write_lane_pins $out/lane_pins.tsv $instances $::env(LANE_CLOCK_PORTS)
 
-# Paths between registers and macros, apart from the tile's ports. A port's
-# budget counts from a register near the mean clock arrival, which flat
-# timing takes among the lanes' registers and the tile's sign-off among the
-# top's own, so port paths are the tile's sign-off's to judge.
+# Paths between registers and macros, and paths from or to the tile's ports
 set macros     [get_cells -hierarchical -quiet -filter "is_memory == 1"]
 set from_pins  [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $macros -filter "is_clock == 1"]]
 set to_pins    [concat [all_registers -data_pins] \
@@ -98,7 +106,7 @@ set to_pins    [concat [all_registers -data_pins] \
 foreach delay {max min} {
   set ends [find_timing_paths -path_delay $delay -from $from_pins -to $to_pins -group_path_count 1 -sort_by_slack]
   set internal_wns($delay) [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
-  set ends [concat [find_timing_paths -path_delay $delay -from [all_inputs] -group_path_count 1 -sort_by_slack] \
+  set ends [concat [find_timing_paths -path_delay $delay -from $inputs -group_path_count 1 -sort_by_slack] \
                    [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -sort_by_slack]]
   set port_wns($delay) "none"
   foreach end $ends {
@@ -122,4 +130,5 @@ write_summary $out/summary.txt [list \
   port_setup_wns     $port_wns(max) \
   port_hold_wns      $port_wns(min) \
   drivers_without_parasitics [expr {[info exists unannotated] ? $unannotated : "none"}] \
-  drivers_partly_without     [expr {[info exists partially] ? $partially : "none"}]]
+  drivers_partly_without     [expr {[info exists partially] ? $partially : "none"}] \
+  {*}$references]

@@ -124,3 +124,103 @@ proc write_summary {file_name pairs} {
   }
   close $out
 }
+
+# -----------------------------------------------------------------------------
+# Port budget reference
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the register that the sign-off command's SDC
+# procedure finds nearest the mean clock arrival. The tile's sign-off times
+# the lanes as macros, so its mean is over the top's own registers. Each time
+# the constraints source the procedures, their sink list is cut back to those
+# registers here, and the register taken is kept for the summary. The
+# command's file itself is left as it is.
+namespace eval budget_reference {
+  variable instances {}
+  variable found {}
+}
+
+proc budget_reference::install {lane_instances} {
+  variable instances $lane_instances
+  trace add execution source leave ::budget_reference::after_source
+}
+
+# An alias is no proc, so procedures that are sourced again are wrapped again.
+proc budget_reference::after_source {command code result operation} {
+  foreach {name wrapper} {::clock_arrival::sinks ::budget_reference::sinks
+                          ::at_mean_arrival     ::budget_reference::pick} {
+    if {[info procs $name] eq ""} {
+      continue
+    }
+    set original ::budget_reference::original_[namespace tail $name]
+    catch {rename $original {}}
+    rename $name $original
+    interp alias {} $name {} $wrapper
+  }
+}
+
+proc budget_reference::lane_pin {pin} {
+  variable instances
+  expr {[lindex [split [get_full_name $pin] /] 0] in $instances}
+}
+
+proc budget_reference::sinks {clock} {
+  variable found
+  set all  [original_sinks $clock]
+  set kept {}
+  dict for {corner pins} $all {
+    set top_times {}
+    set all_times {}
+    dict for {pin time} $pins {
+      lappend all_times $time
+      if {![lane_pin $pin]} {
+        dict set kept $corner $pin $time
+        lappend top_times $time
+      }
+    }
+    if {[llength $top_times]} {
+      dict set found [get_name [get_clocks $clock]] [dict create corner $corner times [dict get $kept $corner] \
+        top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}] top_count [llength $top_times] \
+        all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}] all_count [llength $all_times]]
+    }
+  }
+  return $kept
+}
+
+proc budget_reference::pick {clock} {
+  variable found
+  set words [original_at_mean_arrival $clock]
+  set name  [get_name [get_clocks $clock]]
+  set at    [lsearch -exact $words -reference_pin]
+  if {$at >= 0 && [dict exists $found $name]} {
+    set pin [lindex $words $at+1]
+    dict set found $name reference [get_full_name $pin]
+    dict set found $name arrival [dict get $found $name times $pin]
+  }
+  return $words
+}
+
+# Summary pairs for each clock, and a line each in the log
+proc budget_reference::summary {} {
+  variable found
+  set pairs {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $found $name reference]} {
+      puts "Port budget reference of $name: none"
+      lappend pairs reference_$name none
+      continue
+    }
+    set entry   [dict get $found $name]
+    set arrival [dict get $entry arrival]
+    puts [format "Port budget reference of %s: %s at %.2f ps, mean of %d top registers %.2f ps (%+.2f),\
+                  mean of all %d registers %.2f ps" $name [dict get $entry reference] $arrival \
+            [dict get $entry top_count] [dict get $entry top_mean] [expr {$arrival - [dict get $entry top_mean]}] \
+            [dict get $entry all_count] [dict get $entry all_mean]]
+    lappend pairs reference_$name [dict get $entry reference] \
+      reference_arrival_$name [format %.3f $arrival] \
+      top_mean_$name [format %.3f [dict get $entry top_mean]] top_registers_$name [dict get $entry top_count] \
+      all_mean_$name [format %.3f [dict get $entry all_mean]] all_registers_$name [dict get $entry all_count]
+  }
+  return $pairs
+}

@@ -12,12 +12,18 @@ import sys
 RAISED_DROP = 2.5
 RECORDED_SKEW_NS = 0.001
 CUT_SHARE = 0.05
+RAISED_INPUT = 500
 
 
 def budget(text):
     """Lane constraints with both port budgets cut to 5% of the period."""
     return re.sub(r"(set_(?:input|output)_delay\s.*-max \[expr \{)[\d.]+( \* \$core_period\}\])",
                   rf"\g<1>{CUT_SHARE}\g<2>", text)
+
+
+def inputs(text):
+    """Tile constraints whose coefficient inputs arrive 500 ps after the clock, not 375."""
+    return re.sub(r"^(\s*set coef_input\s+)[\d.]+\s*$", rf"\g<1>{RAISED_INPUT}", text, count=1, flags=re.M)
 
 
 def skew(text):
@@ -44,7 +50,7 @@ def slvt(text):
 
 
 def main():
-    faults = {"budget": budget, "skew": skew, "rail": rail, "slvt": slvt}
+    faults = {"budget": budget, "inputs": inputs, "skew": skew, "rail": rail, "slvt": slvt}
     parser = argparse.ArgumentParser(description="Writes a copy of an input with one fault.")
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
