@@ -40,6 +40,7 @@ SEGMENTS = (
 
 # Margin policy for flat timing
 MARGIN = {"setup": 10.0, "hold": 5.0}
+CLOCKS = ("clk_core", "clk_fabric")
 
 PIN_LINE = re.compile(r"^\s*((?:-?[\d.]+\s+)+)([\^v])\s+(\S+)\s+\((\S+)\)")
 VALUE_LINE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(?:[\^v]\s+)?(.+?)\s*$")
@@ -171,7 +172,7 @@ def limit(path, side, period, floor):
     if path["external_side"] is not None:
         budget = abs(path["external"])
         return "budget", f"{path['external_side']} delay {budget:.1f} ps of the {period:.1f} ps period, " \
-                         f"register {against:+.1f} ps from the mean clock arrival"
+                         f"skew {against:+.1f} ps against the reference register, derates included"
     if side == "hold":
         if against > path["check"] + abs(path["uncertainty"]):
             return "clock skew", f"capture {against:.1f} ps after launch against {path['data']:.1f} ps of data path"
@@ -405,7 +406,13 @@ def main():
             if summary.get("path_delay") != expected:
                 raise Missing(f"{folder} reports {summary.get('path_delay')} paths, not {expected}")
             reports = {name: read_sections(os.path.join(folder, f"{name}.rpt"))
-                       for name in [name for name, _ in CLASSES] + ["hops", "segments"]}
+                       for name in ("lane", "top", "through", "port_setup", "port_hold", "hops", "segments")}
+            reports["port"] = reports[f"port_{SIDES[corner]}"]
+            for clock in CLOCKS:
+                if summary.get(f"reference_{clock}", "none") == "none":
+                    raise Missing(f"no port budget reference of {clock}")
+                if LANE_PIN.match(summary[f"reference_{clock}"]):
+                    raise Missing(f"{clock} budgets count from {summary[f'reference_{clock}']}, inside a lane")
         except Missing as error:
             failures.append(f"func_{corner}: {error}")
             continue
@@ -442,6 +449,16 @@ def main():
                    f"{summary['unannotated_with_loads']:>8}{summary['partially_annotated']:>9}"
                    f"{int(summary['lane_cells']):>12,}{int(summary['top_cells']):>11,}")
 
+    out.append("\nPort budget references: the register nearest the mean clock arrival of the top's own\n"
+               "registers, from which the constraints count each port's budget (times in ps):\n")
+    out.append(f"{'corner':<8}{'clock':<12}{'reference register':<56}{'arrival':>9}{'top mean':>10}{'offset':>8}")
+    for corner in arguments.corners:
+        summary = sessions[corner][0]
+        for clock in CLOCKS:
+            arrival, mean = float(summary[f"reference_arrival_{clock}"]), float(summary[f"top_mean_{clock}"])
+            out.append(f"{corner:<8}{clock:<12}{summary[f'reference_{clock}']:<56}{arrival:>9.2f}{mean:>10.2f}"
+                       f"{arrival - mean:>+8.2f}")
+
     # Classes
     for corner in arguments.corners:
         side = SIDES[corner]
@@ -472,6 +489,27 @@ def main():
             out.extend(breakdown(head, side, floor))
             if name == "lane":
                 out.append("  The same lane path in every lane counts once, at its worst lane.")
+
+    # Tile ports at both corners
+    out.append(f"\n{'=' * 100}\nTile ports, setup and hold at both corners\n{'=' * 100}")
+    for corner in arguments.corners:
+        for side in ("setup", "hold"):
+            found = sorted([path for paths in sessions[corner][1][f"port_{side}"].values() for path in paths],
+                           key=lambda path: path["slack"])
+            title = f"{side} at the {corner} corner"
+            if not found:
+                failures.append(f"no port {side} path at {corner}")
+                out.append(f"\n{title}: no path")
+                continue
+            out.append(f"\n{title}\n{'-' * len(title)}")
+            for path in found[:SHOWN]:
+                mark = "  below margin" if path["slack"] < MARGIN[side] else ""
+                out.append(f"{path['slack']:>9.2f}  {path['start']}")
+                out.append(f"{'':>11}-> {path['end_pin']}{mark}")
+            kind, reason = limit(found[0], side, arguments.period, floor)
+            worst[(f"{side} {corner}", "ports")] = (found[0]["slack"], kind)
+            out.append(f"  limit: {kind}, {reason}")
+            out.extend(breakdown(found[0], side, floor))
 
     # Bank hops
     slow, fast = sessions["slow"][1], sessions["fast"][1]
@@ -542,6 +580,11 @@ def main():
     for side in ("setup", "hold"):
         figures = [f"{name} {worst[(side, name)][0]:.1f}" for name, _ in CLASSES if (side, name) in worst]
         parts.append(f"{side} " + ", ".join(figures))
+    ports = [f"{key} {worst[(key, 'ports')][0]:.1f}" for key in
+             (f"{side} {corner}" for side in ("setup", "hold") for corner in arguments.corners)
+             if (key, "ports") in worst]
+    if ports:
+        parts.append("ports " + ", ".join(ports))
     if ("setup", "hops") in worst:
         parts.append(f"bank hops setup {worst[('setup', 'hops')][0]:.1f}")
     figure = "; ".join(parts) + f" ps, report {arguments.report}"

@@ -33,11 +33,13 @@ foreach instance $instances {
 }
 
 set ::clock_tree_built 1
+budget_reference::install $instances
 foreach sdc $::env(PATHS_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(TILE_SPEF)
+set references [budget_reference::summary]
 
 # -----------------------------------------------------------------------------
 # Annotation
@@ -89,9 +91,13 @@ foreach cell [get_cells *] {
   }
 }
 
+# The session's own side, unless the arguments name one
 proc report_into {file_name title args} {
   global delay
-  with_output_to_variable text {report_checks -path_delay $delay {*}$args \
+  if {"-path_delay" ni $args} {
+    set args [linsert $args 0 -path_delay $delay]
+  }
+  with_output_to_variable text {report_checks {*}$args \
                                   -format full -fields {input_pins slew cap fanout} -digits 2}
   set handle [open $file_name a]
   puts $handle "### $title"
@@ -103,7 +109,7 @@ proc report_into {file_name title args} {
 # Classes
 # -----------------------------------------------------------------------------
 
-foreach class {lane top through port} {
+foreach class {lane top through port_setup port_hold} {
   file delete $out/$class.rpt
 }
 set most [list -group_path_count $count -endpoint_path_count 1]
@@ -132,9 +138,11 @@ foreach instance $instances {
     -to $others {*}$most
 }
 
-# Tile ports at either end
-report_into $out/port.rpt "from inputs" -from [all_inputs -no_clocks] {*}$most
-report_into $out/port.rpt "to outputs" -to [all_outputs] {*}$most
+# Tile ports at either end, setup and hold at every corner
+foreach {side path_delay} {setup max hold min} {
+  report_into $out/port_$side.rpt "from inputs" -path_delay $path_delay -from [all_inputs -no_clocks] {*}$most
+  report_into $out/port_$side.rpt "to outputs" -path_delay $path_delay -to [all_outputs] {*}$most
+}
 
 # -----------------------------------------------------------------------------
 # Bank hops
@@ -205,4 +213,5 @@ write_summary $out/summary.txt [list \
   top_cells   [llength $top_cells] \
   unannotated_drivers        $unannotated \
   unannotated_with_loads     [llength $loaded] \
-  partially_annotated        $partially]
+  partially_annotated        $partially \
+  {*}$references]
