@@ -259,26 +259,24 @@ sinks of the common tree like every other top register (section 5), so they
 are clocked late by the lane insertion delay, which the port budgets do not
 pay. The port budgets leave the times of the following table inside the
 tile, each less 30 ps of uncertainty, against which the measured segments
-are set (``make own-path-classes``, run ``release``, setup at the slow
+are set (``make own-path-classes``, run ``flat_ports``, setup at the slow
 corner and hold at the fast one). Times are in ps.
 
 ============================ ======== ======== ======= ====== ======= ======== ======
 segment                      budget   inside   delay   skew   lib     slack    hold
 ============================ ======== ======== ======= ====== ======= ======== ======
-west port to first station   515.0    392.5    198.2   49.8   15.5    +129.0   -0.5
+west port to first station   515.0    392.5    198.2   81.5   15.5    +97.3    +17.5
 first to second station      --       907.5    511.8   25.1   33.5    +337.2   +88.9
-second station to east port  470.0    437.5    284.9   87.5   --      +65.1    +59.9
+second station to east port  470.0    437.5    284.9   25.2   --      +127.3   +56.8
 ============================ ======== ======== ======= ====== ======= ======== ======
 
 The hop between the stations spans 523 um through its two repeaters. The
-skew of a port segment is that of its register against the mean arrival,
-derates on the clock path included. The least hold slack is at the west
-ports, where the input's minimum delay is 0. Flat timing counts a port's
-budget from a register near the mean arrival of all registers, most of
-which are the lanes', while the tile's sign-off counts it from the top's
-own, whose clock is later (run ``closure``, section 4). The flat hold of
--0.5 ps at the west ports therefore reads lower than sign-off's, and the
-port paths are judged by the tile's sign-off (section 10).
+skew of a port segment is that of its register against the register from
+which the port budgets count, derates on the clock path included. That
+register is the one nearest the mean clock arrival of the top's own
+registers, in flat timing as in the tile's sign-off (run ``flat_ports``).
+The least hold slack is at the west ports, where the input's minimum delay
+is 0.
 
 8 Register-file budget
 ======================
@@ -288,27 +286,27 @@ leaves 937.5 - 375 - 30 = 532.5 ps inside the tile each way. The port
 registers and the output slot registers stand in the north strip, and the
 buses to and from the lanes are registered at both ends, by the feed
 registers and the beat registers in and just above the centre cell. The
-segments measured flat (``make own-path-classes``, run ``release``) are
+segments measured flat (``make own-path-classes``, run ``flat_ports``) are
 listed in the following table, with the worst lane for the buses. Times are
 in ps.
 
 ============================== ============= ======= ======= ====== ======= ======== ======
 segment                        placement     inside  delay   skew   lib     slack    hold
 ============================== ============= ======= ======= ====== ======= ======== ======
-input ports to first registers north strip   532.5   360.8   50.0   36.5    +85.2    -1.1
-last registers to output ports north strip   532.5   427.2   66.0   --      +39.3    +46.9
+input ports to first registers north strip   532.5   360.8   81.7   36.5    +53.5    +16.9
+last registers to output ports north strip   532.5   427.2   21.5   --      +83.8    +36.0
 feed registers to lane         ``u_lane6``   907.5   418.4   102.5  43.8    +342.8   +80.0
 lane to beat registers         ``u_lane4``   907.5   348.3   -0.1   31.9    +527.4   +14.2
 ============================== ============= ======= ======= ====== ======= ======== ======
 
-The worst input is ``coef_in_data[294]`` into its port register. The worst
-output is ``coef_out_data[305]``, whose path from the slot pointer
-(``read_slot[4]``) through the output multiplexer spans 207 um. It is the
-tightest port path of the tile in flat timing. The tile's sign-off reads
-the input ``coef_in_data[294]`` as its worst port path, at +62.7 ps, and the
-output ``coef_out_data[305]`` at +112.0 ps (run ``release``). The input
-hold of -1.1 ps (``coef_in_data[142]``) is a flat reading of a port path,
-like that of the key stream (section 7).
+The worst input is ``coef_in_data[294]`` into its port register. It is
+the tightest port path of the tile both in flat timing and at the tile's
+sign-off, which reads it at +62.7 ps (run ``release``). The worst output is
+``coef_out_data[305]``, whose path from the slot pointer (``read_slot[4]``)
+through the output multiplexer spans 207 um, and which sign-off reads at
++112.0 ps. The least input hold, +16.9 ps at ``coef_in_data[142]``, stands
+about 10 ps above sign-off's +7.2 ps, because flat timing reads the router's
+extraction of the tile (section 10).
 
 9 Lane I/O budget
 =================
@@ -345,18 +343,22 @@ input, ``cmd_prime[0]`` of ``u_lane0``, keeps 23.1 ps of its budget.
 
 A figure that meets its limit must also keep the margins of the following
 table, so that a rebuild with small changes does not fail. The figures of
-run ``release`` are listed against them.
+run ``release`` are listed against them, and those of the flat port paths
+from run ``flat_ports``. Flat timing judges every mode and corner, and its
+rows give the worst.
 
 =============================== ============ ================================= ===========================
-item                            margin       run ``release``                   read by
+item                            margin       measured                          read by
 =============================== ============ ================================= ===========================
 lane port budget, each lane     20 ps        23.1 ps, ``u_lane0``              ``make own-lane-budgets``
 hold, lane                      5 ps         +7.8 ps, fast                     sign-off of the lane
 hold, tile                      5 ps         +7.2 ps, fast                     sign-off of the tile
-hold, flat                      5 ps         +14.0 ps, fast                    ``make own-flat-timing``
+hold, flat, between registers   5 ps         +14.0 ps, fast                    ``make own-flat-timing``
+hold, flat, port paths          5 ps         +17.0 ps, fast                    ``make own-flat-timing``
 setup, lane                     10 ps        +26.2 ps, slow                    sign-off of the lane
 setup, tile                     10 ps        +62.7 ps, slow                    sign-off of the tile
-setup, flat                     10 ps        +22.0 ps, slow                    ``make own-flat-timing``
+setup, flat, between registers  10 ps        +22.0 ps, slow                    ``make own-flat-timing``
+setup, flat, port paths         10 ps        +53.5 ps, slow                    ``make own-flat-timing``
 signal slew, lane               10% below    260.3 of 320 ps, 18.7% below      sign-off of the lane
                                 the cells'
                                 limit
@@ -374,17 +376,22 @@ the policy's 5 ps and the difference between the router's extraction and
 sign-off's measured at that level in run ``closure`` (9 ps at the tile and
 3 ps at the lane). The setup and slew margins cover the same difference,
 for which sign-off read the worst slew about 10% slower (run
-``tile_signoff``, section 6). Flat timing judges the paths between registers
-and macros. It lists the tile's port paths apart, since it counts their
-budgets from the lanes' registers (section 7), and these are judged by the
-tile's sign-off. Flat port hold reads -8.7 ps at the slow corner and
--1.1 ps at the fast one, where the tile's sign-off reads its worst hold, at
-the port path of ``coef_in_data[346]``, as +11.2 and +7.2 ps (run
-``release``).
+``tile_signoff``, section 6).
+
+Flat timing judges the paths between registers and macros and the tile's
+port paths. Its port budgets count from the register nearest the mean
+clock arrival of the top's own registers, as in the tile's sign-off, which
+times the lanes as macros (run ``flat_ports``). Flat port hold reads
++25.2 ps at the slow corner and +17.0 ps at the fast one, where the tile's
+sign-off reads its worst hold, at the port path of ``coef_in_data[346]``,
+as +11.2 and +7.2 ps (run ``release``). The difference comes from the
+router's extraction of the tile, which flat timing reads. With sign-off's
+SPEF of the tile, the flat port slacks come within 0.5 ps of sign-off's,
+so the port hold margin is shown by the tile's sign-off alone.
 
 A figure that keeps less than its margin is a miss. Misses are listed with
-their figures in the run records. Every figure of run ``release`` in the
-table above keeps its margin.
+their figures in the run records. Every figure in the table above keeps its
+margin.
 
 11 IR drop
 ==========
@@ -449,6 +456,8 @@ run                             target                       layout read
 ``release``                     ``make signoff``, with the   the same tile and lane
                                 own checks
 ``release``                     ``make check-probes``        the RTL and the final netlists
+``flat_ports``, commit          ``make own-flat-timing``,    the same tile and lane
+``09a7fef``                     ``make own-path-classes``
 ``closure``, ``tile_ir``        trials of the margins and of earlier layouts of the tile
                                 the grid
 ``tile_paths``                  ``make own-path-classes``    the places of section 2, on an

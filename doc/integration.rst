@@ -397,18 +397,20 @@ lane setup, func               +26.2   +76.5   +103.3  ``release``, dffdbee
 lane hold, func                +15.7   +12.9   +7.8    ``release``, dffdbee
 flat, registers, setup         +22.0   --      +421.5  ``release``, dffdbee, own
 flat, registers, hold          +14.8   --      +14.0   ``release``, dffdbee, own
-flat, ports, setup             +39.3   --      +237.4  ``release``, dffdbee, own
-flat, ports, hold              -8.7    --      -1.1    ``release``, dffdbee, own
+flat, ports, setup             +53.5   --      +225.6  ``flat_ports``, 09a7fef, own
+flat, ports, hold              +25.2   --      +17.0   ``flat_ports``, 09a7fef, own
 ============================== ======= ======= ======= ================================
 
 The flat rows come from the project's own check (``make own-flat-timing``),
-which times the routed lanes and the top together. It judges the paths
-between registers and macros. A port's budget counts from a register near
-the mean clock arrival, which flat timing takes among all registers, most of
-them the lanes', and the tile's sign-off among the top's own. The top's
-clock is later than the lanes' (floorplan note, section 5), so flat timing
-reads the tile's input hold lower than sign-off does, and the port paths are
-judged by the tile's sign-off.
+which times the routed lanes and the top together, on the layouts of run
+``release``. It judges the paths between registers and macros and the port
+paths, with the margins of the floorplan note (section 10). A port's budget
+counts from the register nearest the mean clock arrival of the top's own
+registers, in flat timing as in the tile's sign-off (run ``flat_ports``).
+Flat timing reads the tile's SPEF from the router's extraction, on which
+the port hold stands 9.7 to 14.1 ps above sign-off's and the port setup 5.6
+to 9.2 ps below it. With sign-off's SPEF of the tile, the flat port slacks
+come within 0.5 ps of sign-off's.
 
 7.3 Hand-off
 ------------
@@ -624,12 +626,15 @@ Every figure of run ``release`` keeps the margins of the floorplan note,
 section 10. The lane budget at ``u_lane0/cmd_prime[0]`` keeps 23.1 ps
 against 20 ps, the hold at the fast corner 7.8 ps in the lane and 7.2 ps in
 the tile against 5 ps, and the tile's worst slew stays 10.6% below the
-cells' limit against 10%. Three weaker points remain. Flat timing reads the
-tile's port hold at -8.7 ps (slow) and -1.1 ps (fast), and lists these
-paths for the tile's sign-off to judge (section 7.2). The top's mean clock
-arrival lies 39.1 ps after the lanes' at the slow corner, more than the
-20 ps lane budget margin that was meant to cover it. The hand-off views
-read the tile's hold 0.5 ps higher than sign-off (section 7.3).
+cells' limit against 10%. Flat timing keeps its margins on the paths
+between registers and on the port paths, whose hold reads +17.0 ps at the
+fast corner (run ``flat_ports``, section 7.2). Three weaker points remain.
+Flat timing reads the router's extraction of the tile, which puts the port
+hold about 10 ps above sign-off's, so the tile's port hold margin is shown
+by its sign-off alone (+7.2 ps). The top's mean clock arrival lies 39.1 ps
+after the lanes' at the slow corner, more than the 20 ps lane budget margin
+that was meant to cover it. The hand-off views read the tile's hold 0.5 ps
+higher than sign-off (section 7.3).
 
 The ECO stage of each level repairs hold only at the ends under its margin,
 14 ps at the tile and 8 ps at the lane, and the registers that drive the

@@ -130,19 +130,28 @@ With the padding gone, the project's flat timing read the tile's
 coefficient inputs at -8.7 ps of hold at the slow corner and -1.1 ps at the
 fast one, where the tile's sign-off reads +11.2 and +7.2 ps. A port's
 budget counts from a register near the mean clock arrival. Flat timing
-takes it among all registers, most of which are the lanes', and the tile's
-sign-off among the top's own, so the two budgets differ by the top's late
-clock. Flat timing now judges the paths between registers and macros, and
-lists the port paths apart for the tile's sign-off to judge. The earlier
-flat figure of +10.5 ps had rested on the padding.
+took it among all registers, most of which are the lanes', and the tile's
+sign-off among the top's own, so the two budgets differed by the top's late
+clock. The earlier flat figure of +10.5 ps had rested on the padding.
+
+Flat timing now takes the register among the top's own registers, as the
+tile's sign-off does, and judges the port paths with the margins of the
+floorplan note, section 10 (run ``flat_ports``). The port hold then reads
++25.2 ps at the slow corner and +17.0 ps at the fast one, and the port
+setup +53.5 and +225.6 ps. The difference left from sign-off comes from the
+router's extraction of the tile, and with sign-off's SPEF the flat port
+slacks come within 0.5 ps of sign-off's.
 
 5 Worst paths by class
 ======================
 
 The worst flat paths of each class on the release layouts (``make
-own-path-classes``, func mode, run ``release``) are listed below, five a
-class, with what limits the worst one. Slacks are in ps. The same lane path
-in all eight lanes counts once, at its worst lane.
+own-path-classes``, func mode) are listed below, five a class, with what
+limits the worst one. The paths between registers are those of run
+``release``, which run ``flat_ports`` read again unchanged. The port paths
+are those of run ``flat_ports``, whose budgets count from the register
+nearest the mean clock arrival of the top's own registers. Slacks are in
+ps. The same lane path in all eight lanes counts once, at its worst lane.
 
 Setup at the slow corner:
 
@@ -166,12 +175,12 @@ Setup at the slow corner:
          273.9  u_sequencer.cmd_tw_addr[3]$_DFFE_PP_ -> u_lane3/u_control.table_address[3]$_DFF_P_/D
          279.7  u_sequencer.cmd_prime[0]$_DFFE_PP_ -> u_lane2/u_control.prime[0]$_DFF_P_/D
          282.0  u_sequencer.cmd_prime[0]$_DFFE_PP_ -> u_lane3/u_control.prime[0]$_DFF_P_/D
-    tile ports (limited by budget, output delay 375.0 ps of the 937.5 ps period, register +66.0 ps from the mean clock arrival)
-          39.3  u_output_station.u_buffer.read_slot[4]$_DFF_P_ -> coef_out_data[305]
-          52.5  u_output_station.u_buffer.read_slot[4]$_DFF_P_ -> coef_out_data[280]
-          52.9  u_output_station.u_buffer.read_slot[2]$_DFF_P_ -> coef_out_data[188]
-          53.7  u_output_station.u_buffer.read_slot[2]$_DFF_P_ -> coef_out_data[163]
-          58.9  u_output_station.u_buffer.read_slot[2]$_DFF_P_ -> coef_out_data[164]
+    tile ports (limited by budget, input delay 375.0 ps of the 937.5 ps period, skew +81.7 ps against the reference register, derates included)
+          53.5  coef_in_data[294] -> u_input_station.port_data[294]$_DFF_P_/D
+          83.8  u_output_station.u_buffer.read_slot[4]$_DFF_P_ -> coef_out_data[305]
+          95.7  coef_in_data[63] -> u_input_station.port_data[63]$_DFF_P_/D
+          97.0  u_output_station.u_buffer.read_slot[4]$_DFF_P_ -> coef_out_data[280]
+          97.3  ks_in_data[29] -> u_key_stream.west_data[29]$_DFF_P_/D
 
 Hold at the fast corner:
 
@@ -195,19 +204,37 @@ Hold at the fast corner:
           14.4  u_lane0/u_exchange.tx_data[55]$_DFF_P_ -> u_output_station.beat_data[55]$_DFF_P_/D
           14.6  u_lane3/u_exchange.tx_data[41]$_DFF_P_ -> u_output_station.beat_data[209]$_DFF_P_/D
           14.7  u_lane3/u_exchange.tx_data[48]$_DFF_P_ -> u_output_station.beat_data[216]$_DFF_P_/D
-    tile ports (limited by budget, input delay 0.0 ps of the 937.5 ps period, register +47.4 ps from the mean clock arrival)
-          -1.1  coef_in_data[142] -> u_input_station.port_data[142]$_DFF_P_/D
-          -0.9  coef_in_data[8] -> u_input_station.port_data[8]$_DFF_P_/D
-          -0.8  coef_in_data[4] -> u_input_station.port_data[4]$_DFF_P_/D
-          -0.5  ks_in_data[285] -> u_key_stream.west_data[285]$_DFF_P_/D
-          -0.4  coef_in_data[346] -> u_input_station.port_data[346]$_DFF_P_/D
+    tile ports (limited by budget, input delay 0.0 ps of the 937.5 ps period, skew +29.4 ps against the reference register, derates included)
+          17.0  coef_in_data[142] -> u_input_station.port_data[142]$_DFF_P_/D
+          17.1  coef_in_data[8] -> u_input_station.port_data[8]$_DFF_P_/D
+          17.2  coef_in_data[4] -> u_input_station.port_data[4]$_DFF_P_/D
+          17.5  ks_in_data[285] -> u_key_stream.west_data[285]$_DFF_P_/D
+          17.6  coef_in_data[346] -> u_input_station.port_data[346]$_DFF_P_/D
+
+Port paths at the other corners (run ``flat_ports``):
+
+::
+
+    hold at the slow corner (limited by budget, input delay 0.0 ps of the 937.5 ps period, skew +50.1 ps against the reference register, derates included)
+          25.2  coef_in_data[346] -> u_input_station.port_data[346]$_DFF_P_/D
+          28.9  coef_in_data[338] -> u_input_station.port_data[338]$_DFF_P_/D
+          36.2  coef_in_data[337] -> u_input_station.port_data[337]$_DFF_P_/D
+          37.1  coef_in_data[343] -> u_input_station.port_data[343]$_DFF_P_/D
+          39.8  coef_in_data[123] -> u_input_station.port_data[123]$_DFF_P_/D
+    setup at the fast corner (limited by budget, input delay 515.0 ps of the 937.5 ps period, skew +55.1 ps against the reference register, derates included)
+         225.6  ks_in_data[117] -> u_key_stream.west_data[117]$_DFF_P_/D
+         226.6  ks_in_data[230] -> u_key_stream.west_data[230]$_DFF_P_/D
+         226.8  ks_in_data[29] -> u_key_stream.west_data[29]$_DFF_P_/D
+         228.3  ks_in_data[141] -> u_key_stream.west_data[141]$_DFF_P_/D
+         228.6  ks_in_data[92] -> u_key_stream.west_data[92]$_DFF_P_/D
 
 Inside a lane, setup is set by the 22-cell multiplier stages, and hold by
 scan stitches from Q to SI. Inside the top, the output buffer's store count
 and read pointer fan out over 270 um. Through the lane pins, setup has over
 240 ps to spare, and hold is set by the clock skew from a lane's transmit
 register to the output station. At the tile ports, setup is set by the
-375 ps output budget of the coefficient outputs. Hold at the coefficient and
-key-stream inputs reads up to -1.1 ps here, against +7.2 ps at the tile's
-sign-off, because flat timing counts the port budgets from a register among
-the lanes' (section 4); these port paths are judged by the tile's sign-off.
+375 ps input budget of the coefficient inputs, and hold by the inputs'
+minimum delay of 0, and every port path keeps its margin at both corners.
+The port hold reads 9.7 ps (fast) and 14.1 ps (slow) higher here than at
+the tile's sign-off, because the router's extraction of the tile reads the
+clock skew smaller (section 4).

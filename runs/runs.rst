@@ -82,7 +82,9 @@ slack group alone (the margin-6 trial missed hold at the slow corner by
 0.0 ps). The ``release`` rows are the whole sign-off runs of release 1.0,
 from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
 ``dffdbee``, whose layouts equal those of the last closure trial. The
-picture of the routed tile shows the release.
+picture of the routed tile shows the release. Run ``flat_ports`` timed the
+release layouts flat again, with the tile's port budgets counted as in its
+sign-off, and changed no layout.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed
