@@ -263,4 +263,5 @@ include mk/signoff.mk
 include mk/own_checks.mk
 include mk/probes.mk
 include mk/path_classes.mk
+include mk/hold_classes.mk
 include mk/handoff.mk

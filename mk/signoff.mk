@@ -51,6 +51,8 @@ signoff:
 	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)
 	$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
 	$(call signoff_step,own-checks-rejects,$(MAKE) --no-print-directory own-checks-rejects)
+	$(call signoff_step,hold-classes,$(MAKE) --no-print-directory own-hold-classes-rejects)
+	@sed -n '/^class /,/^total /p' $(OWN_DIR)/hold_classes/ntt_hold_classes.rpt 2>/dev/null | sed 's/^/  /'
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \
