@@ -164,18 +164,23 @@ own-ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --lane $(LANE_SIGNOFF_REPORT) --tile $(TILE_SIGNOFF_REPORT) \
 	  --top-own $(IR_TOP_REPORT) --report $(OWN_REPORTS)/ntt_ir_sum.rpt
 
-# The lanes' power is spread over current sinks on their straps, and the
-# lane sign-off's power is multiplied by IR_LANE_SCALE. The top's cells take
-# the workload's power from the tile's sign-off run, which must have read
-# the same DEF, and the bumps are the plan's.
-IR_LANE_SCALE ?= 1
-IR_POWER_RUN  ?= $(patsubst %/,%,$(dir $(TILE_SIGNOFF_REPORT)))
-IR_TOP_DIR    ?= $(OWN_DIR)/ir_top
-IR_TOP_ENV     = IR_OUT=$(IR_TOP_DIR) IR_REPORT=$(OWN_REPORTS)/ntt_ir_top.rpt \
-                 IR_LIMIT_PCT=2.0 IR_LANE_SCALE=$(IR_LANE_SCALE) \
-                 IR_LEFS="$(TIMING_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_RESULTS)/ntt_lane.lef" \
-                 IR_DEF=$(TILE_FINAL_DEF) IR_POWER_RUN=$(IR_POWER_RUN) \
-                 IR_LANE_REPORT=$(LANE_SIGNOFF_REPORT) IR_SOURCES=$(BUMP_TOML)
+# Each lane cell draws its power at the tile vias of its straps: a standard
+# cell at the nearest via, an SRAM over the vias inside its outline. The
+# lane's power comes from its sign-off power table with the configuration's
+# power.macro_mw added, and IR_LANE_SCALE multiplies it. The top's cells take
+# the workload's power from the tile's sign-off run. Both runs must have read
+# the DEFs given here, and the bumps are the plan's.
+IR_LANE_SCALE     ?= 1
+IR_POWER_RUN      ?= $(patsubst %/,%,$(dir $(TILE_SIGNOFF_REPORT)))
+IR_LANE_POWER_RUN ?= $(patsubst %/,%,$(dir $(LANE_SIGNOFF_REPORT)))
+IR_LANE_CONFIG    ?= signoff/ntt_lane.toml signoff/ntt_lane.limits.toml
+IR_TOP_DIR        ?= $(OWN_DIR)/ir_top
+IR_TOP_ENV         = IR_OUT=$(IR_TOP_DIR) IR_REPORT=$(OWN_REPORTS)/ntt_ir_top.rpt \
+                     IR_LIMIT_PCT=2.0 IR_LANE_SCALE=$(IR_LANE_SCALE) \
+                     IR_LEFS="$(TIMING_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_RESULTS)/ntt_lane.lef" \
+                     IR_DEF=$(TILE_FINAL_DEF) IR_POWER_RUN=$(IR_POWER_RUN) \
+                     IR_LANE_DEF=$(LANE_FINAL_DEF) IR_LANE_POWER_RUN=$(IR_LANE_POWER_RUN) \
+                     IR_LANE_CONFIG="$(IR_LANE_CONFIG)" IR_SOURCES=$(BUMP_TOML)
 
 own-ir-top:
 	@mkdir -p $(OWN_REPORTS) $(IR_TOP_DIR)
@@ -247,7 +252,7 @@ define own_reject
 endef
 
 BAD_INPUTS    := $(PYTHON) tests/own_checks/bad_inputs.py
-OWN_REJECTS   := $(OWN_CHECKS) ir-top-power flat-timing-ports
+OWN_REJECTS   := $(OWN_CHECKS) ir-top-power ir-top-sram flat-timing-ports
 REJECT_FLAT   := own-flat-timing OWN_DIR=$(REJECT_DIR)/flat LANE_FINAL_SPEF=$(REJECT_DIR)/absent/6_final.spef
 REJECT_PORTS  := $(REJECT_DIR)/ports
 REJECT_INPUT  := own-flat-timing OWN_DIR=$(REJECT_PORTS) TILE_SIGNOFF_CONFIG=$(REJECT_PORTS)/ntt_tile.toml \
@@ -258,6 +263,7 @@ REJECT_CLOCK  := own-clock-report LANE_SIGNOFF_REPORT=$(REJECT_DIR)/lane_report.
 REJECT_IR     := own-ir-sum IR_TOP_REPORT=$(REJECT_DIR)/ntt_ir_top.rpt
 REJECT_IR_TOP := own-ir-top IR_LANE_SCALE=20 IR_TOP_DIR=$(REJECT_DIR)/ir_top
 REJECT_POWER  := own-ir-top IR_POWER_RUN=$(REJECT_DIR)/power_run IR_TOP_DIR=$(REJECT_DIR)/ir_power
+REJECT_SRAM   := own-ir-top IR_LANE_POWER_RUN=$(REJECT_DIR)/lane_power_run IR_TOP_DIR=$(REJECT_DIR)/ir_sram
 REJECT_SLVT   := own-slvt-share LANE_FINAL_DEF=$(REJECT_DIR)/ntt_lane.def
 
 own-checks-rejects:
@@ -273,13 +279,17 @@ own-checks-rejects:
 	$(call own_reject,ntt_lane_budgets,$(REJECT_BUDGET),over the budget,lane budgets cut to 5% of the period)
 	@$(BAD_INPUTS) skew $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/lane_report.json
 	$(call own_reject,ntt_clock_report,$(REJECT_CLOCK),lane skew,a lane report that records 1 ps of skew)
-	@sed -E 's/^(lanes spread on straps +VDD +[0-9.]+ +)[0-9.]+/\12.600/' $(IR_TOP_REPORT) > $(REJECT_DIR)/ntt_ir_top.rpt
+	@sed -E 's/^(lanes at their cells +VDD +[0-9.]+ +)[0-9.]+/\12.600/' $(IR_TOP_REPORT) > $(REJECT_DIR)/ntt_ir_top.rpt
 	$(call own_reject,ntt_ir_sum,$(REJECT_IR),over 3,a top report with VDD raised to 2.6%)
 	$(call own_reject,ntt_ir_top,$(REJECT_IR_TOP),over 2,each lane's power multiplied by 20)
 	@mkdir -p $(REJECT_DIR)/power_run/power
 	@cp $(IR_POWER_RUN)/report.json $(REJECT_DIR)/power_run/
 	@head -n 1000 $(IR_POWER_RUN)/power/instances.tsv > $(REJECT_DIR)/power_run/power/instances.tsv
 	$(call own_reject,ntt_ir_top,$(REJECT_POWER),have no row,a power table cut to its first 999 instances)
+	@mkdir -p $(REJECT_DIR)/lane_power_run/power
+	@cp $(IR_LANE_POWER_RUN)/report.json $(REJECT_DIR)/lane_power_run/
+	@$(BAD_INPUTS) sram $(IR_LANE_POWER_RUN)/power/instances.tsv $(REJECT_DIR)/lane_power_run/power/instances.tsv
+	$(call own_reject,ntt_ir_top,$(REJECT_SRAM),add up to,a lane power table with one SRAM at 40 times its power)
 	@$(BAD_INPUTS) slvt $(LANE_FINAL_DEF) $(REJECT_DIR)/ntt_lane.def
 	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT cells swapped to SLVT)
 	@passed=$$(grep -c '^PASS' $(REJECT_DIR)/results); \

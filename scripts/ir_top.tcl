@@ -18,8 +18,11 @@ proc fail {reason} {
 
 set power_table  $power_run/power/instances.tsv
 set power_report $power_run/report.json
-foreach input [concat $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_LANE_REPORT) $::env(IR_SOURCES) \
-                 $power_table $power_report] {
+set lane_run     $::env(IR_LANE_POWER_RUN)
+set lane_table   $lane_run/power/instances.tsv
+set lane_report  $lane_run/report.json
+foreach input [concat $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_LANE_DEF) $::env(IR_LANE_CONFIG) \
+                 $::env(IR_SOURCES) $power_table $power_report $lane_table $lane_report] {
   if {![file exists $input]} {
     fail "missing input $input"
   }
@@ -36,10 +39,95 @@ proc read_file {path} {
 # Lane power
 # -----------------------------------------------------------------------------
 
-if {![regexp {"power_mw":\s*([0-9.eE+-]+)} [read_file $::env(IR_LANE_REPORT)] -> lane_report_mw]} {
-  fail "no power_mw in $::env(IR_LANE_REPORT)"
+if {![regexp {"power_mw":\s*([0-9.eE+-]+)} [read_file $lane_report] -> lane_report_mw]} {
+  fail "no power_mw in $lane_report"
 }
 set lane_mw [expr {$lane_report_mw * $lane_scale}]
+
+set lane_digest [lindex [exec sha256sum $::env(IR_LANE_DEF)] 0]
+set digests [regexp -all -inline {"([^"]+\.def)":\s*"([0-9a-f]{64})"} [read_file $lane_report]]
+if {[llength $digests] == 0} {
+  fail "$lane_report names no DEF among its inputs"
+}
+foreach {match name digest} $digests {
+  if {$digest ne $lane_digest} {
+    fail "$lane_report was written for another $name than $::env(IR_LANE_DEF)"
+  }
+}
+
+# The command adds each power.macro_mw of the lane's configuration to the
+# macro's own row of the power table, so the table alone falls short of the
+# lane's figure by that much.
+foreach config $::env(IR_LANE_CONFIG) {
+  foreach {match master milliwatts} [regexp -all -line -inline \
+      {^\s*macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)} [read_file $config]] {
+    set macro_mw($master) $milliwatts
+  }
+}
+
+set handle [open $lane_table]
+gets $handle header
+if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+  fail "unexpected header in $lane_table"
+}
+set line_number 1
+set lane_table_watts 0.0
+while {[gets $handle line] >= 0} {
+  incr line_number
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+    fail "line $line_number of $lane_table unread"
+  }
+  lassign $fields name master
+  set watts [lindex $fields 5]
+  set lane_table_watts [expr {$lane_table_watts + $watts}]
+  if {[info exists macro_mw($master)]} {
+    set watts [expr {$watts + $macro_mw($master) * 1e-3}]
+    incr macro_count($master)
+  }
+  set cell_watts($name) $watts
+}
+close $handle
+
+set lane_added_mw 0.0
+foreach master [array names macro_mw] {
+  if {![info exists macro_count($master)]} {
+    fail "$lane_table has no $master, which the lane's power.macro_mw names"
+  }
+  set lane_added_mw [expr {$lane_added_mw + $macro_count($master) * $macro_mw($master)}]
+}
+set lane_cells_mw [expr {$lane_table_watts * 1e3 + $lane_added_mw}]
+if {abs($lane_cells_mw - $lane_report_mw) > 0.01 * $lane_report_mw} {
+  fail [format "the lane's cells add up to %.3f mW, its sign-off to %.3f mW" $lane_cells_mw $lane_report_mw]
+}
+
+# -----------------------------------------------------------------------------
+# Lane cell places
+# -----------------------------------------------------------------------------
+
+set lane_text [read_file $::env(IR_LANE_DEF)]
+if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $lane_text -> lane_units]} {
+  fail "no units in $::env(IR_LANE_DEF)"
+}
+if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $lane_text -> lane_die_x lane_die_y]} {
+  fail "no die area from the origin in $::env(IR_LANE_DEF)"
+}
+if {![regexp {\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS} $lane_text -> components]} {
+  fail "no components in $::env(IR_LANE_DEF)"
+}
+unset lane_text
+set lane_cells {}
+foreach statement [split $components \;] {
+  if {[string trim $statement] eq ""} {
+    continue
+  }
+  if {![regexp {^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+          $statement -> name master x y orient]} {
+    fail "unplaced or unread component in $::env(IR_LANE_DEF): [string range [string trim $statement] 0 80]"
+  }
+  lappend lane_cells [list [string map {\\ {}} $name] $master $x $y $orient]
+}
+unset components
 
 # -----------------------------------------------------------------------------
 # Power table of the same layout
@@ -176,31 +264,34 @@ if {[llength $lanes] != 8} {
 # Sinks on the lane straps
 # -----------------------------------------------------------------------------
 
-# The lane's straps as placed, from its LEF pins and the lane's orientation
-proc lane_straps {lane net_name} {
+set def_orient {R0 N R90 W R180 S R270 E MY FN MX FS MYR90 FE MXR90 FW}
+foreach lane $lanes {
+  set orient [$lane getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fail "[$lane getName] placed [dict get $def_orient $orient], only N, FN, S and FS are read"
+  }
+}
+
+# A box of the lane's own frame, in the tile's database units, as placed
+proc to_tile {lane x0 y0 x1 y1} {
   set master [$lane getMaster]
-  set width  [$master getWidth]
-  set height [$master getHeight]
   set box    [$lane getBBox]
   set orient [$lane getOrient]
+  if {$orient in {MY R180}} {
+    lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+  }
+  if {$orient in {MX R180}} {
+    lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+  }
+  return [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] \
+            [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}]]
+}
+
+proc lane_straps {lane net_name} {
   set straps {}
-  foreach mpin [[$master findMTerm $net_name] getMPins] {
+  foreach mpin [[[$lane getMaster] findMTerm $net_name] getMPins] {
     foreach shape [$mpin getGeometry] {
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      if {$orient in {MY R180}} {
-        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-      }
-      if {$orient in {MX R180}} {
-        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-      }
-      if {$orient ni {R0 MY MX R180}} {
-        fail "[$lane getName] placed $orient"
-      }
-      lappend straps [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] \
-                        [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}]]
+      lappend straps [to_tile $lane [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
   return $straps
@@ -231,20 +322,19 @@ foreach net_name {VDD VSS} {
     set lane_name [$lane getName]
     set straps [lane_straps $lane $net_name]
     set per_strap {}
-    set sites {}
+    set columns {}
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
-      set landed 0
+      set heights {}
       foreach site $vias {
         lassign $site x y
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          lappend sites $site
-          incr landed
+          lappend heights $y
         }
       }
-      lappend per_strap $landed
+      lappend per_strap [llength $heights]
+      lappend columns [list [expr {($x0 + $x1) / 2}] $x0 $x1 [lsort -integer $heights]]
     }
-    set count($net_name,$lane_name) [llength $sites]
     set strap_count($net_name,$lane_name) [llength $straps]
     set per_strap [lsort -integer $per_strap]
     set fewest($net_name,$lane_name) [lindex $per_strap 0]
@@ -255,27 +345,177 @@ foreach net_name {VDD VSS} {
     if {[llength $straps] == 0 || [lindex $per_strap 0] == 0} {
       fail "a $net_name strap of $lane_name has no M5-M6 via of the tile grid"
     }
+
+    # Straps from west to east, each with its sinks from south to north
     set index 0
-    foreach site $sites {
-      lassign $site x y
-      set sink [odb::dbInst_create $block $master ir_sink_${net_name}_${lane_name}_$index]
-      $sink setLocation [expr {$x - $half}] [expr {$y - $half}]
-      $sink setPlacementStatus FIRM
-      [$sink findITerm $net_name] connect $net
-      lappend sinks($net_name) [list $sink $lane_name]
-      incr index
+    set strap_x($net_name,$lane_name) {}
+    set column_index 0
+    foreach column [lsort -integer -index 0 $columns] {
+      lassign $column x left right heights
+      lappend strap_x($net_name,$lane_name) $x
+      set strap_edges($net_name,$lane_name,$column_index) [list $left $right]
+      set strap_y($net_name,$lane_name,$column_index) $heights
+      set strap_sinks($net_name,$lane_name,$column_index) {}
+      foreach y $heights {
+        set sink [odb::dbInst_create $block $master ir_sink_${net_name}_${lane_name}_$index]
+        $sink setLocation [expr {$x - $half}] [expr {$y - $half}]
+        $sink setPlacementStatus FIRM
+        [$sink findITerm $net_name] connect $net
+        lappend sinks($net_name) [list $sink $lane_name]
+        lappend strap_sinks($net_name,$lane_name,$column_index) [$sink getName]
+        set cell_sink_watts([$sink getName]) 0.0
+        incr index
+      }
+      incr column_index
+    }
+    set count($net_name,$lane_name) $index
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Lane current at its cells
+# -----------------------------------------------------------------------------
+
+# Index of the value nearest to a number in a sorted list
+proc nearest {values value} {
+  set index [lsearch -bisect -real $values $value]
+  if {$index < 0} {
+    return 0
+  }
+  if {$index + 1 < [llength $values]
+      && [lindex $values $index+1] - $value < $value - [lindex $values $index]} {
+    incr index
+  }
+  return $index
+}
+
+set lane_scale_dbu [expr {double($dbu) / $lane_units}]
+foreach lane $lanes {
+  set master [$lane getMaster]
+  if {round($lane_die_x * $lane_scale_dbu) != [$master getWidth]
+      || round($lane_die_y * $lane_scale_dbu) != [$master getHeight]} {
+    fail "the die of $::env(IR_LANE_DEF) differs from the [$master getName] abstract"
+  }
+}
+
+# Lane loads from the lane's DEF
+foreach name [array names cell_watts] {
+  set unplaced($name) 1
+}
+set missing_masters {}
+set centres {}
+set outlines {}
+foreach cell $lane_cells {
+  lassign $cell name master_name x y orient
+  if {![info exists cell_watts($name)]} {
+    fail "$name of $::env(IR_LANE_DEF) has no row in $lane_table"
+  }
+  unset -nocomplain unplaced($name)
+  set watts [expr {$cell_watts($name) * $lane_scale}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    lappend missing_masters $master_name
+    continue
+  }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  if {$orient in {E W FE FW}} {
+    lassign [list $height $width] width height
+  }
+  set x [expr {$x * $lane_scale_dbu}]
+  set y [expr {$y * $lane_scale_dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    lappend outlines [list $name $x $y [expr {$x + $width}] [expr {$y + $height}] $watts]
+  } elseif {$watts > 0} {
+    lappend centres [list [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}] $watts]
+  }
+}
+if {[llength $missing_masters] > 0} {
+  fail "no LEF for [lsort -unique $missing_masters] of $::env(IR_LANE_DEF)"
+}
+if {[array size unplaced] > 0} {
+  fail "[array size unplaced] rows of $lane_table name no component of $::env(IR_LANE_DEF)"
+}
+if {[llength $outlines] == 0} {
+  fail "no SRAM in $::env(IR_LANE_DEF)"
+}
+
+# Standard cells at the nearest via of the nearest strap
+foreach lane $lanes {
+  set lane_name [$lane getName]
+  foreach net_name {VDD VSS} {
+    set xs $strap_x($net_name,$lane_name)
+    foreach centre $centres {
+      lassign $centre x y watts
+      lassign [to_tile $lane $x $y $x $y] x y
+      set column [nearest $xs $x]
+      set row    [nearest $strap_y($net_name,$lane_name,$column) $y]
+      set sink   [lindex $strap_sinks($net_name,$lane_name,$column) $row]
+      set cell_sink_watts($sink) [expr {$cell_sink_watts($sink) + $watts}]
     }
   }
 }
 
-proc set_sink_power {net_name lane_mw} {
-  global sinks count
+# Each SRAM's power is shared evenly among the tile vias on the straps that
+# cross its outline. Its abstract gives no current map, and its M4 stripes
+# every 0.768 um join those straps over its whole height, so no via inside
+# the outline lies nearer the load than another.
+foreach lane $lanes {
+  set lane_name [$lane getName]
+  foreach outline $outlines {
+    lassign $outline name x0 y0 x1 y1 watts
+    lassign [to_tile $lane $x0 $y0 $x1 $y1] x0 y0 x1 y1
+    foreach net_name {VDD VSS} {
+      set crossing 0
+      set targets {}
+      set column_count [llength $strap_x($net_name,$lane_name)]
+      for {set column 0} {$column < $column_count} {incr column} {
+        lassign $strap_edges($net_name,$lane_name,$column) left right
+        if {$right < $x0 || $left > $x1} {
+          continue
+        }
+        incr crossing
+        foreach y $strap_y($net_name,$lane_name,$column) sink $strap_sinks($net_name,$lane_name,$column) {
+          if {$y >= $y0 && $y <= $y1} {
+            lappend targets $sink
+          }
+        }
+      }
+      if {$crossing == 0} {
+        fail "SRAM $name of $lane_name falls on no $net_name strap"
+      }
+      if {[llength $targets] == 0} {
+        fail "SRAM $name of $lane_name has no tile via of $net_name inside its outline"
+      }
+      foreach sink $targets {
+        set cell_sink_watts($sink) [expr {$cell_sink_watts($sink) + $watts / [llength $targets]}]
+      }
+      set sram_straps($lane_name,$name,$net_name) $crossing
+      set sram_vias($lane_name,$name,$net_name) [llength $targets]
+    }
+    set sram_watts($name) $watts
+  }
+}
+
+# $case is cells or spread: each lane's cells and SRAMs at their vias, or
+# the lane's power shared evenly over all of its vias
+proc set_sink_power {net_name case lane_mw} {
+  global sinks count cell_sink_watts most_amps supply
   set total 0.0
   foreach entry $sinks($net_name) {
     lassign $entry sink lane_name
-    set watts [expr {$lane_mw * 1e-3 / $count($net_name,$lane_name)}]
-    set_pdnsim_inst_power -inst [$sink getName] -power $watts
+    set name [$sink getName]
+    if {$case eq "cells"} {
+      set watts $cell_sink_watts($name)
+    } else {
+      set watts [expr {$lane_mw * 1e-3 / $count($net_name,$lane_name)}]
+    }
+    set_pdnsim_inst_power -inst $name -power $watts
     set total [expr {$total + $watts}]
+    set amps [expr {$watts / $supply}]
+    if {![info exists most_amps($case,$net_name,$lane_name)] || $amps > $most_amps($case,$net_name,$lane_name)} {
+      set most_amps($case,$net_name,$lane_name) $amps
+    }
   }
   return $total
 }
@@ -434,87 +674,137 @@ proc analyze {case net_name} {
 foreach lane $lanes {
   set_pdnsim_inst_power -inst [$lane getName] -power 0.0
 }
-set spread_amps(VDD) [expr {[set_sink_power VDD $lane_mw] / $supply}]
-set spread_amps(VSS) [expr {[set_sink_power VSS $lane_mw] / $supply}]
-analyze spread VDD
-analyze spread VSS
+foreach case {cells spread} {
+  foreach net_name {VDD VSS} {
+    set sink_amps($case,$net_name) [expr {[set_sink_power $net_name $case $lane_mw] / $supply}]
+    analyze $case $net_name
+  }
+}
 
-set_sink_power VDD 0.0
-set_sink_power VSS 0.0
-analyze alone VDD
-analyze alone VSS
+foreach net_name {VDD VSS} {
+  set_sink_power $net_name spread 0.0
+  analyze alone $net_name
+}
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
+
+set cases  {cells spread alone}
+set labels {{lanes at their cells} {lanes spread on straps} {top cells alone}}
+set lane_cells_scaled [expr {$lane_cells_mw * $lane_scale}]
 
 set failed {}
 set handle [open $::env(IR_REPORT) w]
 puts $handle "Static IR drop of ntt_tile, limit $limit_pct% of $supply V per rail"
 puts $handle ""
 puts $handle "Design       $::env(IR_DEF) (sha256 $def_digest)"
+puts $handle "Lane design  $::env(IR_LANE_DEF) (sha256 $lane_digest)"
 puts $handle "Lane power   [format %.2f $lane_mw] mW per lane ([format %.2f $lane_report_mw] mW from the lane sign-off, scale $lane_scale)"
+puts $handle "Lane cells   [format %.2f [expr {$lane_table_watts * 1e3}]] mW from $lane_table, [format %.2f $lane_added_mw] mW of power.macro_mw added"
 puts $handle "Top power    [format %.2f [expr {$top_watts * 1e3}]] mW from $power_table"
 puts $handle "Bumps        $bumps(VDD) VDD, $bumps(VSS) VSS on M9, 1.6 um squares, from $::env(IR_SOURCES)"
 puts $handle "Resistance   the kit's sheet and cut values, M8 and M9 at 0.401 ohm a square"
 puts $handle ""
-puts $handle "Each lane's power is spread evenly over current sinks, one at each M5-M6"
-puts $handle "via of the tile grid on the lane's straps, with the lane instance at 0 W."
+puts $handle "Each lane draws its current at sinks, one at each M5-M6 via of the tile grid"
+puts $handle "on the lane's straps, with the lane instance at 0 W. With the lanes at their"
+puts $handle "cells, which the check judges, each standard cell of the lane's DEF draws its"
+puts $handle "power at the nearest via of the nearest strap of each rail, and each SRAM its"
+puts $handle "power evenly over the vias on the straps that cross its outline. Spread, the"
+puts $handle "lane's power is shared evenly over all of its vias."
 puts $handle ""
-puts $handle [format "%-8s %-4s %6s %6s %9s %8s %8s" lane rail straps sinks per_strap mA/sink lane_mA]
+puts $handle [format "%-8s %-4s %6s %6s %9s %10s %10s %8s" lane rail straps sinks per_strap spread_mA cells_max lane_mA]
 foreach lane $lanes {
   set lane_name [$lane getName]
   foreach net_name {VDD VSS} {
     set sink_count $count($net_name,$lane_name)
-    puts $handle [format "%-8s %-4s %6d %6d %4d-%-4d %8.4f %8.2f" $lane_name $net_name \
+    puts $handle [format "%-8s %-4s %6d %6d %4d-%-4d %10.4f %10.4f %8.2f" $lane_name $net_name \
       $strap_count($net_name,$lane_name) $sink_count $fewest($net_name,$lane_name) $most($net_name,$lane_name) \
-      [expr {$lane_mw / $supply / $sink_count}] [expr {$lane_mw / $supply}]]
+      [expr {$lane_mw / $supply / $sink_count}] [expr {$most_amps(cells,$net_name,$lane_name) * 1e3}] \
+      [expr {$lane_mw / $supply}]]
   }
 }
+
 puts $handle ""
-puts $handle [format "Sink current  VDD %.2f mA, VSS %.2f mA, expected %.2f mA" \
-  [expr {$spread_amps(VDD) * 1e3}] [expr {$spread_amps(VSS) * 1e3}] [expr {8 * $lane_mw / $supply}]]
+puts $handle "SRAM outlines, with the straps that cross each and the vias inside it"
+puts $handle ""
+puts $handle [format "%-8s %-24s %8s %6s %6s %8s %6s %6s %8s" lane sram mW \
+  VDD_st VDD_via mA/via VSS_st VSS_via mA/via]
+foreach lane $lanes {
+  set lane_name [$lane getName]
+  foreach outline [lsort -index 0 $outlines] {
+    set name [lindex $outline 0]
+    set row [format "%-8s %-24s %8.3f" $lane_name $name [expr {$sram_watts($name) * 1e3}]]
+    foreach net_name {VDD VSS} {
+      set vias $sram_vias($lane_name,$name,$net_name)
+      append row [format " %6d %6d %8.3f" $sram_straps($lane_name,$name,$net_name) $vias \
+        [expr {$sram_watts($name) / $supply / $vias * 1e3}]]
+    }
+    puts $handle $row
+  }
+}
+
+puts $handle ""
+foreach case {cells spread} lane_power [list $lane_cells_scaled $lane_mw] {
+  set expected_amps [expr {8 * $lane_power / $supply}]
+  puts $handle [format "Sink current %-6s VDD %.2f mA, VSS %.2f mA, expected %.2f mA" $case \
+    [expr {$sink_amps($case,VDD) * 1e3}] [expr {$sink_amps($case,VSS) * 1e3}] $expected_amps]
+  foreach net_name {VDD VSS} {
+    if {abs($sink_amps($case,$net_name) * 1e3 - $expected_amps) > 0.001 * $expected_amps} {
+      lappend failed "$case $net_name sink current [format %.2f [expr {$sink_amps($case,$net_name) * 1e3}]] mA"
+    }
+  }
+}
+
+proc drop_row {label net_name found} {
+  global supply
+  lassign $found drop pin x y
+  return [format "%-24s %-4s %8.2f %7.3f  %s at (%s, %s)" $label $net_name \
+    [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}] $pin $x $y]
+}
+
+proc percent {found} {
+  global supply
+  return [format %.2f [expr {100.0 * [lindex $found 0] / $supply}]]
+}
+
 puts $handle ""
 puts $handle [format "%-24s %-4s %8s %7s  %s" case rail drop_mV drop_% worst_pin]
-foreach case {spread alone} label {{lanes spread on straps} {top cells alone}} {
+foreach case $cases label $labels {
   foreach net_name {VDD VSS} {
-    lassign $worst($case,$net_name) drop pin x y
-    set pct [expr {100.0 * $drop / $supply}]
-    puts $handle [format "%-24s %-4s %8.2f %7.3f  %s at (%s, %s)" $label $net_name \
-      [expr {$drop * 1e3}] $pct $pin $x $y]
-    set pct_text($case,$net_name) [format %.2f $pct]
+    puts $handle [drop_row $label $net_name $worst($case,$net_name)]
   }
 }
 foreach net_name {VDD VSS} {
-  if {$pct_text(spread,$net_name) > $limit_pct} {
-    lappend failed "$net_name $pct_text(spread,$net_name)% over $limit_pct%"
+  set judged [percent $worst(cells,$net_name)]
+  if {$judged > $limit_pct} {
+    lappend failed "$net_name $judged% over $limit_pct%"
   }
 }
 
 puts $handle ""
 puts $handle "Worst drop at a lane sink"
 puts $handle ""
-foreach net_name {VDD VSS} {
-  lassign $entry(spread,$net_name) drop pin x y
-  puts $handle [format "%-24s %-4s %8.2f %7.3f  %s at (%s, %s)" {lanes spread on straps} $net_name \
-    [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}] $pin $x $y]
+foreach case [lrange $cases 0 1] label [lrange $labels 0 1] {
+  foreach net_name {VDD VSS} {
+    puts $handle [drop_row $label $net_name $entry($case,$net_name)]
+  }
 }
 
 puts $handle ""
 puts $handle "Worst drop at the top's own cells"
 puts $handle ""
-foreach case {spread alone} label {{lanes spread on straps} {top cells alone}} {
+foreach case $cases label $labels {
   foreach net_name {VDD VSS} {
-    lassign $own($case,$net_name) drop pin x y
-    puts $handle [format "%-24s %-4s %8.2f %7.3f  %s at (%s, %s)" $label $net_name \
-      [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}] $pin $x $y]
+    puts $handle [drop_row $label $net_name $own($case,$net_name)]
   }
 }
 
 puts $handle ""
+set expected(cells)  [expr {8 * $lane_cells_scaled * 1e-3 + $top_watts}]
 set expected(spread) [expr {8 * $lane_mw * 1e-3 + $top_watts}]
 set expected(alone)  $top_watts
-foreach case {spread alone} {
+foreach case $cases {
   foreach net_name {VDD VSS} {
     puts $handle [format "Solver power %-6s %s  %.2f mW, expected %.2f mW" $case $net_name \
       [expr {$psm_watts($case,$net_name) * 1e3}] [expr {$expected($case) * 1e3}]]
@@ -525,7 +815,11 @@ foreach case {spread alone} {
 }
 close $handle
 
-set summary "VDD $pct_text(spread,VDD)%, VSS $pct_text(spread,VSS)% (top alone VDD $pct_text(alone,VDD)%, VSS $pct_text(alone,VSS)%)"
+set summary "VDD [percent $worst(cells,VDD)]%, VSS [percent $worst(cells,VSS)]% with the lanes at their cells,\
+ [percent $entry(cells,VDD)]% and [percent $entry(cells,VSS)]% at the lane pins\
+ (spread [percent $worst(spread,VDD)]% and [percent $worst(spread,VSS)]%,\
+ [percent $entry(spread,VDD)]% and [percent $entry(spread,VSS)]% at the lane pins;\
+ top alone [percent $worst(alone,VDD)]% and [percent $worst(alone,VSS)]%)"
 if {[llength $failed] > 0} {
   fail "[join $failed {, }]; $summary"
 }

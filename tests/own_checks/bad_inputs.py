@@ -13,6 +13,7 @@ RAISED_DROP = 2.5
 RECORDED_SKEW_NS = 0.001
 CUT_SHARE = 0.05
 RAISED_INPUT = 500
+SRAM_FACTOR = 40
 
 
 def budget(text):
@@ -49,8 +50,20 @@ def slvt(text):
     return re.sub(r"(\w+_ASAP7_75t_)L\b", r"\1SL", text)
 
 
+def sram(text):
+    """A lane power table with the first SRAM's power multiplied by 40."""
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if len(fields) == 6 and fields[1].startswith("fakeram"):
+            fields[2:] = [repr(float(value) * SRAM_FACTOR) for value in fields[2:]]
+            lines[index] = "\t".join(fields)
+            return "\n".join(lines)
+    raise KeyError("fakeram")
+
+
 def main():
-    faults = {"budget": budget, "inputs": inputs, "skew": skew, "rail": rail, "slvt": slvt}
+    faults = {"budget": budget, "inputs": inputs, "skew": skew, "rail": rail, "slvt": slvt, "sram": sram}
     parser = argparse.ArgumentParser(description="Writes a copy of an input with one fault.")
     parser.add_argument("fault", choices=sorted(faults))
     parser.add_argument("source")
