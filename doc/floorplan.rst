@@ -398,38 +398,51 @@ margin.
 
 The static IR-drop limit is the specification's 3% per rail. Because the
 drops of the two levels add, the limit is shared out between them as in the
-following table, with the drops of run ``release``.
+following table, with the drops of the release layout (run
+``tile_ir_release``, the lane's from run ``release``).
 
 ========= ======= ====================================== ================== =========================
 level     share   measured from                          drop               read by
 ========= ======= ====================================== ================== =========================
 lane      1.0%    the lane's supply pins on M5           VDD 0.51%,         sign-off of the lane
                                                          VSS 0.67%
-top       2.0%    the bumps on M9 to the lane supply     VDD 0.82%,         ``make own-ir-top``
-                  pins                                   VSS 0.93%
-top       2.0%    the bumps on M9 to the top's own       VDD 1.41%,         ``make own-ir-top``
-                  cells                                  VSS 1.63%
-sum       3%      the bumps to the lane's cells          VDD 1.32%,         ``make own-ir-sum``
-                                                         VSS 1.60%
+top       2.0%    the bumps on M9 to the lane supply     VDD 1.33%,         ``make own-ir-top``
+                  pins                                   VSS 1.42%
+top       2.0%    the bumps on M9 to the top's own       VDD 1.35%,         ``make own-ir-top``
+                  cells                                  VSS 1.47%
+sum       3%      the bumps to the lane's cells          VDD 1.84%,         ``make own-ir-sum``
+                                                         VSS 2.09%
 ========= ======= ====================================== ================== =========================
 
-The top's figures come from the project's own check, which spreads each
-lane's power over the 625 vias a rail where the tile's M6 straps land on the
-lane's M5 straps. Its worst drops lie on a port buffer of the east strip
-(VDD, at 452.7, 160.1 um) and on a clock buffer of the west strip (VSS, at
-10.5, 187.9 um). The check is calibrated on the sign-off command's reading
-of the top's cells alone, with each lane at 1 pW (run ``tile_ir``, section
-4). On the rebuilt grid it read the top's cells alone 8% (VDD) and 19% (VSS)
-higher than the command (run ``tile_ir``, section 6). Run ``release`` did
-not repeat the command's reading of the top alone, so the calibration was
-not checked on the release layout. The tile's grid has an M8 and M9 mesh of
-10.8 um pitch a rail and one more M5 pair at the east core edge (run
-``tile_ir``, section 6).
+The top's figures come from the project's own check, which draws each lane
+cell's power at the tile's M5-M6 vias on the lane's M5 straps. A standard
+cell draws at the nearest via of the nearest strap, and an SRAM evenly over
+the vias on the straps that cross its outline (21 to 32 a rail), since the
+SRAM's M4 supply stripes join every strap that crosses it. The lane's power
+is its sign-off power table with 3 mW added to each SRAM, 64.19 mW a lane.
+The worst drops at the lane pins lie inside SRAM outlines of ``u_lane5``
+(VDD) and ``u_lane1`` (VSS), and those at the top's cells on a port buffer
+of the east strip (VDD, at 452.7, 160.1 um) and on a clock buffer of the
+west strip (VSS, at 10.5, 187.9 um).
+
+With each lane's power spread evenly over its 625 vias a rail, the check
+reads 0.82% (VDD) and 0.93% (VSS) at the lane pins and 1.41% and 1.63% at
+the top's cells. With each SRAM drawn at the single via nearest its centre
+it read 5.57% and 5.46% at the lane pins, although the layout gives each
+SRAM 21 to 32 vias a rail (run ``tile_ir_release``, section 8.3).
+
+The check is calibrated on the sign-off command's reading of the top's
+cells alone, with each lane at 1 pW. On the release layout the command
+reads 1.05% (VDD) and 1.17% (VSS) and the check 1.06% and 1.22%, 0.4% and
+4.2% higher (run ``tile_ir_release``, section 8.2). The tile's grid has an
+M8 and M9 mesh of 10.8 um pitch a rail and one more M5 pair at the east
+core edge (run ``tile_ir``, section 6).
 
 The sign-off command draws each lane's whole power at one node of its
 supply pins. It reads 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
-``u_lane3`` (run ``release``), against 2.0%. This reading stays open as a
-fault of the command, so the tile is not signed off.
+``u_lane3`` (runs ``release`` and ``tile_ir_release``, version 1.6d),
+against 2.0%. This reading stays open as a fault of the command, so the
+tile is not signed off.
 
 The sign-off command adds the specification's 3 mW a bank to the SRAM
 model's own power, so each lane carries 36.0 mW of SRAM power (run
@@ -458,6 +471,9 @@ run                             target                       layout read
 ``release``                     ``make check-probes``        the RTL and the final netlists
 ``flat_ports``, commit          ``make own-flat-timing``,    the same tile and lane
 ``09a7fef``                     ``make own-path-classes``
+``tile_ir_release``, commit     ``make own-ir-top``,         the same tile and lane
+``44389cf``                     ``make own-ir-sum``, the
+                                command's ``ir`` check
 ``closure``, ``tile_ir``        trials of the margins and of earlier layouts of the tile
                                 the grid
 ``tile_paths``                  ``make own-path-classes``    the places of section 2, on an

@@ -240,3 +240,148 @@ recorded layout), so it cannot reproduce the command's lane-node figure,
 and the check spreads the lanes' power itself. The make target
 ``own-checks-rejects`` was not run whole. Its three IR rejects were run one
 by one with the recorded run's files and each failed as intended.
+
+8 Release layout: run tile_ir_release
+=====================================
+
+8.1 Cause
+---------
+
+Run ``tile_ir_release`` read the release layout of the tile (run
+``release``, DEF digest ``9e91e390``) with the lanes' power where the lanes
+draw it. Each lane's six SRAMs draw 36.0 of its 64.2 mW, so spreading the
+lane evenly over its 625 vias a rail, as the own check did, understates the
+current at the vias over the SRAMs. The lane's power now comes from its
+sign-off power table, with the configuration's 3.0 mW added to each SRAM,
+and must add up to the lane report's 64.19 mW within 1%. The figures of
+sections 8.4 and 8.6 come from the check of commit ``44389cf`` (``make
+own-ir-top``, ``make own-ir-sum`` and ``make own-checks-rejects``, which
+gave 9 passed, 0 failed).
+
+8.2 Calibration
+---------------
+
+The command's top-only configuration was run on the release layout
+(``signoff run signoff/ntt_tile_top_ir.toml --only ir``, version 1.6d)::
+
+    PASS  ir           2 of 2 items passed, 962 s
+            drop/VDD: 1.0543 % (at most 2), 7.38 mV at output2688 (452.655, 160.11)
+            drop/VSS: 1.172 % (at most 2), 8.2 mV at clkbuf_10_0__f_clk_core (10.476, 187.92)
+
+The own check with the lanes drawing nothing is compared with it in the
+following table. Both find their worst drop at the same cells.
+
+========= ========================= ==================== ====================
+rail      command, top only         own, top alone       own against command
+========= ========================= ==================== ====================
+VDD       1.054%                    1.058%               +0.4%
+VSS       1.172%                    1.221%               +4.2%
+========= ========================= ==================== ====================
+
+The calibration thus holds within 10% on the release layout, on which it
+had not been checked (section 7).
+
+8.3 One via a bank
+------------------
+
+A first version placed each lane cell by the lane's DEF and the lane's
+orientation and drew its power at the nearest tile via of the nearest strap
+of each rail. Each SRAM then drew its whole 6.0 mW at the one via nearest
+its centre (8.6 mA a rail), and the check read 5.57% (VDD, at ``u_lane6``'s bank
+``g_table[1]``) and 5.46% (VSS, at ``u_lane7``'s ``u_bank_b``), over 2.0%. That rule is
+wrong in kind. In the lane's DEF each SRAM's M4 supply stripes, one every
+0.768 um across its full width, are joined by V4 vias to every M5 strap
+that crosses the SRAM, 55 vias a strap. An SRAM of 16.72 um is crossed by
+three straps a rail (four for ``g_table[0]``), which carry its current up
+their whole length inside the outline, so it reaches the tile through 21 to
+32 vias a rail and never through one alone.
+
+8.4 Outline rule
+----------------
+
+The check now draws each standard cell's power at the nearest tile via of
+the nearest strap, which feeds its row, and shares each SRAM's power evenly
+among the tile vias on the straps that cross its outline. The SRAM's
+abstract gives no current map, so no via inside the outline is taken as
+nearer the load than another. The report counts the vias of each bank,
+24 a rail in ``u_lane0`` to ``u_lane3``, 21 in ``u_lane4`` to ``u_lane7``
+and 28 to 32 for ``g_table[0]``, because the tile's via rows fall
+differently on each lane.
+
+The run on the release layout gave::
+
+    PASS  ntt_ir_top: VDD 1.35%, VSS 1.47% with the lanes at their cells, 1.33% and 1.42% at the lane pins (spread 1.41% and 1.63%, 0.82% and 0.93% at the lane pins; top alone 1.06% and 1.22%)
+    PASS  ntt_ir_sum: worst rail VSS 2.09% of 3% (lane 0.67, top 1.42)
+
+The worst drops at the lane pins lie inside SRAM outlines, in ``u_bank_b``
+of ``u_lane5`` (VDD, at 244.0, 34.4 um) and in ``g_table[2]`` of
+``u_lane1`` (VSS, at 254.3, 444.4 um). At the top's own cells the worst
+drops lie on the same port buffer (VDD) and clock buffer (VSS) as in the
+spread reading. An earlier trial cut each SRAM into 0.5 um squares, each
+drawn at its nearest via, and read 1.27% (VDD) and 1.45% (VSS) at the lane
+pins and 1.38% and 1.47% at the top's cells. The readings are compared in the following table, in percent
+of 0.7 V, as the worst drop at the lane pins, at the top's own cells and at
+the lane pins with the lane's own 0.51% (VDD) and 0.67% (VSS) added.
+
+=============================== ======= ======= ======= ======= ======= =======
+lanes drawn                     pins    pins    top     top     sum     sum
+                                VDD     VSS     VDD     VSS     VDD     VSS
+=============================== ======= ======= ======= ======= ======= =======
+spread over 625 vias (before)   0.82    0.93    1.41    1.63    1.32    1.60
+each SRAM at one via            5.57    5.46    1.32    1.48    6.08    6.13
+SRAMs in 0.5 um squares (trial) 1.27    1.45    1.38    1.47    1.78    2.12
+SRAMs over their outline (now)  1.33    1.42    1.35    1.47    1.84    2.09
+top cells alone                 --      --      1.06    1.22    --      --
+=============================== ======= ======= ======= ======= ======= =======
+
+The top's share meets 2.0% at the lane pins and at its own cells, and the
+sum meets 3% on both rails. The sum (``make own-ir-sum``) now takes the
+outline reading and also holds the top's share at the lane pins to 2.0%.
+
+8.5 The command's reading
+-------------------------
+
+The full tile configuration's ``ir`` check (``signoff run
+signoff/ntt_tile.toml --only ir``, version 1.6d) reads the release layout
+as the release run did::
+
+    OPEN  ir           0 of 2 items passed, 861 s
+            fail drop/VDD: 6.1653 % (at most 2), 43.2 mV at u_lane5 (227.844, 80.732)
+            fail drop/VSS: 5.4011 % (at most 2), 37.8 mV at u_lane3 (382.212, 230.212)
+
+Its single node per lane is that of section 3, so the item keeps its
+'tool:' reason.
+
+8.6 Bad inputs
+--------------
+
+The check was run on one bad input at a time, and each failed with the
+reason of the following table.
+
+=============================================== ==================================================
+input                                           reason given
+=============================================== ==================================================
+lane power table missing                        missing input
+lane DEF missing                                missing input
+tile DEF missing                                missing input
+``u_lane7`` turned to E in a copy of the tile   u_lane7 placed E, only N, FN, S and FS are read
+lane LEF with one VDD strap                     SRAM g_table[0].u_bank.u_ram of u_lane0 falls on
+                                                no VDD strap
+one SRAM at 40 times its power                  the lane's cells add up to 181.618 mW, its
+                                                sign-off to 64.194 mW
+=============================================== ==================================================
+
+The last one is a reject of ``make own-checks-rejects``. With the same
+table and the lane report's total raised to match, the check read 13.47%
+(VDD) at that SRAM in ``u_lane7``, where the spread reading gave 2.29%.
+
+8.7 Not checked
+---------------
+
+The command cannot take the outline rule, since it draws each lane at one
+node, so the calibration covers the top's cells alone. Sharing each SRAM in
+proportion to the part of its outline nearest each via was tried only as
+the trial of 0.5 um squares, whose squares could also reach vias outside
+the outline. The SRAM's own power and the 3 mW a bank are estimates of an
+abstract model (floorplan note, section 11), and the current inside an
+SRAM's outline is unknown.
