@@ -205,12 +205,12 @@ lane IR drop, VDD                1.0%      0.51%                              ``
 lane IR drop, VSS                1.0%      0.67%                              ``release``, dffdbee
 tile IR drop, sign-off, VDD      2.0%      6.17% at ``u_lane5`` (open)        ``release``, dffdbee
 tile IR drop, sign-off, VSS      2.0%      5.40% at ``u_lane3`` (open)        ``release``, dffdbee
-tile IR drop, own check, VDD     2.0%      1.41% (lane pins 0.82%, top alone  ``release``, dffdbee
+tile IR drop, own check, VDD     2.0%      1.35% (lane pins 1.33%, top alone  ``tile_ir_release``
                                            1.06%)
-tile IR drop, own check, VSS     2.0%      1.63% (lane pins 0.93%, top alone  ``release``, dffdbee
+tile IR drop, own check, VSS     2.0%      1.47% (lane pins 1.42%, top alone  ``tile_ir_release``
                                            1.22%)
-lane and top summed, VDD         3%        1.32% (lane 0.51, top 0.82)        ``release``, dffdbee
-lane and top summed, VSS         3%        1.60% (lane 0.67, top 0.93)        ``release``, dffdbee
+lane and top summed, VDD         3%        1.84% (lane 0.51, top 1.33)        ``tile_ir_release``
+lane and top summed, VSS         3%        2.09% (lane 0.67, top 1.42)        ``tile_ir_release``
 ================================ ========= ================================== ============================
 
 Power is that of the workload test at the typical corner, about 0.80 A a
@@ -222,9 +222,16 @@ The sign-off command's reading of the tile is a fault of the command. Its
 static solver draws each lane's whole power at one node of the lane's supply
 pins (6.17% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own sign-off
 feeds the lane over all 25 of its straps. The project's own check (``make
-own-ir-top``) stands in for it. It spreads each lane's power over the 625
-points of each rail where the tile's M6 straps land on the lane's straps,
-and its drop at those points is the top's part of the sum.
+own-ir-top``) stands in for it. It draws each lane's current where the
+lane's cells draw it, from the lane's power table and its DEF moved by the
+lane's placement: a standard cell at the nearest point where a tile M6 strap
+lands on the lane strap that feeds its row, and an SRAM evenly over the 21
+to 32 such points a rail inside its outline, since the SRAM's M4 supply
+stripes join every lane strap that crosses it. The worst drop at those
+points is the top's part of the sum. Spread evenly over all 625 points a
+rail, as the check did in run ``release``, the lanes read 0.82% (VDD) and
+0.93% (VSS), and with each SRAM at the one point nearest its centre 5.57%
+and 5.46%, a current path that the lane's DEF does not have.
 
 The own check is calibrated on the command's reading of the top's cells
 alone, with each lane at 1 pW, and takes the workload's instance powers of
@@ -240,12 +247,14 @@ earlier tile, 21.6 um mesh       VDD           1.67%         1.71%        +2.4%
 earlier tile, 21.6 um mesh       VSS           1.53%         1.64%        +7.0%
 rebuilt tile, 10.8 um mesh       VDD           0.85%         0.92%        +8%
 rebuilt tile, 10.8 um mesh       VSS           0.99%         1.17%        +19%
+release layout                   VDD           1.054%        1.058%       +0.4%
+release layout                   VSS           1.172%        1.221%       +4.2%
 ================================ ============= ============= ============ ============
 
-On the rebuilt grid the own check reads higher than the command, so its
-figure is the more pessimistic one. Run ``release`` did not repeat the
-command's top-alone reading, so the calibration was not checked on the
-release layout. In run ``release`` the own check's worst drop lies on a
+The own check reads higher than the command on every layout, so its figure
+is the more pessimistic one. The release layout's calibration comes from run
+``tile_ir_release``, in which the command's whole reading of the tile, with
+command version 1.6d, stayed at 6.17% and 5.40%. In run ``release`` the own check's worst drop lies on a
 port buffer of the east strip for VDD (452.7, 160.1 um) and on a clock
 buffer of the west strip for VSS (10.5, 187.9 um). Every figure of the own
 check meets its limit, but the tile's static IR drop stays open on the
