@@ -140,6 +140,18 @@ LANE_CORNERS    := slow typical fast
 LANE_VIEW_FILES := $(LANE_RESULTS)/ntt_lane.lef $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%.lib)
 
 # -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# Routed parasitics from the final DEF by the open extractor with the kit's
+# cut resistances, as sign-off extracts them. The lane's views, the tile's
+# ECO and the hand-off are all timed on them.
+EXTRACT_THREADS  ?= 4
+EXTRACT_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+EXTRACT_RUN       = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
+                    openroad -no_init -no_splash -threads $(EXTRACT_THREADS) -exit $(CURDIR)/flow/scripts/extract.tcl
+
+# -----------------------------------------------------------------------------
 # Tile
 # -----------------------------------------------------------------------------
 

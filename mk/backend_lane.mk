@@ -71,15 +71,26 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def flow/scripts/gds_pins.p
 
 views-lane: $(LANE_STAMPS)/views.done
 
-$(LANE_STAMPS)/views.sum: $(LANE_RESULTS)/6_final.def FORCE
-	$(call stamp,$(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_views.tcl)
+# Sign-off's extraction of the routed lane, which its views are written on
+LANE_EXTRACTED_SPEF := $(LANE_RESULTS)/6_final_extracted.spef
+
+$(LANE_STAMPS)/extract.sum: $(LANE_RESULTS)/6_final.def FORCE
+	$(call stamp,$(LANE_RESULTS)/6_final.def flow/scripts/extract.tcl,$(EXTRACT_CUT_OHMS))
+
+$(LANE_EXTRACTED_SPEF): $(LANE_STAMPS)/extract.sum
+	EXTRACT_LEFS="$(TIMING_LEFS)" EXTRACT_DEF=$(LANE_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(LANE_DIR)/logs/extract.log 2>&1 || { tail -20 $(LANE_DIR)/logs/extract.log; exit 1; }
+
+$(LANE_STAMPS)/views.sum: $(LANE_EXTRACTED_SPEF) FORCE
+	$(call stamp,$(LANE_RESULTS)/6_final.odb $(LANE_EXTRACTED_SPEF) $(LANE_SDC) $(LANE_VIEW_SDC) flow/scripts/lane_views.tcl)
 
 # One session a corner, because a session with several corners loaded
 # writes the slow clock-to-output into every view.
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.sum
 	$(foreach corner,$(LANE_CORNERS),$(LANE_BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) &&) true
-	ls $(LANE_VIEW_FILES) > $@
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) \
+	  VIEW_SPEF=$(abspath $(LANE_EXTRACTED_SPEF)) &&) true
+	ls $(LANE_VIEW_FILES) $(LANE_CORNERS:%=$(LANE_RESULTS)/ntt_lane_%_clock.txt) > $@
 
 # -----------------------------------------------------------------------------
 # Picture and sign-off

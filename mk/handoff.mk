@@ -24,7 +24,10 @@ KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_FINAL   := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
 HANDOFF_LANE_DB := $(abspath $(LANE_RESULTS))
 HANDOFF_TILE_DB := $(abspath $(TILE_ECO_RESULTS))
-HANDOFF_SOURCES := $(HANDOFF_FINAL:%=$(HANDOFF_LANE_DB)/%) $(HANDOFF_FINAL:%=$(HANDOFF_TILE_DB)/%)
+HANDOFF_LANE_SPEF := $(HANDOFF_LANE_DB)/6_final_extracted.spef
+HANDOFF_TILE_SPEF := $(HANDOFF_TILE_DB)/6_final_extracted.spef
+HANDOFF_SOURCES := $(HANDOFF_FINAL:%=$(HANDOFF_LANE_DB)/%) $(HANDOFF_FINAL:%=$(HANDOFF_TILE_DB)/%) \
+                   $(HANDOFF_LANE_SPEF) $(HANDOFF_TILE_SPEF) $(HANDOFF_CORNERS:%=$(HANDOFF_LANE_DB)/ntt_lane_%.lib)
 
 $(HANDOFF_SOURCES):
 	@echo "FAIL  handoff: $@ is missing, so the level's final stage must run first"; exit 1
@@ -69,37 +72,25 @@ $(addprefix $(HANDOFF_DIR)/ntt_tile,.lef .v .pg.v) &: $(HANDOFF_TILE_DB)/6_final
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout
 
-# Parasitics from the final DEF, extracted by the open extractor with the
-# kit's cut resistances, as sign-off extracts them
-HANDOFF_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-HANDOFF_EXTRACT   = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_CUT_OHMS="$(HANDOFF_CUT_OHMS)" \
-                    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(CURDIR)/flow/scripts/handoff_extract.tcl
-
-$(HANDOFF_WORK)/ntt_lane.spef: $(HANDOFF_LANE_DB)/6_final.def flow/scripts/handoff_extract.tcl
+# Parasitics and timing views: the lane's are those that its build wrote on
+# sign-off's extraction and the tile was built on, and the tile's come from
+# the extraction of its ECO stage. One session a corner writes the tile's
+# views, because a session with several corners loaded writes the slow
+# clock-to-output into every view.
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ntt_lane_%.lib): $(HANDOFF_DIR)/ntt_lane_%.lib: $(HANDOFF_LANE_DB)/ntt_lane_%.lib
 	@mkdir -p $(@D)
-	HANDOFF_LEFS="$(TIMING_LEFS)" HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(HANDOFF_EXTRACT) > $(HANDOFF_WORK)/ntt_lane_extract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/ntt_lane_extract.log; exit 1; }
+	cp $< $@
 
-$(HANDOFF_WORK)/ntt_tile.spef: $(HANDOFF_TILE_DB)/6_final.def $(HANDOFF_DIR)/ntt_lane.lef flow/scripts/handoff_extract.tcl
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ntt_lane_%.spef): $(HANDOFF_LANE_SPEF)
 	@mkdir -p $(@D)
-	HANDOFF_LEFS="$(TIMING_LEFS) $(HANDOFF_DIR)/ntt_lane.lef" HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(HANDOFF_EXTRACT) \
-	  > $(HANDOFF_WORK)/ntt_tile_extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/ntt_tile_extract.log; exit 1; }
-
-# Timing view, one session a corner, because a session with several corners
-# loaded writes the slow clock-to-output into every view
-$(HANDOFF_DIR)/ntt_lane_%.spef $(HANDOFF_DIR)/ntt_lane_%.lib: $(HANDOFF_LANE_DB)/6_final.odb \
-    $(HANDOFF_WORK)/ntt_lane.spef $(LANE_VIEW_SDC) $(LANE_SDC) flow/scripts/handoff_corner.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$* \
-	  HANDOFF_CORNER=$* HANDOFF_VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) HANDOFF_SPEF_IN=$(abspath $(HANDOFF_WORK)/ntt_lane.spef)
+	cp $< $@
 
 $(HANDOFF_DIR)/ntt_tile_%.spef $(HANDOFF_DIR)/ntt_tile_%.lib: $(HANDOFF_TILE_DB)/6_final.odb \
-    $(HANDOFF_WORK)/ntt_tile.spef constraints/ntt_tile_view.sdc $(TILE_SDC) flow/scripts/handoff_corner.tcl \
+    $(HANDOFF_TILE_SPEF) constraints/ntt_tile_view.sdc $(TILE_SDC) flow/scripts/handoff_corner.tcl \
     $(HANDOFF_DIR)/ntt_lane_%.lib
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$* \
-	  HANDOFF_CORNER=$* HANDOFF_VIEW_SDC=$(CURDIR)/constraints/ntt_tile_view.sdc \
-	  HANDOFF_SPEF_IN=$(abspath $(HANDOFF_WORK)/ntt_tile.spef)
+	  HANDOFF_CORNER=$* HANDOFF_VIEW_SDC=$(CURDIR)/constraints/ntt_tile_view.sdc HANDOFF_SPEF_IN=$(HANDOFF_TILE_SPEF)
 
 # Constraints of each mode, written with the port delays resolved
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/ntt_lane_%.sdc): $(HANDOFF_DIR)/ntt_lane_%.sdc: constraints/ntt_lane_%.sdc \

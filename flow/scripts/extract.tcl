@@ -1,16 +1,16 @@
 # =============================================================================
-# handoff_extract.tcl
-# Hand-off parasitics of one level from its final DEF
+# extract.tcl
+# Parasitics of one level from its routed DEF
 # =============================================================================
 
-foreach lef $::env(HANDOFF_LEFS) {
+foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
-read_def $::env(HANDOFF_DEF)
+read_def $::env(EXTRACT_DEF)
 
 # The kit's cut resistances, which the technology LEF leaves out
 set tech [ord::get_db_tech]
-foreach {layer ohms} $::env(HANDOFF_CUT_OHMS) {
+foreach {layer ohms} $::env(EXTRACT_CUT_OHMS) {
   [$tech findLayer $layer] setResistance $ohms
 }
 
@@ -18,4 +18,4 @@ foreach {layer ohms} $::env(HANDOFF_CUT_OHMS) {
 # corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(HANDOFF_SPEF)
+write_spef $::env(EXTRACT_SPEF)
