@@ -12,7 +12,9 @@ TILE_PLACE_INPUTS += flow/scripts/tile_channels.tcl
 TILE_ECO_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco
 
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock.mk tools/clock_tree.tcl \
-                   flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl
+                   flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl \
+                   flow/scripts/tile_clock_lanes.tcl flow/scripts/scan_restitch.tcl \
+                   $(LANE_RESULTS)/ntt_lane_slow_clock.txt
 TILE_GRT_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/tile_route_layers.tcl
 
 # -----------------------------------------------------------------------------
@@ -119,24 +121,40 @@ picture-cts-tile: $(PICTURE_DIR)/ntt_tile_cts.png
 
 TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 
-eco-tile: $(TILE_ECO_RESULTS)/6_final.gds
+eco-tile: $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final_extracted.spef
 
-# Hold is repaired only at the ends under the margin. The margin is the
-# policy's 5 ps of hold and 9 ps for the router's extraction, which read
-# clock skew between far branches of the tree up to 9 ps smaller than
-# sign-off: with 12 ps, the router left every end at 12 ps or more, and
-# sign-off read a scan path of the output buffer at 3.4 ps at the fast corner.
-TILE_ECO_ARGS := ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
+# Hold is repaired only at the ends under the margin, on sign-off's
+# extraction of the routed tile. The margin is the policy's 5 ps and 1 ps
+# for the ECO's own wires, which sign-off read up to 0.5 ps worse than the
+# ECO session did. On the router's extraction the margin had to be 14 ps,
+# since that read far-branch clock skew up to 9 ps smaller than sign-off.
+TILE_ECO_HOLD_MARGIN := 6
+TILE_ECO_ARGS := ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
                  ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
 
-$(TILE_STAMPS)/eco.sum: $(TILE_RESULTS)/6_final.def FORCE
-	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef flow/scripts/eco.tcl tools/eco_hold.tcl,$(TILE_ECO_ARGS))
+# Sign-off's extraction of the routed tile, before and after the ECO
+TILE_EXTRACT_LEFS = $(TIMING_LEFS) $(LANE_RESULTS)/ntt_lane.lef
+
+$(TILE_STAMPS)/extract.sum: $(TILE_RESULTS)/6_final.def FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.def $(LANE_RESULTS)/ntt_lane.lef flow/scripts/extract.tcl,$(EXTRACT_CUT_OHMS))
+
+$(TILE_RESULTS)/6_final_extracted.spef: $(TILE_STAMPS)/extract.sum
+	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(TILE_DIR)/logs/extract_base.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_base.log; exit 1; }
+
+$(TILE_STAMPS)/eco.sum: $(TILE_RESULTS)/6_final_extracted.spef FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final_extracted.spef flow/scripts/eco.tcl \
+	  tools/eco_hold.tcl,$(TILE_ECO_ARGS))
 
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco.sum
 	@mkdir -p $(@D)
 	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) $(TILE_ECO_ARGS)
+	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_SPEF=$(abspath $(TILE_RESULTS)/6_final_extracted.spef) $(TILE_ECO_ARGS)
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	$(TILE_ECO_FLOW) do-6_report do-gds
 	klayout -zz -rd gds_file=$(abspath $@) -r flow/scripts/gds_pins.py
+
+$(TILE_ECO_RESULTS)/6_final_extracted.spef: $(TILE_ECO_RESULTS)/6_final.gds flow/scripts/extract.tcl
+	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_ECO_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(TILE_DIR)/logs/extract_eco.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_eco.log; exit 1; }

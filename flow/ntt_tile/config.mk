@@ -84,7 +84,17 @@ export PRE_CTS_TCL            = $(SCRIPTS)/tile_clock_prepare.tcl
 export POST_CTS_TCL           = $(SCRIPTS)/tile_clock_repair.tcl
 export CLOCK_TREE_TUNE_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
 export CLOCK_BALANCE_TCL      = $(SCRIPTS)/tile_clock_balance.tcl
-export HOLD_SLACK_MARGIN      = 10
+export CLOCK_LANES_TCL        = $(SCRIPTS)/tile_clock_lanes.tcl
+export LANE_CLOCK_FILE        = $(LANE_VIEWS)/ntt_lane_slow_clock.txt
+export SCAN_RESTITCH_TCL      = $(SCRIPTS)/scan_restitch.tcl
+
+# Hold is repaired here to 0 on the estimated wires, with the kit's delay
+# cells, and the ECO stage brings every end to its margin on sign-off's
+# extraction. The estimate reads the input ports' hold some 20 ps worse
+# than sign-off, so a margin here only adds buffers that sign-off does not
+# need.
+export HOLD_SLACK_MARGIN      = 0
+export HOLD_DELAY_CELLS       = HB*xp67_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Routing layers

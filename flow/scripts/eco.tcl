@@ -14,16 +14,20 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 # an unloaded tree, and sign-off read station inputs 10 ps worse in hold
 # than the repair had left them. The parasitics are read again after the
 # constraints, which drop the port loads.
+set eco_spef $::env(ECO_SOURCE)/6_final.spef
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+  set eco_spef $::env(ECO_SPEF)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  read_spef -corner $corner $eco_spef
 }
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  read_spef -corner $corner $eco_spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,20 +1,13 @@
 # =============================================================================
 # tile_clock_repair.tcl
-# Port budgets on the built tree, then setup and hold repair
+# Tree finished, port budgets on it, then setup and hold repair
 # =============================================================================
-
-# The port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree stands, so the constraints are read again.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # The platform estimates clock wires at 51 ohm/um, about the M2 value. The
 # tree runs on M4 to M7, so it is estimated on M5 (19 ohm/um).
+set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # The builder leaves the far stations of the edge strips late and slow, so
 # the tree is evened out before the data paths are repaired, where the
@@ -23,15 +16,41 @@ if {[env_var_exists_and_non_empty CLOCK_TREE_TUNE_TCL]} {
   source $::env(CLOCK_TREE_TUNE_TCL)
 }
 estimate_parasitics -placement
+source $::env(CLOCK_LANES_TCL)
+estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_TCL)
 detailed_placement
+estimate_parasitics -placement
+if {[env_var_exists_and_non_empty SCAN_RESTITCH_TCL]} {
+  source $::env(SCAN_RESTITCH_TCL)
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read and keep. They are read
+# once the tree is finished and its wires are estimated: read on the tree
+# as built and unloaded, they took a register that the finished tree
+# clocked early, and hold repair padded the input ports for it.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair at both corners
-repair_timing_helper
+# Repair at both corners, setup first. Hold repair then may take the kit's
+# delay cells, which the platform bars with the other fractional drives:
+# one of them stands in for two to four buffers on a port or scan path.
+# Setup repair is kept from them, since it sized buffers down to them.
+repair_timing_helper -setup
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+repair_timing_helper -hold
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
