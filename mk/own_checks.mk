@@ -13,11 +13,13 @@ OWN_REPORTS ?= $(OWN_DIR)
 # Inputs
 # -----------------------------------------------------------------------------
 
+# The parasitics are sign-off's extraction of each level, which the back
+# ends write beside the final database.
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
-LANE_FINAL_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+LANE_FINAL_SPEF    ?= $(LANE_RESULTS)/6_final_extracted.spef
 LANE_FINAL_DEF     ?= $(LANE_RESULTS)/6_final.def
 TILE_FINAL_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
-TILE_FINAL_SPEF    ?= $(TILE_ECO_RESULTS)/6_final.spef
+TILE_FINAL_SPEF    ?= $(TILE_ECO_RESULTS)/6_final_extracted.spef
 TILE_FINAL_DEF     ?= $(TILE_ECO_RESULTS)/6_final.def
 
 LANE_SIGNOFF_REPORT ?= build/signoff/ntt_lane/report.json
