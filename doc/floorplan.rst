@@ -158,6 +158,23 @@ top's own registers, the crossbar station among them, are clocked late by
 that delay and are balanced with the lane flops that they exchange data with
 (design review, R15).
 
+The tree builder takes a lane's insertion delay as that of its latest
+register, which the views' clock tree path gives, while the lanes' registers
+lie on average 223 ps after the clock pin at the slow corner (the lane's
+views session writes that mean). In release 1.0 the top's mean arrival
+therefore lay 39.1 ps after the lanes' at the slow corner and 21.3 ps at
+the fast one, about 8% of the tree's delay at either corner. Since
+release 1.1 each lane clock pin gets one to three buffers once the tree is
+built, each sized so that the lane's mean register arrival meets the top's
+mean at the slow corner on the estimated wires.
+
+The scan chains are stitched by location at placement, so a stitch often
+joins flops of two leaves of the tree. Once the tree is built, each chain
+keeps its flops and ports and is stitched again leaf by leaf, in the order
+of its first stitches, and within a leaf from the latest clock to the
+earliest. A stitch inside a leaf then never runs into a later clock, and
+only the stitches between leaves need hold delay.
+
 The port budgets count from the mean clock arrival at the top's registers,
 so the insertion delay takes nothing from them. Every register on a
 functional port path must instead lie within 5% of the period (46.9 ps) of
@@ -371,12 +388,17 @@ arrival against the lanes' (17.1 ps at the slow corner in run
 more than the margin. The budgets are measured flat, so the shift is
 contained in the figures of section 9.
 
-The tile's ECO stage repairs hold to 14 ps and the lane's to 8 ps. Each is
-the policy's 5 ps and the difference between the router's extraction and
-sign-off's measured at that level in run ``closure`` (9 ps at the tile and
-3 ps at the lane). The setup and slew margins cover the same difference,
-for which sign-off read the worst slew about 10% slower (run
-``tile_signoff``, section 6).
+The lane's ECO stage repairs hold to 8 ps on the router's extraction, the
+policy's 5 ps and the 3 ps by which that extraction read the lane's hold
+better than sign-off (run ``closure``). Since release 1.1 the tile's ECO
+stage times the routed tile on sign-off's own extraction and repairs hold
+to 6 ps, the policy's 5 ps and up to 0.6 ps by which sign-off read the ends
+that the ECO had just repaired lower than the ECO session did (run
+``hold_recovery``). On the router's extraction its margin had been 14 ps.
+The tree stage before it repairs hold to 0 on estimated wires, since the
+estimate reads the input ports some 20 ps worse than sign-off. The setup
+and slew margins cover the router's extraction, for which sign-off read
+the worst slew about 10% slower (run ``tile_signoff``, section 6).
 
 Flat timing judges the paths between registers and macros and the tile's
 port paths. Its port budgets count from the register nearest the mean

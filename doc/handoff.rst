@@ -79,8 +79,10 @@ fast      ASAP7 NLDM FF, LVT and SLVT         ``fakeram_256x64.lib``       ``ntt
 
 The parasitics are extracted once from the final DEF by the open extractor,
 with the kit's rules and cut resistances, as the sign-off command extracts
-them. The router's own extraction read 9% more wire capacitance on the lane,
-which left the views 4 to 7 ps off sign-off's slacks. The kit's rules hold
+them. Each level's back end writes this extraction beside its final
+database (``6_final_extracted.spef``), and the hand-off copies it. The
+router's own extraction read 9% more wire capacitance on the lane, which
+left views written on it 4 to 7 ps off sign-off's slacks. The kit's rules hold
 one process model, so the three SPEF files of a level carry the same values,
 and only the cells differ between corners.
 
@@ -101,9 +103,11 @@ the tile constraints with ``set_driving_cell`` made to do nothing. Both
 leave ``scan_en`` free, as the flow does. The source latency is set to zero
 before a view is written, so each arc carries the level's own clock tree.
 
-The tile's sessions take the lane's hand-off views for its lanes. These
-differ from the views that the tile was built on in most lines, because
-those were written on the router's extraction and these on sign-off's.
+The lane's views are those that its back end wrote for the tile's build,
+on sign-off's extraction, and the hand-off copies them. The tile's sessions
+take them for its lanes. Up to release 1.0.1 the tile was built on views
+written on the router's extraction, which differed from the hand-off's in
+most lines.
 
 The view writer leaves out path exceptions given with ``-through`` or
 ``-to``, so the tile's models are tighter than its constraints on the
@@ -291,8 +295,5 @@ The following points were not checked or remain open.
 * The ``shift`` mode is read back but not timed, and neither are the
   budget files.
 * The netlists with supply pins are parsed but not linked.
-* The lane views in the hand-off are written on sign-off's extraction,
-  while the tile was built on views written on the router's, whose clock to
-  output differs by a few ps (section 4).
 * The tile's timing models leave out its exceptions with ``-to``
   (section 4).
