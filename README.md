@@ -14,46 +14,45 @@ fabric clock and the 512-bit key-stream pass-through.
 The picture shows the routed tile of release 1.0 after its ECO stage, with
 the lanes as abstracts and the supply straps hidden.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is built from commit `dffdbee`. In a clean checkout of that
-commit, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels from the
-frozen RTL (commit `5c3c3ee`), ran the sign-off command on each, the scan and
-reset checks and the project's own checks, and wrote `runs/signoff.csv`. `make
-handoff` built the hand-off views from the same databases, in a clean
-checkout of commit `13b0dee`, whose hand-off extracts the parasitics as
-sign-off does. The runs are
-recorded in `runs/release.rst` (run `release`), and the margins behind them in
-`runs/closure.rst`. The commits after `dffdbee` change the hand-off, documents,
-records and CI only, and no layout.
+Release 1.0.1 keeps the layouts of release 1.0 (commit `dffdbee`) and
+renews its checks. In a clean checkout of commit `0b50cb2`, `make signoff
+SIGNOFF_ARGS=--record` rebuilt both levels from the frozen RTL (commit
+`5c3c3ee`) to the same databases, ran the sign-off command on each, the
+scan, reset and probe checks, the project's own checks with their rejects
+and the count of the tile's hold buffers, in 86 minutes. The run is
+recorded in `runs/release_1_0_1.rst` (run `release_1_0_1`); release 1.0's
+in `runs/release.rst` (run `release`).
 
-**The tile is not signed off.** The lane partition is: its whole sign-off run
-gave SIGNOFF PASS, and so did its run with the release bars (`signoff run
---release`). The tile's whole run gave SIGNOFF OPEN, with every check passed
-but two, which stand in `signoff/pending` as faults of the command:
+**The tile is not signed off.** The lane is: its whole sign-off run gave
+SIGNOFF PASS. The tile's run gave SIGNOFF OPEN, with every check passed but
+the static IR drop (`ir`), which stands in `signoff/pending` as a fault of
+the command: the command draws each lane's whole power at one node of its
+straps, although the tile lands all 625 vias of each rail on every lane.
+The project's own check, which draws each lane's current where its cells
+are, stands in and passes.
 
-- the static IR drop (`ir`), where the command draws each lane's whole power
-  at one node of its straps, although the tile lands all 625 vias of each rail
-  on every lane. The project's own calibrated check stands in and passes.
-- the bank latency goal (`goals`), whose two ends lie inside the tile, where
-  the command's bench may not look. The project's own probe check measures 5
-  cycles against 6.
+The specification's bank latency bound (6 cycles) is not a figure of the
+sign-off command, whose bench stays outside the design. The project's probe
+check carries it, and `make signoff` runs it as a step of its own on the
+RTL and on both levels' final netlists: 5 cycles over all 64 lane pairs.
 
-The tile's run with the release bars gave SIGNOFF FAIL on those two items,
-since a release allows no open item (run `release`, section 7).
+Each release rebuilds from a clean checkout of its commit with `make
+signoff` (release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`).
 
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release` (commit `dffdbee`) unless another run
-is named; `runs/release.rst` holds the sign-off reports' lines.
+Every figure comes from run `release_1_0_1` (commit `0b50cb2`) unless another
+run is named; `runs/release_1_0_1.rst` holds the sign-off reports' lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | transform throughput, 4,096 points | at most 800 cycles | 768 cycles | testbench run `workload` |
 | key stream, edge to edge | exactly 2 cycles | 2 cycles | testbench run `keystream` |
 | lone 4,096-point transform | 678 cycles (specification 5.9) | 678 cycles | testbench run `lone` |
-| bank latency | at most 6 cycles | 5 cycles over all 64 lane pairs, on the RTL, the final tile netlist and both final netlists; the sign-off command cannot take the figure (open, tool) | `make check-probes` |
+| bank latency | at most 6 cycles | 5 cycles over all 64 lane pairs, on the RTL, the final tile netlist and both final netlists | probe step of `make signoff` (`make check-probes`) |
 | testbench runs on RTL and netlists | all pass | 12 on the RTL, 24 on each level's netlists | sign-off bench and gatesim |
 | RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.4%; lane 99.1%, 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 85%; lane 96.7%, 90% | sign-off mutants |
@@ -62,13 +61,14 @@ is named; `runs/release.rst` holds the sign-off reports' lines.
 | lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +26.2 ps / +7.8 ps | lane sign-off |
 | tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +62.7 ps / +7.2 ps | tile sign-off |
 | flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +22.0 ps / +14.0 ps | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 492.5 of 515.6 ps in (`u_lane0/cmd_prime[0]`), 534.6 of 703.1 scan, 579.6 of 703.1 out | `make own-lane-budgets` |
+| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +53.5 ps / +17.0 ps, budgets counted from the top's own registers as in sign-off (run `flat_ports`) | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 492.5 of 515.6 ps in (`u_lane0/cmd_prime[0]`), 566.3 of 703.1 scan, 545.2 of 703.1 out | `make own-lane-budgets` |
 | port registers from the mean clock arrival | at most 46.9 ps | lane 11.5 ps, tile 22.2 ps | both sign-off runs |
 | clock-pin slew, typical | at most 60 ps | lane 32.1 ps, tile 26.2 ps | both sign-off runs |
 | top registers against lane registers, mean arrival | within 46.9 ps | top 39.1, 27.7 and 21.3 ps after the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | VDD 0.51%, VSS 0.67% (SRAMs an estimate) | lane sign-off |
-| tile static IR drop | at most 2.0% | sign-off 6.17% VDD, 5.40% VSS at the lanes' single draw nodes (open, tool); own check 1.41% VDD, 1.63% VSS with the lanes' power on their straps, calibrated on the command's top-only reading (run `tile_ir`) | tile sign-off, `make own-ir-top` |
-| lane and tile IR drop summed | at most 3% a rail | VDD 1.32%, VSS 1.60% (lane 0.51% and 0.67%, top at the lane pins 0.82% and 0.93%) | `make own-ir-sum` |
+| tile static IR drop | at most 2.0% | sign-off 6.17% VDD, 5.40% VSS at the lanes' single draw nodes (open, tool); own check 1.35% VDD, 1.47% VSS (1.33% and 1.42% at the lane pins) with each lane cell drawn at the tile vias of its straps and each SRAM over its outline, within 0.4% and 4.2% of the command's top-only reading (run `tile_ir_release`) | tile sign-off, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | VDD 1.84%, VSS 2.09% (lane 0.51% and 0.67%, top at the lane pins 1.33% and 1.42%) | `make own-ir-sum` |
 | signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 260.3 ps, tile 286.2 ps, of 320 ps at the slow corner | both sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | both sign-off runs |
 | power, workload | none | lane 64.2 mW, tile 556.8 mW with its lanes (43.3 mW in the top's own cells) | both sign-off runs |
@@ -77,7 +77,8 @@ is named; `runs/release.rst` holds the sign-off reports' lines.
 | outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +62.7 ps slow and hold +7.7 ps fast, against sign-off's +62.7 and +7.2 | `make handoff` |
+| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +62.7 ps slow and hold +7.7 ps fast, against sign-off's +62.7 and +7.2 (run `release`) | `make handoff` |
+| hold buffers of the tile | none | 7,014 (156 placement, 5,654 tree, 1,204 ECO), 1.82 mW | `make own-hold-classes` |
 
 ## Status
 
@@ -85,38 +86,42 @@ Closed: the specification and its reference model, the RTL of both levels
 (frozen at `5c3c3ee`), the self-checking testbench with coverage and mutants,
 the probe checks that the sign-off bench may not hold (bank latency, the
 DONE_COUNT wrap, an ERROR write in the cycle of a new error, stalls by pass
-and position), the constraints of both modes at both levels, both levels
-taken to GDS with scan chains stitched and shifted, the lane signed off, the
-tile's clock tree, routing, ECO and GDS with setup, hold, slew, DRC and LVS
-met, the margins of the floorplan note (section 10) met at both levels (run
-`closure`), the tile grid strengthened and its own IR check calibrated (run
-`tile_ir`), the bump plan generated from one script, the hand-off views and
-their readback, the integration notes and the floorplan note on the routed
+and position), run by `make signoff`, the constraints of both modes at both
+levels, both levels taken to GDS with scan chains stitched and shifted, the
+lane signed off, the tile's clock tree, routing, ECO and GDS with setup,
+hold, slew, DRC and LVS met, the margins of the floorplan note (section 10)
+met at both levels (run `closure`), flat timing with the tile's port paths
+judged from sign-off's reference (run `flat_ports`), the tile grid
+strengthened and its own IR check calibrated on the release layout with
+each lane's current drawn where its cells are (runs `tile_ir` and
+`tile_ir_release`), the bump plan generated from one script, the hold
+buffers counted by class (run `hold_classes`), the hand-off views and their
+readback, the integration notes and the floorplan note on the routed
 design.
 
-Open (each item stands in `signoff/pending` with its figure):
+Open (the item stands in `signoff/pending` with its figure):
 
 - `ntt_tile:ir`, a fault of the command: its static solver ties each lane to
   one node joined to the middle of each of its 25 M5 straps and draws the
   lane's whole 64.2 mW there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
-  `tile_ir`). It reads 6.17% (VDD) and 5.40% (VSS) against 2.0%. The
-  project's own check, within 2.4% and 7.0% of the command's top-only
-  reading, stands in and reads 1.41% and 1.63%.
-- `ntt_tile:goals:bench_bank_latency_cycles`, a fault of the command: both
-  ends of the figure lie inside the tile, and the command's bench check
-  refuses every probe that could read them. The project's probe check stands
-  in and reads 5 cycles against 6.
+  `tile_ir`). It reads 6.17% (VDD) and 5.40% (VSS) against 2.0%, unchanged
+  with command version 1.6d. The project's own check, within 0.4% and 4.2%
+  of the command's top-only reading on the release layout, draws each
+  SRAM's power over the tile vias inside its outline, stands in and reads
+  1.35% and 1.47% (1.33% and 1.42% at the lane pins, run `tile_ir_release`).
 
 Weaknesses: the tile's signal slew keeps 1.8 ps inside its 10% margin and
-the lane budget of `u_lane0` 3.1 ps inside its 20 ps. The router's
+the lane budget of `u_lane0` 3.1 ps inside its 20 ps. The top's mean clock
+arrival lies 39.1 ps after the lanes' at the slow corner. The router's
 extraction reads the tile's hold up to 9 ps better than sign-off's, so the
-ECO repairs to 14 ps and adds 1,204 buffers. The DONE_COUNT wrap and the
-ERROR race probes run on the RTL only. Flat timing's port paths read hold
-down to -1.1 ps, since their budgets count from a register among the lanes'
-there; the tile's sign-off judges them (+7.2 ps). The SRAM is an abstract,
+ECO repairs to 14 ps and adds 1,204 buffers, and flat timing, which reads
+that extraction, puts the tile's port hold about 10 ps above sign-off's.
+The DONE_COUNT wrap and the ERROR race probes run on the RTL only, because
+the netlists keep no register names of the top. The SRAM is an abstract,
 typical-only model, and the sign-off command adds the specification's 3 mW a
-bank to the model's own power, so each lane carries 36 mW of SRAM power.
+bank to the model's own power, so each lane carries 36 mW of SRAM power and
+the IR figures are estimates.
 
 ## Use
 
@@ -128,16 +133,17 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `6eb0235` it gave 13 passed, 0 failed in
-16 minutes 54 seconds with an empty home folder, beside the release runs.
+scan and placement rules. On commit `1fddf6d` it gave 13 passed, 0 failed in
+15 minutes 37 seconds with an empty home folder, beside the release runs.
 
     make signoff
 
 rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
-runs the sign-off command on each, the scan and reset checks on the final
-netlists and the project's own checks with their rejects. For release 1.0 it
-took 1 hour 31 minutes in two calls (run `release`, section 1), of which the two sign-off runs took 23 and
-57 minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+runs the sign-off command on each, the scan, reset and probe checks on the
+final netlists, the project's own checks with their rejects and the count
+of the tile's hold buffers. The builds take about 8 minutes. For release
+1.0.1 the rest took 86 minutes, of which the two sign-off runs took about 20 and
+60. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
@@ -147,7 +153,8 @@ KLayout and in one OpenSTA session (the tile hand-off notes). For release
 1.0 it took about 9 minutes.
 
 Other targets: `make check-probes` (the probe checks on the RTL and the final
-netlists), `make own-path-classes` (the worst flat paths by class),
+netlists), `make own-hold-classes` (the tile's hold buffers by class),
+`make own-path-classes` (the worst flat paths by class),
 `make bump-plan` (the bump plan regenerated and compared), `make own-checks`,
 `make own-checks-rejects`, `make check-scan-lane`, `make check-scan-tile`,
 `make check-xreset`, `make gds-lane`, `make views-lane`, `make gds-tile`,
