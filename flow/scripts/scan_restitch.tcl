@@ -139,31 +139,17 @@ foreach spec $::env(SCAN_CHAINS) {
     }
     set last_flop [lindex $members end]
 
-    # Where the last flop meets the scan output, through its buffers
+    # The last flop stays last, because the buffers between it and the scan
+    # output may also drive its functional loads.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
-    set tail_net [$scan_out getNet]
-    set tail_reader $scan_out
-    while {1} {
-      set source [stitch_source $tail_net]
-      if {[lindex $source 0] ne "flop" || [[lindex $source 1] getName] ne [$last_flop getName]} {
-        error "scan_restitch: scan_out\[$index\] is not reached from [$last_flop getName]"
-      }
-      set driver ""
-      foreach iterm [$tail_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {[$driver getInst] eq $last_flop} {
-        break
-      }
-      set tail_reader [buffer_input [$driver getInst]]
-      set tail_net [$tail_reader getNet]
+    set source [stitch_source [$scan_out getNet]]
+    if {[lindex $source 0] ne "flop" || [[lindex $source 1] getName] ne [$last_flop getName]} {
+      error "scan_restitch: scan_out\[$index\] is not reached from [$last_flop getName]"
     }
 
     # Leaves in the order of the first stitch, latest clock first in each
     set leaves {}
-    foreach inst $members {
+    foreach inst [lrange $members 0 end-1] {
       set leaf [[[$inst findITerm CLK] getNet] getName]
       set pin  [get_pins "[$inst getName]/CLK"]
       dict lappend leaves $leaf [list [rising_arrival $pin $restitch_scene] $inst]
@@ -174,22 +160,10 @@ foreach spec $::env(SCAN_CHAINS) {
         lappend order [lindex $entry 1]
       }
     }
+    lappend order $last_flop
 
-    # A chain must not end on the first stage of a synchronizer.
-    set end [expr {[llength $order] - 1}]
-    for {set i $end} {$i >= 0} {incr i -1} {
-      if {![regexp {(^|[./])stage1([^0-9A-Za-z_]|$)} [[lindex $order $i] getName]]} {
-        break
-      }
-    }
-    if {$i != $end} {
-      set tail [lindex $order $i]
-      set order [lreplace $order $i $i [lindex $order $end]]
-      set order [lreplace $order $end $end $tail]
-    }
-
-    # Stitch again: the head net feeds the first flop, each flop's output
-    # the next, and the last one the scan output's reader.
+    # Stitch again: the head net feeds the first flop and each flop's
+    # output the next.
     set previous [[[lindex $members 0] findITerm SI] getNet]
     set old_nets {}
     foreach inst $order {
@@ -204,11 +178,6 @@ foreach spec $::env(SCAN_CHAINS) {
         incr moved_stitches
       }
       set previous [[$inst findITerm QN] getNet]
-    }
-    if {[[$tail_reader getNet] getName] ne [$previous getName]} {
-      lappend old_nets [[$tail_reader getNet] getName]
-      $tail_reader disconnect
-      $tail_reader connect $previous
     }
     foreach name [lsort -unique $old_nets] {
       set net [$block findNet $name]
