@@ -170,9 +170,10 @@ mean at the slow corner on the estimated wires.
 
 The scan chains are stitched by location at placement, so a stitch often
 joins flops of two leaves of the tree. Once the tree is built, each chain
-keeps its flops and ports and is stitched again leaf by leaf, in the order
-of its first stitches, and within a leaf from the latest clock to the
-earliest. A stitch inside a leaf then never runs into a later clock, and
+keeps its flops, its ports and its last flop, and is stitched again leaf by
+leaf, in the order of its first stitches, and within a leaf from the latest
+clock to the earliest. The last flop stays in place because the buffers
+between it and the scan output may drive functional loads too. A stitch inside a leaf then never runs into a later clock, and
 only the stitches between leaves need hold delay.
 
 The port budgets count from the mean clock arrival at the top's registers,

@@ -52,6 +52,13 @@ run                           stage        WNS      TNS        hold   overflow  
 ``closure`` margin 14         routing      +105.3   0.0        +3.7   --        --   --      --      --
 ``release`` lane              routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
 ``release`` tile              routing      +62.7    0.0        +7.2   93        0    157,977 41,525  0.4%
+``release_1_0_1`` lane        routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
+``release_1_0_1`` tile        routing      +62.7    0.0        +7.2   93        0    157,977 41,525  0.4%
+``hold_recovery`` X1a         routing      +85.7    0.0        +6.6   --        --   --      --      --
+``hold_recovery`` X1b         routing      +86.5    0.0        +5.5   --        --   --      --      --
+``hold_recovery`` X1f         routing      +71.2    0.0        +6.7   --        --   --      --      --
+``release_1_1`` lane          routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
+``release_1_1`` tile          routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -84,7 +91,12 @@ from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
 ``dffdbee``, whose layouts equal those of the last closure trial. The
 picture of the routed tile shows the release. Run ``flat_ports`` timed the
 release layouts flat again, with the tile's port budgets counted as in its
-sign-off, and changed no layout.
+sign-off, and changed no layout. The ``release_1_0_1`` rows are the whole
+sign-off runs of release 1.0.1 (commit ``0b50cb2``), on the layouts of
+release 1.0. The ``hold_recovery`` rows are trials of the hold repair in
+clean clones, timed by the sign-off command's slack group alone, and the
+``release_1_1`` rows the whole sign-off runs of release 1.1 (commit
+``a437367``), whose picture of the routed tile is the current one.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed

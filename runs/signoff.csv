@@ -17,16 +17,16 @@ ntt_lane,wire_length_um,222985
 ntt_tile,bench_ks_latency_cycles,2
 ntt_tile,bench_lone_latency_cycles,678
 ntt_tile,bench_transform_cycles,768
-ntt_tile,cell_area_um2,6841.36
+ntt_tile,cell_area_um2,6547.91
 ntt_tile,core_area_um2,209938
 ntt_tile,die_area_um2,211961
 ntt_tile,excepted_endpoints,192
 ntt_tile,exceptions,11
-ntt_tile,hold_slack_ns,0.007214
+ntt_tile,hold_slack_ns,0.006515
 ntt_tile,max_delays_ns,10.9375
 ntt_tile,period_ns,0.9375
-ntt_tile,power_mw,556.829
-ntt_tile,setup_slack_ns,0.062702
+ntt_tile,power_mw,555.573
+ntt_tile,setup_slack_ns,0.071328
 ntt_tile,synth_cells,21266
 ntt_tile,timed_endpoints,39036
-ntt_tile,wire_length_um,1.35624e+06
+ntt_tile,wire_length_um,1.35364e+06

@@ -11,19 +11,26 @@ fabric clock and the 512-bit key-stream pass-through.
 
 <img src="runs/images/ntt_tile_route.png" width="360" alt="routed tile">
 
-The picture shows the routed tile of release 1.0 after its ECO stage, with
+The picture shows the routed tile of release 1.1 after its ECO stage, with
 the lanes as abstracts and the supply straps hidden.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 keeps the layouts of release 1.0 (commit `dffdbee`) and
-renews its checks. In a clean checkout of commit `0b50cb2`, `make signoff
-SIGNOFF_ARGS=--record` rebuilt both levels from the frozen RTL (commit
-`5c3c3ee`) to the same databases, ran the sign-off command on each, the
-scan, reset and probe checks, the project's own checks with their rejects
-and the count of the tile's hold buffers, in 86 minutes. The run is
-recorded in `runs/release_1_0_1.rst` (run `release_1_0_1`); release 1.0's
-in `runs/release.rst` (run `release`).
+Release 1.1 takes back the tile's hold buffers at their causes (run
+`hold_recovery`): one set of lane views written on sign-off's extraction
+for the tile's build and the hand-off, the lane clock pins buffered to the
+top's mean arrival, the scan chains stitched again by clock leaf after the
+tree, the kit's delay cells for the tree stage's hold repair, and the ECO
+timed on sign-off's extraction with a 6 ps margin. The RTL stays frozen at
+`5c3c3ee` and the lane's layout is that of release 1.0.
+
+In a clean checkout of commit `a437367`, `make signoff
+SIGNOFF_ARGS=--record` ran the sign-off command on both levels and every
+check of the project in 89 minutes, and `make handoff` built and read back
+the hand-off views. The runs are recorded in `runs/release_1_1.rst` (run
+`release_1_1`). Two earlier calls failed: the first on the tile's
+equivalence, which a fault of the scan restitch broke, and the second on a
+full disk (section 1 of that record).
 
 **The tile is not signed off.** The lane is: its whole sign-off run gave
 SIGNOFF PASS. The tile's run gave SIGNOFF OPEN, with every check passed but
@@ -31,21 +38,46 @@ the static IR drop (`ir`), which stands in `signoff/pending` as a fault of
 the command: the command draws each lane's whole power at one node of its
 straps, although the tile lands all 625 vias of each rail on every lane.
 The project's own check, which draws each lane's current where its cells
-are, stands in and passes.
+are, stands in and passes. Two of the project's own steps missed in the
+release run (see Status).
 
 The specification's bank latency bound (6 cycles) is not a figure of the
 sign-off command, whose bench stays outside the design. The project's probe
 check carries it, and `make signoff` runs it as a step of its own on the
 RTL and on both levels' final netlists: 5 cycles over all 64 lane pairs.
 
+The two releases are compared in the following table. Release 1.0.1 is run
+`release_1_0_1` (commit `0b50cb2`, the layouts of release 1.0), release 1.1
+is run `release_1_1` (commit `a437367`).
+
+| figure | release 1.0.1 | release 1.1 | target |
+|---|---|---|---|
+| tile hold buffers, placement / tree / ECO | 156 / 5,654 / 1,204 | 191 / 1,996 / 21 | -- |
+| tile hold buffers, all | 7,014 | 2,208 | at most 3,430 |
+| power of the top's own cells | 43.27 mW (hold buffers 1.82) | 42.02 mW (hold buffers 0.44) | lower |
+| tile standard-cell area | 6,841.4 um2 | 6,547.9 um2 | lower |
+| lane setup slow / hold fast | +26.2 / +7.8 ps | +26.2 / +7.8 ps | margins 10 / 5 ps |
+| tile setup slow / hold fast | +62.7 / +7.2 ps | +71.3 / +6.5 ps | margins 10 / 5 ps |
+| tile worst signal slew | 286.2 of 320 ps | 249.4 of 320 ps | 10% below |
+| flat registers, setup slow / hold fast | +22.0 / +14.0 ps | +28.8 / +6.6 ps | margins 10 / 5 ps |
+| flat ports, setup slow / hold fast | +53.5 / +17.0 ps | +71.4 / +7.0 ps | margins 10 / 5 ps |
+| lane budgets, worst input | 492.5 of 515.6 ps (margin 23.1) | 435.9 of 515.6 ps (margin 79.7) | margin 20 ps |
+| top's mean clock after the lanes', slow / fast | +39.1 / +21.3 ps | -6.3 / -8.8 ps | -- |
+| verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
+
+Flat timing read the router's extraction in release 1.0.1 and reads
+sign-off's in release 1.1, which puts the registers' flat hold 6 to 8 ps
+lower on the same paths.
+
 Each release rebuilds from a clean checkout of its commit with `make
-signoff` (release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`).
+signoff`: release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`, release
+1.1 from `a437367`.
 
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release_1_0_1` (commit `0b50cb2`) unless another
-run is named; `runs/release_1_0_1.rst` holds the sign-off reports' lines.
+Every figure comes from run `release_1_1` (commit `a437367`) unless another
+run is named; `runs/release_1_1.rst` holds the sign-off reports' lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -59,26 +91,26 @@ run is named; `runs/release_1_0_1.rst` holds the sign-off reports' lines.
 | lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | lane sign-off |
 | top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,266 (8,587 flops) | tile sign-off |
 | lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +26.2 ps / +7.8 ps | lane sign-off |
-| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +62.7 ps / +7.2 ps | tile sign-off |
-| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +22.0 ps / +14.0 ps | `make own-flat-timing` |
-| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +53.5 ps / +17.0 ps, budgets counted from the top's own registers as in sign-off (run `flat_ports`) | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 492.5 of 515.6 ps in (`u_lane0/cmd_prime[0]`), 566.3 of 703.1 scan, 545.2 of 703.1 out | `make own-lane-budgets` |
-| port registers from the mean clock arrival | at most 46.9 ps | lane 11.5 ps, tile 22.2 ps | both sign-off runs |
+| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +71.3 ps / +6.5 ps | tile sign-off |
+| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.8 ps / +6.6 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
+| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +71.4 ps / +7.0 ps, budgets counted from the top's own registers as in sign-off (run `flat_ports`) | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 435.9 of 515.6 ps in (`u_lane0/cmd_prime[0]`), 536.5 of 703.1 scan, 583.4 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 11.5 ps, tile 27.1 ps | both sign-off runs |
 | clock-pin slew, typical | at most 60 ps | lane 32.1 ps, tile 26.2 ps | both sign-off runs |
-| top registers against lane registers, mean arrival | within 46.9 ps | top 39.1, 27.7 and 21.3 ps after the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 6.3, 7.7 and 8.8 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | VDD 0.51%, VSS 0.67% (SRAMs an estimate) | lane sign-off |
-| tile static IR drop | at most 2.0% | sign-off 6.17% VDD, 5.40% VSS at the lanes' single draw nodes (open, tool); own check 1.35% VDD, 1.47% VSS (1.33% and 1.42% at the lane pins) with each lane cell drawn at the tile vias of its straps and each SRAM over its outline, within 0.4% and 4.2% of the command's top-only reading (run `tile_ir_release`) | tile sign-off, `make own-ir-top` |
-| lane and tile IR drop summed | at most 3% a rail | VDD 1.84%, VSS 2.09% (lane 0.51% and 0.67%, top at the lane pins 1.33% and 1.42%) | `make own-ir-sum` |
-| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 260.3 ps, tile 286.2 ps, of 320 ps at the slow corner | both sign-off runs |
+| tile static IR drop | at most 2.0% | sign-off 6.17% VDD, 5.40% VSS at the lanes' single draw nodes (open, tool); own check 1.36% VDD, 1.45% VSS (1.33% and 1.41% at the lane pins) with each lane cell drawn at the tile vias of its straps and each SRAM over its outline, within 0.4% and 4.2% of the command's top-only reading (run `tile_ir_release`) | tile sign-off, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | VDD 1.84%, VSS 2.08% (lane 0.51% and 0.67%, top at the lane pins 1.33% and 1.41%) | `make own-ir-sum` |
+| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 260.3 ps, tile 249.4 ps, of 320 ps at the slow corner | both sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | both sign-off runs |
-| power, workload | none | lane 64.2 mW, tile 556.8 mW with its lanes (43.3 mW in the top's own cells) | both sign-off runs |
+| power, workload | none | lane 64.2 mW, tile 555.6 mW with its lanes (42.0 mW in the top's own cells) | both sign-off runs |
 | lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
-| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.3% (0.4%) | `make own-slvt-share` |
+| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.5% (0.7%) | `make own-slvt-share` |
 | outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +62.7 ps slow and hold +7.7 ps fast, against sign-off's +62.7 and +7.2 (run `release`) | `make handoff` |
-| hold buffers of the tile | none | 7,014 (156 placement, 5,654 tree, 1,204 ECO), 1.82 mW | `make own-hold-classes` |
+| hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +69.1 ps slow and hold +6.6 ps fast, against sign-off's +71.3 and +6.5 | `make handoff` |
+| hold buffers of the tile | at most 3,430 (half of release 1.0's) | 2,208 (191 placement, 1,996 tree, 21 ECO), 0.44 mW; the step's own comparison with sign-off failed (see Status) | `make own-hold-classes` |
 
 ## Status
 
@@ -90,14 +122,15 @@ and position), run by `make signoff`, the constraints of both modes at both
 levels, both levels taken to GDS with scan chains stitched and shifted, the
 lane signed off, the tile's clock tree, routing, ECO and GDS with setup,
 hold, slew, DRC and LVS met, the margins of the floorplan note (section 10)
-met at both levels (run `closure`), flat timing with the tile's port paths
-judged from sign-off's reference (run `flat_ports`), the tile grid
-strengthened and its own IR check calibrated on the release layout with
-each lane's current drawn where its cells are (runs `tile_ir` and
-`tile_ir_release`), the bump plan generated from one script, the hold
-buffers counted by class (run `hold_classes`), the hand-off views and their
-readback, the integration notes and the floorplan note on the routed
-design.
+met at both levels, flat timing with the tile's port paths judged from
+sign-off's reference (run `flat_ports`), the tile grid and its own IR check
+calibrated on the release layout with each lane's current drawn where its
+cells are (runs `tile_ir` and `tile_ir_release`), the bump plan generated
+from one script, the tile's hold buffers counted by class (run
+`hold_classes`) and cut from 7,014 to 2,208 at their causes (runs
+`hold_recovery` and `release_1_1`), one set of lane views for the tile's
+build and the hand-off, the hand-off views and their readback, the
+integration notes and the floorplan note on the routed design.
 
 Open (the item stands in `signoff/pending` with its figure):
 
@@ -109,19 +142,27 @@ Open (the item stands in `signoff/pending` with its figure):
   with command version 1.6d. The project's own check, within 0.4% and 4.2%
   of the command's top-only reading on the release layout, draws each
   SRAM's power over the tile vias inside its outline, stands in and reads
-  1.35% and 1.47% (1.33% and 1.42% at the lane pins, run `tile_ir_release`).
+  1.36% and 1.45% in release 1.1 (run `release_1_1`).
 
-Weaknesses: the tile's signal slew keeps 1.8 ps inside its 10% margin and
-the lane budget of `u_lane0` 3.1 ps inside its 20 ps. The top's mean clock
-arrival lies 39.1 ps after the lanes' at the slow corner. The router's
-extraction reads the tile's hold up to 9 ps better than sign-off's, so the
-ECO repairs to 14 ps and adds 1,204 buffers, and flat timing, which reads
-that extraction, puts the tile's port hold about 10 ps above sign-off's.
-The DONE_COUNT wrap and the ERROR race probes run on the RTL only, because
-the netlists keep no register names of the top. The SRAM is an abstract,
-typical-only model, and the sign-off command adds the specification's 3 mW a
-bank to the model's own power, so each lane carries 36 mW of SRAM power and
-the IR figures are estimates.
+Misses of the release 1.1 run (run `release_1_1`, section 6):
+
+- The reject of flat timing with the coefficient inputs at 500 ps failed
+  the check, as it must, but the reject looked for a negative port slack
+  and found +6.9 ps under the margin, so its step failed. The reject takes
+  any slack in that message since commit `5192787`.
+- The hold buffer count is complete, but its step's own comparison with
+  sign-off failed: 60 of 1,190 hold slacks of its session differ from
+  sign-off's by more than 0.5 ps. The cause is not traced.
+
+Weaknesses: the tile's hold keeps 1.5 ps and flat register hold 1.6 ps over
+their 5 ps margins. The input ports keep most of the tile's hold buffers
+(1,866), because a port's budget counts from the early arrival at its
+reference register and the capturing register is timed late with nothing
+credited back. The DONE_COUNT wrap and the ERROR race probes run on the RTL
+only, because the netlists keep no register names of the top. The SRAM is
+an abstract, typical-only model, and the sign-off command adds the
+specification's 3 mW a bank to the model's own power, so each lane carries
+36 mW of SRAM power and the IR figures are estimates.
 
 ## Use
 
@@ -142,15 +183,17 @@ rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
 runs the sign-off command on each, the scan, reset and probe checks on the
 final netlists, the project's own checks with their rejects and the count
 of the tile's hold buffers. The builds take about 8 minutes. For release
-1.0.1 the rest took 86 minutes, of which the two sign-off runs took about 20 and
-60. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+1.1 the rest took 89 minutes, of which the two sign-off runs took about 25
+and 60. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
 builds the hand-off views of both levels from their final databases into
 `build/handoff/`, with a manifest of checksums, and reads them back in
-KLayout and in one OpenSTA session (the tile hand-off notes). For release
-1.0 it took about 9 minutes.
+KLayout and in one OpenSTA session (the tile hand-off notes). The lane's
+views are copied from its build, so the tile is built on the views that
+chip integration gets. For release
+1.1 it took about 5 minutes.
 
 Other targets: `make check-probes` (the probe checks on the RTL and the final
 netlists), `make own-hold-classes` (the tile's hold buffers by class),
