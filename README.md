@@ -26,7 +26,8 @@ timed on sign-off's extraction with a 6 ps margin. The RTL stays frozen at
 
 In a clean checkout of commit `a437367`, `make signoff
 SIGNOFF_ARGS=--record` ran the sign-off command on both levels and every
-check of the project in 89 minutes, and `make handoff` built and read back
+check of the project in 89 minutes, on builds that the build targets had
+made in that checkout before, and `make handoff` built and read back
 the hand-off views. The runs are recorded in `runs/release_1_1.rst` (run
 `release_1_1`). Two earlier calls failed: the first on the tile's
 equivalence, which a fault of the scan restitch broke, and the second on a
@@ -45,6 +46,13 @@ The specification's bank latency bound (6 cycles) is not a figure of the
 sign-off command, whose bench stays outside the design. The project's probe
 check carries it, and `make signoff` runs it as a step of its own on the
 RTL and on both levels' final netlists: 5 cycles over all 64 lane pairs.
+
+Release 1.0.1 kept the layouts of release 1.0 and renewed its checks (the
+probe step, flat timing of the port paths from sign-off's reference, the own
+IR check with each lane's current where its cells are). Its one recorded
+run, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
+`0b50cb2` (run `release_1_0_1`, `runs/release_1_0_1.rst`), gave the same
+verdicts as release 1.1 and passed every other step.
 
 The two releases are compared in the following table. Release 1.0.1 is run
 `release_1_0_1` (commit `0b50cb2`, the layouts of release 1.0), release 1.1
