@@ -157,7 +157,9 @@ Misses of the release 1.1 run (run `release_1_1`, section 6):
 - The reject of flat timing with the coefficient inputs at 500 ps failed
   the check, as it must, but the reject looked for a negative port slack
   and found +6.9 ps under the margin, so its step failed. The reject takes
-  any slack in that message since commit `5192787`.
+  any slack in that message since commit `5192787`, at which `make
+  own-checks-rejects` on the same layouts gave 9 passed, 0 failed, outside
+  the recorded run.
 - The hold buffer count is complete, but its step's own comparison with
   sign-off failed: 60 of 1,190 hold slacks of its session differ from
   sign-off's by more than 0.5 ps. The cause is not traced.
