@@ -174,7 +174,11 @@ Two steps of the project's own checks failed in this run.
 * ``hold-classes``: the count and the class table are complete, but the
   check's own comparison with sign-off failed: 60 of 1,190 hold slacks of
   its timing session differ from sign-off's by more than 0.5 ps, where
-  1 of 3,102 did in release 1.0.1. The cause was not traced.
+  1 of 3,102 did in release 1.0.1. Most of the 60 are input port paths
+  that the session reads 0.50 to 0.60 ps above sign-off, and the one
+  farthest off reads 6.7 ps below it. The session may take another
+  reference register for the port budgets than sign-off does. This was not
+  traced further.
 
 The release bars (``signoff run --release``) were not run, since the tile
 stays open on its IR row. The shift mode and the typical corner are not

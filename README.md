@@ -162,7 +162,8 @@ Misses of the release 1.1 run (run `release_1_1`, section 6):
   the recorded run.
 - The hold buffer count is complete, but its step's own comparison with
   sign-off failed: 60 of 1,190 hold slacks of its session differ from
-  sign-off's by more than 0.5 ps. The cause is not traced.
+  sign-off's by more than 0.5 ps, most of them input port paths read 0.50
+  to 0.60 ps high and one 6.7 ps low. The cause is not traced.
 
 Weaknesses: the tile's hold keeps 1.5 ps and flat register hold 1.6 ps over
 their 5 ps margins. The input ports keep most of the tile's hold buffers
