@@ -8,11 +8,15 @@ set -euo pipefail
 
 netlist=$1
 work=$(realpath -m "$2")
+stages=$(realpath "$3")
 tools=$(cd "$(dirname "$0")" && pwd)
 kit=/opt/orfs/flow/platforms/asap7/lib/NLDM
 
 rm -rf "$work"
 mkdir -p "$work/in"
+
+# Synthesis stages as hints, which the checker reads only from its inputs' folder
+cp -r "$stages" "$work/in/stages"
 
 # Reference without the scan outputs, with the bank as a black box
 libs=()

@@ -42,7 +42,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Build and write
 # -----------------------------------------------------------------------------
 
-synthesize
+# The inner stages go beside the netlist. They guide the equivalence
+# checker's search and leave the netlist as it is.
+synthesize -stages [file join [file dirname $netlist] stages]
 report_results
 report_cell_usage
 write_netlist $netlist
