@@ -42,7 +42,7 @@ ci-layout:
 	$(call ci_step,gpl-lane,$(MAKE) -j1 --no-print-directory gpl-lane)
 	$(call ci_step,netlist-lane,$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist NETLIST_STAGE=3_3_place_gp)
-	$(call ci_step,equiv-lane,tools/equiv.sh $(LANE_RESULTS)/3_3_place_gp.v $(LANE_DIR)/equiv)
+	$(call ci_step,equiv-lane,tools/equiv.sh $(LANE_RESULTS)/3_3_place_gp.v $(LANE_DIR)/equiv $(LANE_DIR)/synth/stages)
 
 # Early sign-off of the constraints
 	$(call ci_step,early-lane,signoff run signoff/ntt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def \
