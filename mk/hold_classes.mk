@@ -31,7 +31,12 @@ HOLD_LIBS          := $(OWN_LIBS_fast) $(LANE_RESULTS)/ntt_lane_fast.lib
 HOLD_FLAT_LIBS     := $(OWN_LIBS_fast)
 
 HOLD_INPUTS := $(foreach stage,$(HOLD_STAGES),$(HOLD_DB_$(stage))) $(HOLD_LIBS) $(HOLD_SPEF) $(HOLD_SDC) \
-               $(LANE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(HOLD_LANE_SPEF) $(TIMING_LEFS)
+               $(LANE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(HOLD_LANE_SPEF) $(TIMING_LEFS) $(HOLD_SIGNOFF_PATHS)
+
+# Timer settings that read gates as sign-off's timer does
+HOLD_TIMER_TCL := tools/timer.tcl
+
+HOLD_SCRIPTS := scripts/hold_classes.tcl scripts/timing_dump.tcl $(HOLD_TIMER_TCL)
 
 # -----------------------------------------------------------------------------
 # Sessions
@@ -44,17 +49,20 @@ $(HOLD_DIR)/inputs.sum: FORCE
 define hold_session
 	@mkdir -p $(@D)
 	@echo "Tracing $(1)"
-	@HOLD_OUT=$(@D) HOLD_LABEL=$(1) $(2) HOLD_SDC="$(HOLD_SDC)" \
+	@HOLD_OUT=$(@D) HOLD_LABEL=$(1) $(2) HOLD_SDC="$(HOLD_SDC)" HOLD_TIMER_TCL=$(HOLD_TIMER_TCL) \
 	  $(PNR) -no_init -no_splash -exit scripts/hold_classes.tcl > $(@D)/$(1).log 2>&1 \
 	  || { grep -h '^FAIL' $(@D)/$(1).log; echo "FAIL  ntt_hold_classes: session $(1) ended with an error, see $(@D)/$(1).log"; exit 1; }
 endef
 
-# Only the final database is timed.
-HOLD_SPEF_eco := $(HOLD_SPEF)
+# Only the final database is timed, with the port budget registers that
+# sign-off took.
+HOLD_SPEF_eco          := $(HOLD_SPEF)
+HOLD_SIGNOFF_INPUT_eco := $(HOLD_SIGNOFF_PATHS)
 
-$(HOLD_DIR)/%.summary.tsv: $(HOLD_DIR)/inputs.sum scripts/hold_classes.tcl
-	$(call hold_session,$*,HOLD_DESIGN=$(HOLD_DB_$*) HOLD_INPUTS="$(HOLD_DB_$*) $(HOLD_LIBS) $(HOLD_SPEF_$*)" \
-	  HOLD_LIBS="$(HOLD_LIBS)" HOLD_SPEF=$(HOLD_SPEF_$*))
+$(HOLD_DIR)/%.summary.tsv: $(HOLD_DIR)/inputs.sum $(HOLD_SCRIPTS)
+	$(call hold_session,$*,HOLD_DESIGN=$(HOLD_DB_$*) HOLD_LIBS="$(HOLD_LIBS)" HOLD_SPEF=$(HOLD_SPEF_$*) \
+	  HOLD_SIGNOFF_PATHS=$(HOLD_SIGNOFF_INPUT_$*) \
+	  HOLD_INPUTS="$(HOLD_DB_$*) $(HOLD_LIBS) $(HOLD_SPEF_$*) $(HOLD_SIGNOFF_INPUT_$*) $(HOLD_TIMER_TCL)")
 
 # The chains from the lanes are timed again on the lanes' own netlists, to
 # show the transmit register's clock inside the lane.
@@ -62,7 +70,9 @@ $(HOLD_DIR)/flat.summary.tsv: $(HOLD_DIR)/eco.summary.tsv
 	$(call hold_session,flat,HOLD_DESIGN=flat HOLD_TRACE=$(@D)/eco HOLD_LIBS="$(HOLD_FLAT_LIBS)" \
 	  HOLD_LEFS="$(TIMING_LEFS)" HOLD_LANE_NETLIST=$(LANE_FINAL_NETLIST) HOLD_NETLIST=$(TILE_FINAL_NETLIST) \
 	  HOLD_LANES="$(LANE_INSTANCES)" HOLD_SPEF=$(HOLD_SPEF) HOLD_LANE_SPEF=$(HOLD_LANE_SPEF) \
-	  HOLD_INPUTS="$(HOLD_FLAT_LIBS) $(TIMING_LEFS) $(LANE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(HOLD_SPEF) $(HOLD_LANE_SPEF)")
+	  HOLD_SIGNOFF_PATHS=$(HOLD_SIGNOFF_PATHS) \
+	  HOLD_INPUTS="$(HOLD_FLAT_LIBS) $(TIMING_LEFS) $(LANE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(HOLD_SPEF) \
+	               $(HOLD_LANE_SPEF) $(HOLD_SIGNOFF_PATHS) $(HOLD_TIMER_TCL)")
 
 # -----------------------------------------------------------------------------
 # Report

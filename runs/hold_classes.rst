@@ -260,3 +260,83 @@ failed on each:
     FAIL  ntt_hold_classes: not counted; eco: hold19125 lists 0 of 1 loads
     PASS  rejects ntt_hold_classes: failed on a trace with one load cut
     3 passed, 0 failed
+
+7 Release 1.1 against sign-off
+==============================
+
+On the release 1.1 layouts the count was complete, but the check failed on
+its comparison with sign-off's own session::
+
+    Against sign-off's own session, same start and end: 1190 paths, slack differs by -6.694 to +0.600 ps, 60 by more than 0.5 ps
+    FAIL  ntt_hold_classes: 2,208 hold buffers, a 153, b 0, c 0, d 1,866, e 189; 60 of 1190 slacks differ from sign-off's by more than 0.5 ps
+
+Two causes were found. Each was confirmed by ``report_checks -path_delay
+min -format full_clock_expanded`` in the session and in a session of
+OpenROAD's timer built as sign-off builds its own, which read sign-off's
+slacks to the last digit.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the sign-off command's SDC procedures pick in each session. In
+sign-off's session ``u_sequencer.drain_b[3]`` and
+``u_crossbar.rx_data[386]`` both lie 0.4 fs from the mean of 300.272 ps,
+and sign-off took ``drain_b[3]``. The router's timer reads the register
+arrivals of the tree within -0.06 to +0.09 ps of sign-off's and took
+``u_output_station.u_buffer.store_data[2548]``, whose midway arrival lies
+within 0.03 ps of that of ``drain_b[3]``. Its early arrival, which a hold budget counts from,
+is 281.08 ps against 280.67 ps at ``drain_b[3]`` (281.07 and 280.65 ps in
+OpenROAD's timer), so every port path read 0.34 to 0.60 ps above sign-off.
+
+The path from ``u_input_station.u_buffer.store_data[2]`` to
+``slot_data[2]`` runs through ``hold25349``, which drives both A2 and A3 of
+``_30005_`` (``OA332x1_ASAP7_75t_L``). The router's timer times the inputs
+of a gate that carry one net as switching together, and sign-off's times
+them one by one. On the same parasitics the early delay from A2 to Y read
+11.0 ps against 17.6 ps, and the path read 15.1 ps against sign-off's
+21.8 ps.
+
+The session now takes, for each clock, the register that sign-off names in
+its timing facts (the ``nearest`` rows of ``sta.tsv``), through the same
+wrapper of those procedures that the flat timing sessions use. It
+fails when the facts name no register, when the register is no sink of the
+clock, and when it lies more than 0.5 ps from the session's own mean. The
+session also sources the router's timer settings of ``tools/``, which time
+such inputs one by one. The port budgets then count from an early arrival
+of 280.67 ps, and the report gives both registers.
+
+The figures before and after the fix are listed in the following table.
+Both runs read copies of the release 1.1 layouts and sign-off reports of
+commit ``a437367`` and were made with ``make own-hold-classes`` and ``make
+own-hold-classes-rejects``. The target took 51 s on four threads.
+
+================================== ==================== ====================
+figure                             before               after
+================================== ==================== ====================
+verdict                            FAIL                 PASS
+hold buffers (a, d, e)             2,208 (153, 1,866,   2,208 (153, 1,866,
+                                   189)                 189)
+paths compared with sign-off       1,190                1,190
+slack difference (ps)              -6.694 to +0.600     -0.105 to +0.604
+paths over 0.5 ps                  60                   1
+paths within 0.4 ps                515                  1,189
+``coef_in_data`` median (ps)       +0.462               +0.054
+``ks_in_data`` median (ps)         +0.410               +0.003
+register paths (ps)                -6.694 to +0.093     -0.105 to +0.604
+class (d) median slack, spare      40.9 ps, 167         40.5 ps, 165
+class (e) median slack, spare      19.7 ps, 31          19.8 ps, 35
+worst hold of the session          +6.560 ps            +6.560 ps
+rejects                            3 passed, 0 failed   3 passed, 0 failed
+================================== ==================== ====================
+
+The one path left over 0.5 ps is the same pair through A3 of ``_30005_``,
+read 0.604 ps above sign-off. Sign-off's figure for that end is its worst
+path, which goes through A2. Through A3 OpenROAD's timer reads 22.462 ps and
+the session 22.438 ps, so the timers agree there, and the check allows 1% of
+the compared paths over 0.5 ps.
+
+The register checks of the session were seen to fail on three bad copies of
+sign-off's facts, outside the reject target: one without the ``nearest``
+rows, one naming ``u_input_station.port_data[264]``, 12.2 ps from the mean,
+and one naming a register that does not exist. The flat timing and path
+class sessions still time inputs on one net together and take the timer's
+own register, and their effect there was not measured. The release 1.0.1
+path read 3.6 ps below sign-off (section 5) was not timed again.

@@ -340,6 +340,8 @@ def main():
         failures.append(f"{len(apart)} of {len(compared)} slacks differ from sign-off's by more than {AGREEMENT_PS} ps")
     if timing.get("hold_worst_ps") in (None, "none"):
         failures.append("no worst hold slack in the final session")
+    if not any(key.startswith("reference_") for key in timing):
+        failures.append("no port budget register in the final session")
     if not flat_by_class["b"] and by_class["b"]:
         failures.append("chains from the lanes untimed on the flat design")
 
@@ -438,6 +440,12 @@ def main():
     out.append(f"\nTiming session: {timing.get('design')}, {timing.get('sdc')}; worst hold {timing.get('hold_worst_ps')} ps,"
                f" {timing.get('unannotated_drivers')} unannotated drivers, none with a load")
     out.append(f"Loads timed through their nearest buffer: {timing.get('loads_timed')}, without a hold path: {unreached}")
+    for key in sorted(timing):
+        if key.startswith("reference_") and not key.startswith("reference_early_"):
+            clock = key[len("reference_"):]
+            out.append(f"Port budgets of {clock} count from sign-off's register {timing[key]}, early arrival "
+                       f"{timing.get('reference_early_' + clock)} ps; the timer's own pick "
+                       f"{timing.get('own_reference_' + clock)}, {timing.get('own_reference_early_' + clock)} ps")
     out.append(f"Against sign-off's own session, same start and end: {len(compared)} paths, slack differs by "
                f"{min(compared, default=0):+.3f} to {max(compared, default=0):+.3f} ps, "
                f"{len(apart)} by more than {AGREEMENT_PS} ps")

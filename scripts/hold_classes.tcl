@@ -3,6 +3,8 @@
 # Hold buffers of one tile database, traced and timed
 # =============================================================================
 
+source [file join [file dirname [info script]] timing_dump.tcl]
+
 set out   $::env(HOLD_OUT)
 set label $::env(HOLD_LABEL)
 set flat  [expr {$::env(HOLD_DESIGN) eq "flat"}]
@@ -21,6 +23,8 @@ foreach input $::env(HOLD_INPUTS) {
     fail "missing input $input"
   }
 }
+
+source $::env(HOLD_TIMER_TCL)
 
 # -----------------------------------------------------------------------------
 # Design
@@ -231,16 +235,8 @@ if {!$flat} {
   lappend summary hold_buffers $count
 }
 
-proc write_summary {pairs} {
-  set handle [open $::out/$::label.summary.tsv w]
-  foreach {key value} $pairs {
-    puts $handle "$key\t$value"
-  }
-  close $handle
-}
-
 if {!$timed} {
-  write_summary $summary
+  write_summary $out/$label.summary.tsv $summary
   exit 0
 }
 
@@ -260,10 +256,28 @@ proc read_parasitics {} {
   }
 }
 
+# The port budgets count from the register that sign-off took for each
+# clock. The registers nearest the mean clock arrival lie a few fs apart, so
+# the router's timer and sign-off's may each take another one.
+set followed [dict create]
+set handle [open $::env(HOLD_SIGNOFF_PATHS)]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^nearest\t([^,\t]+),(\S+)$} $line -> clock register]} {
+    dict set followed $clock $register
+  }
+}
+close $handle
+if {![dict size $followed]} {
+  fail "no port budget register in $::env(HOLD_SIGNOFF_PATHS)"
+}
+budget_reference::install [expr {$flat ? $::env(HOLD_LANES) : {}}] $followed
+
 read_parasitics
 set ::clock_tree_built 1
 foreach sdc $::env(HOLD_SDC) {
-  read_sdc $sdc
+  if {[catch {read_sdc $sdc} message]} {
+    fail "constraints $sdc: $message"
+  }
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
@@ -271,6 +285,30 @@ foreach clock [all_clocks] {
   }
 }
 read_parasitics
+
+# Sign-off's register must be a sink of the session's tree near its mean,
+# or the facts belong to another layout.
+set references [budget_reference::summary]
+set reference_pairs {}
+dict for {clock register} $followed {
+  if {![dict exists $references reference_$clock] || [dict get $references reference_$clock] ne $register} {
+    fail "port budgets of $clock do not count from sign-off's register $register"
+  }
+  set off [expr {[dict get $references reference_arrival_$clock] - [dict get $references top_mean_$clock]}]
+  if {abs($off) > 0.5} {
+    fail [format "sign-off's port budget register %s sits %+.3f ps from the mean of %s here" $register $off $clock]
+  }
+  foreach {key pin} [list reference $register own_reference [dict get $references own_reference_$clock]] {
+    set early none
+    foreach entry [pin_times report_arrival [get_pins $pin]] {
+      lassign $entry entry_clock edge rise_early
+      if {$entry_clock eq $clock && $edge eq "^"} {
+        set early $rise_early
+      }
+    }
+    lappend reference_pairs ${key}_$clock $pin ${key}_early_$clock $early
+  }
+}
 
 # Unread outputs have no net in the parasitics and are harmless. An
 # unannotated driver with a load is not.
@@ -410,5 +448,6 @@ foreach load $loads_to_time {
 close $paths_file
 
 with_output_to_variable worst {report_worst_slack -min -digits 3}
-write_summary [concat $summary [list sdc $::env(HOLD_SDC) hold_worst_ps [lindex $worst end] \
-  unannotated_drivers $unannotated loads_timed [dict size $timed_loads] loads_without_path $unreached]]
+write_summary $out/$label.summary.tsv [concat $summary [list sdc $::env(HOLD_SDC) hold_worst_ps [lindex $worst end] \
+  unannotated_drivers $unannotated loads_timed [dict size $timed_loads] loads_without_path $unreached] \
+  $reference_pairs]

@@ -135,13 +135,21 @@ proc write_summary {file_name pairs} {
 # the constraints source the procedures, their sink list is cut back to those
 # registers here, and the register taken is kept for the summary. The
 # command's file itself is left as it is.
+#
+# A session that is held against sign-off's own timing can name, for each
+# clock, the register that sign-off took. Registers within a few fs of the
+# mean are ranked apart by the last digits of each timer's arrivals, and
+# their early arrivals, which the hold budgets count from, lie up to 0.5 ps
+# apart.
 namespace eval budget_reference {
   variable instances {}
+  variable followed {}
   variable found {}
 }
 
-proc budget_reference::install {lane_instances} {
+proc budget_reference::install {lane_instances {registers {}}} {
   variable instances $lane_instances
+  variable followed $registers
   trace add execution source leave ::budget_reference::after_source
 }
 
@@ -189,20 +197,32 @@ proc budget_reference::sinks {clock} {
 
 proc budget_reference::pick {clock} {
   variable found
+  variable followed
   set words [original_at_mean_arrival $clock]
   set name  [get_name [get_clocks $clock]]
   set at    [lsearch -exact $words -reference_pin]
-  if {$at >= 0 && [dict exists $found $name]} {
-    set pin [lindex $words $at+1]
-    dict set found $name reference [get_full_name $pin]
-    dict set found $name arrival [dict get $found $name times $pin]
+  if {$at < 0 || ![dict exists $found $name]} {
+    return $words
   }
+  set pin [lindex $words $at+1]
+  dict set found $name own_reference [get_full_name $pin]
+  dict set found $name own_arrival [dict get $found $name times $pin]
+  if {[dict exists $followed $name]} {
+    set pin [lindex [get_pins -quiet [dict get $followed $name]] 0]
+    if {$pin eq "" || ![dict exists $found $name times $pin]} {
+      error "port budget register [dict get $followed $name] of $name is no register of that clock here"
+    }
+    lset words $at+1 $pin
+  }
+  dict set found $name reference [get_full_name $pin]
+  dict set found $name arrival [dict get $found $name times $pin]
   return $words
 }
 
 # Summary pairs for each clock, and a line each in the log
 proc budget_reference::summary {} {
   variable found
+  variable followed
   set pairs {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -221,6 +241,12 @@ proc budget_reference::summary {} {
       reference_arrival_$name [format %.3f $arrival] \
       top_mean_$name [format %.3f [dict get $entry top_mean]] top_registers_$name [dict get $entry top_count] \
       all_mean_$name [format %.3f [dict get $entry all_mean]] all_registers_$name [dict get $entry all_count]
+    if {[dict exists $followed $name]} {
+      set own [dict get $entry own_reference]
+      puts [format "Port budget register of %s named by sign-off; the timer's own pick %s at %.2f ps" \
+              $name $own [dict get $entry own_arrival]]
+      lappend pairs own_reference_$name $own own_reference_arrival_$name [format %.3f [dict get $entry own_arrival]]
+    }
   }
   return $pairs
 }
