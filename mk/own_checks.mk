@@ -107,24 +107,28 @@ define own_session
 	  || echo "Session failed: $(@D)/session.log"
 endef
 
+# Timer settings that read gates as sign-off's timer does
+TIMER_TCL := tools/timer.tcl
+
 $(OWN_DIR)/flat/inputs.sum: $(OWN_TILE_INPUTS) FORCE
 	$(call own_stamp,$(FLAT_INPUTS))
 
 $(OWN_DIR)/lane/inputs.sum: FORCE
 	$(call own_stamp,$(LANE_INPUTS))
 
-$(OWN_DIR)/flat/%/summary.txt: $(OWN_DIR)/flat/inputs.sum scripts/flat_session.tcl scripts/timing_dump.tcl
+$(OWN_DIR)/flat/%/summary.txt: $(OWN_DIR)/flat/inputs.sum scripts/flat_session.tcl scripts/timing_dump.tcl $(TIMER_TCL)
 	$(call own_session,$(FLAT_INPUTS),scripts/flat_session.tcl,\
 	  FLAT_OUT=$(@D) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SDC="$(TILE_MODE_SDC_$(word 1,$(subst _, ,$*)))" FLAT_LIBS="$(OWN_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  TIMING_LEFS="$(TIMING_LEFS)" LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF) \
 	  TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_FINAL_SPEF) \
-	  LANE_INSTANCES="$(LANE_INSTANCES)" LANE_CLOCK_PORTS="$(LANE_CLOCK_PORTS)")
+	  LANE_INSTANCES="$(LANE_INSTANCES)" LANE_CLOCK_PORTS="$(LANE_CLOCK_PORTS)" TIMER_TCL=$(TIMER_TCL))
 
-$(OWN_DIR)/lane/%/summary.txt: $(OWN_DIR)/lane/inputs.sum scripts/lane_session.tcl scripts/timing_dump.tcl
+$(OWN_DIR)/lane/%/summary.txt: $(OWN_DIR)/lane/inputs.sum scripts/lane_session.tcl scripts/timing_dump.tcl $(TIMER_TCL)
 	$(call own_session,$(LANE_INPUTS),scripts/lane_session.tcl,\
 	  LANE_OUT=$(@D) LANE_CORNER=$* LANE_LIBS="$(OWN_LIBS_$*)" LANE_MODE_SDC="$(LANE_MODE_SDC)" \
-	  TIMING_LEFS="$(TIMING_LEFS)" LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF))
+	  TIMING_LEFS="$(TIMING_LEFS)" LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF) \
+	  TIMER_TCL=$(TIMER_TCL))
 
 FLAT_TIMING_RUNS := $(foreach mode,$(TILE_MODES),$(mode)_slow $(mode)_fast)
 CLOCK_RUNS       := $(foreach mode,$(TILE_MODES),$(mode)_slow $(mode)_typical $(mode)_fast)

@@ -336,7 +336,11 @@ the compared paths over 0.5 ps.
 The register checks of the session were seen to fail on three bad copies of
 sign-off's facts, outside the reject target: one without the ``nearest``
 rows, one naming ``u_input_station.port_data[264]``, 12.2 ps from the mean,
-and one naming a register that does not exist. The flat timing and path
-class sessions still time inputs on one net together and take the timer's
-own register, and their effect there was not measured. The release 1.0.1
+and one naming a register that does not exist. The flat timing and lane
+sessions of the own checks source the same timer settings since then, and
+read the release 1.1 figures of ``make own-flat-timing own-lane-budgets``
+unchanged to 0.1 ps (reg +28.8 / +6.6 ps, ports +71.4 / +7.0 ps, lane
+budgets 435.9 of 515.6 ps). They still take the timer's own budget
+register, which lies within 0.5 ps of sign-off's early arrival and far
+inside their margins. The path class sessions keep the timer's defaults. The release 1.0.1
 path read 3.6 ps below sign-off (section 5) was not timed again.

@@ -25,6 +25,7 @@ foreach lib $::env(FLAT_LIBS) {
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design -hier ntt_tile
+source $::env(TIMER_TCL)
 
 read_spef $::env(TILE_SPEF)
 foreach instance $instances {

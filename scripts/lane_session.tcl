@@ -23,6 +23,7 @@ foreach lib $::env(LANE_LIBS) {
 }
 read_verilog $::env(LANE_NETLIST)
 link_design ntt_lane
+source $::env(TIMER_TCL)
 read_spef $::env(LANE_SPEF)
 
 set ::clock_tree_built 1
