@@ -175,12 +175,101 @@ Two steps of the project's own checks failed in this run.
   check's own comparison with sign-off failed: 60 of 1,190 hold slacks of
   its timing session differ from sign-off's by more than 0.5 ps, where
   1 of 3,102 did in release 1.0.1. Most of the 60 are input port paths
-  that the session reads 0.50 to 0.60 ps above sign-off, and the one
-  farthest off reads 6.7 ps below it. The session may take another
-  reference register for the port budgets than sign-off does. This was not
-  traced further.
+  that the session read 0.50 to 0.60 ps above sign-off, and the one
+  farthest off read 6.7 ps below it. Both causes were traced afterwards
+  (run ``hold_classes``, section 7). The session took another register
+  for the port budgets than sign-off did, 2.4 fs from the mean, whose
+  early arrival is 0.41 ps later, and the router's timer timed two inputs
+  of one gate that share a net as switching together. The session now
+  counts the budgets from sign-off's register and times such inputs one by
+  one (commits ``30b97d5`` and ``7e6dbea``).
+
+Both steps passed in the run of section 7, which declares the release.
 
 The release bars (``signoff run --release``) were not run, since the tile
 stays open on its IR row. The shift mode and the typical corner are not
 timed flat. The figures that rest on the abstract SRAM model (bank paths,
 power and IR drop) are estimates.
+
+7 Final run
+===========
+
+Release 1.1 is declared from one more recorded run (run
+``release_1_1_final``), made after both misses were fixed. In a new clone
+of commit ``bfb107a``, with an empty build folder, the build targets
+(``gds-lane views-lane gds-tile eco-tile``) built both levels from
+synthesis in 13 minutes, and ``make signoff SIGNOFF_ARGS=--record`` then
+ran in 81 minutes. Between ``a437367`` and ``bfb107a`` the synthesis
+script also writes its inner stages beside each netlist, for the
+equivalence step of CI, and the netlists stayed the same byte for byte.
+
+The layouts equal those of run ``release_1_1``. The synthesized netlists,
+the lane's and the tile's final databases, DEF files and netlists, and the
+lane's timing views have the same sha256. The GDS files differ only in
+their time stamps (KLayout's layout comparison finds them identical), and
+the lane's extracted SPEF only in its date line. The lane's 89 and the
+tile's 97 figures of the sign-off reports equal those of run
+``release_1_1``, but for the time of the RTL simulation, and the renewed
+``runs/signoff.csv`` equals the committed one.
+
+The make target ended with 12 steps passed and 1 failed::
+
+    PASS  build-lane
+    PASS  signoff-lane
+    PASS  build-tile
+    FAIL  signoff-tile
+    PASS  scan-tile
+    PASS  scan-rejects
+    PASS  probes
+    PASS  probes-rejects
+    PASS  xreset
+    PASS  xreset-rejects
+    PASS  own-checks
+    PASS  own-checks-rejects
+    PASS  hold-classes
+
+The tile's step fails on its open IR row alone, which the command read
+again at 6.17% (VDD) and 5.40% (VSS) with its version 1.6d::
+
+    PASS  slack        36 of 36 items passed, 245 s
+    PASS  ir           2 of 2 items passed, 1066 s
+    SIGNOFF PASS ntt_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  electrical   13 of 13 items passed, 334 s
+    PASS  slack        36 of 36 items passed, 338 s
+    PASS  power        4 of 4 items passed, 733 s
+            fail drop/VDD: 6.1651 % (at most 2), 43.2 mV at u_lane5 (227.844, 80.732) [open: tool: ...]
+            fail drop/VSS: 5.401 % (at most 2), 37.8 mV at u_lane3 (382.212, 230.212) [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 1435 s
+    PASS  clocks       16 of 16 items passed, 1618 s
+    PASS  drc          3 of 3 items passed, 3342 s
+    SIGNOFF OPEN ntt_tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check had nothing to compare in the clone, which has no locked
+copy beside it. In the working checkout ``signoff lock`` gave LOCK PASS
+over the same 88 files.
+
+The project's own steps read the figures of run ``release_1_1``. The flat
+and lane sessions now time inputs on one net one by one, as sign-off's
+timer does, and read the same figures to 0.1 ps::
+
+    PASS  ntt_flat_timing: reg setup 28.8 ps (func_slow), reg hold 6.6 ps (func_fast), port setup 71.4 ps (func_slow), port hold 7.0 ps (func_fast), setup through lane pins 171.3 ps, hold through lane pins 24.3 ps
+    PASS  ntt_lane_budgets: worst input 435.9 ps of 515.6 (u_lane0), worst scan 536.5 ps of 703.1 (u_lane2), worst output 583.4 ps of 703.1 (u_lane0)
+    PASS  ntt_ir_top: VDD 1.36%, VSS 1.45% with the lanes at their cells, 1.33% and 1.41% at the lane pins
+    PASS  ntt_ir_sum: worst rail VSS 2.08% of 3% (lane 0.67, top 1.41)
+    9 passed, 0 failed    (own-checks-rejects)
+    PASS  ntt_hold_classes: 2,208 hold buffers, a 153, b 0, c 0, d 1,866, e 189
+    Against sign-off's own session, same start and end: 1190 paths, slack differs by -0.105 to +0.604 ps, 1 by more than 0.5 ps
+    3 passed, 0 failed    (hold classes rejects)
+    check-probes: 8 passed, 0 failed, 4 not run (not passed)
+
+The four probes not run are the DONE_COUNT wrap and the ERROR race on the
+two netlist builds, which keep no register names of the top. They run on
+the RTL alone and are never counted as passed.
+
+``make handoff`` then built the hand-off views in 6 minutes and its
+readback passed. The tile timed from the views alone read setup +69.1 ps
+at the slow corner and hold +6.6 ps at the fast one, as in run
+``release_1_1``, and the lane's views equal its build line for line.
+

@@ -59,6 +59,8 @@ run                           stage        WNS      TNS        hold   overflow  
 ``hold_recovery`` X1f         routing      +71.2    0.0        +6.7   --        --   --      --      --
 ``release_1_1`` lane          routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
 ``release_1_1`` tile          routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
+``release_1_1_final`` lane    routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
+``release_1_1_final`` tile    routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -96,7 +98,10 @@ sign-off runs of release 1.0.1 (commit ``0b50cb2``), on the layouts of
 release 1.0. The ``hold_recovery`` rows are trials of the hold repair in
 clean clones, timed by the sign-off command's slack group alone, and the
 ``release_1_1`` rows the whole sign-off runs of release 1.1 (commit
-``a437367``), whose picture of the routed tile is the current one.
+``a437367``), whose picture of the routed tile is the current one. The
+``release_1_1_final`` rows are the whole sign-off runs that declare release
+1.1, in a new clone of commit ``bfb107a`` built from synthesis, with the
+same layouts.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed

@@ -24,14 +24,17 @@ tree, the kit's delay cells for the tree stage's hold repair, and the ECO
 timed on sign-off's extraction with a 6 ps margin. The RTL stays frozen at
 `5c3c3ee` and the lane's layout is that of release 1.0.
 
-In a clean checkout of commit `a437367`, `make signoff
-SIGNOFF_ARGS=--record` ran the sign-off command on both levels and every
-check of the project in 89 minutes, on builds that the build targets had
-made in that checkout before, and `make handoff` built and read back
-the hand-off views. The runs are recorded in `runs/release_1_1.rst` (run
-`release_1_1`). Two earlier calls failed: the first on the tile's
-equivalence, which a fault of the scan restitch broke, and the second on a
-full disk (section 1 of that record).
+In a new clone of commit `bfb107a`, the build targets built both levels
+from synthesis in 13 minutes, `make signoff SIGNOFF_ARGS=--record` then ran
+the sign-off command on both levels and every check of the project in 81
+minutes, and `make handoff` built and read back the hand-off views. The
+runs are recorded in `runs/release_1_1.rst` (run `release_1_1_final`,
+section 7). The layouts are those of the first recorded run of release 1.1
+at commit `a437367` (run `release_1_1`), byte for byte, and every figure of
+the sign-off reports is the same. That run had missed two of the project's
+own steps, which were fixed before the final run. Two calls before it
+failed, the first on the tile's equivalence, which a fault of the scan
+restitch broke, and the second on a full disk (section 1 of that record).
 
 **The tile is not signed off.** The lane is: its whole sign-off run gave
 SIGNOFF PASS. The tile's run gave SIGNOFF OPEN, with every check passed but
@@ -39,8 +42,7 @@ the static IR drop (`ir`), which stands in `signoff/pending` as a fault of
 the command: the command draws each lane's whole power at one node of its
 straps, although the tile lands all 625 vias of each rail on every lane.
 The project's own check, which draws each lane's current where its cells
-are, stands in and passes. Two of the project's own steps missed in the
-release run (see Status).
+are, stands in and passes. Every one of the project's own steps passed.
 
 The specification's bank latency bound (6 cycles) is not a figure of the
 sign-off command, whose bench stays outside the design. The project's probe
@@ -56,7 +58,8 @@ verdicts as release 1.1 and passed every other step.
 
 The two releases are compared in the following table. Release 1.0.1 is run
 `release_1_0_1` (commit `0b50cb2`, the layouts of release 1.0), release 1.1
-is run `release_1_1` (commit `a437367`).
+is run `release_1_1_final` (commit `bfb107a`, the layouts of commit
+`a437367`).
 
 | figure | release 1.0.1 | release 1.1 | target |
 |---|---|---|---|
@@ -79,13 +82,14 @@ lower on the same paths.
 
 Each release rebuilds from a clean checkout of its commit with `make
 signoff`: release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`, release
-1.1 from `a437367`.
+1.1 from `bfb107a` (or `a437367`, which builds the same layouts).
 
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release_1_1` (commit `a437367`) unless another
-run is named; `runs/release_1_1.rst` holds the sign-off reports' lines.
+Every figure comes from run `release_1_1_final` (commit `bfb107a`) unless
+another run is named; `runs/release_1_1.rst` holds the sign-off reports'
+lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -118,7 +122,7 @@ run is named; `runs/release_1_1.rst` holds the sign-off reports' lines.
 | scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
 | hand-off views read back | every view | 36 files; the tile timed from the views alone reads setup +69.1 ps slow and hold +6.6 ps fast, against sign-off's +71.3 and +6.5 | `make handoff` |
-| hold buffers of the tile | at most 3,430 (half of release 1.0's) | 2,208 (191 placement, 1,996 tree, 21 ECO), 0.44 mW; the step's own comparison with sign-off failed (see Status) | `make own-hold-classes` |
+| hold buffers of the tile | at most 3,430 (half of release 1.0's) | 2,208 (191 placement, 1,996 tree, 21 ECO), 0.44 mW; the step's session agrees with sign-off within 0.5 ps on 1,189 of 1,190 hold paths | `make own-hold-classes` |
 
 ## Status
 
@@ -147,23 +151,16 @@ Open (the item stands in `signoff/pending` with its figure):
   lane's whole 64.2 mW there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
   `tile_ir`). It reads 6.17% (VDD) and 5.40% (VSS) against 2.0%, unchanged
-  with command version 1.6d. The project's own check, within 0.4% and 4.2%
+  with command version 1.6d when read again in run `release_1_1_final`. The project's own check, within 0.4% and 4.2%
   of the command's top-only reading on the release layout, draws each
   SRAM's power over the tile vias inside its outline, stands in and reads
-  1.36% and 1.45% in release 1.1 (run `release_1_1`).
+  1.36% and 1.45% in release 1.1 (run `release_1_1_final`).
 
-Misses of the release 1.1 run (run `release_1_1`, section 6):
-
-- The reject of flat timing with the coefficient inputs at 500 ps failed
-  the check, as it must, but the reject looked for a negative port slack
-  and found +6.9 ps under the margin, so its step failed. The reject takes
-  any slack in that message since commit `5192787`, at which `make
-  own-checks-rejects` on the same layouts gave 9 passed, 0 failed, outside
-  the recorded run.
-- The hold buffer count is complete, but its step's own comparison with
-  sign-off failed: 60 of 1,190 hold slacks of its session differ from
-  sign-off's by more than 0.5 ps, most of them input port paths read 0.50
-  to 0.60 ps high and one 6.7 ps low. The cause is not traced.
+The two misses of the project's own steps in run `release_1_1` (the flat
+timing reject's pattern and the hold classes' comparison with sign-off)
+were fixed at their causes, and both steps passed in run
+`release_1_1_final` (`runs/release_1_1.rst`, sections 6 and 7, and run
+`hold_classes`, section 7).
 
 Weaknesses: the tile's hold keeps 1.5 ps and flat register hold 1.6 ps over
 their 5 ps margins. The input ports keep most of the tile's hold buffers
@@ -173,7 +170,12 @@ credited back. The DONE_COUNT wrap and the ERROR race probes run on the RTL
 only, because the netlists keep no register names of the top. The SRAM is
 an abstract, typical-only model, and the sign-off command adds the
 specification's 3 mW a bank to the model's own power, so each lane carries
-36 mW of SRAM power and the IR figures are estimates.
+36 mW of SRAM power and the IR figures are estimates. The router's timer
+takes a gate's inputs on one net as switching together where sign-off's
+takes them one by one. The own timing sessions set it to sign-off's way,
+but the flow's hold repairs keep the default, which read one hold path of
+the release tile 6.7 ps shorter than sign-off does, so they may pad such
+paths more than needed.
 
 ## Use
 
@@ -193,9 +195,9 @@ scan and placement rules. On commit `8efe4c9` it gave 13 passed, 0 failed in
 rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
 runs the sign-off command on each, the scan, reset and probe checks on the
 final netlists, the project's own checks with their rejects and the count
-of the tile's hold buffers. The builds take about 8 minutes. For release
-1.1 the rest took 89 minutes, of which the two sign-off runs took about 25
-and 60. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+of the tile's hold buffers. The builds take about 13 minutes from
+synthesis. For release 1.1 the rest took 81 minutes, of which the two
+sign-off runs took about 20 and 57. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
@@ -203,8 +205,7 @@ builds the hand-off views of both levels from their final databases into
 `build/handoff/`, with a manifest of checksums, and reads them back in
 KLayout and in one OpenSTA session (the tile hand-off notes). The lane's
 views are copied from its build, so the tile is built on the views that
-chip integration gets. For release
-1.1 it took about 5 minutes.
+chip integration gets. For release 1.1 it took about 6 minutes.
 
 Other targets: `make check-probes` (the probe checks on the RTL and the final
 netlists), `make own-hold-classes` (the tile's hold buffers by class),
