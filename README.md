@@ -187,8 +187,9 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `8efe4c9` it gave 13 passed, 0 failed in
-11 minutes 41 seconds with an empty home folder, beside the release runs.
+scan and placement rules. On commit `f9275a4` it gave 13 passed, 0 failed in
+11 minutes 56 seconds with an empty home folder, the equivalence step in 55 s
+beside the mutants.
 
     make signoff
 
