@@ -321,16 +321,18 @@ following table.
 ======== ================= ======== ============ ===================================
 offset   name              access   reset        function
 ======== ================= ======== ============ ===================================
-0x00     ``ID``            RO       0x4E545401   tile identifier
+0x00     ``ID``            RO       0x4E545402   tile identifier, revision 2
 0x04     ``SET0_DESC``     RW       0x00000000   descriptor of table set 0
 0x08     ``SET1_DESC``     RW       0x00000000   descriptor of table set 1
-0x0C     ``STATUS``        RO       0x00000000   table sets and transforms in flight
+0x0C     ``STATUS``        RO       0x00000040   table sets, transforms in flight, idle
 0x10     ``ERROR``         W1C      0x00000000   input stream errors
 0x14     ``ERROR_LABEL``   RO       0x00000000   label of the last discarded transform
 0x18     ``DONE_COUNT``    RO       0x00000000   transforms completed
 ======== ================= ======== ============ ===================================
 
 Reset values are taken in a core reset. A fabric reset changes no register.
+The map is that of revision 2. Section 5.6 lists what differs from
+revision 1.
 
 5.4 Register fields
 -------------------
@@ -341,7 +343,7 @@ listed are reserved, read as zero and ignore writes.
 =============== ====== ================ =====================================================
 register        bits   field            meaning
 =============== ====== ================ =====================================================
-``ID``          31:0   id               0x4E545401
+``ID``          31:0   id               0x4E545402
 ``SETn_DESC``   2:0    prime            prime index 0 to 5 (specification, section 2.1)
 ``SETn_DESC``   4      inverse          1 for inverse transforms
 ``SETn_DESC``   8      size             0 for 4,096 points, 1 for 1,024 points
@@ -350,6 +352,7 @@ register        bits   field            meaning
 ``STATUS``      2      set 0 in use     a transform runs from set 0
 ``STATUS``      3      set 1 in use     a transform runs from set 1
 ``STATUS``      5:4    in flight        transforms in flight, 0 to 2
+``STATUS``      6      ``IDLE``         the tile holds no work (section 5.5)
 ``ERROR``       0      ``INVALID_SET``  a transform named a set that was not valid
 ``ERROR``       1      ``FRAMING``      a beat broke the framing of section 3.7
 ``ERROR_LABEL`` 4:0    label            label of the last transform discarded
@@ -362,6 +365,71 @@ pass 1 until the start of its last pass, so a set can stay in use after the
 transform that uses it has left the count. Writing a 1 to an ``ERROR`` bit
 clears it and writing a 0 leaves it. Each read returns the state of one core
 cycle, so the fields of one read always agree.
+
+That core cycle is the one that ends at the core edge at which the read is
+sampled in the core domain. The sample is taken at a core edge after the
+fabric edge that samples the read's address phase and before the fabric edge
+at which its data phase ends. A read is said below to be sampled at that core
+edge.
+
+5.5 Idle
+--------
+
+``IDLE`` tells firmware that a core reset or a stopped core clock would lose
+nothing, because a core reset loses transforms in flight and output already
+begun (section 6.2). It reads 1 exactly when every item whose first beat has
+been taken at ``coef_in`` has ended. How each item ends is given in the
+following table, with the first read that returns 1 once nothing else is
+held. The edges are core edges, and edge e is the edge at which the item
+ends.
+
+=================== ============================================== ===================
+item                ends at edge e, at which                        first read of 1
+=================== ============================================== ===================
+transform           its last output beat is taken at ``coef_out``   sampled at e + 2
+table load          the lanes write its last beat into the set's    sampled at e + 1
+                    banks
+discarded transform its first beat is dropped                       sampled at e + 2
+=================== ============================================== ===================
+
+The lanes write a load's last beat at the second edge after the beat is taken
+at which the datapath does not stall, so two edges after it where nothing
+stalls. A discarded transform's first beat is dropped when it reaches the
+head of the input buffer, two edges after it is taken where no beat waits
+ahead of it. The later beats of a discarded transform are beats between
+items.
+
+``IDLE`` reads 0 in every read sampled at edge t + 2 or later, where edge t
+took the first beat of an item, up to the first read of 1 in the table. It
+therefore reads 0 while the first beat is held at the port, during every
+pass, in the cycles after the last position of the last pass is issued and
+before the first output beat reaches the output station, and while
+``coef_out_ready`` low holds output back. A read sampled at edge t + 1 or
+earlier may still return 1.
+
+Beats taken between items without the first mark start no item and leave
+``IDLE`` unchanged, and so does a beat with the first mark inside an item
+(section 3.7). A core reset sets ``IDLE`` to 1, so the first read taken
+after it returns 1 unless a first beat has been taken since (section 6.2). A
+fabric reset does not change it.
+
+Firmware stops the source of first beats, waits for a read of 1 and then
+resets the core or stops its clock. A read of 1 says nothing of first beats
+taken after the read was sampled.
+
+5.6 Revisions
+-------------
+
+``ID`` gives the revision in bits 7:0. Revision 2 differs from revision 1 in
+the bits listed in the following table, and in nothing else.
+
+================= ========= ========================== ==========================
+register          bits      revision 1                 revision 2
+================= ========= ========================== ==========================
+``ID``            1:0       01 (0x4E545401)            10 (0x4E545402)
+``STATUS``        6         reserved, reads 0          ``IDLE``
+``STATUS`` reset  6         0 (0x00000000)             1 (0x00000040)
+================= ========= ========================== ==========================
 
 6 Resets
 ========
@@ -400,7 +468,7 @@ item                            effect
 input and output buffers        emptied, including a transform's output already begun
 transforms in flight            lost, with no output and no count
 table sets                      both invalid (``STATUS`` bits 0 and 1 low)
-registers                       reset values of section 5.3
+registers                       reset values of section 5.3, ``IDLE`` 1
 input stream afterwards         beats dropped up to the first beat with the first mark
 AHB-Lite transfers              ERROR, see below
 key stream                      not affected
@@ -493,9 +561,11 @@ testbench must accept both.
    * - ``ERROR`` write of 1 in the same core cycle as a new error of that bit
      - The new error wins and the bit reads 1. Other bits are cleared as
        written, and ``ERROR_LABEL`` takes the new label.
-   * - read of ``STATUS`` while a pass starts or a set changes
-     - The order is free. The read returns the state before or after the
-       change, with every field from the same cycle.
+   * - read of ``STATUS`` while a pass starts, a set changes or ``IDLE``
+       changes
+     - The order is free within the bounds of section 5.5. The read returns
+       the state before or after the change, with every field from the same
+       cycle.
    * - read of ``DONE_COUNT``, ``ERROR`` or ``ERROR_LABEL`` while it changes
      - The order is free, as for ``STATUS``.
    * - AHB-Lite transfer during a core reset

@@ -524,11 +524,11 @@ response.
 ========= =============== ====== ================================================================
 offset    name            access fields
 ========= =============== ====== ================================================================
-0x00      ``ID``          RO     0x4E545401
+0x00      ``ID``          RO     0x4E545402 (revision 2; 0x4E545401 in revision 1)
 0x04      ``SET0_DESC``   RW     2:0 prime, 4 inverse, 8 size (1 for 1,024 points)
 0x08      ``SET1_DESC``   RW     as ``SET0_DESC``
 0x0C      ``STATUS``      RO     0 set 0 valid, 1 set 1 valid, 2 set 0 in use, 3 set 1 in use,
-                                 5:4 transforms in flight
+                                 5:4 transforms in flight, 6 ``IDLE`` (revision 2)
 0x10      ``ERROR``       W1C    0 ``INVALID_SET``, 1 ``FRAMING``
 0x14      ``ERROR_LABEL`` RO     4:0 label of the last transform discarded
 0x18      ``DONE_COUNT``  RO     15:0 transforms completed, wrapping
@@ -536,6 +536,17 @@ offset    name            access fields
 
 A write of a prime index of 6 or 7 ends with an ERROR response and leaves the
 register unchanged. Reserved bits read as zero.
+
+``IDLE`` is 1 when the tile holds no work. The core domain forms it from
+what the stations and the sequencer already hold: a beat with the first mark
+in the input port register or the input buffer, an item being taken, a
+transform in flight or issuing its last pass, a twiddle write on the lane
+command, a pass record or transmit position of the command delay, and a beat
+in the output station. The input station counts the first marks in its
+buffer, because such a beat can wait behind beats that are still to be
+discarded. The OR of these terms is registered once, so ``IDLE`` follows the
+tile's state by one core cycle. The bounds are given in the interface
+description (section 5.5).
 
 5.8 Key stream
 --------------
@@ -584,7 +595,8 @@ Its minimum length is 8 fabric cycles. Both clocks run during either reset.
 
 A core reset empties the input and output buffers, stops every pass, loses
 every transform in flight, invalidates both table sets, clears ``ERROR``,
-``ERROR_LABEL`` and ``DONE_COUNT`` and sets the descriptor registers to zero.
+``ERROR_LABEL`` and ``DONE_COUNT``, sets the descriptor registers to zero and
+sets ``IDLE``.
 While it lasts, ``coef_in_ready`` and ``coef_out_valid`` are low and every
 AHB-Lite transfer ends with an ERROR response, from the second fabric edge
 after ``rst_core_n`` falls up to and including the second fabric edge after it
