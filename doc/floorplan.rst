@@ -162,11 +162,12 @@ The tree builder takes a lane's insertion delay as that of its latest
 register, which the views' clock tree path gives, while the lanes' registers
 lie on average 223 ps after the clock pin at the slow corner (the lane's
 views session writes that mean). In release 1.0 the top's mean arrival
-therefore lay 39.1 ps after the lanes' at the slow corner and 21.3 ps at
-the fast one, about 8% of the tree's delay at either corner. Since
-release 1.1 each lane clock pin gets one to three buffers once the tree is
-built, each sized so that the lane's mean register arrival meets the top's
-mean at the slow corner on the estimated wires.
+therefore lay after the lanes'. Since release 1.1 each lane clock pin gets
+one to three buffers once the tree is built, each sized so that the lane's
+mean register arrival meets the top's mean at the slow corner on the
+estimated wires. On the routed tile of run ``release_1_1_final`` the top's
+mean arrival lies 6.3 ps before the lanes' at the slow corner and 8.8 ps
+before them at the fast one.
 
 The scan chains are stitched by location at placement, so a stitch often
 joins flops of two leaves of the tree. Once the tree is built, each chain
@@ -188,14 +189,14 @@ station registers.
 The built tree gives the figures of the following table. The own check of
 the last two rows is ``make own-clock-report``.
 
-============================================== ============ ===========================
+============================================== ============ ==================================
 item                                           measured     run
-============================================== ============ ===========================
-port registers from the mean arrival, slow     18.7 ps      ``release``, sign-off
-clock-pin slew, typical                        26.2 ps      ``release``, sign-off
-top's mean arrival after the lanes', slow      39.1 ps      ``release``, own check
-top's mean arrival after the lanes', fast      21.3 ps      ``release``, own check
-============================================== ============ ===========================
+============================================== ============ ==================================
+port registers from the mean arrival, slow     27.1 ps      ``release_1_1_final``, sign-off
+clock-pin slew, typical                        26.2 ps      ``release_1_1_final``, sign-off
+top's mean arrival after the lanes', slow      -6.3 ps      ``release_1_1_final``, own check
+top's mean arrival after the lanes', fast      -8.8 ps      ``release_1_1_final``, own check
+============================================== ============ ==================================
 
 6 Bank latency
 ==============
@@ -317,14 +318,16 @@ feed registers to lane         ``u_lane6``   907.5   418.4   102.5  43.8    +342
 lane to beat registers         ``u_lane4``   907.5   348.3   -0.1   31.9    +527.4   +14.2
 ============================== ============= ======= ======= ====== ======= ======== ======
 
-The worst input is ``coef_in_data[294]`` into its port register. It is
-the tightest port path of the tile both in flat timing and at the tile's
-sign-off, which reads it at +62.7 ps (run ``release``). The worst output is
-``coef_out_data[305]``, whose path from the slot pointer (``read_slot[4]``)
-through the output multiplexer spans 207 um, and which sign-off reads at
-+112.0 ps. The least input hold, +16.9 ps at ``coef_in_data[142]``, stands
-about 10 ps above sign-off's +7.2 ps, because flat timing reads the router's
-extraction of the tile (section 10).
+In flat timing the worst input is ``coef_in_data[294]`` into its port
+register, and the worst output is ``coef_out_data[305]``, whose path from
+the slot pointer (``read_slot[4]``) through the output multiplexer spans
+207 um. The hold figures of the table come from the router's extraction of
+the tile, which read the port hold about 10 ps above sign-off's (section
+10). On the release 1.1 layout the tile's sign-off reads the worst input of
+these ports at +132.4 ps (``coef_out_ready`` into the slot pointer) and
+``coef_out_data[305]`` at +144.6 ps at the slow corner, and their least
+hold at +6.5 ps (``coef_in_tag[3]``) at the fast corner (run
+``release_1_1_final``).
 
 9 Lane I/O budget
 =================
@@ -337,7 +340,7 @@ sides. A scan input feeds the first register of its chain alone, so its
 outside may take 75% of the period, which covers the wire from the tile's
 south-edge scan ports to the far lanes. The following table shows the time
 that each side then has, and the worst outside share measured in the eight
-placements (``make own-lane-budgets``, run ``release``).
+placements (``make own-lane-budgets``, run ``release_1_1_final``).
 
 ================= ============================== ============= ==================================
 side              path                           time (ps)     worst measured (ps)
@@ -346,48 +349,49 @@ lane, input       lane pin to first register     391.9         --
 lane, output      clock to lane pin              204.4         --
 lane, scan input  lane pin to first scan         204.4         --
                   register
-top, input        top register to lane pin       515.6         492.5 (``u_lane0/cmd_prime[0]``)
-top, output       lane pin to top register       703.1         579.6 (``u_lane2/scan_out[0]``)
-top, scan input   scan port to lane pin          703.1         534.6 (``u_lane0/scan_in[8]``)
+top, input        top register to lane pin       515.6         435.9 (``u_lane0/cmd_prime[0]``)
+top, output       lane pin to top register       703.1         583.4 (``u_lane0/scan_out[10]``)
+top, scan input   scan port to lane pin          703.1         536.5 (``u_lane2/scan_in[10]``)
 ================= ============================== ============= ==================================
 
 The registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins, and the
 inverters at their outputs, are placed at the centre of those pins, where
 the pin corners of the lanes meet (run ``closure``, section 3). The worst
-input, ``cmd_prime[0]`` of ``u_lane0``, keeps 23.1 ps of its budget.
+input, ``cmd_prime[0]`` of ``u_lane0``, keeps 79.7 ps of its budget, the
+least margin of any lane pin in the eight placements.
 
 10 Margins
 ==========
 
 A figure that meets its limit must also keep the margins of the following
 table, so that a rebuild with small changes does not fail. The figures of
-run ``release`` are listed against them, and those of the flat port paths
-from run ``flat_ports``. Flat timing judges every mode and corner, and its
-rows give the worst.
+run ``release_1_1_final`` are listed against them. Flat timing judges every
+mode and corner, and its rows give the worst.
 
 =============================== ============ ================================= ===========================
 item                            margin       measured                          read by
 =============================== ============ ================================= ===========================
-lane port budget, each lane     20 ps        23.1 ps, ``u_lane0``              ``make own-lane-budgets``
+lane port budget, each lane     20 ps        79.7 ps, ``u_lane0``              ``make own-lane-budgets``
 hold, lane                      5 ps         +7.8 ps, fast                     sign-off of the lane
-hold, tile                      5 ps         +7.2 ps, fast                     sign-off of the tile
-hold, flat, between registers   5 ps         +14.0 ps, fast                    ``make own-flat-timing``
-hold, flat, port paths          5 ps         +17.0 ps, fast                    ``make own-flat-timing``
+hold, tile                      5 ps         +6.5 ps, fast                     sign-off of the tile
+hold, flat, between registers   5 ps         +6.6 ps, fast                     ``make own-flat-timing``
+hold, flat, port paths          5 ps         +7.0 ps, fast                     ``make own-flat-timing``
 setup, lane                     10 ps        +26.2 ps, slow                    sign-off of the lane
-setup, tile                     10 ps        +62.7 ps, slow                    sign-off of the tile
-setup, flat, between registers  10 ps        +22.0 ps, slow                    ``make own-flat-timing``
-setup, flat, port paths         10 ps        +53.5 ps, slow                    ``make own-flat-timing``
+setup, tile                     10 ps        +71.3 ps, slow                    sign-off of the tile
+setup, flat, between registers  10 ps        +28.8 ps, slow                    ``make own-flat-timing``
+setup, flat, port paths         10 ps        +71.4 ps, slow                    ``make own-flat-timing``
 signal slew, lane               10% below    260.3 of 320 ps, 18.7% below      sign-off of the lane
                                 the cells'
                                 limit
-signal slew, tile               as above     286.2 of 320 ps, 10.6% below      sign-off of the tile
+signal slew, tile               as above     249.4 of 320 ps, 22.1% below      sign-off of the tile
 =============================== ============ ================================= ===========================
 
 The lane budget margin was set to cover the shift of the top's mean clock
 arrival against the lanes' (17.1 ps at the slow corner in run
-``tile_signoff``). In run ``release`` the shift is 39.1 ps (section 5),
-more than the margin. The budgets are measured flat, so the shift is
-contained in the figures of section 9.
+``tile_signoff``). In run ``release_1_1_final`` the top's mean arrival lies
+6.3 ps before the lanes' at the slow corner (section 5), within the margin.
+The budgets are measured flat, so the shift is contained in the figures of
+section 9.
 
 The lane's ECO stage repairs hold to 8 ps on the router's extraction, the
 policy's 5 ps and the 3 ps by which that extraction read the lane's hold
@@ -404,13 +408,14 @@ the worst slew about 10% slower (run ``tile_signoff``, section 6).
 Flat timing judges the paths between registers and macros and the tile's
 port paths. Its port budgets count from the register nearest the mean
 clock arrival of the top's own registers, as in the tile's sign-off, which
-times the lanes as macros (run ``flat_ports``). Flat port hold reads
-+25.2 ps at the slow corner and +17.0 ps at the fast one, where the tile's
-sign-off reads its worst hold, at the port path of ``coef_in_data[346]``,
-as +11.2 and +7.2 ps (run ``release``). The difference comes from the
-router's extraction of the tile, which flat timing reads. With sign-off's
-SPEF of the tile, the flat port slacks come within 0.5 ps of sign-off's,
-so the port hold margin is shown by the tile's sign-off alone.
+times the lanes as macros (run ``flat_ports``). On the router's extraction
+of the tile, which flat timing read up to release 1.0.1, the flat port hold
+stood about 10 ps above sign-off's. Since release 1.1 flat timing reads
+sign-off's extraction of both levels. In run ``release_1_1_final`` flat
+port hold reads +10.7 ps at the slow corner and +7.0 ps at the fast one,
+where the tile's sign-off reads +10.7 ps (``coef_in_data[348]``) and
++6.5 ps (``coef_in_tag[3]``). The worst flat port slacks of the ``func``
+mode come within 0.5 ps of sign-off's.
 
 A figure that keeps less than its margin is a miss. Misses are listed with
 their figures in the run records. Every figure in the table above keeps its
@@ -421,8 +426,8 @@ margin.
 
 The static IR-drop limit is the specification's 3% per rail. Because the
 drops of the two levels add, the limit is shared out between them as in the
-following table, with the drops of the release layout (run
-``tile_ir_release``, the lane's from run ``release``).
+following table, with the drops of the release 1.1 layout (run
+``release_1_1_final``).
 
 ========= ======= ====================================== ================== =========================
 level     share   measured from                          drop               read by
@@ -430,11 +435,11 @@ level     share   measured from                          drop               read
 lane      1.0%    the lane's supply pins on M5           VDD 0.51%,         sign-off of the lane
                                                          VSS 0.67%
 top       2.0%    the bumps on M9 to the lane supply     VDD 1.33%,         ``make own-ir-top``
-                  pins                                   VSS 1.42%
-top       2.0%    the bumps on M9 to the top's own       VDD 1.35%,         ``make own-ir-top``
-                  cells                                  VSS 1.47%
+                  pins                                   VSS 1.41%
+top       2.0%    the bumps on M9 to the top's own       VDD 1.36%,         ``make own-ir-top``
+                  cells                                  VSS 1.45%
 sum       3%      the bumps to the lane's cells          VDD 1.84%,         ``make own-ir-sum``
-                                                         VSS 2.09%
+                                                         VSS 2.08%
 ========= ======= ====================================== ================== =========================
 
 The top's figures come from the project's own check, which draws each lane
@@ -445,27 +450,28 @@ SRAM's M4 supply stripes join every strap that crosses it. The lane's power
 is its sign-off power table with 3 mW added to each SRAM, 64.19 mW a lane.
 The worst drops at the lane pins lie inside SRAM outlines of ``u_lane5``
 (VDD) and ``u_lane1`` (VSS), and those at the top's cells on a port buffer
-of the east strip (VDD, at 452.7, 160.1 um) and on a clock buffer of the
-west strip (VSS, at 10.5, 187.9 um).
+of the east strip (VDD, at 452.8, 159.6 um) and on a clock buffer of the
+north strip (VSS, at 264.8, 457.9 um).
 
 With each lane's power spread evenly over its 625 vias a rail, the check
-reads 0.82% (VDD) and 0.93% (VSS) at the lane pins and 1.41% and 1.63% at
-the top's cells. With each SRAM drawn at the single via nearest its centre
-it read 5.57% and 5.46% at the lane pins, although the layout gives each
-SRAM 21 to 32 vias a rail (run ``tile_ir_release``, section 8.3).
+reads 0.82% (VDD) and 0.92% (VSS) at the lane pins and 1.41% and 1.34% at
+the top's cells (run ``release_1_1_final``). On the release 1.0 layout,
+with each SRAM drawn at the single via nearest its centre, it read 5.57%
+and 5.46% at the lane pins, although the layout gives each SRAM 21 to 32
+vias a rail (run ``tile_ir_release``, section 8.3).
 
 The check is calibrated on the sign-off command's reading of the top's
-cells alone, with each lane at 1 pW. On the release layout the command
-reads 1.05% (VDD) and 1.17% (VSS) and the check 1.06% and 1.22%, 0.4% and
+cells alone, with each lane at 1 pW. On the release 1.0 layout the command
+read 1.05% (VDD) and 1.17% (VSS) and the check 1.06% and 1.22%, 0.4% and
 4.2% higher (run ``tile_ir_release``, section 8.2). The tile's grid has an
 M8 and M9 mesh of 10.8 um pitch a rail and one more M5 pair at the east
 core edge (run ``tile_ir``, section 6).
 
 The sign-off command draws each lane's whole power at one node of its
 supply pins. It reads 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
-``u_lane3`` (runs ``release`` and ``tile_ir_release``, version 1.6d),
-against 2.0%. This reading stays open as a fault of the command, so the
-tile is not signed off.
+``u_lane3`` (run ``release_1_1_final``, version 1.6d), against 2.0%. This
+reading stays open as a fault of the command, so the tile is not signed
+off.
 
 The sign-off command adds the specification's 3 mW a bank to the SRAM
 model's own power, so each lane carries 36.0 mW of SRAM power (run
@@ -497,6 +503,11 @@ run                             target                       layout read
 ``tile_ir_release``, commit     ``make own-ir-top``,         the same tile and lane
 ``44389cf``                     ``make own-ir-sum``, the
                                 command's ``ir`` check
+``release_1_1_final``, commit   ``make signoff``, with the   routed tile of release 1.1 after
+``bfb107a``                     own checks                   its ECO stage, database sha256
+                                                             ``702712d00c01ccee``, DEF sha256
+                                                             ``35b6ad3991c207b9``, with the
+                                                             same lane
 ``closure``, ``tile_ir``        trials of the margins and of earlier layouts of the tile
                                 the grid
 ``tile_paths``                  ``make own-path-classes``    the places of section 2, on an

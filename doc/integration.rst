@@ -22,11 +22,13 @@ tile interface, and its floorplan in the floorplan note.
 The lane is signed off. The tile is not signed off, because the sign-off
 command's static IR reading of it is open (sections 4.3 and 11). Every
 figure below names its run, as listed in the implementation runs, and the
-commit it was made from. Most come from run ``release``, which is release
-1.0 of the tile. In a clean checkout of commit ``dffdbee``, both levels were
-built from the frozen RTL (commit ``5c3c3ee``). ``make signoff``, the flat
-path classes and ``make handoff`` then read the same layouts, and the probe
-checks the same netlists.
+commit it was made from. Most come from run ``release_1_1_final``, which
+declares release 1.1 of the tile. In a new clone of commit ``bfb107a``, both
+levels were built from the frozen RTL (commit ``5c3c3ee``), and ``make
+signoff`` and ``make handoff`` then read the same layouts. Figures that
+release 1.1 left unchanged, such as the pin places and the scan chains,
+still name run ``release``, which is release 1.0 of the tile, built in a
+clean checkout of commit ``dffdbee``.
 
 2 Clocks
 ========
@@ -73,14 +75,14 @@ registers, not from the clock port (section 8). The chip must therefore
 know the tile's insertion delay. The mean arrivals from the clock port are
 listed in the following table, in ps.
 
-================================ ======= ======= ======= ===========================
+================================ ======= ======= ======= ================================
 item                             slow    typical fast    run
-================================ ======= ======= ======= ===========================
-``clk_core``, top registers      475.1   362.6   298.5   ``release``, dffdbee
-``clk_fabric``, top registers    153.2   119.2   100.3   ``release``, dffdbee
-port registers from the mean     18.7    19.6    22.2    ``release``, dffdbee
-worst clock-pin slew             --      26.2    --      ``release``, dffdbee
-================================ ======= ======= ======= ===========================
+================================ ======= ======= ======= ================================
+``clk_core``, top registers      477.0   363.9   300.3   ``release_1_1_final``, bfb107a
+``clk_fabric``, top registers    147.5   117.3   100.0   ``release_1_1_final``, bfb107a
+port registers from the mean     27.1    20.4    20.0    ``release_1_1_final``, bfb107a
+worst clock-pin slew             --      26.2    --      ``release_1_1_final``, bfb107a
+================================ ======= ======= ======= ================================
 
 Every port register must lie within 5% of the period (46.9 ps) of the mean,
 and every clock pin within 60 ps of slew at the typical corner.
@@ -193,25 +195,25 @@ bump of the right rail at each centre above, or the IR figures of section
 The static IR limit is the specification's 3% a rail, shared out as 1.0%
 for the lane from its M5 supply pins and 2.0% for the top from the bumps to
 the lane supply pins (floorplan note, section 11). The power and the
-readings of run ``release`` are listed in the following table.
+readings of run ``release_1_1_final`` are listed in the following table.
 
-================================ ========= ================================== ============================
+================================ ========= ================================== ================================
 item                             limit     figure                             run
-================================ ========= ================================== ============================
-lane power                       --        64.2 mW, 36.0 mW of it SRAM        ``release``, dffdbee
-tile power, lanes included       --        556.8 mW (8 x 64.2 mW and 43.3 mW  ``release``, dffdbee
+================================ ========= ================================== ================================
+lane power                       --        64.2 mW, 36.0 mW of it SRAM        ``release_1_1_final``, bfb107a
+tile power, lanes included       --        555.6 mW (8 x 64.2 mW and 42.0 mW  ``release_1_1_final``, bfb107a
                                            of the top)
-lane IR drop, VDD                1.0%      0.51%                              ``release``, dffdbee
-lane IR drop, VSS                1.0%      0.67%                              ``release``, dffdbee
-tile IR drop, sign-off, VDD      2.0%      6.17% at ``u_lane5`` (open)        ``release``, dffdbee
-tile IR drop, sign-off, VSS      2.0%      5.40% at ``u_lane3`` (open)        ``release``, dffdbee
-tile IR drop, own check, VDD     2.0%      1.35% (lane pins 1.33%, top alone  ``tile_ir_release``
-                                           1.06%)
-tile IR drop, own check, VSS     2.0%      1.47% (lane pins 1.42%, top alone  ``tile_ir_release``
-                                           1.22%)
-lane and top summed, VDD         3%        1.84% (lane 0.51, top 1.33)        ``tile_ir_release``
-lane and top summed, VSS         3%        2.09% (lane 0.67, top 1.42)        ``tile_ir_release``
-================================ ========= ================================== ============================
+lane IR drop, VDD                1.0%      0.51%                              ``release_1_1_final``, bfb107a
+lane IR drop, VSS                1.0%      0.67%                              ``release_1_1_final``, bfb107a
+tile IR drop, sign-off, VDD      2.0%      6.17% at ``u_lane5`` (open)        ``release_1_1_final``, bfb107a
+tile IR drop, sign-off, VSS      2.0%      5.40% at ``u_lane3`` (open)        ``release_1_1_final``, bfb107a
+tile IR drop, own check, VDD     2.0%      1.36% (lane pins 1.33%, top alone  ``release_1_1_final``, bfb107a
+                                           1.07%)
+tile IR drop, own check, VSS     2.0%      1.45% (lane pins 1.41%, top alone  ``release_1_1_final``, bfb107a
+                                           0.96%)
+lane and top summed, VDD         3%        1.84% (lane 0.51, top 1.33)        ``release_1_1_final``, bfb107a
+lane and top summed, VSS         3%        2.08% (lane 0.67, top 1.41)        ``release_1_1_final``, bfb107a
+================================ ========= ================================== ================================
 
 Power is that of the workload test at the typical corner, about 0.80 A a
 rail for the tile at 0.7 V. The lane's power holds the specification's
@@ -230,8 +232,9 @@ to 32 such points a rail inside its outline, since the SRAM's M4 supply
 stripes join every lane strap that crosses it. The worst drop at those
 points is the top's part of the sum. Spread evenly over all 625 points a
 rail, as the check did in run ``release``, the lanes read 0.82% (VDD) and
-0.93% (VSS), and with each SRAM at the one point nearest its centre 5.57%
-and 5.46%, a current path that the lane's DEF does not have.
+0.92% (VSS) in run ``release_1_1_final``. With each SRAM at the one point
+nearest its centre they read 5.57% and 5.46% on the release 1.0 layout (run
+``tile_ir_release``), a current path that the lane's DEF does not have.
 
 The own check is calibrated on the command's reading of the top's cells
 alone, with each lane at 1 pW, and takes the workload's instance powers of
@@ -247,17 +250,18 @@ earlier tile, 21.6 um mesh       VDD           1.67%         1.71%        +2.4%
 earlier tile, 21.6 um mesh       VSS           1.53%         1.64%        +7.0%
 rebuilt tile, 10.8 um mesh       VDD           0.85%         0.92%        +8%
 rebuilt tile, 10.8 um mesh       VSS           0.99%         1.17%        +19%
-release layout                   VDD           1.054%        1.058%       +0.4%
-release layout                   VSS           1.172%        1.221%       +4.2%
+release 1.0 layout               VDD           1.054%        1.058%       +0.4%
+release 1.0 layout               VSS           1.172%        1.221%       +4.2%
 ================================ ============= ============= ============ ============
 
 The own check reads higher than the command on every layout, so its figure
-is the more pessimistic one. The release layout's calibration comes from run
-``tile_ir_release``, in which the command's whole reading of the tile, with
-command version 1.6d, stayed at 6.17% and 5.40%. In run ``release`` the own check's worst drop lies on a
-port buffer of the east strip for VDD (452.7, 160.1 um) and on a clock
-buffer of the west strip for VSS (10.5, 187.9 um). Every figure of the own
-check meets its limit, but the tile's static IR drop stays open on the
+is the more pessimistic one. The calibration on the release 1.0 layout
+comes from run ``tile_ir_release``, in which the command's whole reading of
+the tile, with command version 1.6d, stayed at 6.17% and 5.40%, as it does
+in run ``release_1_1_final``. In that run the own check's worst drop lies on
+a port buffer of the east strip for VDD (452.8, 159.6 um) and on a clock
+buffer of the north strip for VSS (264.8, 457.9 um). Every figure of the
+own check meets its limit, but the tile's static IR drop stays open on the
 command's figure.
 
 5 Edges and pins
@@ -378,8 +382,8 @@ sign-off command's SDC procedure (``at_mean_arrival``), and they name
 instances of the tile's netlist in their crossing exceptions, so they need
 the tile's own netlist and that procedure. The kit's extraction rules hold
 one process model, so the three SPEF files of sign-off carry the same wire
-parasitics (213.0 pF of wire in the tile in run ``release``), and only the
-cells differ between corners.
+parasitics (211.4 pF of wire in the tile in run ``release_1_1_final``), and
+only the cells differ between corners.
 
 Chip integration receives each level as a Liberty timing model a corner, a
 SPEF a corner, an abstract, the GDS, the netlists and stand-alone
@@ -396,42 +400,43 @@ notes, section 4).
 
 The slacks of both modes are listed in the following table, in ps.
 
-============================== ======= ======= ======= ================================
+============================== ======= ======= ======= =====================================
 item                           slow    typical fast    run
-============================== ======= ======= ======= ================================
-tile setup, func               +62.7   +188.5  +231.2  ``release``, dffdbee
-tile hold, func                +11.2   +11.0   +7.2    ``release``, dffdbee
-tile setup, shift              +4445.3 +4583.7 +4661.5 ``release``, dffdbee
-lane setup, func               +26.2   +76.5   +103.3  ``release``, dffdbee
-lane hold, func                +15.7   +12.9   +7.8    ``release``, dffdbee
-flat, registers, setup         +22.0   --      +421.5  ``release``, dffdbee, own
-flat, registers, hold          +14.8   --      +14.0   ``release``, dffdbee, own
-flat, ports, setup             +53.5   --      +225.6  ``flat_ports``, 09a7fef, own
-flat, ports, hold              +25.2   --      +17.0   ``flat_ports``, 09a7fef, own
-============================== ======= ======= ======= ================================
+============================== ======= ======= ======= =====================================
+tile setup, func               +71.3   +167.3  +218.2  ``release_1_1_final``, bfb107a
+tile hold, func                +10.7   +7.9    +6.5    ``release_1_1_final``, bfb107a
+tile setup, shift              +4468.4 +4612.5 +4669.6 ``release_1_1_final``, bfb107a
+lane setup, func               +26.2   +76.5   +103.3  ``release_1_1_final``, bfb107a
+lane hold, func                +15.7   +12.9   +7.8    ``release_1_1_final``, bfb107a
+flat, registers, setup         +28.8   --      +425.4  ``release_1_1_final``, bfb107a, own
+flat, registers, hold          +21.3   --      +6.6    ``release_1_1_final``, bfb107a, own
+flat, ports, setup             +71.4   --      +218.7  ``release_1_1_final``, bfb107a, own
+flat, ports, hold              +10.7   --      +7.0    ``release_1_1_final``, bfb107a, own
+============================== ======= ======= ======= =====================================
 
 The flat rows come from the project's own check (``make own-flat-timing``),
 which times the routed lanes and the top together, on the layouts of run
-``release``. It judges the paths between registers and macros and the port
-paths, with the margins of the floorplan note (section 10). A port's budget
-counts from the register nearest the mean clock arrival of the top's own
-registers, in flat timing as in the tile's sign-off (run ``flat_ports``).
-Flat timing reads the tile's SPEF from the router's extraction, on which
-the port hold stands 9.7 to 14.1 ps above sign-off's and the port setup 5.6
-to 9.2 ps below it. With sign-off's SPEF of the tile, the flat port slacks
-come within 0.5 ps of sign-off's.
+``release_1_1_final``. It judges the paths between registers and macros and
+the port paths, with the margins of the floorplan note (section 10). A
+port's budget counts from the register nearest the mean clock arrival of
+the top's own registers, in flat timing as in the tile's sign-off (run
+``flat_ports``). Since release 1.1 flat timing reads sign-off's extraction
+of both levels, and the worst flat port slacks of the ``func`` mode come
+within 0.5 ps of sign-off's. On the router's extraction of the tile, which
+it read up to release 1.0.1, the port hold had stood 9.7 to 14.1 ps above
+sign-off's and the port setup 5.6 to 9.2 ps below it (run ``flat_ports``).
 
 7.3 Hand-off
 ------------
 
 ``make handoff`` wrote the views of both levels from the final databases of
-run ``release`` and read them back (tile hand-off notes, section 7). It ran
-in a clean checkout of commit ``13b0dee``, whose hand-off extracts the
-final DEFs as sign-off does, and its manifest gives that commit with a clean
-tree. The readback, written to ``readback.txt`` in the hand-off folder,
-passed with 36 of 36 files present and 12 of 12 slacks read. Its slacks of
-the ``func`` mode are listed in the following table beside those of
-sign-off in run ``release``, in ps.
+run ``release_1_1_final`` and read them back (tile hand-off notes, section
+7). It ran in the same new clone of commit ``bfb107a``, and its manifest
+gives that commit with a clean tree. The readback, written to
+``readback.txt`` in the hand-off folder, passed with 36 of 36 files present
+and 12 of 12 slacks read. Its slacks of the ``func`` mode are listed in the
+following table beside those of sign-off in run ``release_1_1_final``, in
+ps.
 
 ========== ====== ========= ========== ==========
 level      check  corner    readback   sign-off
@@ -442,17 +447,19 @@ ntt_lane   setup  fast      +103.3     +103.3
 ntt_lane   hold   slow      +15.0      +15.7
 ntt_lane   hold   typical   +12.5      +12.9
 ntt_lane   hold   fast      +7.8       +7.8
-ntt_tile   setup  slow      +62.7      +62.7
-ntt_tile   setup  typical   +189.6     +188.5
-ntt_tile   setup  fast      +232.1     +231.2
-ntt_tile   hold   slow      +11.2      +11.2
-ntt_tile   hold   typical   +11.0      +11.0
-ntt_tile   hold   fast      +7.7       +7.2
+ntt_tile   setup  slow      +69.1      +71.3
+ntt_tile   setup  typical   +168.0     +167.3
+ntt_tile   setup  fast      +218.4     +218.2
+ntt_tile   hold   slow      +9.5       +10.7
+ntt_tile   hold   typical   +8.2       +7.9
+ntt_tile   hold   fast      +6.6       +6.5
 ========== ====== ========= ========== ==========
 
 The hand-off parasitics carry sign-off's net capacitance, 33.408 pF in the
-lane and 213.044 pF in the tile, and every slack lies within 1.1 ps of
-sign-off's. The tile's hold at the fast corner reads 0.5 ps better.
+lane and 211.406 pF in the tile, and every slack lies within 2.2 ps of
+sign-off's. The tile's setup at the slow corner reads 2.2 ps lower and its
+hold at the slow corner 1.2 ps lower, while its hold at the typical and fast
+corners reads 0.3 and 0.1 ps higher.
 
 8 Budgets
 =========
@@ -463,8 +470,8 @@ sign-off's. The tile's hold at the fast corner reads 0.5 ps better.
 Port budgets are external delays counted from the clock at the register
 nearest the mean clock arrival, with a minimum of 0 ps on every input and
 output. No input may therefore change before the clock reaches the tile's
-registers, which is up to 475.1 ps after the edge at the clock port at the
-slow corner and 298.5 ps at the fast one (section 2.3). Every input is
+registers, which is up to 477.0 ps after the edge at the clock port at the
+slow corner and 300.3 ps at the fast one (section 2.3). Every input is
 driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Setup
 uncertainty is 30 ps on the core clock and 60 ps on the fabric clock (30 ps
 in shift mode), hold uncertainty 8 ps on both. Cells and wires take a 5%
@@ -499,16 +506,16 @@ share of the period after the mean clock arrival at the lane's registers.
 The budgets and the worst use across the eight placements are listed in
 the following table.
 
-=================== ============ ========== ==================================== ====================
+=================== ============ ========== ==================================== ===========================
 lane ports          outside      ps         worst use (ps)                       run
-=================== ============ ========== ==================================== ====================
-inputs              55%          515.6      492.5 (``u_lane0/cmd_prime[0]``)     ``release``, own
-scan inputs         75%          703.1      534.6 (``u_lane0/scan_in[8]``)       ``release``, own
-outputs             75%          703.1      579.6 (``u_lane2/scan_out[0]``)      ``release``, own
-=================== ============ ========== ==================================== ====================
+=================== ============ ========== ==================================== ===========================
+inputs              55%          515.6      435.9 (``u_lane0/cmd_prime[0]``)     ``release_1_1_final``, own
+scan inputs         75%          703.1      536.5 (``u_lane2/scan_in[10]``)      ``release_1_1_final``, own
+outputs             75%          703.1      583.4 (``u_lane0/scan_out[10]``)     ``release_1_1_final``, own
+=================== ============ ========== ==================================== ===========================
 
 The use is read by the project's own check (``make own-lane-budgets``) on
-the flat routed tile. The worst input keeps 23.1 ps of its budget. The
+the flat routed tile. The worst input keeps 79.7 ps of its budget. The
 registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins are placed at
 the centre of those pins, where the pin corners of the lanes meet (run
 ``closure``, section 3).
@@ -553,7 +560,7 @@ and 64 more, and every chain passed (run ``release``).
 Every chain has its own pair of ports, so the chip may join or compress
 them as its test plan needs. A join between chain 107 and a core chain
 crosses from one clock tree to the other, whose mean arrivals differ by
-about 322 ps at the slow corner (section 2.3), so it must be timed for hold
+about 329 ps at the slow corner (section 2.3), so it must be timed for hold
 in the chip's shift mode. The stitch of each level refuses a chain of more
 than 1,000 flops.
 
@@ -604,9 +611,9 @@ item                                         class        state
 ============================================ ============ ==================================================
 ``ntt_tile:ir``                              layout, tool 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
                                                           ``u_lane3`` against 2.0%, at the lanes' single
-                                                          draw nodes (run ``release``). The own check reads
-                                                          1.41% and 1.63%, and 1.32% and 1.60% summed with
-                                                          the lane (section 4.3).
+                                                          draw nodes (run ``release_1_1_final``). The own
+                                                          check reads 1.36% and 1.45%, and 1.84% and 2.08%
+                                                          summed with the lane (section 4.3).
 ============================================ ============ ==================================================
 
 The bank latency bound of the specification (at most 6 cycles from a
@@ -625,27 +632,27 @@ target. On the RTL all three passed in run ``release``. On the netlists the
 stall check passed, and the other two were not run, because the netlists
 keep no register names of the top to bind their probes to.
 
-In run ``release`` the tile's sign-off passed 26 checks and left two open,
-``ir`` and ``goals``. The second came from a goal row of the bank latency in
-the tile's limits, which no run of the command's bench can print. That row
-has since left the limits, and the probe check above carries the bound.
-The lane's sign-off passed all 27 of its checks.
+In run ``release_1_1_final`` the tile's sign-off passed 27 checks and left
+one open, ``ir``, and the lane's sign-off passed all 27 of its checks. In
+run ``release`` the tile had also left ``goals`` open, from a goal row of
+the bank latency in the tile's limits, which no run of the command's bench
+can print. That row has since left the limits, and the probe check above
+carries the bound.
 
-Every figure of run ``release`` keeps the margins of the floorplan note,
-section 10. The lane budget at ``u_lane0/cmd_prime[0]`` keeps 23.1 ps
-against 20 ps, the hold at the fast corner 7.8 ps in the lane and 7.2 ps in
-the tile against 5 ps, and the tile's worst slew stays 10.6% below the
-cells' limit against 10%. Flat timing keeps its margins on the paths
-between registers and on the port paths, whose hold reads +17.0 ps at the
-fast corner (run ``flat_ports``, section 7.2). Three weaker points remain.
-Flat timing reads the router's extraction of the tile, which puts the port
-hold about 10 ps above sign-off's, so the tile's port hold margin is shown
-by its sign-off alone (+7.2 ps). The top's mean clock arrival lies 39.1 ps
-after the lanes' at the slow corner, more than the 20 ps lane budget margin
-that was meant to cover it. The hand-off views read the tile's hold 0.5 ps
-higher than sign-off (section 7.3).
+Every figure of run ``release_1_1_final`` keeps the margins of the
+floorplan note, section 10. The lane budget at ``u_lane0/cmd_prime[0]``
+keeps 79.7 ps against 20 ps, the hold at the fast corner 7.8 ps in the lane
+and 6.5 ps in the tile against 5 ps, and the tile's worst slew stays 22.1%
+below the cells' limit against 10%. Flat timing keeps its margins on the
+paths between registers and on the port paths, whose hold reads +6.6 and
++7.0 ps at the fast corner (section 7.2). Two weaker points remain. The
+tile's hold and the flat hold between registers keep only 1.5 and 1.6 ps
+over their 5 ps margin. The hand-off views read the tile's hold at the
+typical and fast corners 0.3 and 0.1 ps higher than sign-off (section 7.3).
 
 The ECO stage of each level repairs hold only at the ends under its margin,
-14 ps at the tile and 8 ps at the lane, and the registers that drive the
-lanes' ``rst_n`` and ``cmd_*`` pins are placed at the centre of those pins
-(run ``closure``). The layouts of run ``release`` have both changes.
+8 ps at the lane (run ``closure``) and, since release 1.1, 6 ps at the tile
+on sign-off's extraction (run ``hold_recovery``). The registers that drive
+the lanes' ``rst_n`` and ``cmd_*`` pins are placed at the centre of those
+pins (run ``closure``). The layouts of run ``release_1_1_final`` have these
+changes.
