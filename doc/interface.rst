@@ -375,47 +375,61 @@ edge.
 5.5 Idle
 --------
 
-``IDLE`` tells firmware that a core reset or a stopped core clock would lose
-nothing, because a core reset loses transforms in flight and output already
-begun (section 6.2). It reads 1 exactly when every item whose first beat has
-been taken at ``coef_in`` has ended. How each item ends is given in the
-following table, with the first read that returns 1 once nothing else is
-held. The edges are core edges, and edge e is the edge at which the item
-ends.
+``IDLE`` tells firmware whether a core reset would lose coefficient work. A
+core reset loses transforms in flight and output already begun (section 6.2).
+A read sampled at core edge s returns 1 exactly when every item whose first
+beat was taken at ``coef_in`` at edge s - 1 or earlier has ended at edge s - 1
+or earlier. Items end at the core edges given in the following table, with
+the bound seen at the ports where the datapath does not stall.
 
-=================== ============================================== ===================
-item                ends at edge e, at which                        first read of 1
-=================== ============================================== ===================
-transform           its last output beat is taken at ``coef_out``   sampled at e + 2
-table load          the lanes write its last beat into the set's    sampled at e + 1
-                    banks
-discarded transform its first beat is dropped                       sampled at e + 2
-=================== ============================================== ===================
+=================== ============================================ ====================================
+item                ends at the edge at which                    seen at the ports, with no stall
+=================== ============================================ ====================================
+transform           its last output beat is taken at             the same edge
+                    ``coef_out``
+table load          the lanes write its last beat into the       4 to 7 edges after that beat is
+                    set's banks                                  taken at ``coef_in``
+discarded transform its first beat is dropped                    2 to 5 edges after that beat is
+                                                                 taken at ``coef_in``
+=================== ============================================ ====================================
 
-The lanes write a load's last beat at the second edge after the beat is taken
-at which the datapath does not stall, so two edges after it where nothing
-stalls. A discarded transform's first beat is dropped when it reaches the
-head of the input buffer, two edges after it is taken where no beat waits
-ahead of it. The later beats of a discarded transform are beats between
-items.
+A taken beat reaches the input buffer at the next edge and waits there
+behind at most three beats, each of which leaves the buffer at one edge when
+the datapath does not stall. The sequencer takes a load beat from the head of
+the buffer, and the lanes write it two datapath edges later, so the load ends
+4 edges after its last beat is taken, plus one for each beat waiting ahead of
+it and one for each stalled edge. The set's valid bit in ``STATUS`` rises at
+the edge at which the sequencer takes that beat, two edges before the load
+ends, so a read that returns ``IDLE`` = 1 shows every loaded set valid. A
+first beat that names a set that is not valid is dropped when it reaches the
+head of the buffer, 2 edges after it is taken plus one for each beat waiting
+ahead of it.
 
-``IDLE`` reads 0 in every read sampled at edge t + 2 or later, where edge t
-took the first beat of an item, up to the first read of 1 in the table. It
-therefore reads 0 while the first beat is held at the port, during every
-pass, in the cycles after the last position of the last pass is issued and
-before the first output beat reaches the output station, and while
-``coef_out_ready`` low holds output back. A read sampled at edge t + 1 or
-earlier may still return 1.
+A first beat taken at edge t is therefore seen as 0 by every read sampled at
+edge t + 1 or later, until its item ends, and is not seen by a read sampled
+at edge t or earlier. ``IDLE`` reads 0 while the beat waits in the input
+station, during every pass, in the cycles after the last position of the last
+pass is issued and before the first output beat reaches the output station,
+and while ``coef_out_ready`` low holds output back.
 
-Beats taken between items without the first mark start no item and leave
-``IDLE`` unchanged, and so does a beat with the first mark inside an item
-(section 3.7). A core reset sets ``IDLE`` to 1, so the first read taken
-after it returns 1 unless a first beat has been taken since (section 6.2). A
-fabric reset does not change it.
+A discarded transform ends with its first beat. Its later beats, up to the
+next first mark, are dropped as they arrive without an error and start no
+item (section 3.7). A core reset would drop them in the same way, so nothing
+is lost. Beats taken between items without the first mark start no item and
+leave ``IDLE`` unchanged, and so does a beat with the first mark inside an
+item.
 
-Firmware stops the source of first beats, waits for a read of 1 and then
-resets the core or stops its clock. A read of 1 says nothing of first beats
-taken after the read was sampled.
+A core reset ends every item, so a read taken after it returns 1 until a
+first beat is taken. A fabric reset does not change ``IDLE``.
+
+``IDLE`` covers the coefficient ports only. Before a core reset, firmware
+stops the source of ``coef_in`` so that no beat is offered after the address
+phase of its read, and waits for a read of 1. Before the core clock is
+stopped, ``ks_in_valid`` must also have been low for two core edges, because
+the key-stream stations hold the last two beats (section 4), and no AHB-Lite
+transfer may be issued to the tile until the clock runs again, because the
+core domain returns every handshake. ``coef_in_valid`` must stay low while the
+clock is stopped.
 
 5.6 Revisions
 -------------
@@ -481,9 +495,13 @@ fall. This holds for every
 offset, ``ID`` included. A transfer that has not ended by the second fabric
 edge after the fall, and so is still in its data phase after it, ends with
 ERROR too, and it has no
-effect after the reset, so every register reads its reset value until it is
-written again. A transfer sampled at the third fabric edge after the rise is
-taken, because the slave sees the reset through a two-flop synchronizer.
+effect after the reset, so every register that firmware writes reads its
+reset value until it is written again. ``STATUS``, ``ERROR_LABEL`` and
+``DONE_COUNT`` follow the tile's state from the reset on. A transfer sampled
+at the third fabric edge after the rise is taken, because the slave sees the
+reset through a two-flop synchronizer. Where the rise comes close before a
+fabric edge, that transfer can still end with ERROR (section 6.1), and one
+sampled at the fourth edge is taken.
 
 6.3 Fabric reset alone
 ----------------------

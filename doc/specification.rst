@@ -541,12 +541,14 @@ register unchanged. Reserved bits read as zero.
 what the stations and the sequencer already hold: a beat with the first mark
 in the input port register or the input buffer, an item being taken, a
 transform in flight or issuing its last pass, a twiddle write on the lane
-command, a pass record or transmit position of the command delay, and a beat
-in the output station. The input station counts the first marks in its
-buffer, because such a beat can wait behind beats that are still to be
-discarded. The OR of these terms is registered once, so ``IDLE`` follows the
-tile's state by one core cycle. The bounds are given in the interface
-description (section 5.5).
+command or in the lanes' command station, a pass record or transmit position
+of the command delay, and a beat in the output station. The input station
+counts the first marks in its buffer, because such a beat can wait behind
+beats that are still to be discarded, and the sequencer keeps a copy of the
+last twiddle write for the cycle in which the lanes hold it. ``STATUS`` takes
+the OR of these terms in the cycle of the read, so a read returns the state
+of the core cycle that ends at its sample edge. The bounds are given in the
+interface description (section 5.5).
 
 5.8 Key stream
 --------------

@@ -87,7 +87,7 @@ index ebd0562..15c647a 100644
    // Registered to keep the port handshake out of the count adder
    always_ff @(posedge clk_core) begin
 diff --git a/rtl/ntt_registers.sv b/rtl/ntt_registers.sv
-index 594e925..0e5481a 100644
+index 594e925..350955e 100644
 --- a/rtl/ntt_registers.sv
 +++ b/rtl/ntt_registers.sv
 @@ -24,6 +24,7 @@ module ntt_registers
@@ -107,38 +107,52 @@ index 594e925..0e5481a 100644
  
    // --------------------------------------------------------------------------
    // Handshake
-@@ -81,6 +82,7 @@ module ntt_registers
-   logic [1:0]  error_clear;
-   logic [4:0]  error_label;
-   logic [15:0] done_count;
-+  logic        idle;
- 
-   assign error_clear = (write_access && request_index == INDEX_ERROR) ? request_data[1:0] : 2'b00;
- 
-@@ -92,8 +94,12 @@ module ntt_registers
-       error_bits   <= '0;
-       error_label  <= '0;
-       done_count   <= '0;
-+      idle         <= 1'b1;
-     end else begin
- 
-+      // Work held anywhere in the tile
-+      idle <= !tile_work;
-+
-       // Descriptors
-       if (write_access && request_index == INDEX_SET0_DESC) begin
-         desc_prime[0]   <= request_data[2:0];
-@@ -129,7 +135,7 @@ module ntt_registers
+@@ -129,7 +130,7 @@ module ntt_registers
          INDEX_ID:          read_data <= ID_LOW;
          INDEX_SET0_DESC:   read_data <= {7'd0, desc_size[0], 3'd0, desc_inverse[0], 1'b0, desc_prime[0]};
          INDEX_SET1_DESC:   read_data <= {7'd0, desc_size[1], 3'd0, desc_inverse[1], 1'b0, desc_prime[1]};
 -        INDEX_STATUS:      read_data <= {10'd0, in_flight, set_in_use, set_valid};
-+        INDEX_STATUS:      read_data <= {9'd0, idle, in_flight, set_in_use, set_valid};
++        INDEX_STATUS:      read_data <= {9'd0, !tile_work, in_flight, set_in_use, set_valid};
          INDEX_ERROR:       read_data <= {14'd0, error_bits};
          INDEX_ERROR_LABEL: read_data <= {11'd0, error_label};
          INDEX_DONE_COUNT:  read_data <= done_count;
+diff --git a/rtl/ntt_sequencer.sv b/rtl/ntt_sequencer.sv
+index 34bc94b..f42b4b1 100644
+--- a/rtl/ntt_sequencer.sv
++++ b/rtl/ntt_sequencer.sv
+@@ -46,7 +46,8 @@ module ntt_sequencer
+   output logic [4:0]                 cmd_label,
+   output logic                       cmd_tw_write,
+   output logic [POS_BITS-1:0]        cmd_tw_addr,
+-  output logic                       cmd_tw_set
++  output logic                       cmd_tw_set,
++  output logic                       table_write_pending
+ );
+ 
+   localparam int         DRAIN_BITS  = $clog2(PASS_GAP);
+@@ -271,6 +272,20 @@ module ntt_sequencer
+     end
+   end
+ 
++  // The lanes hold a twiddle write in their command station for one more
++  // datapath edge before it reaches the bank.
++  logic table_write_station;
++
++  always_ff @(posedge clk_datapath) begin
++    if (reset) begin
++      table_write_station <= 1'b0;
++    end else begin
++      table_write_station <= cmd_tw_write;
++    end
++  end
++
++  assign table_write_pending = cmd_tw_write | table_write_station;
++
+   // --------------------------------------------------------------------------
+   // Bank drain
+   // --------------------------------------------------------------------------
 diff --git a/rtl/ntt_tile.sv b/rtl/ntt_tile.sv
-index 936672f..5f462b4 100644
+index 936672f..d8ca898 100644
 --- a/rtl/ntt_tile.sv
 +++ b/rtl/ntt_tile.sv
 @@ -109,6 +109,7 @@ module ntt_tile
@@ -149,17 +163,18 @@ index 936672f..5f462b4 100644
    logic                                take;
    logic                                take_last;
    logic [1:0]                          set_valid;
-@@ -124,6 +125,9 @@ module ntt_tile
+@@ -124,6 +125,10 @@ module ntt_tile
  
    // Status and events
    logic                                output_high;
 +  logic                                holds_output;
 +  logic                                pass_pending;
 +  logic                                tile_work;
++  logic                                table_write_pending;
    logic [1:0]                          set_in_use;
    logic [1:0]                          in_flight;
    logic [1:0][PRIME_BITS-1:0]          desc_prime;
-@@ -165,6 +169,7 @@ module ntt_tile
+@@ -165,6 +170,7 @@ module ntt_tile
      .head_label        (head_label),
      .between_items     (between_items),
      .load_running      (load_running),
@@ -167,7 +182,17 @@ index 936672f..5f462b4 100644
      .feed_data         (feed_data),
      .invalid_set_event (invalid_set_event),
      .framing_event     (framing_event),
-@@ -225,7 +230,8 @@ module ntt_tile
+@@ -208,7 +214,8 @@ module ntt_tile
+     .cmd_label     (cmd_label),
+     .cmd_tw_write  (cmd_tw_write),
+     .cmd_tw_addr   (cmd_tw_addr),
+-    .cmd_tw_set    (cmd_tw_set)
++    .cmd_tw_set    (cmd_tw_set),
++    .table_write_pending (table_write_pending)
+   );
+ 
+   ntt_command_delay u_command_delay (
+@@ -225,7 +232,8 @@ module ntt_tile
      .tx_first         (tx_first),
      .tx_final         (tx_final),
      .tx_set           (tx_set),
@@ -177,7 +202,7 @@ index 936672f..5f462b4 100644
    );
  
    // --------------------------------------------------------------------------
-@@ -262,6 +268,7 @@ module ntt_tile
+@@ -262,6 +270,7 @@ module ntt_tile
      .coef_out_data  (coef_out_data),
      .coef_out_tag   (coef_out_tag),
      .output_high    (output_high),
@@ -185,7 +210,7 @@ index 936672f..5f462b4 100644
      .transform_done (transform_done)
    );
  
-@@ -291,6 +298,16 @@ module ntt_tile
+@@ -291,6 +300,16 @@ module ntt_tile
      .read_data     (read_data)
    );
  
@@ -195,14 +220,14 @@ index 936672f..5f462b4 100644
 +  assign tile_work = holds_item
 +                   | (|in_flight)
 +                   | (|set_in_use)
-+                   | cmd_tw_write
++                   | table_write_pending
 +                   | pass_pending
 +                   | holds_output;
 +
    ntt_registers u_registers (
      .clk_core          (clk_core),
      .reset             (core_reset),
-@@ -306,6 +323,7 @@ module ntt_tile
+@@ -306,6 +325,7 @@ module ntt_tile
      .set_valid         (set_valid),
      .set_in_use        (set_in_use),
      .in_flight         (in_flight),

@@ -51,3 +51,44 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
+
+# -----------------------------------------------------------------------------
+# Cones
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-cones eco-patch-tile
+
+# The routed netlist of release 1.1 against the patched RTL's netlist
+ECO_START      := $(TILE_ECO_RESULTS)
+ECO_CONES      := $(ECO_DIR)/cones
+ECO_CONES_TCL  := $(ECO_CONES)/patch.tcl
+ECO_LANE_LIB   := $(LANE_RESULTS)/ntt_lane_slow.lib
+
+eco-cones: $(ECO_CONES_TCL)
+
+$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO_START)/6_final.v $(ECO_NETLIST) $(ECO_LANE_LIB) scripts/eco_cones.py,)
+
+$(ECO_CONES_TCL): $(ECO_STAMPS)/cones.sum
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py $(ECO_START)/6_final.v $(ECO_NETLIST) $(LIB_DIR) $(ECO_LANE_LIB) \
+	  $@ $(ECO_CONES)/report.txt
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The ECO is a flow variant of the tile: the cones go into the release 1.1
+# final database and are routed, and a repair round on sign-off's extraction
+# of that layout follows.
+TILE_REV2_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/rev2
+TILE_REV2_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=rev2
+
+eco-patch-tile: $(TILE_REV2_RESULTS)/5_eco_patch.odb
+
+$(ECO_STAMPS)/patch.sum: $(ECO_CONES_TCL) FORCE
+	$(call stamp,$(ECO_START)/6_final.odb $(ECO_CONES_TCL) flow/scripts/eco_revision.tcl,)
+
+$(TILE_REV2_RESULTS)/5_eco_patch.odb: $(ECO_STAMPS)/patch.sum
+	$(TILE_REV2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision.tcl RUN_LOG_NAME_STEM=5_eco_patch \
+	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES_TCL))

@@ -1,0 +1,326 @@
+# =============================================================================
+# eco_revision.tcl
+# Revision 2 register cones copied into the routed tile
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Starting point
+# -----------------------------------------------------------------------------
+
+# Every start cell is locked where it stands, so only the new cells move.
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Netlist change
+# -----------------------------------------------------------------------------
+
+set new_insts {}
+set new_registers {}
+set touched [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name not found"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: cell $name not found"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "ECO: net $name exists already"
+  }
+  odb::dbNet_create $::block $name
+}
+
+proc eco_gate {name master pins} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  foreach {pin net} $pins {
+    set net [find_net $net]
+    [$cell findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::new_insts $cell
+}
+
+# A new register becomes the scan flop of its master, as the flow's swap
+# makes it, and keeps the list of registers whose clock leaf it may share.
+proc eco_register {name master d qn references} {
+  if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
+    error "ECO: register $name has no scan twin ($master)"
+  }
+  set cell [odb::dbInst_create $::block [$::db findMaster "SDF${edge}x${drive}_ASAP7_75t_${vt}"] $name]
+  [$cell findITerm D] connect [find_net $d]
+  [$cell findITerm QN] connect [find_net $qn]
+  touch [find_net $d]
+  touch [find_net $qn]
+  lappend ::new_insts $cell
+  lappend ::new_registers [list $cell $references]
+}
+
+proc eco_reconnect {name pin net} {
+  set iterm [[find_inst $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net $net]
+  touch [find_net $net]
+}
+
+set removed 0
+proc eco_remove {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+source $::env(ECO_PATCH)
+
+# Nets left with no pins by the removals
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO netlist: [llength $new_insts] cells added, $removed removed"
+
+# -----------------------------------------------------------------------------
+# Start places
+# -----------------------------------------------------------------------------
+
+# A new cell starts at the mean of the other pins on its nets. Cells of a
+# chain of new gates take each other's places over a few rounds.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set place [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach cell $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $cell} {
+          continue
+        }
+        if {[dict exists $place [$owner getName]]} {
+          lassign [dict get $place [$owner getName]] x y
+        } elseif {[lsearch -exact $new_insts $owner] >= 0} {
+          continue
+        } else {
+          lassign [pin_point $other] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set place [$cell getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach cell $new_insts {
+  if {![dict exists $place [$cell getName]]} {
+    error "ECO: no start place for [$cell getName]"
+  }
+  lassign [dict get $place [$cell getName]] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# -----------------------------------------------------------------------------
+# Clock leaf and scan chain of each new register
+# -----------------------------------------------------------------------------
+
+# The nearest reference register gives its clock leaf and scan enable, and
+# the new register joins its chain right after it.
+set chain_inserts {}
+foreach entry $new_registers {
+  lassign $entry cell references
+  lassign [dict get $place [$cell getName]] x y
+  set candidates {}
+  foreach name $references {
+    set reference [$block findInst $name]
+    if {$reference eq "NULL"} {
+      continue
+    }
+    lassign [$reference getLocation] rx ry
+    lappend candidates [list [expr {abs($rx - $x) + abs($ry - $y)}] $reference]
+  }
+  set joined 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set reference [lindex $candidate 1]
+    set output [[$reference findITerm QN] getNet]
+    set next ""
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        set next $load
+        break
+      }
+    }
+    if {$next eq ""} {
+      continue
+    }
+    [$cell findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    [$cell findITerm SE] connect [[$reference findITerm SE] getNet]
+    $next disconnect
+    $next connect [[$cell findITerm QN] getNet]
+    [$cell findITerm SI] connect $output
+    touch $output
+    touch [[$cell findITerm CLK] getNet]
+    touch [[$cell findITerm SE] getNet]
+    lappend chain_inserts "[$cell getName] after [$reference getName], clock [[[$cell findITerm CLK] getNet] getName]"
+    set joined 1
+    break
+  }
+  if {!$joined} {
+    error "ECO: no reference register with a scan successor for [$cell getName]"
+  }
+}
+foreach line $chain_inserts {
+  puts "ECO scan: $line"
+}
+
+# -----------------------------------------------------------------------------
+# Legal places
+# -----------------------------------------------------------------------------
+
+# Fill cells give way only around the new cells, and come back where the new
+# cells left room.
+set window [ord::microns_to_dbu 6]
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lassign [$inst getLocation] fx fy
+    dict lappend fill_rows $fy [list $fx $inst]
+  }
+}
+set fill_taken {}
+set lifted [dict create]
+foreach cell $new_insts {
+  lassign [$cell getLocation] x y
+  dict for {fy fills} $fill_rows {
+    if {abs($fy - $y) >= $window} {
+      continue
+    }
+    foreach fill $fills {
+      lassign $fill fx inst
+      if {abs($fx - $x) < $window && ![dict exists $lifted $fx,$fy]} {
+        dict set lifted $fx,$fy 1
+        lappend fill_taken [list [$inst getName] [[$inst getMaster] getName] $fx $fy [$inst getOrient]]
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0 && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+
+set restored 0
+foreach fill $fill_taken {
+  lassign $fill name master fx fy orient
+  set fill_master [$db findMaster $master]
+  set width [$fill_master getWidth]
+  set height [$fill_master getHeight]
+  set clear 1
+  foreach cell $new_insts {
+    set box [$cell getBBox]
+    if {$fx < [$box xMax] && $fx + $width > [$box xMin] && $fy < [$box yMax] && $fy + $height > [$box yMin]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $fill_master $name]
+    $inst setOrient $orient
+    $inst setLocation $fx $fy
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement $::env(FILL_CELLS)
+puts "ECO fill: [llength $fill_taken] fill cells lifted, $restored put back"
+
+set moved 0
+foreach cell $new_insts {
+  lassign [dict get $place [$cell getName]] x y
+  lassign [$cell getLocation] lx ly
+  set moved [expr {max($moved, abs($lx - $x) + abs($ly - $y))}]
+}
+puts "ECO place: largest move from a start place [ord::dbu_to_microns $moved] um"
+check_placement
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+foreach cell $new_insts {
+  foreach iterm [$cell getITerms] {
+    touch [$iterm getNet]
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO route: [dict size $touched] nets rerouted"
+
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revision_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_revision_route_drc.rpt -verbose 1
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco_patch.odb
+write_def $::env(RESULTS_DIR)/5_eco_patch.def
