@@ -76,9 +76,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=resets_together",
-      "+test=ahb",
-      "+test=tables",
-      "+test=idle"
+      "+test=ahb +then=idle",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",
