@@ -1,12 +1,12 @@
 # =============================================================================
 # eco_probes.mk
-# Probe checks of the revision 2 testbench
+# Revision 2 bench and probe runs on RTL and netlist
 # =============================================================================
 
-.PHONY: check-eco-probes check-eco-probes-rejects
+.PHONY: check-eco-probes check-eco-probes-rejects check-eco-bench-netlist
 
 ECO_PROBE_DIR     ?= $(BUILD_DIR)/eco_probes
-ECO_PROBE_NETLIST ?= $(TILE_DIR)/results/asap7/ntt_tile/rev2/6_final.v
+ECO_SIM_NETLIST   ?= $(TILE_DIR)/results/asap7/ntt_tile/rev2/6_final.v
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -24,7 +24,7 @@ ECO_PROBE_RTL_LIST     = $(ECO_PROBE_PACKAGE) $(call design_files,designs/ntt_ti
                          $(sort $(wildcard tb/models/*.sv)) $(ECO_PROBE_BENCH) $(ECO_PROBE_FILES) \
                          $(ECO_TB)/ntt_tb_register_probe.sv
 ECO_PROBE_NETLIST_LIST = $(ECO_PROBE_PACKAGE) $(CHECK_CELLS) tb/models/fakeram_256x64.sv \
-                         $(call design_files,designs/ntt_lane.json) $(ECO_PROBE_NETLIST) $(ECO_PROBE_BENCH) \
+                         $(call design_files,designs/ntt_lane.json) $(ECO_SIM_NETLIST) $(ECO_PROBE_BENCH) \
                          $(ECO_PROBE_FILES) $(ECO_TB)/ntt_tb_register_netlist_probe.sv
 
 # -----------------------------------------------------------------------------
@@ -48,7 +48,7 @@ check-eco-probes: eco-sources $(CHECK_CELLS)
 	$(call probe_check,netlist,error_write_race,--gate,)
 	$(call probe_check,netlist,stall_positions,--gate,)
 	@sed 's/^/  /' $(ECO_PROBE_DIR)/report.txt
-	@echo "check-eco-probes: $$(grep -c '^PASS' $(ECO_PROBE_DIR)/report.txt) passed, $$(grep -c '^FAIL' $(ECO_PROBE_DIR)/report.txt) failed, netlist $(ECO_PROBE_NETLIST), report $(ECO_PROBE_DIR)/report.txt"
+	@echo "check-eco-probes: $$(grep -c '^PASS' $(ECO_PROBE_DIR)/report.txt) passed, $$(grep -c '^FAIL' $(ECO_PROBE_DIR)/report.txt) failed, netlist $(ECO_SIM_NETLIST), report $(ECO_PROBE_DIR)/report.txt"
 	@! grep -q '^FAIL' $(ECO_PROBE_DIR)/report.txt
 
 # -----------------------------------------------------------------------------
@@ -89,3 +89,30 @@ check-eco-probes-rejects: eco-sources $(CHECK_CELLS)
 	$(call eco_probe_reject,netlist,error_write_race,--gate,+race_lead_shift=1,PROBE FAIL error_write_race,with the lead one cycle long)
 	@sed 's/^/  /' $(ECO_REJECT_DIR)/report.txt
 	@! grep -q '^FAIL' $(ECO_REJECT_DIR)/report.txt
+
+# -----------------------------------------------------------------------------
+# Bench on the netlist
+# -----------------------------------------------------------------------------
+
+ECO_NETLIST_RUNS ?= idle ahb
+ECO_BENCH_DIR     = $(ECO_PROBE_DIR)/bench
+ECO_BENCH_LIST    = $(CHECK_CELLS) tb/models/fakeram_256x64.sv $(call design_files,designs/ntt_lane.json) \
+                    $(ECO_SIM_NETLIST) $(ECO_PROBE_BENCH)
+
+# A run passes on BENCH PASS with no BENCH FAIL line.
+check-eco-bench-netlist: eco-sources $(CHECK_CELLS)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@rm -f $(ECO_BENCH_DIR)/report.txt
+	@printf '%s\n' $(ECO_BENCH_LIST) > $(ECO_BENCH_DIR)/files.f
+	@for file in $(ECO_BENCH_LIST); do \
+	  test -f $$file || echo "FAIL     missing $$file" >> $(ECO_BENCH_DIR)/report.txt; \
+	done
+	@for run in $(ECO_NETLIST_RUNS); do \
+	  log=$(ECO_BENCH_DIR)/$$run.log; \
+	  tools/simulate_tb.sh --gate $(ECO_BENCH_DIR)/files.f $$log +test=$$run $(PROBE_PERIOD); \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%-8s %-15s %s\n' $$verdict $$run "$$(grep -m1 -E '^(BENCH FAIL|IDLE reads)' $$log | cut -c1-180)"; \
+	done >> $(ECO_BENCH_DIR)/report.txt
+	@sed 's/^/  /' $(ECO_BENCH_DIR)/report.txt
+	@echo "check-eco-bench-netlist: netlist $(ECO_SIM_NETLIST), report $(ECO_BENCH_DIR)/report.txt"
+	@! grep -q '^FAIL' $(ECO_BENCH_DIR)/report.txt
