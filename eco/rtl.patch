@@ -23,7 +23,7 @@ index d929c12..0d5ab33 100644
    assign tx_output        = tx_active & tx_last_pass;
    assign tx_slot_position = tx_position[2:0];
 diff --git a/rtl/ntt_input_station.sv b/rtl/ntt_input_station.sv
-index b008e6d..ef244c4 100644
+index b008e6d..eebf16a 100644
 --- a/rtl/ntt_input_station.sv
 +++ b/rtl/ntt_input_station.sv
 @@ -28,6 +28,7 @@ module ntt_input_station
@@ -34,7 +34,7 @@ index b008e6d..ef244c4 100644
  
    // Lanes
    output logic [NUM_LANES-1:0][WORD_BITS-1:0] feed_data,
-@@ -145,6 +146,31 @@ module ntt_input_station
+@@ -145,6 +146,36 @@ module ntt_input_station
      end
    end
  
@@ -44,22 +44,27 @@ index b008e6d..ef244c4 100644
 +
 +  // A beat with the first mark may wait behind beats that are still to be
 +  // discarded, so the marks in the buffer are counted rather than read at
-+  // the head. Beats without the mark between items start no item.
++  // the head. Beats without the mark between items start no item. The pop
++  // comes late from the sequencer, so it reaches the count one cycle later
++  // and is taken off in the comparison meanwhile.
 +  logic [2:0] first_marks;
 +  logic       first_pushed;
++  logic       first_popped;
 +
 +  assign first_pushed = push & port_tag[7];
 +
 +  always_ff @(posedge clk_core) begin
 +    if (reset) begin
-+      first_marks <= '0;
++      first_marks  <= '0;
++      first_popped <= 1'b0;
 +    end else begin
-+      first_marks <= first_marks + 3'(first_pushed) - 3'(pop & head_first);
++      first_marks  <= first_marks + 3'(first_pushed) - 3'(first_popped);
++      first_popped <= pop & head_first;
 +    end
 +  end
 +
 +  assign holds_item = first_pushed
-+                    | (first_marks != '0)
++                    | (first_marks != 3'(first_popped))
 +                    | (mode == MODE_DATA)
 +                    | (mode == MODE_LOAD);
 +

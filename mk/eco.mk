@@ -87,8 +87,37 @@ TILE_REV2_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=rev2
 eco-patch-tile: $(TILE_REV2_RESULTS)/5_eco_patch.odb
 
 $(ECO_STAMPS)/patch.sum: $(ECO_CONES_TCL) FORCE
-	$(call stamp,$(ECO_START)/6_final.odb $(ECO_CONES_TCL) flow/scripts/eco_revision.tcl,)
+	$(call stamp,$(ECO_START)/6_final.odb $(ECO_CONES_TCL) flow/scripts/eco_revision.tcl flow/scripts/eco_place.tcl,)
 
 $(TILE_REV2_RESULTS)/5_eco_patch.odb: $(ECO_STAMPS)/patch.sum
 	$(TILE_REV2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision.tcl RUN_LOG_NAME_STEM=5_eco_patch \
-	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES_TCL))
+	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES_TCL)) ECO_PLACE_TCL=$(CURDIR)/flow/scripts/eco_place.tcl
+
+# Sign-off's extraction of the patched layout, for the repair round
+$(TILE_REV2_RESULTS)/5_eco_patch.spef: $(TILE_REV2_RESULTS)/5_eco_patch.odb flow/scripts/extract.tcl
+	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_REV2_RESULTS)/5_eco_patch.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(TILE_DIR)/logs/extract_rev2_patch.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_rev2_patch.log; exit 1; }
+
+# Repair with the release ECO's margins, then the final report and GDS
+ECO_REPAIR_ARGS := ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=20 ECO_SLEW_LIMIT=280 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+                   ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_L \
+                   ECO_PLACE_TCL=$(CURDIR)/flow/scripts/eco_place.tcl
+
+$(ECO_STAMPS)/repair.sum: $(TILE_REV2_RESULTS)/5_eco_patch.spef FORCE
+	$(call stamp,$(TILE_REV2_RESULTS)/5_eco_patch.odb $(TILE_REV2_RESULTS)/5_eco_patch.spef \
+	  flow/scripts/eco_revision_repair.tcl flow/scripts/eco_place.tcl,$(ECO_REPAIR_ARGS))
+
+$(TILE_REV2_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair.sum
+	$(TILE_REV2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair \
+	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(TILE_REV2_RESULTS)/5_eco_patch.spef) \
+	  ECO_PATCH=$(abspath $(ECO_CONES_TCL)) $(ECO_REPAIR_ARGS)
+
+$(TILE_REV2_RESULTS)/6_final.gds: $(TILE_REV2_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
+	$(TILE_REV2_FLOW) do-6_report do-gds
+
+$(TILE_REV2_RESULTS)/6_final_extracted.spef: $(TILE_REV2_RESULTS)/6_final.gds flow/scripts/extract.tcl
+	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_REV2_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(TILE_DIR)/logs/extract_rev2.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_rev2.log; exit 1; }
+
+.PHONY: eco-tile-rev2
+eco-tile-rev2: $(TILE_REV2_RESULTS)/6_final.gds $(TILE_REV2_RESULTS)/6_final_extracted.spef

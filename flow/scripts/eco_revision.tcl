@@ -224,72 +224,12 @@ foreach line $chain_inserts {
 # Legal places
 # -----------------------------------------------------------------------------
 
-# Fill cells give way only around the new cells, and come back where the new
-# cells left room.
-set window [ord::microns_to_dbu 6]
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lassign [$inst getLocation] fx fy
-    dict lappend fill_rows $fy [list $fx $inst]
-  }
-}
-set fill_taken {}
-set lifted [dict create]
+source $::env(ECO_PLACE_TCL)
+set targets {}
 foreach cell $new_insts {
-  lassign [$cell getLocation] x y
-  dict for {fy fills} $fill_rows {
-    if {abs($fy - $y) >= $window} {
-      continue
-    }
-    foreach fill $fills {
-      lassign $fill fx inst
-      if {abs($fx - $x) < $window && ![dict exists $lifted $fx,$fy]} {
-        dict set lifted $fx,$fy 1
-        lappend fill_taken [list [$inst getName] [[$inst getMaster] getName] $fx $fy [$inst getOrient]]
-        odb::dbInst_destroy $inst
-      }
-    }
-  }
+  lappend targets $cell [dict get $place [$cell getName]]
 }
-
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0 && [$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
-
-set restored 0
-foreach fill $fill_taken {
-  lassign $fill name master fx fy orient
-  set fill_master [$db findMaster $master]
-  set width [$fill_master getWidth]
-  set height [$fill_master getHeight]
-  set clear 1
-  foreach cell $new_insts {
-    set box [$cell getBBox]
-    if {$fx < [$box xMax] && $fx + $width > [$box xMin] && $fy < [$box yMax] && $fy + $height > [$box yMin]} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $fill_master $name]
-    $inst setOrient $orient
-    $inst setLocation $fx $fy
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-filler_placement $::env(FILL_CELLS)
-puts "ECO fill: [llength $fill_taken] fill cells lifted, $restored put back"
+eco_legalize $targets
 
 set moved 0
 foreach cell $new_insts {
