@@ -94,8 +94,10 @@ check-scan-rejects: $(CHECK_CELLS)
 # Four-state reset
 # -----------------------------------------------------------------------------
 
+XRESET_DESIGN ?= designs/ntt_tile.json
+
 check-xreset:
-	@$(PYTHON) scripts/xreset.py --out $(CHECK_DIR)/xreset
+	@$(PYTHON) scripts/xreset.py --out $(CHECK_DIR)/xreset --design $(XRESET_DESIGN)
 	@tools/simulate.sh xreset_tb $(CHECK_DIR)/xreset/files.f $(CHECK_DIR)/xreset/xreset.log
 
 check-xreset-tile: $(CHECK_CELLS)

@@ -36,6 +36,8 @@ ci:
 ci-sources:
 	$(call ci_step,signoff-lane,signoff run signoff/ntt_lane.toml --only $(CI_CHECKS) --out build/signoff-ci-lane)
 	$(call ci_step,signoff-tile,signoff run signoff/ntt_tile.toml --only $(CI_CHECKS) --out build/signoff-ci-tile)
+	$(call ci_step,signoff-tile-eco,$(MAKE) --no-print-directory eco-sources && \
+	  signoff run signoff/ntt_tile_eco.toml --only design,bench --out build/signoff-ci-tile-eco)
 
 # Lane flow through global placement
 ci-layout:

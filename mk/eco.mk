@@ -81,8 +81,7 @@ $(ECO_CONES_TCL): $(ECO_STAMPS)/cones.sum
 # The ECO is a flow variant of the tile: the cones go into the release 1.1
 # final database and are routed, and a repair round on sign-off's extraction
 # of that layout follows.
-TILE_REV2_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/rev2
-TILE_REV2_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=rev2
+TILE_REV2_FLOW = $(TILE_BACKEND_FLOW) FLOW_VARIANT=rev2
 
 eco-patch-tile: $(TILE_REV2_RESULTS)/5_eco_patch.odb
 
@@ -121,3 +120,13 @@ $(TILE_REV2_RESULTS)/6_final_extracted.spef: $(TILE_REV2_RESULTS)/6_final.gds fl
 
 .PHONY: eco-tile-rev2
 eco-tile-rev2: $(TILE_REV2_RESULTS)/6_final.gds $(TILE_REV2_RESULTS)/6_final_extracted.spef
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The release 1.1 tile keeps its own target, signoff-tile.
+.PHONY: signoff-tile-eco
+signoff-tile-eco: $(TILE_REV2_RESULTS)/6_final.gds $(ECO_STAMPS)/sources.done $(ECO_NETLIST)
+	@mkdir -p build/signoff
+	signoff run signoff/ntt_tile_eco.toml $(SIGNOFF_ARGS) --out build/signoff/ntt_tile_eco | tee build/signoff/ntt_tile_eco.log

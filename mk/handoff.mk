@@ -23,7 +23,7 @@ KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # which none of the back ends' rules names, and a missing file stops here.
 HANDOFF_FINAL   := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
 HANDOFF_LANE_DB := $(abspath $(LANE_RESULTS))
-HANDOFF_TILE_DB := $(abspath $(TILE_ECO_RESULTS))
+HANDOFF_TILE_DB := $(abspath $(TILE_SIGNED_RESULTS))
 HANDOFF_LANE_SPEF := $(HANDOFF_LANE_DB)/6_final_extracted.spef
 HANDOFF_TILE_SPEF := $(HANDOFF_TILE_DB)/6_final_extracted.spef
 HANDOFF_SOURCES := $(HANDOFF_FINAL:%=$(HANDOFF_LANE_DB)/%) $(HANDOFF_FINAL:%=$(HANDOFF_TILE_DB)/%) \
@@ -113,6 +113,40 @@ $(HANDOFF_DIR)/%_pins.txt: $(HANDOFF_DIR)/%.def scripts/handoff_pins.py
 	$(PYTHON) scripts/handoff_pins.py $< $@
 
 # -----------------------------------------------------------------------------
+# Abstract against release 1.1
+# -----------------------------------------------------------------------------
+
+# The revision 2 ECO keeps the tile's pins, outline and blockages, so its LEF
+# and pin order must equal those written from the release 1.1 database.
+HANDOFF_BASE := $(HANDOFF_WORK)/release_1_1
+
+$(HANDOFF_BASE)/ntt_tile.lef: $(TILE_ECO_RESULTS)/6_final.odb flow/scripts/handoff_layout.tcl
+	@mkdir -p $(@D)
+	$(MAKE) $(HANDOFF_FLOW_ARGS) DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(abspath $(HANDOFF_BASE)/work) \
+	  HANDOFF_ODB=$(abspath $(TILE_ECO_RESULTS))/6_final.odb LANE_VIEWS=$(abspath $(HANDOFF_DIR)) \
+	  HANDOFF_OUT=$(abspath $(HANDOFF_BASE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_layout.tcl \
+	  RUN_LOG_NAME_STEM=handoff_layout
+
+$(HANDOFF_BASE)/ntt_tile_pins.txt: $(TILE_ECO_RESULTS)/6_final.def scripts/handoff_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_pins.py $< $@
+
+# Comment lines carry the writer's stamp and are left out.
+$(HANDOFF_DIR)/abstract_release_1_1.txt: $(HANDOFF_BASE)/ntt_tile.lef $(HANDOFF_BASE)/ntt_tile_pins.txt \
+    $(HANDOFF_DIR)/ntt_tile.lef $(HANDOFF_DIR)/ntt_tile_pins.txt
+	@for file in ntt_tile.lef ntt_tile_pins.txt; do \
+	  grep -v '^ *#' $(HANDOFF_BASE)/$$file > $(HANDOFF_BASE)/$$file.base; \
+	  grep -v '^ *#' $(HANDOFF_DIR)/$$file > $(HANDOFF_BASE)/$$file.eco; \
+	  if cmp -s $(HANDOFF_BASE)/$$file.base $(HANDOFF_BASE)/$$file.eco; then \
+	    echo "PASS  $$file equals release 1.1's ($$(grep -vc '^ *#' $(HANDOFF_DIR)/$$file) lines)"; \
+	  else \
+	    echo "FAIL  $$file differs from release 1.1's"; \
+	  fi; \
+	done > $@.new
+	@cat $@.new
+	@! grep -q '^FAIL' $@.new && mv $@.new $@
+
+# -----------------------------------------------------------------------------
 # Readback and manifest
 # -----------------------------------------------------------------------------
 
@@ -133,10 +167,11 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py script
 	@$(HANDOFF_READBACK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/readback --report $(HANDOFF_WORK)/readback.txt
 	cp $(HANDOFF_WORK)/readback.txt $@
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_SOURCES) scripts/handoff_manifest.py
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/abstract_release_1_1.txt \
+    $(HANDOFF_SOURCES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $@ \
 	  --database ntt_lane=$(HANDOFF_LANE_DB) --database ntt_tile=$(HANDOFF_TILE_DB) \
-	  --files $(notdir $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt)
+	  --files $(notdir $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/abstract_release_1_1.txt)
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 	@head -24 $<

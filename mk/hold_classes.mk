@@ -16,7 +16,7 @@ HOLD_STAGES   := place tree route eco
 HOLD_DB_place := $(TILE_RESULTS)/3_place.odb
 HOLD_DB_tree  := $(TILE_RESULTS)/4_cts.odb
 HOLD_DB_route := $(TILE_RESULTS)/6_final.odb
-HOLD_DB_eco   := $(TILE_ECO_RESULTS)/6_final.odb
+HOLD_DB_eco   := $(TILE_SIGNED_RESULTS)/6_final.odb
 
 # Timing at the fast corner on sign-off's own extraction and power table
 HOLD_SIGNOFF_RUN      ?= $(patsubst %/,%,$(dir $(TILE_SIGNOFF_REPORT)))

@@ -18,13 +18,13 @@ OWN_REPORTS ?= $(OWN_DIR)
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 LANE_FINAL_SPEF    ?= $(LANE_RESULTS)/6_final_extracted.spef
 LANE_FINAL_DEF     ?= $(LANE_RESULTS)/6_final.def
-TILE_FINAL_NETLIST ?= $(TILE_ECO_RESULTS)/6_final.v
-TILE_FINAL_SPEF    ?= $(TILE_ECO_RESULTS)/6_final_extracted.spef
-TILE_FINAL_DEF     ?= $(TILE_ECO_RESULTS)/6_final.def
+TILE_FINAL_NETLIST ?= $(TILE_SIGNED_RESULTS)/6_final.v
+TILE_FINAL_SPEF    ?= $(TILE_SIGNED_RESULTS)/6_final_extracted.spef
+TILE_FINAL_DEF     ?= $(TILE_SIGNED_RESULTS)/6_final.def
 
 LANE_SIGNOFF_REPORT ?= build/signoff/ntt_lane/report.json
-TILE_SIGNOFF_REPORT ?= build/signoff/ntt_tile/report.json
-TILE_SIGNOFF_CONFIG ?= signoff/ntt_tile.toml
+TILE_SIGNOFF_REPORT ?= build/signoff/ntt_tile_eco/report.json
+TILE_SIGNOFF_CONFIG ?= signoff/ntt_tile_eco.toml
 
 TILE_MODES          := func shift
 TILE_MODE_SDC_func  ?= constraints/ntt_tile_func.sdc
