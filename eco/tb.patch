@@ -281,7 +281,7 @@ index 0000000..1b27ed5
 +  .request_clear_n (\u_ahb_slave.request_data[1]$_DFFE_PP_ .QN)
 +);
 diff --git a/tb/ntt_tile_tb.sv b/tb/ntt_tile_tb.sv
-index a921711..ff5f043 100644
+index a921711..9f99c1a 100644
 --- a/tb/ntt_tile_tb.sv
 +++ b/tb/ntt_tile_tb.sv
 @@ -48,7 +48,8 @@ module ntt_tile_tb;
@@ -657,7 +657,7 @@ index a921711..ff5f043 100644
        end
        if (response.finish_time <= first) begin
          polls_before++;
-@@ -2332,6 +2605,228 @@ module ntt_tile_tb;
+@@ -2332,6 +2605,243 @@ module ntt_tile_tb;
      check_registers("after the table run", ERROR_FRAMING, 21);
    endtask
  
@@ -808,6 +808,21 @@ index a921711..ff5f043 100644
 +    require(tail_reads >= 10, "too few reads with output held after the last pass");
 +    idle_case_end(20, 1);
 +
++    // last output beat held alone, with nothing behind it in the station
++    idle_case_start("last output beat held");
++    stage_case(random_scale(prime_value(5)));
++    queue_transform(1, 18, options, transform);
++    do begin
++      @(posedge clk_core);
++      #(core_half_period / 2);
++    end while (!(expect_queue.size() == 1 && expect_queue[0].transform == transform));
++    ready_mode = READY_LOW;
++    poll_status(12);
++    require(coef_out_valid === 1'b1 && !completed[transform], "last output beat not held");
++    ready_mode = READY_HIGH;
++    poll_until_drained(6);
++    idle_case_end(10, 1);
++
 +    // first mark inside a transform, and beats between items behind it
 +    idle_case_start("first mark inside a transform");
 +    options.first_beat = 30;
@@ -886,7 +901,7 @@ index a921711..ff5f043 100644
    // --------------------------------------------------------------------------
    // Run: done_count_wrap
    // --------------------------------------------------------------------------
-@@ -2654,6 +3149,17 @@ module ntt_tile_tb;
+@@ -2654,6 +3164,17 @@ module ntt_tile_tb;
      end
    end
  
@@ -904,7 +919,7 @@ index a921711..ff5f043 100644
    initial begin
      wait (run_started);
      if (!(test_name inside {"workload", "keystream", "lone", "size1024", "inverse", "mixed", "backpressure", "reset_core", "reset_fabric", "resets_together", "ahb", "tables", "done_count_wrap", "error_write_race", "stall_positions"})) begin
-@@ -2663,6 +3169,8 @@ module ntt_tile_tb;
+@@ -2663,6 +3184,8 @@ module ntt_tile_tb;
    end
  
    initial begin : main
@@ -913,7 +928,7 @@ index a921711..ff5f043 100644
      reset_core_model();
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -2679,8 +3187,21 @@ module ntt_tile_tb;
+@@ -2679,8 +3202,21 @@ module ntt_tile_tb;
      checks_armed = 1'b1;
      wait_fabric(3);
  
