@@ -201,3 +201,108 @@ pending.
      - Items are contiguous and every beat within an item is taken as its
        next beat. A tag that disagrees sets ``FRAMING`` (5.3).
      - run tables
+
+3 Review of revision 2
+======================
+
+The ``IDLE`` bit and the new ``ID`` of revision 2 (interface description,
+sections 5.4 to 5.6) were reviewed before the change was made, by a
+reviewer who had no part in it and was given only the requirements and the
+revised interface sections. The reviewer worked through a load in progress,
+a discarded transform, both sets in use, output held back, transforms back
+to back, each reset alone, a read in the first cycle after each reset, the
+gap after the last pass, beats between items and reads that race each
+change. The findings are listed in the following table, and section numbers
+refer to the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - I1
+     - Transforms back to back: the last output beat of the first is taken
+       at edge e and the first beat of the next at e + 1. The text let a
+       read sampled at e + 2 return 1, so firmware could reset the core and
+       lose the second transform.
+     - serious
+     - ``STATUS`` takes the work term in the cycle of the read, with no
+       register between, so a first beat taken at edge t is seen by every
+       read sampled at t + 1 or later (5.5). Firmware stops the source
+       before the address phase of its read.
+     - run idle, reads against the port record
+   * - I2
+     - A clock stop with ``IDLE`` = 1 loses key-stream beats, hangs an
+       AHB-Lite read whose handshake cannot return, and leaves
+       ``coef_in_ready`` frozen high.
+     - serious
+     - ``IDLE`` covers the coefficient ports only. The conditions for a
+       clock stop are given: ``ks_in_valid`` low for two edges, no AHB-Lite
+       transfer and ``coef_in_valid`` low while stopped (5.5).
+     - none, a condition on the chip
+   * - I3
+     - A load's last beat waits in the input buffer behind up to three
+       beats, so its end is not two edges after it is taken at the port.
+       A bench from the text would fail a correct design.
+     - serious
+     - The end of a load and of a discarded transform is counted from when
+       the beat leaves the head of the buffer, and the port-visible windows
+       are given: 4 to 7 and 2 to 5 edges where nothing stalls (5.5).
+     - run idle, load and discard windows
+   * - I4
+     - The headline rule and the table disagreed by one cycle at both
+       ends.
+     - minor
+     - One rule in terms of the read's sample edge s (5.5).
+     - run idle
+   * - I5
+     - The change request ends a discarded transform when it has been
+       dropped up to the next first mark. The text ends it with its first
+       beat.
+     - minor
+     - Kept, and stated with the reason: the later beats cannot be told
+       from beats between items, and a core reset drops them in the same
+       way, so nothing is lost (5.5).
+     - run idle, discarded transform
+   * - I6
+     - The later beats of a discarded transform were called beats between
+       items, which set ``FRAMING`` by 3.7.
+     - minor
+     - They are dropped without an error and start no item (5.5).
+     - run tables
+   * - I7
+     - "Held at the port" included a beat offered while ``coef_in_ready``
+       is low after a core reset.
+     - minor
+     - Only taken beats count (5.5).
+     - run idle, read after a core reset
+   * - I8
+     - 6.2 said every register reads its reset value until written, which
+       ``STATUS`` does not.
+     - minor
+     - The sentence covers the registers that firmware writes. ``STATUS``,
+       ``ERROR_LABEL`` and ``DONE_COUNT`` follow the tile's state (6.2).
+     - run reset_core
+   * - I9
+     - The first transfer after a core reset, at the third fabric edge,
+       may still see the ERROR window by 6.1.
+     - minor
+     - That transfer may end with OKAY or ERROR, and one at the fourth edge
+       is taken (6.2).
+     - run reset_core
+   * - I10
+     - A read that shows ``IDLE`` = 1 just after a load could still show
+       the set invalid.
+     - minor
+     - The set's valid bit rises two edges before the load ends (5.5).
+     - run idle, status after a load
+
+The reviewer found sound the ``ID`` value and the bits of 5.6, the rise
+after a transform's last output beat, ``IDLE`` through the gap after the
+last pass and while output is held back, both sets in use, a first mark
+inside an item, a core reset in mid-transform, a fabric reset and the
+one-cycle agreement of the fields of a read.

@@ -86,11 +86,13 @@ TILE_REV2_FLOW = $(TILE_BACKEND_FLOW) FLOW_VARIANT=rev2
 eco-patch-tile: $(TILE_REV2_RESULTS)/5_eco_patch.odb
 
 $(ECO_STAMPS)/patch.sum: $(ECO_CONES_TCL) FORCE
-	$(call stamp,$(ECO_START)/6_final.odb $(ECO_CONES_TCL) flow/scripts/eco_revision.tcl flow/scripts/eco_place.tcl,)
+	$(call stamp,$(ECO_START)/6_final.odb $(ECO_CONES_TCL) $(TILE_STITCH) flow/scripts/eco_revision.tcl \
+	  flow/scripts/eco_place.tcl,)
 
 $(TILE_REV2_RESULTS)/5_eco_patch.odb: $(ECO_STAMPS)/patch.sum
 	$(TILE_REV2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision.tcl RUN_LOG_NAME_STEM=5_eco_patch \
-	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES_TCL)) ECO_PLACE_TCL=$(CURDIR)/flow/scripts/eco_place.tcl
+	  ECO_SOURCE=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES_TCL)) ECO_PLACE_TCL=$(CURDIR)/flow/scripts/eco_place.tcl \
+	  ECO_STITCH_REPORT=$(abspath $(TILE_STITCH))
 
 # Sign-off's extraction of the patched layout, for the repair round
 $(TILE_REV2_RESULTS)/5_eco_patch.spef: $(TILE_REV2_RESULTS)/5_eco_patch.odb flow/scripts/extract.tcl
@@ -117,6 +119,9 @@ $(TILE_REV2_RESULTS)/6_final.gds: $(TILE_REV2_RESULTS)/6_1_fill.odb $(LANE_RESUL
 $(TILE_REV2_RESULTS)/6_final_extracted.spef: $(TILE_REV2_RESULTS)/6_final.gds flow/scripts/extract.tcl
 	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_REV2_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
 	  > $(TILE_DIR)/logs/extract_rev2.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_rev2.log; exit 1; }
+
+# The patch stage's log holds the stitch report of the changed chains.
+TILE_REV2_STITCH := $(TILE_DIR)/logs/asap7/ntt_tile/rev2/5_eco_patch.log
 
 .PHONY: eco-tile-rev2
 eco-tile-rev2: $(TILE_REV2_RESULTS)/6_final.gds $(TILE_REV2_RESULTS)/6_final_extracted.spef

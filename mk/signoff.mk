@@ -43,11 +43,13 @@ signoff:
 	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile-eco; \
 	  tail -1 build/signoff/ntt_tile_eco.log | grep -q '^SIGNOFF PASS')
 	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final \
-	  TILE_SCAN_RESULTS=$(TILE_SIGNED_RESULTS))
+	  TILE_SCAN_RESULTS=$(TILE_SIGNED_RESULTS) TILE_STITCH=$(TILE_REV2_STITCH))
 	$(call signoff_step,scan-rejects,$(MAKE) --no-print-directory check-scan-rejects SCAN_STAGE=6_final)
-	$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes PROBE_DIR=$(SIGNOFF_DIR)/probes)
+	$(call signoff_step,probes,$(MAKE) --no-print-directory check-eco-probes ECO_PROBE_DIR=$(SIGNOFF_DIR)/probes \
+	  ECO_SIM_NETLIST=$(TILE_SIGNED_RESULTS)/6_final.v)
 	@sed 's/^/  /' $(SIGNOFF_DIR)/probes/report.txt 2>/dev/null || echo "  no probe report"
-	$(call signoff_step,probes-rejects,$(MAKE) --no-print-directory check-probes-rejects PROBE_DIR=$(SIGNOFF_DIR)/probes)
+	$(call signoff_step,probes-rejects,$(MAKE) --no-print-directory check-eco-probes-rejects \
+	  ECO_PROBE_DIR=$(SIGNOFF_DIR)/probes ECO_SIM_NETLIST=$(TILE_SIGNED_RESULTS)/6_final.v)
 	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset XRESET_DESIGN=designs/ntt_tile_eco.json)
 	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)
 	$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)

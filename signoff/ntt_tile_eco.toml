@@ -19,8 +19,9 @@ gds   = "build/ntt_tile/results/asap7/ntt_tile/rev2/6_final.gds"
 [frozen]
 start  = "build/ntt_tile/results/asap7/ntt_tile/eco/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the ECO's report"
+except = ["_32492_", "_32493_", "_32495_", "_32496_", "_32498_", "_32500_", "_32501_", "_32502_", "_32527_",
+          "u_input_station.first_marks*", "u_input_station.first_popped*", "u_sequencer.table_write_station*"]
+reason = "the nine gates of the old read data cones of ID bits 0 and 1 and STATUS bit 6 drive nothing after the ECO and are removed; the five new registers (the count of first marks in the input buffer, its registered pop, and the copy of the last twiddle write for the lanes' command station) are scan flops on existing clock leaves of their modules"
 
 # The ECO's own targets: one percent of the start's 38,861 nets
 [[goal]]

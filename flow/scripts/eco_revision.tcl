@@ -220,6 +220,54 @@ foreach line $chain_inserts {
   puts "ECO scan: $line"
 }
 
+# The chains of the top, traced from their inputs through buffers, give the
+# stitch report of the changed layout in the flow's format.
+set clock_of [dict create]
+set report [open $::env(ECO_STITCH_REPORT)]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*(\S+)\s+chain\s+(\d+)\s+\d+ flops} $line -> clock index]} {
+    dict set clock_of $index $clock
+  }
+}
+close $report
+# The next flop of a chain is reached through buffers and inverters, which
+# may also drive other logic, so each of them is searched up to ten deep.
+proc next_scan_output {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth <= 10 && [llength $frontier]} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      foreach load [$current getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+          return [[[$load getInst] findITerm QN] getNet]
+        }
+      }
+      foreach load [$current getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "A"
+            && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $following
+  }
+  return "NULL"
+}
+
+puts "Scan chains:"
+foreach index [lsort -integer [dict keys $clock_of]] {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops 0
+  while {$net ne "NULL"} {
+    set net [next_scan_output $net]
+    if {$net ne "NULL"} {
+      incr flops
+    }
+  }
+  puts [format "%-12s chain %3d %5d flops" [dict get $clock_of $index] $index $flops]
+}
+
 # -----------------------------------------------------------------------------
 # Legal places
 # -----------------------------------------------------------------------------
