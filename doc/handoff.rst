@@ -15,8 +15,14 @@ integration needs: the lane partition ``ntt_lane`` (137.448 um square, six
 ``fakeram_256x64`` SRAMs) and the tile ``ntt_tile`` (460.392 um square) with
 its eight lanes. Every view is made from the final database of its level,
 which is the database that sign-off read. For the lane this is the base
-variant of its flow, and for the tile the variant after its ECO stage. The
-hand-off never rebuilds a level. A missing final database stops it.
+variant of its flow, and for the tile the variant after the revision 2 ECO
+on the release 1.1 database. The hand-off never rebuilds a level. A missing
+final database stops it. Because the ECO must keep the tile's abstract, the
+hand-off also writes the LEF and pin order of the release 1.1 tile and
+compares them with the revision 2 views, ignoring comment lines
+(``abstract_release_1_1.txt``). A difference stops the hand-off. The views
+that chip integration takes again for revision 2 are listed in the
+integration notes (section 12).
 
 ``make handoff`` writes the folder to ``build/handoff`` (``HANDOFF_DIR``) and
 its session logs to ``build/h_handoff`` (``HANDOFF_WORK``). The router makes

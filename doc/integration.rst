@@ -656,3 +656,36 @@ on sign-off's extraction (run ``hold_recovery``). The registers that drive
 the lanes' ``rst_n`` and ``cmd_*`` pins are placed at the centre of those
 pins (run ``closure``). The layouts of run ``release_1_1_final`` have these
 changes.
+
+12 Revision 2
+=============
+
+Revision 2 of the tile adds the ``IDLE`` bit to ``STATUS`` and reads
+``ID`` as 0x4E545402 (interface description, sections 5.5 and 5.6). Firmware
+reads ``IDLE`` before a core reset or before the chip stops the tile's core
+clock, under the conditions given there: the source of ``coef_in`` stopped,
+``ks_in_valid`` low for two core edges and no AHB-Lite transfer while the
+clock is stopped. Software that must run on both revisions tells them apart
+by ``ID`` bits 7:0 and treats bit 6 of ``STATUS`` as reserved on revision 1.
+
+The change was made as a functional ECO on the routed tile of release 1.1,
+so the lanes, the ports, the pins, the outline, the clock tree and every
+placed cell of the tile stay as they were. Chip integration takes the views
+of the tile that the ECO changed again and keeps the others, as listed in
+the following table.
+
+==================================== ============ ===================================================
+view                                 revision 2   reason
+==================================== ============ ===================================================
+lane: every view                     kept         the lanes are not touched
+tile LEF, pin order                  kept         shown equal to release 1.1's by ``make handoff``
+tile SDC, budgets                    kept         the constraints and port budgets are unchanged
+tile netlist, power netlist          take again   new and removed cells, and rewired scan chains
+tile DEF, database, GDS              take again   new cells on fill sites and their wires
+tile SPEF, Liberty of each corner    take again   written from the changed layout
+==================================== ============ ===================================================
+
+The five new registers join existing scan chains of their modules, so top
+chains 100 and 101 are one and four flops longer (779 and 782 flops) and a
+tester's patterns for the tile must be generated again. The sign-off
+figures of the revision 2 tile are given in the README and its run record.

@@ -135,3 +135,16 @@ eco-tile-rev2: $(TILE_REV2_RESULTS)/6_final.gds $(TILE_REV2_RESULTS)/6_final_ext
 signoff-tile-eco: $(TILE_REV2_RESULTS)/6_final.gds $(ECO_STAMPS)/sources.done $(ECO_NETLIST)
 	@mkdir -p build/signoff
 	signoff run signoff/ntt_tile_eco.toml $(SIGNOFF_ARGS) --out build/signoff/ntt_tile_eco | tee build/signoff/ntt_tile_eco.log
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+.PHONY: picture-tile-rev2
+picture-tile-rev2: $(PICTURE_DIR)/ntt_tile_rev2.png
+
+$(PICTURE_DIR)/ntt_tile_rev2.png: $(TILE_REV2_RESULTS)/6_final.def flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) FLOW_VARIANT=rev2 run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	  DEF_STAGE=6_final PICTURE_FILE=$(CURDIR)/$@ PICTURE_PIXELS=1200
