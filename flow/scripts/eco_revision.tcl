@@ -172,8 +172,11 @@ foreach cell $new_insts {
 # -----------------------------------------------------------------------------
 
 # The nearest reference register gives its clock leaf and scan enable, and
-# the new register joins its chain right after it.
+# the new register joins its chain right after it. Each leaf takes one new
+# register at most, because every added load comes late to the leaf's other
+# sinks and takes hold slack from the paths they capture.
 set chain_inserts {}
+set leaves_taken [dict create]
 foreach entry $new_registers {
   lassign $entry cell references
   lassign [dict get $place [$cell getName]] x y
@@ -189,6 +192,10 @@ foreach entry $new_registers {
   set joined 0
   foreach candidate [lsort -integer -index 0 $candidates] {
     set reference [lindex $candidate 1]
+    set leaf [[$reference findITerm CLK] getNet]
+    if {[dict exists $leaves_taken [$leaf getName]]} {
+      continue
+    }
     set output [[$reference findITerm QN] getNet]
     set next ""
     foreach load [$output getITerms] {
@@ -200,7 +207,8 @@ foreach entry $new_registers {
     if {$next eq ""} {
       continue
     }
-    [$cell findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    [$cell findITerm CLK] connect $leaf
+    dict set leaves_taken [$leaf getName] 1
     [$cell findITerm SE] connect [[$reference findITerm SE] getNet]
     $next disconnect
     $next connect [[$cell findITerm QN] getNet]
