@@ -629,8 +629,11 @@ The three testbench checks that no short run of the sign-off bench could
 reach (the ``DONE_COUNT`` wrap, an ``ERROR`` write in the cycle of a new
 error and stalls placed by pass and position) are probe checks of the same
 target. On the RTL all three passed in run ``release``. On the netlists the
-stall check passed, and the other two were not run, because the netlists
-keep no register names of the top to bind their probes to.
+stall check passed, and the other two were not run there in release 1.1,
+because that bench probes the register module by its RTL names. The
+netlists keep the registers' flat names (``u_registers.done_count[0]$_DFFE_PP_``
+among them), and the revision 2 bench binds a netlist probe to them, so
+``make check-eco-probes`` runs all four probes on the ECO tile's netlist.
 
 In run ``release_1_1_final`` the tile's sign-off passed 27 checks and left
 one open, ``ir``, and the lane's sign-off passed all 27 of its checks. In
@@ -686,6 +689,6 @@ tile SPEF, Liberty of each corner    take again   written from the changed layou
 ==================================== ============ ===================================================
 
 The five new registers join existing scan chains of their modules, so top
-chains 100 and 101 are one and four flops longer (779 and 782 flops) and a
+chains 100 and 101 are two and three flops longer (780 and 781 flops) and a
 tester's patterns for the tile must be generated again. The sign-off
 figures of the revision 2 tile are given in the README and its run record.

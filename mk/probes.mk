@@ -79,7 +79,7 @@ endef
 # Runs
 # -----------------------------------------------------------------------------
 
-PROBE_NO_NAME := the netlist keeps no register names of the top, so the probe of the register module is not bound
+PROBE_NO_NAME := the release bench probes the register module by RTL names; the netlist keeps the flop names, and the revision 2 bench binds them (make check-eco-probes)
 
 # rtl: the RTL. tile_netlist: the final tile netlist with RTL lanes.
 # both_netlists: the final tile netlist with the final lane netlist in every

@@ -172,9 +172,11 @@ foreach cell $new_insts {
 # -----------------------------------------------------------------------------
 
 # The nearest reference register gives its clock leaf and scan enable, and
-# the new register joins its chain right after it. Each leaf takes one new
-# register at most, because every added load comes late to the leaf's other
-# sinks and takes hold slack from the paths they capture.
+# the new register joins its chain right ahead of it, where a flop of the
+# same leaf drove the reference. Both new scan hops then stay on one leaf,
+# with no clock skew against their hold. Each leaf takes one new register
+# at most, because every added load comes late to the leaf's other sinks and
+# takes hold slack from the paths they capture.
 set chain_inserts {}
 set leaves_taken [dict create]
 foreach entry $new_registers {
@@ -196,32 +198,33 @@ foreach entry $new_registers {
     if {[dict exists $leaves_taken [$leaf getName]]} {
       continue
     }
-    set output [[$reference findITerm QN] getNet]
-    set next ""
-    foreach load [$output getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        set next $load
-        break
+    set scan_in [$reference findITerm SI]
+    set input [$scan_in getNet]
+    set previous ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set previous [$iterm getInst]
       }
     }
-    if {$next eq ""} {
+    if {$previous eq "" || [$previous findITerm SI] eq "NULL"
+        || [[$previous findITerm CLK] getNet] ne $leaf} {
       continue
     }
     [$cell findITerm CLK] connect $leaf
     dict set leaves_taken [$leaf getName] 1
     [$cell findITerm SE] connect [[$reference findITerm SE] getNet]
-    $next disconnect
-    $next connect [[$cell findITerm QN] getNet]
-    [$cell findITerm SI] connect $output
-    touch $output
+    $scan_in disconnect
+    $scan_in connect [[$cell findITerm QN] getNet]
+    [$cell findITerm SI] connect $input
+    touch $input
     touch [[$cell findITerm CLK] getNet]
     touch [[$cell findITerm SE] getNet]
-    lappend chain_inserts "[$cell getName] after [$reference getName], clock [[[$cell findITerm CLK] getNet] getName]"
+    lappend chain_inserts "[$cell getName] between [$previous getName] and [$reference getName], clock [$leaf getName]"
     set joined 1
     break
   }
   if {!$joined} {
-    error "ECO: no reference register with a scan successor for [$cell getName]"
+    error "ECO: no reference register with a scan predecessor on its leaf for [$cell getName]"
   }
 }
 foreach line $chain_inserts {

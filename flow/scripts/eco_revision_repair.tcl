@@ -30,10 +30,14 @@ foreach corner $::env(CORNERS) {
 # The registers that the patch added or rewired, and every pin of the
 # cells that it added
 set registers {}
+set added {}
 set patch [open $::env(ECO_PATCH)]
 foreach line [split [read $patch] \n] {
   if {[regexp {^eco_(register|reconnect) \{([^\}]+)\}} $line -> kind name]} {
     lappend registers $name
+    if {$kind eq "register"} {
+      lappend added $name
+    }
   }
 }
 close $patch
@@ -42,6 +46,16 @@ set ends {}
 foreach name $registers {
   lappend ends "$name/D"
   lappend eco_pins "$name/D" "$name/QN"
+}
+
+# The scan hops into and out of each new register are new paths too.
+foreach name $added {
+  lappend ends "$name/SI"
+  foreach iterm [[[[$block findInst $name] findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend ends [$iterm getName]
+    }
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match {eco_cell_*} [$inst getName]]} {
