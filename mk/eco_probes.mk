@@ -116,3 +116,34 @@ check-eco-bench-netlist: eco-sources $(CHECK_CELLS)
 	@sed 's/^/  /' $(ECO_BENCH_DIR)/report.txt
 	@echo "check-eco-bench-netlist: netlist $(ECO_SIM_NETLIST), report $(ECO_BENCH_DIR)/report.txt"
 	@! grep -q '^FAIL' $(ECO_BENCH_DIR)/report.txt
+
+# -----------------------------------------------------------------------------
+# Bench on the release 1.1 RTL
+# -----------------------------------------------------------------------------
+
+.PHONY: check-eco-bench-release
+
+# The revision 2 bench must fail on the RTL of release 1.1, which has no
+# IDLE bit and reads ID revision 1. The first failing lines of each run are
+# kept in the report.
+ECO_RELEASE_RUNS ?= idle ahb
+ECO_RELEASE_DIR   = $(ECO_PROBE_DIR)/release_1_1
+ECO_RELEASE_LIST  = $(call design_files,designs/ntt_tile.json) $(sort $(wildcard tb/models/*.sv)) $(ECO_PROBE_BENCH)
+
+check-eco-bench-release: eco-sources
+	@mkdir -p $(ECO_RELEASE_DIR)
+	@rm -f $(ECO_RELEASE_DIR)/report.txt
+	@printf '%s\n' $(ECO_RELEASE_LIST) > $(ECO_RELEASE_DIR)/files.f
+	@for run in $(ECO_RELEASE_RUNS); do \
+	  log=$(ECO_RELEASE_DIR)/$$run.log; \
+	  tools/simulate_tb.sh $(ECO_RELEASE_DIR)/files.f $$log +test=$$run $(PROBE_PERIOD); \
+	  failures=$$(grep -c '^BENCH FAIL' $$log); \
+	  if [ $$failures -gt 0 ]; then \
+	    echo "PASS     $$run fails on the release 1.1 RTL with $$failures failing lines, the first:"; \
+	    grep -m4 '^BENCH FAIL' $$log | cut -c1-200 | sed 's/^/           /'; \
+	  else \
+	    echo "FAIL     $$run shows no failing line on the release 1.1 RTL ($$log)"; \
+	  fi; \
+	done >> $(ECO_RELEASE_DIR)/report.txt
+	@cat $(ECO_RELEASE_DIR)/report.txt
+	@! grep -q '^FAIL' $(ECO_RELEASE_DIR)/report.txt
