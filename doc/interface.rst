@@ -403,13 +403,15 @@ the edge at which the sequencer takes that beat, two edges before the load
 ends, so a read that returns ``IDLE`` = 1 shows every loaded set valid. A
 first beat that names a set that is not valid is dropped when it reaches the
 head of the buffer, 2 edges after it is taken plus one for each beat waiting
-ahead of it.
+ahead of it. A beat ahead that is itself held, such as the first beat of a
+transform that waits for its pass 1, keeps ``IDLE`` at 0 until its own item
+ends, so these windows matter only where the beats ahead leave one an edge.
 
 A first beat taken at edge t is therefore seen as 0 by every read sampled at
 edge t + 1 or later, until its item ends, and is not seen by a read sampled
 at edge t or earlier. ``IDLE`` reads 0 while the beat waits in the input
 station, during every pass, in the cycles after the last position of the last
-pass is issued and before the first output beat reaches the output station,
+pass is issued while its words are still in the lanes or the output station,
 and while ``coef_out_ready`` low holds output back.
 
 A discarded transform ends with its first beat. Its later beats, up to the
