@@ -20,6 +20,10 @@ from handoff_pins import read_def
 DESIGNS = ("ntt_lane", "ntt_tile")
 SIGNOFF_REPORT = "build/signoff/{design}/report.json"
 SIGNOFF_SPEF = "build/signoff/{design}/parasitics/{tag}.spef"
+
+# The sign-off configuration of each level, where it is not named after the
+# level (the tile is signed off by its revision 2 configuration)
+SIGNOFF_NAME = {}
 RECORDED = "runs/signoff.csv"
 TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
@@ -268,7 +272,7 @@ def compare_lane_views(report, directory, corners, lane_db):
 
 def signoff_figures(design, handoff_def):
     """Sign-off figures in ps, their source and whether they are of this layout."""
-    path = SIGNOFF_REPORT.format(design=design)
+    path = SIGNOFF_REPORT.format(design=SIGNOFF_NAME.get(design, design))
     if os.path.isfile(path):
         with open(path) as handle:
             data = json.load(handle)
@@ -283,7 +287,7 @@ def signoff_figures(design, handoff_def):
     if os.path.isfile(RECORDED):
         with open(RECORDED) as handle:
             for row in csv.DictReader(handle):
-                if row["name"] == design and row["figure"] in ("setup_slack_ns", "hold_slack_ns"):
+                if row["name"] == SIGNOFF_NAME.get(design, design) and row["figure"] in ("setup_slack_ns", "hold_slack_ns"):
                     figures[row["figure"]] = float(row["value"]) * 1000
     return figures, {}, f"{path} missing, so the recorded figures of {RECORDED}", False
 
@@ -368,7 +372,12 @@ def main():
     parser.add_argument("--sta", required=True)
     parser.add_argument("--lane-db", required=True, help="the lane's final results folder")
     parser.add_argument("--tile-db", required=True, help="the tile's final results folder")
+    parser.add_argument("--signoff-name", action="append", default=[], metavar="DESIGN=NAME",
+                        help="sign-off configuration of a level, where it differs from the level's name")
     arguments = parser.parse_args()
+    for pair in arguments.signoff_name:
+        design, name = pair.split("=", 1)
+        SIGNOFF_NAME[design] = name
     corners, modes = arguments.corners.split(), arguments.modes.split()
     os.makedirs(arguments.work, exist_ok=True)
     report = Report()
@@ -416,7 +425,7 @@ def main():
                 report.note(f"      {design} {corner}: {total:.3f} pF against sign-off's "
                             f"{reference:.3f} pF ({100 * (total / reference - 1):+.1f}%, {source})")
         if not wires:
-            path = SIGNOFF_SPEF.format(design=design, tag=TAGS[corners[0]])
+            path = SIGNOFF_SPEF.format(design=SIGNOFF_NAME.get(design, design), tag=TAGS[corners[0]])
             try:
                 _, nets, total = spef_totals(path)
                 report.note(f"      {path}: {nets} nets, {total:.3f} pF, from a sign-off run "
