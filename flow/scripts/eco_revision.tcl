@@ -71,10 +71,14 @@ proc eco_gate {name master pins} {
 
 # A new register becomes the scan flop of its master, as the flow's swap
 # makes it, and keeps the list of registers whose clock leaf it may share.
+# The database keeps the brackets of a flat register name escaped, as the
+# netlist reader left them in the other registers' names, so that the
+# extraction's names map back onto it.
 proc eco_register {name master d qn references} {
   if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
     error "ECO: register $name has no scan twin ($master)"
   }
+  set name [string map {[ \\[ ] \\]} $name]
   set cell [odb::dbInst_create $::block [$::db findMaster "SDF${edge}x${drive}_ASAP7_75t_${vt}"] $name]
   [$cell findITerm D] connect [find_net $d]
   [$cell findITerm QN] connect [find_net $qn]
