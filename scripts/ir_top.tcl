@@ -134,16 +134,24 @@ unset components
 # -----------------------------------------------------------------------------
 
 # The instance powers are the workload's, from the sign-off run's power
-# table, so that run must have read this very DEF.
+# table, so that run must have read this very DEF. An ECO's run also names
+# its frozen start among its inputs, so the DEF of the same path must match.
 set def_digest [lindex [exec sha256sum $::env(IR_DEF)] 0]
 set digests [regexp -all -inline {"([^"]+\.def)":\s*"([0-9a-f]{64})"} [read_file $power_report]]
 if {[llength $digests] == 0} {
   fail "$power_report names no DEF among its inputs"
 }
+set matched 0
 foreach {match name digest} $digests {
-  if {$digest ne $def_digest} {
-    fail "$power_report was written for another $name than $::env(IR_DEF)"
+  if {[file normalize $name] eq [file normalize $::env(IR_DEF)]} {
+    if {$digest ne $def_digest} {
+      fail "$power_report was written for another $name than $::env(IR_DEF)"
+    }
+    set matched 1
   }
+}
+if {!$matched} {
+  fail "$power_report names no input $::env(IR_DEF)"
 }
 
 set handle [open $power_table]
