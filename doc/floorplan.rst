@@ -421,6 +421,13 @@ A figure that keeps less than its margin is a miss. Misses are listed with
 their figures in the run records. Every figure in the table above keeps its
 margin.
 
+The revision 2 ECO of release 1.2 (run ``release_1_2``) keeps every margin
+too. Its tile reads hold +6.4 ps at the fast corner and setup +71.3 ps at the
+slow one, flat timing +6.4 ps of hold between registers and on the port
+paths and +28.8 and +71.4 ps of setup, and the lane budgets keep 62.9 ps at
+``cmd_tw_write``, whose net the ECO's new register loads. The other rows are
+unchanged.
+
 11 IR drop
 ==========
 

@@ -61,6 +61,8 @@ run                           stage        WNS      TNS        hold   overflow  
 ``release_1_1`` tile          routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
 ``release_1_1_final`` lane    routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
 ``release_1_1_final`` tile    routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
+``release_1_2`` lane          routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
+``release_1_2`` tile          ECO          +71.3    0.0        +6.4   --        0    157,688 37,168  0.7%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -101,7 +103,10 @@ clean clones, timed by the sign-off command's slack group alone, and the
 ``a437367``), whose picture of the routed tile is the current one. The
 ``release_1_1_final`` rows are the whole sign-off runs that declare release
 1.1, in a new clone of commit ``bfb107a`` built from synthesis, with the
-same layouts.
+same layouts. The ``release_1_2`` rows are the whole sign-off runs that
+declare release 1.2, in a new clone of commit ``2ae2e30``: the lane of
+release 1.1 and the tile after the revision 2 ECO on the release 1.1 tile,
+whose incremental global route reports no overflow figure.
 
 The second ``tile_channels`` row and both ``tile_clock_tree`` rows took the
 routed lane views. The tree row is timed with propagated clocks on placed

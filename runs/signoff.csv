@@ -30,3 +30,19 @@ ntt_tile,setup_slack_ns,0.071328
 ntt_tile,synth_cells,21266
 ntt_tile,timed_endpoints,39036
 ntt_tile,wire_length_um,1.35364e+06
+ntt_tile_eco,bench_ks_latency_cycles,2
+ntt_tile_eco,bench_lone_latency_cycles,678
+ntt_tile_eco,bench_transform_cycles,768
+ntt_tile_eco,cell_area_um2,6552.75
+ntt_tile_eco,core_area_um2,209938
+ntt_tile_eco,die_area_um2,211961
+ntt_tile_eco,excepted_endpoints,192
+ntt_tile_eco,exceptions,11
+ntt_tile_eco,hold_slack_ns,0.006394
+ntt_tile_eco,max_delays_ns,10.9375
+ntt_tile_eco,period_ns,0.9375
+ntt_tile_eco,power_mw,555.593
+ntt_tile_eco,setup_slack_ns,0.071288
+ntt_tile_eco,synth_cells,21725
+ntt_tile_eco,timed_endpoints,39056
+ntt_tile_eco,wire_length_um,1.35501e+06
