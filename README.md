@@ -281,8 +281,8 @@ testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
 scan and placement rules, and the design and testbench checks of the
-revision 2 configuration on the patched sources. On commit `4c0cee9` it gave
-14 passed, 0 failed in 15 minutes 22 seconds with an empty home folder.
+revision 2 configuration on the patched sources. On commit `bce2c7a` it gave
+14 passed, 0 failed in 12 minutes 22 seconds with an empty home folder.
 
     make signoff
 
