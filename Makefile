@@ -277,5 +277,3 @@ include mk/probes.mk
 include mk/path_classes.mk
 include mk/hold_classes.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/eco_probes.mk

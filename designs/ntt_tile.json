@@ -76,7 +76,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=resets_together",
-      "+test=ahb",
+      "+test=ahb +then=idle",
       "+test=tables"
     ]
   },

@@ -633,7 +633,7 @@ stall check passed, and the other two were not run there in release 1.1,
 because that bench probes the register module by its RTL names. The
 netlists keep the registers' flat names (``u_registers.done_count[0]$_DFFE_PP_``
 among them), and the revision 2 bench binds a netlist probe to them, so
-``make check-eco-probes`` runs all four probes on the ECO tile's netlist.
+``make check-probes`` runs all four probes on the final netlists.
 
 In run ``release_1_1_final`` the tile's sign-off passed 27 checks and left
 one open, ``ir``, and the lane's sign-off passed all 27 of its checks. In

@@ -8,13 +8,10 @@
 
 TILE_PLACE_INPUTS += flow/scripts/tile_channels.tcl
 
-# The routed tile after its ECO stage, which the release 1.1 sign-off reads
-TILE_ECO_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco
-
-# The tile after the revision 2 ECO on that database, which make signoff,
-# the own checks and the hand-off read
-TILE_REV2_RESULTS   := $(TILE_DIR)/results/asap7/ntt_tile/rev2
-TILE_SIGNED_RESULTS := $(TILE_REV2_RESULTS)
+# The routed tile after its ECO stage, which sign-off, the own checks and
+# the hand-off read
+TILE_ECO_RESULTS    := $(TILE_DIR)/results/asap7/ntt_tile/eco
+TILE_SIGNED_RESULTS := $(TILE_ECO_RESULTS)
 
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock.mk tools/clock_tree.tcl \
                    flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl \

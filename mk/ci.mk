@@ -7,7 +7,6 @@
 
 CI_DIR    := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_ECO_CHECKS := design,bench
 
 # $(call ci_step,name,command): runs the command with its output in a log,
 # and records PASS or FAIL for it, so that every step runs whatever failed.
@@ -37,8 +36,6 @@ ci:
 ci-sources:
 	$(call ci_step,signoff-lane,signoff run signoff/ntt_lane.toml --only $(CI_CHECKS) --out build/signoff-ci-lane)
 	$(call ci_step,signoff-tile,signoff run signoff/ntt_tile.toml --only $(CI_CHECKS) --out build/signoff-ci-tile)
-	$(call ci_step,signoff-tile-eco,$(MAKE) --no-print-directory eco-sources && \
-	  signoff run signoff/ntt_tile_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-tile-eco)
 
 # Lane flow through global placement
 ci-layout:

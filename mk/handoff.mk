@@ -158,7 +158,7 @@ HANDOFF_READBACK = HANDOFF_KIT_SLOW="$(call handoff_kit,SS)" HANDOFF_KIT_TYPICAL
                    HANDOFF_KIT_FAST="$(call handoff_kit,FF)" \
                    $(KLAYOUT_PYTHON) scripts/handoff_readback.py --corners "$(HANDOFF_CORNERS)" \
                    --modes "$(HANDOFF_MODES)" --sta "$(STA) -no_splash -threads $(HANDOFF_THREADS) -exit" \
-                   --lane-db $(HANDOFF_LANE_DB) --tile-db $(HANDOFF_TILE_DB) --signoff-name ntt_tile=ntt_tile_eco
+                   --lane-db $(HANDOFF_LANE_DB) --tile-db $(HANDOFF_TILE_DB)
 
 # The report is kept only once every check has passed.
 $(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_readback.tcl

@@ -23,8 +23,8 @@ TILE_FINAL_SPEF    ?= $(TILE_SIGNED_RESULTS)/6_final_extracted.spef
 TILE_FINAL_DEF     ?= $(TILE_SIGNED_RESULTS)/6_final.def
 
 LANE_SIGNOFF_REPORT ?= build/signoff/ntt_lane/report.json
-TILE_SIGNOFF_REPORT ?= build/signoff/ntt_tile_eco/report.json
-TILE_SIGNOFF_CONFIG ?= signoff/ntt_tile_eco.toml
+TILE_SIGNOFF_REPORT ?= build/signoff/ntt_tile/report.json
+TILE_SIGNOFF_CONFIG ?= signoff/ntt_tile.toml
 
 TILE_MODES          := func shift
 TILE_MODE_SDC_func  ?= constraints/ntt_tile_func.sdc

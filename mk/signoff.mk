@@ -25,32 +25,28 @@ define signoff_step
 endef
 
 # The lane is built and signed off first, since the tile takes its views
-# and GDS. The tile is built as released and then changed by the revision 2
-# ECO, and the ECO tile is the one signed off and checked. Only the sign-off
-# command's SIGNOFF PASS counts for a level, so an open verdict fails its
-# step here.
+# and GDS. Only the sign-off command's SIGNOFF PASS counts for a level, so an
+# open verdict fails its step here.
 #
 # The probe checks carry the bank latency bound, which the command's bench
-# cannot read (its bench stays outside the design). They run on the patched
-# RTL and on the ECO tile's netlist; a NOT RUN is never counted as a pass.
+# cannot read (its bench stays outside the design). They run on the RTL and
+# on the final netlists; a NOT RUN is never counted as a pass.
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_step,build-lane,$(MAKE) --no-print-directory gds-lane views-lane)
 	$(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane; \
 	  tail -1 build/signoff/ntt_lane.log | grep -q '^SIGNOFF PASS')
-	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile eco-tile eco-tile-rev2)
-	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile-eco; \
-	  tail -1 build/signoff/ntt_tile_eco.log | grep -q '^SIGNOFF PASS')
+	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile eco-tile)
+	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile; \
+	  tail -1 build/signoff/ntt_tile.log | grep -q '^SIGNOFF PASS')
 	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final \
-	  TILE_SCAN_RESULTS=$(TILE_SIGNED_RESULTS) TILE_STITCH=$(TILE_REV2_STITCH))
+	  TILE_SCAN_RESULTS=$(TILE_SIGNED_RESULTS))
 	$(call signoff_step,scan-rejects,$(MAKE) --no-print-directory check-scan-rejects SCAN_STAGE=6_final)
-	$(call signoff_step,probes,$(MAKE) --no-print-directory check-eco-probes ECO_PROBE_DIR=$(SIGNOFF_DIR)/probes \
-	  ECO_SIM_NETLIST=$(TILE_SIGNED_RESULTS)/6_final.v)
+	$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes PROBE_DIR=$(SIGNOFF_DIR)/probes)
 	@sed 's/^/  /' $(SIGNOFF_DIR)/probes/report.txt 2>/dev/null || echo "  no probe report"
-	$(call signoff_step,probes-rejects,$(MAKE) --no-print-directory check-eco-probes-rejects \
-	  ECO_PROBE_DIR=$(SIGNOFF_DIR)/probes ECO_SIM_NETLIST=$(TILE_SIGNED_RESULTS)/6_final.v)
-	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset XRESET_DESIGN=designs/ntt_tile_eco.json)
+	$(call signoff_step,probes-rejects,$(MAKE) --no-print-directory check-probes-rejects PROBE_DIR=$(SIGNOFF_DIR)/probes)
+	$(call signoff_step,xreset,$(MAKE) --no-print-directory check-xreset)
 	$(call signoff_step,xreset-rejects,$(MAKE) --no-print-directory check-xreset-rejects)
 	$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
 	$(call signoff_step,own-checks-rejects,$(MAKE) --no-print-directory own-checks-rejects)

@@ -23,7 +23,10 @@ module ntt_command_delay
   output logic                tx_first,
   output logic                tx_final,
   output logic                tx_set,
-  output logic [4:0]          tx_label
+  output logic [4:0]          tx_label,
+
+  // Records or words still due
+  output logic                pass_pending
 );
 
   // Positions of a pass follow each other without a gap, so each pass is
@@ -113,6 +116,7 @@ module ntt_command_delay
     end
   end
 
+  assign pass_pending     = head_valid | tail_valid | tx_active;
   assign tx_exchange      = tx_active & !tx_last_pass;
   assign tx_output        = tx_active & tx_last_pass;
   assign tx_slot_position = tx_position[2:0];

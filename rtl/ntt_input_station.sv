@@ -28,6 +28,7 @@ module ntt_input_station
   output logic [4:0]                          head_label,
   output logic                                between_items,
   output logic                                load_running,
+  output logic                                holds_item,
 
   // Lanes
   output logic [NUM_LANES-1:0][WORD_BITS-1:0] feed_data,
@@ -144,6 +145,36 @@ module ntt_input_station
       mode <= MODE_SKIP;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Items held
+  // --------------------------------------------------------------------------
+
+  // A beat with the first mark may wait behind beats that are still to be
+  // discarded, so the marks in the buffer are counted rather than read at
+  // the head. Beats without the mark between items start no item. The pop
+  // comes late from the sequencer, so it reaches the count one cycle later
+  // and is taken off in the comparison meanwhile.
+  logic [2:0] first_marks;
+  logic       first_pushed;
+  logic       first_popped;
+
+  assign first_pushed = push & port_tag[7];
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      first_marks  <= '0;
+      first_popped <= 1'b0;
+    end else begin
+      first_marks  <= first_marks + 3'(first_pushed) - 3'(first_popped);
+      first_popped <= pop & head_first;
+    end
+  end
+
+  assign holds_item = first_pushed
+                    | (first_marks != 3'(first_popped))
+                    | (mode == MODE_DATA)
+                    | (mode == MODE_LOAD);
 
   // --------------------------------------------------------------------------
   // Errors

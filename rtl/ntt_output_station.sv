@@ -27,6 +27,7 @@ module ntt_output_station
 
   // Sequencer and registers
   output logic                                output_high,
+  output logic                                holds_output,
   output logic                                transform_done
 );
 
@@ -91,6 +92,7 @@ module ntt_output_station
   // is valid, to give the port a known value from reset on.
   assign coef_out_tag = {head_tag[6], 1'b0, head_tag[5:0]} & {TAG_BITS{coef_out_valid}};
   assign output_high  = count >= HIGH_MARK;
+  assign holds_output = beat_valid | (count != '0);
 
   // Registered to keep the port handshake out of the count adder
   always_ff @(posedge clk_core) begin

@@ -24,6 +24,7 @@ module ntt_registers
   input  logic [1:0]                 set_valid,
   input  logic [1:0]                 set_in_use,
   input  logic [1:0]                 in_flight,
+  input  logic                       tile_work,
 
   // Events
   input  logic                       invalid_set_event,
@@ -45,7 +46,7 @@ module ntt_registers
   localparam logic [2:0] INDEX_DONE_COUNT  = 3'd6;
 
   // The fabric keeps the upper half of ID, which no other register uses.
-  localparam logic [15:0] ID_LOW = 16'h5401;
+  localparam logic [15:0] ID_LOW = 16'h5402;
 
   // --------------------------------------------------------------------------
   // Handshake
@@ -129,7 +130,7 @@ module ntt_registers
         INDEX_ID:          read_data <= ID_LOW;
         INDEX_SET0_DESC:   read_data <= {7'd0, desc_size[0], 3'd0, desc_inverse[0], 1'b0, desc_prime[0]};
         INDEX_SET1_DESC:   read_data <= {7'd0, desc_size[1], 3'd0, desc_inverse[1], 1'b0, desc_prime[1]};
-        INDEX_STATUS:      read_data <= {10'd0, in_flight, set_in_use, set_valid};
+        INDEX_STATUS:      read_data <= {9'd0, !tile_work, in_flight, set_in_use, set_valid};
         INDEX_ERROR:       read_data <= {14'd0, error_bits};
         INDEX_ERROR_LABEL: read_data <= {11'd0, error_label};
         INDEX_DONE_COUNT:  read_data <= done_count;

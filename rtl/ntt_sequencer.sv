@@ -46,7 +46,8 @@ module ntt_sequencer
   output logic [4:0]                 cmd_label,
   output logic                       cmd_tw_write,
   output logic [POS_BITS-1:0]        cmd_tw_addr,
-  output logic                       cmd_tw_set
+  output logic                       cmd_tw_set,
+  output logic                       table_write_pending
 );
 
   localparam int         DRAIN_BITS  = $clog2(PASS_GAP);
@@ -270,6 +271,20 @@ module ntt_sequencer
       cmd_tw_write <= 1'b0;
     end
   end
+
+  // The lanes hold a twiddle write in their command station for one more
+  // datapath edge before it reaches the bank.
+  logic table_write_station;
+
+  always_ff @(posedge clk_datapath) begin
+    if (reset) begin
+      table_write_station <= 1'b0;
+    end else begin
+      table_write_station <= cmd_tw_write;
+    end
+  end
+
+  assign table_write_pending = cmd_tw_write | table_write_station;
 
   // --------------------------------------------------------------------------
   // Bank drain

@@ -109,6 +109,7 @@ module ntt_tile
   logic [4:0]                          head_label;
   logic                                between_items;
   logic                                load_running;
+  logic                                holds_item;
   logic                                take;
   logic                                take_last;
   logic [1:0]                          set_valid;
@@ -124,6 +125,10 @@ module ntt_tile
 
   // Status and events
   logic                                output_high;
+  logic                                holds_output;
+  logic                                pass_pending;
+  logic                                tile_work;
+  logic                                table_write_pending;
   logic [1:0]                          set_in_use;
   logic [1:0]                          in_flight;
   logic [1:0][PRIME_BITS-1:0]          desc_prime;
@@ -165,6 +170,7 @@ module ntt_tile
     .head_label        (head_label),
     .between_items     (between_items),
     .load_running      (load_running),
+    .holds_item        (holds_item),
     .feed_data         (feed_data),
     .invalid_set_event (invalid_set_event),
     .framing_event     (framing_event),
@@ -208,7 +214,8 @@ module ntt_tile
     .cmd_label     (cmd_label),
     .cmd_tw_write  (cmd_tw_write),
     .cmd_tw_addr   (cmd_tw_addr),
-    .cmd_tw_set    (cmd_tw_set)
+    .cmd_tw_set    (cmd_tw_set),
+    .table_write_pending (table_write_pending)
   );
 
   ntt_command_delay u_command_delay (
@@ -225,7 +232,8 @@ module ntt_tile
     .tx_first         (tx_first),
     .tx_final         (tx_final),
     .tx_set           (tx_set),
-    .tx_label         (tx_label)
+    .tx_label         (tx_label),
+    .pass_pending     (pass_pending)
   );
 
   // --------------------------------------------------------------------------
@@ -262,6 +270,7 @@ module ntt_tile
     .coef_out_data  (coef_out_data),
     .coef_out_tag   (coef_out_tag),
     .output_high    (output_high),
+    .holds_output   (holds_output),
     .transform_done (transform_done)
   );
 
@@ -291,6 +300,16 @@ module ntt_tile
     .read_data     (read_data)
   );
 
+  // An item is held from its first beat in the input port register to its
+  // last table write or output beat. The pass records cover the last pass
+  // between its last position and the first word at the transmit pins.
+  assign tile_work = holds_item
+                   | (|in_flight)
+                   | (|set_in_use)
+                   | table_write_pending
+                   | pass_pending
+                   | holds_output;
+
   ntt_registers u_registers (
     .clk_core          (clk_core),
     .reset             (core_reset),
@@ -306,6 +325,7 @@ module ntt_tile
     .set_valid         (set_valid),
     .set_in_use        (set_in_use),
     .in_flight         (in_flight),
+    .tile_work         (tile_work),
     .invalid_set_event (invalid_set_event),
     .framing_event     (framing_event),
     .event_label       (event_label),

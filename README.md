@@ -14,6 +14,18 @@ fabric clock and the 512-bit key-stream pass-through.
 The picture shows the routed tile of release 1.2 after the revision 2 ECO,
 with the lanes as abstracts and the supply straps hidden.
 
+## Release 2.0, in progress
+
+Release 2.0 is the next base layout of both levels, laid out again from the
+revision 2 sources. Revision 2 of the register map, which release 1.2 carried
+as patches on the frozen release 1.1 sources, now stands in `rtl/` and `tb/`
+themselves, and the RTL is frozen again at the commit of that change. The
+ECO's stages, configuration and targets have left this branch. The sources'
+sign-off on the revision 2 RTL is listed under *Open items*. The figures
+below are still those of releases 1.2 and 1.1. Release 1.2 rebuilds from a
+clean checkout of `bce2c7a` and release 1.1 from one of `bfb107a`, each with
+`make signoff`.
+
 ## Release 1.2
 
 Release 1.2 is revision 2 of the tile's register map. `STATUS` bit 6,
@@ -21,13 +33,13 @@ Release 1.2 is revision 2 of the tile's register map. `STATUS` bit 6,
 can reset the core or stop its clock without losing a transform, and `ID`
 reads 0x4E545402 (interface description, sections 5.5 and 5.6). The tile
 had been handed off, so the change is a functional ECO on the routed tile
-of release 1.1. The frozen RTL and testbench stay as they are, and the RTL
-and testbench changes are patches in `eco/` that make applies to copies.
-The lanes, ports, pins, outline and clock tree stay as they were, and no
-placed cell of the tile moves.
+of release 1.1. The frozen RTL and testbench stayed as they were, and the
+RTL and testbench changes were patches in `eco/` that make applied to
+copies. The lanes, ports, pins, outline and clock tree stayed as they were,
+and no placed cell of the tile moved.
 
-The ECO (`mk/eco.mk`, `flow/scripts/eco_revision.tcl`) synthesizes the
-patched RTL with the release's settings and finds the registers whose next
+At commit `bce2c7a` the ECO (`mk/eco.mk`, `flow/scripts/eco_revision.tcl`)
+synthesizes the patched RTL with the release's settings and finds the registers whose next
 state changed (`read_data[0]`, `[1]` and `[6]` of the register block) and
 the five new ones. It copies their cones into the release 1.1 final
 database by register name, with 53 nets of the routed netlist reused,
@@ -87,10 +99,9 @@ clock leaves they joined, which took 2.1 ps of hold from one capture on the
 leaf of `first_marks[0]` and puts the worst clock-pin slew at
 `first_marks[1]`. Every margin of the floorplan note (section 10) is kept.
 
-Release 1.2 rebuilds from a clean checkout of `2ae2e30` or later with `make
-signoff`, which builds release 1.1's layouts first. The release 1.1 tile's
-sign-off stays reachable by `make signoff-tile`, and release 1.1 as a whole
-rebuilds from `bfb107a`.
+Release 1.2 rebuilds from a clean checkout of `bce2c7a` with `make signoff`,
+which builds release 1.1's layouts first, and release 1.1 rebuilds from
+`bfb107a`.
 
 ## Release 1.1
 
@@ -231,8 +242,7 @@ frozen targets met.
 
 Open (the item stands in `signoff/pending` with its figure):
 
-- `ntt_tile_eco:ir` (and `ntt_tile:ir` for the release 1.1 tile), a fault of
-  the command: its static solver ties each lane to
+- `ntt_tile:ir`, a fault of the command: its static solver ties each lane to
   one node joined to the middle of each of its 25 M5 straps and draws the
   lane's whole 64.2 mW there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
@@ -280,18 +290,18 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules, and the design and testbench checks of the
-revision 2 configuration on the patched sources. On commit `bce2c7a` it gave
+scan and placement rules. On commit `bce2c7a`, which also ran the revision 2
+configuration's design and testbench checks on the patched sources, it gave
 14 passed, 0 failed in 12 minutes 22 seconds with an empty home folder.
 
     make signoff
 
 rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
-then the revision 2 ECO on the tile, runs the sign-off command on the lane
-and the ECO tile, the scan, reset and probe checks on the final netlists
-and the patched RTL, the project's own checks with their rejects and the
-count of the tile's hold buffers. For release 1.2 it took 114 minutes, of
-which the builds took about 25, and the two sign-off runs about 20 and 68.
+runs the sign-off command on both levels, the scan, reset and probe checks
+on the final netlists and the RTL, the project's own checks with their
+rejects and the count of the tile's hold buffers. For release 1.2, which also
+built the revision 2 ECO, it took 114 minutes, of which the builds took
+about 25, and the two sign-off runs about 20 and 68.
 With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
@@ -302,16 +312,8 @@ KLayout and in one OpenSTA session (the tile hand-off notes). The lane's
 views are copied from its build, so the tile is built on the views that
 chip integration gets. For release 1.1 it took about 6 minutes.
 
-Revision 2: `make eco-sources` (the patched copies), `make eco-synth`, `make
-eco-cones` (the changed cones), `make eco-patch-tile` and `make
-eco-tile-rev2` (the ECO's stages), `make signoff-tile-eco`, `make
-check-eco-probes` and `make check-eco-probes-rejects`, `make
-check-eco-bench-netlist`, `make check-eco-bench-release` (the bench must fail
-on the release 1.1 RTL) and `make picture-tile-rev2`. `make signoff-tile`
-signs off the release 1.1 tile.
-
-Other targets: `make check-probes` (the release bench's probe checks on the
-RTL and the release 1.1 netlists), `make own-hold-classes` (the tile's hold buffers by class),
+Other targets: `make check-probes` and `make check-probes-rejects` (the
+probe checks on the RTL and the final netlists), `make own-hold-classes` (the tile's hold buffers by class),
 `make own-path-classes` (the worst flat paths by class),
 `make bump-plan` (the bump plan regenerated and compared), `make own-checks`,
 `make own-checks-rejects`, `make check-scan-lane`, `make check-scan-tile`,
@@ -333,7 +335,6 @@ implementation tools, their versions and the step each runs are listed in
 | `model/` | reference transforms, schedule model, prime search, generators |
 | `rtl/` | SystemVerilog of the lane and the tile |
 | `tb/` | testbench, probe checks and simulation models |
-| `eco/` | the revision 2 changes to the RTL and the testbench, as patches |
 | `tests/` | reference cases, a bad lane for the rule checks, scan and check inputs |
 | `constraints/` | SDC of both levels by mode, and the views' constraints |
 | `flow/` | flow settings, the generated mesh settings and layout scripts, the ECO stage among them |
