@@ -277,3 +277,4 @@ include mk/probes.mk
 include mk/path_classes.mk
 include mk/hold_classes.mk
 include mk/handoff.mk
+include mk/clock_budget.mk
