@@ -83,10 +83,14 @@ export MAX_ROUTING_LAYER     = M5
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Slew is aimed at the slow corner, below the 60 ps that sign-off allows at
-# the typical one.
+# The tree is built from the kit's fast SLVT buffers alone. With the
+# builder's own choice the gate sat behind two root buffers and the paths
+# were seven stages deep; with these cells the gate stays at the pin and five
+# stages follow it. Slew is aimed at 60 ps at the slow corner, which keeps
+# the typical corner under sign-off's 60 ps.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -max_slew 50 -max_skew 25
+                                -max_slew 60 -max_skew 25 \
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 export PRE_CTS_TCL            = $(SCRIPTS)/lane_cts_prepare.tcl
 export POST_CTS_TCL           = $(SCRIPTS)/lane_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -35,3 +35,17 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "SRAM clock pins taken off the tree: [dict size $::sram_clock_sources]"
+
+# -----------------------------------------------------------------------------
+# Clock gate
+# -----------------------------------------------------------------------------
+
+# The gate stays where placement put it, beside the clock pin. Free, the
+# builder may move it to the middle of its registers and put two root
+# buffers ahead of it, which cost about 60 ps.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
