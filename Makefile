@@ -278,3 +278,4 @@ include mk/path_classes.mk
 include mk/hold_classes.mk
 include mk/handoff.mk
 include mk/clock_budget.mk
+include mk/spare.mk
