@@ -113,36 +113,25 @@ $(HANDOFF_DIR)/%_pins.txt: $(HANDOFF_DIR)/%.def scripts/handoff_pins.py
 	$(PYTHON) scripts/handoff_pins.py $< $@
 
 # -----------------------------------------------------------------------------
-# Abstract against release 1.1
+# Pins against release 1.2
 # -----------------------------------------------------------------------------
 
-# The revision 2 ECO keeps the tile's pins, outline and blockages, so its LEF
-# and pin order must equal those written from the release 1.1 database.
-HANDOFF_BASE := $(HANDOFF_WORK)/release_1_1
+# Release 2.0 keeps every pin, the pin order and the outline of both levels.
+# The pin orders written from the release 1.2 databases are kept in
+# tests/cases, and each level's new pin order must equal its own, the die
+# line included. The first line names the writer and is left out.
+HANDOFF_PIN_BASE := tests/cases/release_1_2_ntt_lane_pins.txt tests/cases/release_1_2_ntt_tile_pins.txt
 
-$(HANDOFF_BASE)/ntt_tile.lef: $(TILE_ECO_RESULTS)/6_final.odb flow/scripts/handoff_layout.tcl
-	@mkdir -p $(@D)
-	$(MAKE) $(HANDOFF_FLOW_ARGS) DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(abspath $(HANDOFF_BASE)/work) \
-	  HANDOFF_ODB=$(abspath $(TILE_ECO_RESULTS))/6_final.odb LANE_VIEWS=$(abspath $(HANDOFF_DIR)) \
-	  HANDOFF_OUT=$(abspath $(HANDOFF_BASE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_layout.tcl \
-	  RUN_LOG_NAME_STEM=handoff_layout
-
-$(HANDOFF_BASE)/ntt_tile_pins.txt: $(TILE_ECO_RESULTS)/6_final.def scripts/handoff_pins.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_pins.py $< $@
-
-# Comment lines carry the writer's stamp and are left out.
-$(HANDOFF_DIR)/abstract_release_1_1.txt: $(HANDOFF_BASE)/ntt_tile.lef $(HANDOFF_BASE)/ntt_tile_pins.txt \
-    $(HANDOFF_DIR)/ntt_tile.lef $(HANDOFF_DIR)/ntt_tile_pins.txt
-	@for file in ntt_tile.lef ntt_tile_pins.txt; do \
-	  grep -v '^ *#' $(HANDOFF_BASE)/$$file > $(HANDOFF_BASE)/$$file.base; \
-	  grep -v '^ *#' $(HANDOFF_DIR)/$$file > $(HANDOFF_BASE)/$$file.eco; \
-	  if cmp -s $(HANDOFF_BASE)/$$file.base $(HANDOFF_BASE)/$$file.eco; then \
-	    echo "PASS  $$file equals release 1.1's ($$(grep -vc '^ *#' $(HANDOFF_DIR)/$$file) lines)"; \
+$(HANDOFF_DIR)/pins_release_1_2.txt: $(HANDOFF_PIN_BASE) $(HANDOFF_DIR)/ntt_lane_pins.txt $(HANDOFF_DIR)/ntt_tile_pins.txt
+	@for design in ntt_lane ntt_tile; do \
+	  tail -n +2 $(HANDOFF_DIR)/$${design}_pins.txt > $@.$${design}; \
+	  if tail -n +2 tests/cases/release_1_2_$${design}_pins.txt | cmp -s - $@.$${design}; then \
+	    echo "PASS  $${design}: $$(grep -vc '^#' $(HANDOFF_DIR)/$${design}_pins.txt) pins, their order and the die equal release 1.2's"; \
 	  else \
-	    echo "FAIL  $$file differs from release 1.1's"; \
+	    echo "FAIL  $${design}: pins, order or die differ from release 1.2's"; \
 	  fi; \
 	done > $@.new
+	@rm -f $@.ntt_lane $@.ntt_tile
 	@cat $@.new
 	@! grep -q '^FAIL' $@.new && mv $@.new $@
 
@@ -167,11 +156,11 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.py script
 	@$(HANDOFF_READBACK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/readback --report $(HANDOFF_WORK)/readback.txt
 	cp $(HANDOFF_WORK)/readback.txt $@
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/abstract_release_1_1.txt \
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/pins_release_1_2.txt \
     $(HANDOFF_SOURCES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $@ \
 	  --database ntt_lane=$(HANDOFF_LANE_DB) --database ntt_tile=$(HANDOFF_TILE_DB) \
-	  --files $(notdir $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/abstract_release_1_1.txt)
+	  --files $(notdir $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/pins_release_1_2.txt)
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 	@head -24 $<
