@@ -68,6 +68,15 @@ foreach region_group [$block getGroups] {
   }
 }
 
+# Cells that stay where they are, such as taps, by the bottom of their row
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Free row segments
 # -----------------------------------------------------------------------------
@@ -169,8 +178,20 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
     lassign $place distance left row
     set site_width [[$row getSite] getWidth]
     set origin_x [lindex [$row getOrigin] 0]
-    set cursor [expr {$origin_x + (($left - $origin_x + $site_width - 1) / $site_width) * $site_width}]
     set row_y  [[$row getBBox] yMin]
+    set cursor [expr {$origin_x + (($left - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+
+    # A group that would cover a fixed cell starts after it, or ends before
+    # it where the row has no room after it.
+    set row_end [[$row getBBox] xMax]
+    if {[dict exists $fixed $row_y]} {
+      foreach span [dict get $fixed $row_y] {
+        lassign $span fx0 fx1
+        if {$fx1 > $cursor && $fx0 < $cursor + $group_width} {
+          set cursor [expr {$fx1 + $group_width <= $row_end ? $fx1 : $fx0 - $group_width}]
+        }
+      }
+    }
     set orient [$row getOrient]
     set prefix "spare_${row_index}_${column}"
 
@@ -200,13 +221,17 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         set fence $region_group
       }
     }
+
+    # Groups are FIRM and placed legally here. Left movable, the detailed
+    # placer and its optimizer pushed groups 30 to 50 um out of the crowded
+    # ends of the tile's channels.
     foreach inst $group {
       if {$fence ne "NULL"} {
         $fence addInst $inst
       }
       $inst setOrient $orient
       $inst setLocation $cursor $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       $inst setDoNotTouch 1
       incr cursor [[$inst getMaster] getWidth]
     }
