@@ -9,7 +9,8 @@
 LANE_BACKEND_FLOW = $(LANE_FLOW) NUM_CORES=8
 
 LANE_CTS_INPUTS   := $(LANE_CONFIG) flow/common.mk tools/flow.mk \
-                     flow/scripts/lane_cts_prepare.tcl flow/scripts/lane_cts_repair.tcl
+                     flow/scripts/lane_cts_prepare.tcl flow/scripts/lane_cts_repair.tcl \
+                     flow/scripts/lane_clock_tree.tcl
 LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/lane_route_layers.tcl
 
 # -----------------------------------------------------------------------------

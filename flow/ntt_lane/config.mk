@@ -83,14 +83,21 @@ export MAX_ROUTING_LAYER     = M5
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The tree is built from the kit's fast SLVT buffers alone. With the
-# builder's own choice the gate sat behind two root buffers and the paths
-# were seven stages deep; with these cells the gate stays at the pin and five
-# stages follow it. Slew is aimed at 60 ps at the slow corner, which keeps
-# the typical corner under sign-off's 60 ps.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -max_slew 60 -max_skew 25 \
-                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# The tree below the clock gate is built by lane_clock_tree.tcl: a root
+# beside the gate drives eight group buffers over the lane on wide wires,
+# and each group drives the leaf buffers of its clusters of at most 64
+# registers. The builder then only times the pin's own net, where the gate
+# and the two ungated registers sit, and pads those two with small LVT
+# buffers to the gated registers' depth.
+export CTS_ARGS               = -clk_nets clk_core -max_slew 60 -max_skew 25 \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+export LANE_CLOCK_TREE_TCL    = $(SCRIPTS)/lane_clock_tree.tcl
+export LANE_CLOCK_LEAF_SINKS  = 64
+export LANE_CLOCK_GROUPS      = 8
+export LANE_CLOCK_DRIVER_CELL =
+export LANE_CLOCK_ROOT_CELL   = BUFx24_ASAP7_75t_SL
+export LANE_CLOCK_GROUP_CELL  = BUFx16f_ASAP7_75t_SL
+export LANE_CLOCK_LEAF_CELL   = BUFx8_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(SCRIPTS)/lane_cts_prepare.tcl
 export POST_CTS_TCL           = $(SCRIPTS)/lane_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -42,10 +42,13 @@ puts "SRAM clock pins taken off the tree: [dict size $::sram_clock_sources]"
 
 # The gate stays where placement put it, beside the clock pin. Free, the
 # builder may move it to the middle of its registers and put two root
-# buffers ahead of it, which cost about 60 ps.
+# buffers ahead of it, which cost about 60 ps. The tree below it is built
+# here, before the builder runs.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match "ICG*" [[$inst getMaster] getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
+
+source $::env(LANE_CLOCK_TREE_TCL)
