@@ -18,7 +18,7 @@ CLOCK_PICTURE_TAG ?= $(CLOCK_NAME)
 CLOCK_LANE_RESULTS ?= $(LANE_RESULTS)
 CLOCK_TILE_RESULTS ?= $(TILE_SIGNED_RESULTS)
 CLOCK_LANE_SIGNOFF ?= build/signoff/ntt_lane
-CLOCK_TILE_SIGNOFF ?= build/signoff/ntt_tile_eco
+CLOCK_TILE_SIGNOFF ?= build/signoff/ntt_tile
 
 CLOCK_CORNERS  := SS TT FF
 CLOCK_LEVELS   := lane tile

@@ -6,6 +6,9 @@
 .PHONY: own-hold-classes own-hold-classes-rejects
 
 HOLD_DIR    ?= $(OWN_DIR)/hold_classes
+
+# Release 2.0 keeps at most half of release 1.2's 2,208 hold buffers.
+HOLD_LIMIT ?= 1104
 HOLD_REPORT ?= $(HOLD_DIR)/ntt_hold_classes.rpt
 
 # -----------------------------------------------------------------------------
@@ -83,7 +86,7 @@ own-hold-classes: $(HOLD_STAGES:%=$(HOLD_DIR)/%.summary.tsv) $(HOLD_DIR)/flat.su
 	@$(PYTHON) scripts/hold_classes.py --runs $(HOLD_DIR) --stages $(HOLD_STAGES) \
 	  --power $(HOLD_POWER) --signoff-paths $(HOLD_SIGNOFF_PATHS) --signoff-slow-paths $(HOLD_SIGNOFF_SLOW) \
 	  --layouts $(foreach stage,$(HOLD_STAGES),$(HOLD_DB_$(stage))) --inputs $(HOLD_SPEF) $(HOLD_LANE_SPEF) $(HOLD_SDC) \
-	  --report $(HOLD_REPORT)
+	  --limit $(HOLD_LIMIT) --report $(HOLD_REPORT)
 
 # -----------------------------------------------------------------------------
 # Rejects
@@ -121,7 +124,9 @@ own-hold-classes-rejects: own-hold-classes
 	@sed -i '2d' $(HOLD_REJECT_DIR)/load/eco.loads.tsv
 	$(call hold_reject,load,--runs $(HOLD_REJECT_DIR)/load --power $(HOLD_POWER),loads,\
 	  a trace with one load cut)
+	$(call hold_reject,limit,--runs $(HOLD_DIR) --power $(HOLD_POWER) --limit 10,over the limit,\
+	  a limit of 10 hold buffers)
 	@passed=$$(grep -c '^PASS' $(HOLD_REJECT_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(HOLD_REJECT_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 3
+	test $$failed -eq 0 -a $$passed -eq 4

@@ -238,6 +238,7 @@ def main():
     parser.add_argument("--layouts", nargs="+", default=[])
     parser.add_argument("--inputs", nargs="+", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--limit", type=int, help="most hold buffers of the final layout")
     arguments = parser.parse_args()
 
     missing = missing_files(arguments.layouts + arguments.inputs
@@ -491,6 +492,8 @@ def main():
             row = rows[min(len(rows) - 1, int(quartile * len(rows)))]
             out.extend(path_lines(row, f"{int(quartile * 100):>2}%"))
 
+    if arguments.limit is not None and len(final.buffers) > arguments.limit:
+        failures.append(f"{len(final.buffers):,} hold buffers, over the limit of {arguments.limit:,}")
     figure = (f"{len(final.buffers):,} hold buffers, " + ", ".join(
         f"{name} {table.get(('all', name), (0,))[0]:,}" for name in ORDER))
     out.append("")
