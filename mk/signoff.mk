@@ -11,6 +11,9 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff-all
 # figures in runs/signoff.csv after a change that moves them.
 SIGNOFF_ARGS ?=
 
+# Name of the clock budget and its pictures of the run's layouts
+SIGNOFF_CLOCK_NAME ?= release_2_0
+
 # $(call signoff_step,name,command): as ci_step, with the log under
 # SIGNOFF_DIR, so that every step runs whatever an earlier one gave.
 define signoff_step
@@ -27,6 +30,9 @@ endef
 # The lane is built and signed off first, since the tile takes its views
 # and GDS. Only the sign-off command's SIGNOFF PASS counts for a level, so an
 # open verdict fails its step here.
+#
+# The spare lists and the clock budget read the final layouts and the
+# sign-off runs, so they come last.
 #
 # The probe checks carry the bank latency bound, which the command's bench
 # cannot read (its bench stays outside the design). They run on the RTL and
@@ -52,6 +58,10 @@ signoff:
 	$(call signoff_step,own-checks-rejects,$(MAKE) --no-print-directory own-checks-rejects)
 	$(call signoff_step,hold-classes,$(MAKE) --no-print-directory own-hold-classes-rejects)
 	@sed -n '/^class /,/^total /p' $(OWN_DIR)/hold_classes/ntt_hold_classes.rpt 2>/dev/null | sed 's/^/  /'
+	$(call signoff_step,spare-lane,$(MAKE) --no-print-directory spare-list-lane)
+	$(call signoff_step,spare-tile,$(MAKE) --no-print-directory spare-list-tile)
+	$(call signoff_step,clock-budget,$(MAKE) --no-print-directory clock-budget picture-clock \
+	  CLOCK_NAME=$(SIGNOFF_CLOCK_NAME) CLOCK_PICTURE_TAG=$(SIGNOFF_CLOCK_NAME))
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \

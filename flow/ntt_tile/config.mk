@@ -73,6 +73,18 @@ export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
 
 export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/place_repair.tcl
 
+# Spare cells for metal-only ECOs, one group in every 32 um square of the
+# strips, channels and centre cell
+export SPARE_PITCH                   = 32
+export SPARE_CELLS                   = nand1 NAND2x1_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L \
+                                       nor1 NOR2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L \
+                                       inv1 INVx2_ASAP7_75t_L inv2 INVx2_ASAP7_75t_L \
+                                       buf BUFx2_ASAP7_75t_L ao AO21x1_ASAP7_75t_L \
+                                       oa OA21x2_ASAP7_75t_L mux AO22x1_ASAP7_75t_L \
+                                       flop DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE_CELL                = TIELOx1_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL         = $(SCRIPTS)/spare_cells.tcl
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
