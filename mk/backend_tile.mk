@@ -14,9 +14,10 @@ TILE_ECO_RESULTS    := $(TILE_DIR)/results/asap7/ntt_tile/eco
 TILE_SIGNED_RESULTS := $(TILE_ECO_RESULTS)
 
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk tools/clock.mk tools/clock_tree.tcl \
+                   flow/scripts/tile_clock_prepare.tcl flow/scripts/tile_clock_trunk.tcl \
                    flow/scripts/tile_clock_repair.tcl flow/scripts/tile_clock_balance.tcl \
                    flow/scripts/tile_clock_lanes.tcl flow/scripts/scan_restitch.tcl \
-                   $(LANE_RESULTS)/ntt_lane_slow_clock.txt
+                   $(LANE_RESULTS)/ntt_lane_slow_clock.txt $(LANE_RESULTS)/ntt_lane_fast_clock.txt
 TILE_GRT_INPUTS := $(TILE_CONFIG) flow/common.mk tools/flow.mk flow/scripts/tile_route_layers.tcl
 
 # -----------------------------------------------------------------------------

@@ -1,22 +1,23 @@
 # =============================================================================
 # tile_clock_lanes.tcl
-# Lane clock pins delayed to the top's mean arrival
+# Sink groups and lane clock pins balanced over the corners
 # =============================================================================
 
-# The tree builder balances the top's registers against the latest register
-# of each lane, which the view's clock tree path arcs give, so the top ends
-# up later than the mean of the lanes' registers. Buffers ahead of each lane
-# clock pin close that gap at the slow corner, where the lane's mean
-# register latency comes from its views session.
-set lane_delay_cell  BUFx4f_ASAP7_75t_L
-set lane_delay_limit 6
-set lane_scene       slow
-
-set latency_file [open $::env(LANE_CLOCK_FILE)]
-if {![regexp {mean_register_latency_ps ([0-9.]+)} [read $latency_file] -> lane_latency]} {
-  error "tile_clock_lanes: no mean register latency in $::env(LANE_CLOCK_FILE)"
-}
-close $latency_file
+# Each group of the trunk (tile_clock_trunk.tcl) and each lane clock pin
+# gets buffers ahead of its root until its registers meet one aim at both
+# corners of the session. The aim is the latest group as built. Groups of
+# input-port registers aim CLOCK_PORT_EARLY of the aim earlier, so that
+# the port's early launch from the reference register clears their late
+# capture. A lane's registers lie its view's mean register latency after
+# its clock pin, at each corner.
+set ::clock_trim_cell  BUFx4f_ASAP7_75t_L
+set ::clock_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::clock_trim_limit 4
+set scenes [lmap scene [sta::scenes] {$scene name}]
+# CLOCK_PORT_EARLY is one share for every group of input-port registers,
+# or a list of groups and their shares.
+set early_shares $::env(CLOCK_PORT_EARLY)
 
 proc rising_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -26,73 +27,186 @@ proc rising_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc top_mean {scene} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
-      continue
-    }
-    set total [expr {$total + [rising_arrival $pin $scene]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-set lane_pins {}
-foreach inst [get_cells -filter "ref_name == ntt_lane" *] {
-  lappend lane_pins [get_pins [get_full_name $inst]/clk_core]
-}
-
-set top_latency [top_mean $lane_scene]
-puts [format "Lane clocks: top mean %.1f ps, lane registers %.1f ps after their pin, at %s" \
-        $top_latency $lane_latency $lane_scene]
-
-# Buffers are added while the lane registers stay more than half a buffer
-# early, since one buffer moves a lane by 12 to 16 ps.
-set lane_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                      BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
-proc lane_early_by {pin top_latency lane_latency scene} {
-  estimate_parasitics -placement
-  expr {$top_latency - [rising_arrival $pin $scene] - $lane_latency}
-}
-
 proc pin_driver {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   sta::sta_to_db_inst [get_cells -of_objects $driver]
 }
 
-foreach pin $lane_pins {
-  set name  [get_full_name $pin]
-  set label [string map {/ _} $name]
-  set early_by [lane_early_by $pin $top_latency $lane_latency $lane_scene]
+# Clock pins of the registers below a buffer, through the tree and gates
+proc registers_below {cell} {
+  set registers {}
+  set pending [list [get_pins -of_objects $cell -filter "direction == output"]]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|ICG)} [get_property $load_cell ref_name]]} {
+        lappend pending [get_pins -of_objects $load_cell -filter "direction == output"]
+      } elseif {![get_property $load_cell is_macro]} {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+# -----------------------------------------------------------------------------
+# Groups, lanes and their delay below the trimmed pin
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set lane_views [file dirname $::env(LANE_CLOCK_FILE)]
+set lane_below {}
+foreach scene $scenes {
+  set latency_file [open $lane_views/ntt_lane_${scene}_clock.txt]
+  if {![regexp {mean_register_latency_ps ([0-9.]+)} [read $latency_file] -> latency]} {
+    error "tile_clock_lanes: no mean register latency in $lane_views/ntt_lane_${scene}_clock.txt"
+  }
+  close $latency_file
+  dict set lane_below $scene $latency
+}
+
+set groups {}
+foreach root [get_cells clock_*_root] {
+  set input [get_pins -of_objects $root -filter "direction == input"]
+  set registers [registers_below $root]
+  set below {}
+  foreach scene $scenes {
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [rising_arrival $register $scene]}]
+    }
+    dict set below $scene [expr {$total / [llength $registers] - [rising_arrival $input $scene]}]
+  }
+  set share 0.0
+  if {[regexp {^clock_(.*_early)_root$} [get_full_name $root] -> group]} {
+    set share [expr {[llength $early_shares] == 1 ? $early_shares : [dict get $early_shares $group]}]
+  }
+  dict set groups [get_full_name $root] [list $input $below $share [llength $registers]]
+}
+set lanes {}
+foreach inst [get_cells -filter "ref_name == ntt_lane" *] {
+  set pin [get_pins [get_full_name $inst]/clk_core]
+  dict set lanes [get_full_name $pin] [list $pin $lane_below 0.0 1]
+}
+
+proc branch_arrival {branch scene} {
+  lassign $branch pin below
+  expr {[rising_arrival $pin $scene] + [dict get $below $scene]}
+}
+
+# The gap of a branch at each corner: how much earlier its registers lie
+# than its aim there
+proc branch_gaps {branch aims} {
+  lassign $branch pin below share
+  dict map {scene aim} $aims {
+    expr {$aim * (1.0 - $share) - [branch_arrival $branch $scene]}
+  }
+}
+
+proc gap_cost {gaps} {
+  set total 0.0
+  dict for {scene gap} $gaps {
+    set total [expr {$total + $gap * $gap}]
+  }
+  return $total
+}
+
+proc mean_gap {gaps} {
+  expr {[tcl::mathop::+ {*}[dict values $gaps]] / [dict size $gaps]}
+}
+
+# Buffers ahead of a branch while it stays early on average, then each
+# buffer in turn takes the size that leaves the gaps least, twice over the
+# chain.
+proc trim_branch {name branch aims} {
+  lassign $branch pin
+  set label [string map {/ _ . _ [ _ ] _} $name]
+  estimate_parasitics -placement
+  set gaps [branch_gaps $branch $aims]
   set added {}
-  while {$early_by > $lane_delay_limit && [llength $added] < 6} {
-    insert_buffer -buffer_cell $lane_delay_cell -load_pins $pin \
+  while {[mean_gap $gaps] > $::clock_trim_limit && [llength $added] < 8} {
+    insert_buffer -buffer_cell $::clock_trim_cell -load_pins $pin \
       -buffer_name ${label}_delay -net_name ${label}_delay
     lappend added [pin_driver $pin]
-    set early_by [lane_early_by $pin $top_latency $lane_latency $lane_scene]
+    estimate_parasitics -placement
+    set gaps [branch_gaps $branch $aims]
   }
-  # Each buffer in turn takes the size that leaves the lane closest to the
-  # top's mean, twice over the chain.
-  set best_gap [expr {abs($early_by)}]
+  set best_cost [gap_cost $gaps]
   for {set round 0} {$round < 2} {incr round} {
     foreach inst $added {
       set best_size [[$inst getMaster] getName]
-      foreach size $lane_delay_sizes {
+      foreach size $::clock_trim_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
-        set gap [expr {abs([lane_early_by $pin $top_latency $lane_latency $lane_scene])}]
-        if {$gap < $best_gap} {
+        estimate_parasitics -placement
+        set cost [gap_cost [branch_gaps $branch $aims]]
+        if {$cost < $best_cost} {
           set best_size $size
-          set best_gap  $gap
+          set best_cost $cost
         }
       }
       $inst swapMaster [[ord::get_db] findMaster $best_size]
     }
   }
-  set early_by [lane_early_by $pin $top_latency $lane_latency $lane_scene]
+  estimate_parasitics -placement
+  set gaps [branch_gaps $branch $aims]
   set sizes [lmap inst $added {[$inst getMaster] getName}]
-  puts [format "Lane clocks: %-18s %d buffers (%s), lane registers %.1f ps before the top's mean" \
-          $name [llength $added] [join $sizes " "] $early_by]
+  puts [format "Clock balance: %-32s %d buffers (%s), early by %s ps" $name [llength $added] \
+          [join $sizes " "] [join [dict values [dict map {scene gap} $gaps {format %.1f $gap}]] " / "]]
+}
+
+# -----------------------------------------------------------------------------
+# Groups to the latest group
+# -----------------------------------------------------------------------------
+
+dict for {name branch} $groups {
+  lassign $branch pin below share registers
+  puts [format "Clock balance: %-32s %5d registers at %s ps" $name $registers \
+          [join [lmap scene $scenes {format %.1f [branch_arrival $branch $scene]}] " / "]]
+}
+
+set latest ""
+set latest_sum -1e9
+dict for {name branch} $groups {
+  lassign $branch pin below share
+  set sum 0.0
+  foreach scene $scenes {
+    set sum [expr {$sum + [branch_arrival $branch $scene] / (1.0 - $share)}]
+  }
+  if {$sum > $latest_sum} {
+    set latest $name
+    set latest_sum $sum
+  }
+}
+lassign [dict get $groups $latest] pin below share
+set aims {}
+foreach scene $scenes {
+  dict set aims $scene [expr {[branch_arrival [dict get $groups $latest] $scene] / (1.0 - $share)}]
+}
+puts [format "Clock balance: %d groups, aim %s ps from %s" [dict size $groups] \
+        [join [dict values [dict map {scene aim} $aims {format %.1f $aim}]] " / "] $latest]
+dict for {name branch} $groups {
+  trim_branch $name $branch $aims
+}
+
+# -----------------------------------------------------------------------------
+# Lanes to the top's mean
+# -----------------------------------------------------------------------------
+
+set aims {}
+foreach scene $scenes {
+  set total 0.0
+  set count 0
+  dict for {name branch} $groups {
+    lassign $branch pin below share registers
+    set total [expr {$total + $registers * [branch_arrival $branch $scene]}]
+    incr count $registers
+  }
+  dict set aims $scene [expr {$total / $count}]
+}
+puts [format "Clock balance: top mean %s ps, %d lanes" \
+        [join [dict values [dict map {scene aim} $aims {format %.1f $aim}]] " / "] [dict size $lanes]]
+dict for {name branch} $lanes {
+  trim_branch $name $branch $aims
 }

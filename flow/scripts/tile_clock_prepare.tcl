@@ -18,3 +18,8 @@ foreach region [$block getRegions] {
   incr released
 }
 puts "Station regions released: $released"
+
+# Own trunk of the core clock, where the flow builds one
+if {[env_var_exists_and_non_empty CLOCK_TRUNK_TCL]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}

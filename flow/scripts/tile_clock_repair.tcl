@@ -39,6 +39,21 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# With HOLD_PORTS_AT_ECO set, the paths from the functional input ports
+# are left to the ECO stage, which repairs them on sign-off's extraction.
+# Their registers are clocked early, and the estimate here reads their hold
+# 10 to 25 ps worse than that extraction. Setup repair pads hold as well,
+# so the exception stands over both repairs.
+set held_ports {}
+if {[env_var_equals HOLD_PORTS_AT_ECO 1]} {
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]] && ![string match rst_* [get_name $port]]} {
+      lappend held_ports $port
+    }
+  }
+  set_false_path -hold -from $held_ports
+}
+
 # Repair at both corners, setup first. Hold repair then may take the kit's
 # delay cells, which the platform bars with the other fractional drives:
 # one of them stands in for two to four buffers on a port or scan path.
@@ -48,6 +63,9 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 repair_timing_helper -hold
+if {[llength $held_ports] > 0} {
+  unset_path_exceptions -hold -from $held_ports
+}
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
