@@ -94,11 +94,29 @@ export CLOCK_MAX_SLEW         = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SCRIPTS)/tile_clock_prepare.tcl
 export POST_CTS_TCL           = $(SCRIPTS)/tile_clock_repair.tcl
-export CLOCK_TREE_TUNE_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
 export CLOCK_BALANCE_TCL      = $(SCRIPTS)/tile_clock_balance.tcl
 export CLOCK_LANES_TCL        = $(SCRIPTS)/tile_clock_lanes.tcl
 export LANE_CLOCK_FILE        = $(LANE_VIEWS)/ntt_lane_slow_clock.txt
 export SCAN_RESTITCH_TCL      = $(SCRIPTS)/scan_restitch.tcl
+
+# Own trunk of the core clock (tile_clock_trunk.tcl), with the groups
+# balanced over the corners by tile_clock_lanes.tcl
+export CLOCK_TRUNK_TCL        = $(SCRIPTS)/tile_clock_trunk.tcl
+export CLOCK_SPINE_CELL       = BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_CELL        = BUFx16f_ASAP7_75t_L
+export CLOCK_LANE_CELL        = BUFx12f_ASAP7_75t_L
+export CLOCK_BRANCH_CELL      = BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_CELL         = BUFx8_ASAP7_75t_L
+export CLOCK_LEAF_CELL        = BUFx6f_ASAP7_75t_L
+export CLOCK_LEAF_SINKS       = 40
+export CLOCK_TAP_LEAVES       = 8
+export CLOCK_TAP_SPAN         = 60
+export CLOCK_BRANCH_TAPS      = 4
+export CLOCK_FEED_REACH       = 160
+export CLOCK_LEAF_DELAY       = 50
+export CLOCK_LEAF_SLEW        = 65
+export CLOCK_PORT_EARLY       = north_early 0.09 west_early 0.025
+export CLOCK_GROUP_FEEDS      = inner {1 150} gate {1 150} north {2 100} east {0 50} west_early {0 0}
 
 # Hold is repaired here to 0 on the estimated wires, with the kit's delay
 # cells, and the ECO stage brings every end to its margin on sign-off's
@@ -107,6 +125,7 @@ export SCAN_RESTITCH_TCL      = $(SCRIPTS)/scan_restitch.tcl
 # need.
 export HOLD_SLACK_MARGIN      = 0
 export HOLD_DELAY_CELLS       = HB*xp67_ASAP7_75t_L
+export HOLD_PORTS_AT_ECO      = 1
 
 # -----------------------------------------------------------------------------
 # Routing layers
