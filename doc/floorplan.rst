@@ -150,24 +150,97 @@ The routed lane fills 57% of its outline (run ``release``).
 5 Clock
 =======
 
-The core clock enters on the south edge. Its tree is built over the whole
-tile from that port, balanced to a skew of 20 ps, and its first buffers run
-up the middle to the centre cell, from which it branches. The lane clock pins
-are sinks with the lanes' insertion delay from their timing views, so the
-top's own registers, the crossbar station among them, are clocked late by
-that delay and are balanced with the lane flops that they exchange data with
-(design review, R15).
+Both trees of the core clock are designed for insertion delay and clock
+power and built by scripts of the tree stage. Release 1.2's trees, built by
+the tree builder, put the lane's registers 229.2 ps after its clock pin and
+the top's 477.0 ps after ``clk_core`` at the slow corner, and the stages
+that made up those delays are measured in run ``clock_budget``. The trials
+that led to the trees below are recorded in run ``clock_trees``.
 
-The tree builder takes a lane's insertion delay as that of its latest
-register, which the views' clock tree path gives, while the lanes' registers
-lie on average 223 ps after the clock pin at the slow corner (the lane's
-views session writes that mean). In release 1.0 the top's mean arrival
-therefore lay after the lanes'. Since release 1.1 each lane clock pin gets
-one to three buffers once the tree is built, each sized so that the lane's
-mean register arrival meets the top's mean at the slow corner on the
-estimated wires. On the routed tile of run ``release_1_1_final`` the top's
-mean arrival lies 6.3 ps before the lanes' at the slow corner and 8.8 ps
-before them at the fast one.
+5.1 Lane tree
+-------------
+
+The lane's clock pin sits on its south edge, 27 um from the pin corner, and
+placement puts the lane's one clock gate beside it. The gate holds all but
+two of the lane's 5,591 registers, so the tree below it carries the lane's
+insertion delay and nearly all of its clock power. It is designed for both
+and built by ``flow/scripts/lane_clock_tree.tcl`` ahead of the tree builder.
+
+A root buffer (BUFx24, SLVT) stands beside the gate and drives eight group
+buffers (BUFx16f, SLVT) across the lane on M4 and M5 wires of twice the
+width and spacing. Each group buffer drives the leaf buffers (BUFx8, SLVT)
+of its clusters. The registers are cut into eight groups and then into
+clusters of at most 64 registers by recursive bisection of their places,
+each cut across the longer side, so the clusters are compact and 88 leaves
+serve 5,589 registers. Leaves of 64 registers keep the clock-pin slew under
+sign-off's 60 ps at the typical corner and cost fewer leaves than the
+builder's 46, which carried most of the tree's internal power. The gate is
+held in place while the tree is built, since a free builder moved it
+toward the middle and put two root buffers ahead of it.
+
+The builder then times only the pin's own net, where the gate and the two
+ungated registers (``reset`` and ``stall_q``) sit, and pads those two with
+small LVT buffers to the depth of the gated registers, so the paths from
+them to the gated registers need no hold delay. The six SRAM clock pins
+hang on buffers of their own from the nearest leaf net, on wires of twice
+the width and spacing, as in release 1.2.
+
+5.2 Top tree
+------------
+
+The core clock enters on the south edge. ``flow/scripts/tile_clock_trunk.tcl``
+builds its tree, and the tree builder builds only the fabric clock. A spine
+of SLVT buffers (BUFx16f) runs north from the port, with its root in the
+south strip, one buffer in each channel that it crosses and one in the
+north strip. Each spine buffer but the last also drives a hub beside it,
+which feeds the groups and lane clock pins of that row, so the spine's own
+stages stay lightly loaded. Each lane clock pin has a driver (BUFx12f)
+beside it, fed from the nearest hub.
+
+The top's registers are split into groups by place and by role, as given in
+the following table. A register belongs to an early group when a
+functional input port reaches its D.
+
+============ ========= ======================================= =======================
+group        registers place                                   feed
+============ ========= ======================================= =======================
+inner        4,661     centre cell and channels                hub 1, 150 um detour
+gate         1,491     behind the datapath clock gate          hub 1, the same detour
+north        912       north strip, output registers           spine 2, 100 um detour
+north_early  469       north strip, input-port registers       spine 2
+east         513       east strip, second key-stream station   hub 0, 50 um detour
+west_early   513       west strip, first key-stream station    hub 0
+============ ========= ======================================= =======================
+
+Every group is built the same way below its root: branches (BUFx12f), taps
+(BUFx8) and leaves of about 40 registers, found by clustering of about
+equal size. A leaf stands at the centroid of its registers and every buffer
+above it in the middle of the box of its loads, so the wires to the far
+ends are even. Each leaf takes the size that comes nearest 50 ps to its
+registers at the slow corner with their clock edge under 65 ps. The
+datapath clock gate stands in place of its group's root.
+
+The groups are balanced by wire, not by buffers. A group that must arrive
+later takes a detour on its feed, half its length out along the channel and
+back, because wire delay scales alike over the corners where added buffers
+would not: groups trimmed to each other by buffers at the slow corner drifted
+32 ps apart at the fast one. ``flow/scripts/tile_clock_lanes.tcl`` then
+times each group's mean register arrival below its root and each lane's as
+its pin arrival plus the mean register latency of the lane's view at that
+corner, and puts buffers ahead of group roots and lane pins until each
+meets one aim on average over the slow and fast corners.
+
+The input-port registers are clocked early on purpose, so that their hold
+needs no buffer: the north-strip input registers aim 9% and the west
+strip's first key-stream station 2.5% of the aim earlier than the rest.
+This is useful skew on the paths from ``coef_in_*`` and ``ks_in_*`` to their
+first registers, within the 46.9 ps that every port register keeps from the
+mean. The tree stage leaves the hold of those port paths to the ECO stage,
+which repairs them on sign-off's extraction with a 12 ps margin, because the
+stage's wire estimate reads them about 20 ps worse.
+
+5.3 Scan and port budgets
+-------------------------
 
 The scan chains are stitched by location at placement, so a stitch often
 joins flops of two leaves of the tree. Once the tree is built, each chain
@@ -180,11 +253,12 @@ only the stitches between leaves need hold delay.
 The port budgets count from the mean clock arrival at the top's registers,
 so the insertion delay takes nothing from them. Every register on a
 functional port path must instead lie within 5% of the period (46.9 ps) of
-that mean at every corner. The key-stream and register-file stations
-therefore stay on the common tree and take no branch of their own (design
-review, S2). The station regions that hold them in the edge strips are
-released before the tree is built, so that its leaves stand among the
-station registers.
+that mean at every corner (design review, S2). Until release 1.2 the
+stations therefore stayed on the common tree. Since release 2.0 the input
+stations have groups of their own, which are fed from the same spine and
+balanced at both corners, and aim a set share early inside that bound. The
+station regions that hold them in the edge strips are released before the
+tree is built, so that its leaves stand among the station registers.
 
 The built tree gives the figures of the following table. The own check of
 the last two rows is ``make own-clock-report``.
