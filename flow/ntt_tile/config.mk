@@ -115,7 +115,7 @@ export CLOCK_BRANCH_TAPS      = 4
 export CLOCK_FEED_REACH       = 160
 export CLOCK_LEAF_DELAY       = 50
 export CLOCK_LEAF_SLEW        = 65
-export CLOCK_PORT_EARLY       = north_early 0.09 west_early 0.025
+export CLOCK_PORT_EARLY       = north_early 0.025 west_early 0.015
 export CLOCK_GROUP_FEEDS      = inner {1 150} gate {1 150} north {2 100} east {0 50} west_early {0 0}
 
 # Hold is repaired here to 0 on the estimated wires, with the kit's delay
