@@ -127,13 +127,14 @@ TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final_extracted.spef
 
 # Hold is repaired only at the ends under the margin, on sign-off's
-# extraction of the routed tile. The margin is the policy's 5 ps and 7 ps
+# extraction of the routed tile. The margin is the policy's 5 ps and 11 ps
 # for the ECO's own wires and port buffers: with the input ports left to
 # the ECO (HOLD_PORTS_AT_ECO), sign-off read a port end that the ECO had
-# mended to 6 ps at -0.4 ps. On the router's extraction the margin had to
-# be 14 ps, since that read far-branch clock skew up to 9 ps smaller than
-# sign-off.
-TILE_ECO_HOLD_MARGIN := 12
+# mended to 6 ps at -0.4 ps, and with a margin of 12 ps one at 3.5 ps
+# (ks_in_data[446]). With 16 ps the worst end reads 15.7 ps. On the
+# router's extraction the margin had to be 14 ps, since that read
+# far-branch clock skew up to 9 ps smaller than sign-off.
+TILE_ECO_HOLD_MARGIN := 16
 TILE_ECO_ARGS := ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
                  ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
 
