@@ -265,19 +265,21 @@ def main():
 
     # Stages
     names = {stage: set(trace.buffers) for stage, trace in traces.items()}
+    # A stage may take out hold buffers of the one before it, as the tree
+    # stage's setup pass does at the input ports. They are counted as gone,
+    # and the final layout's buffers are classed as they stand.
     origin = {}
     earlier = set()
+    previous = set()
     removed = {}
     for stage in arguments.stages:
         for name in names[stage] - earlier:
             origin[name] = stage
-        removed[stage] = len(earlier - names[stage])
+        removed[stage] = len(previous - names[stage])
+        previous = names[stage]
         earlier = names[stage] | earlier
     resized = sorted(name for name in names["route"] & names["eco"]
                      if traces["route"].buffers[name]["master"] != final.buffers[name]["master"])
-    if any(removed.values()):
-        failures.append("hold buffers removed at a later stage: "
-                        + ", ".join(f"{count} at {stage}" for stage, count in removed.items() if count))
 
     # Power of each buffer, from the final layout
     power = {}
@@ -301,19 +303,25 @@ def main():
     def microwatts(name):
         return float(power[plain(name)][1]) * 1e6
 
-    # Classes: the buffers before the ECO in the tree stage's database, the
-    # ECO's own and the whole release in the final one
+    # Classes of the buffers in the final layout: those from before the ECO
+    # as the tree stage's database has them (the route stage's for its own),
+    # the ECO's own and the whole release as the final one has them. Buffers
+    # that a later stage took out are counted in the stage table only.
+    def before_trace(name):
+        return traces["route"] if origin[name] == "route" else traces["tree"]
+
     columns = {
-        "place": (traces["tree"], [name for name, stage in origin.items() if stage == "place"]),
-        "tree": (traces["tree"], [name for name, stage in origin.items() if stage == "tree"]),
-        "route": (traces["route"], [name for name, stage in origin.items() if stage == "route"]),
-        "before": (traces["tree"], [name for name, stage in origin.items() if stage != "eco"]),
-        "eco": (final, [name for name, stage in origin.items() if stage == "eco"]),
-        "all": (final, sorted(final.buffers)),
+        "place": [name for name in final.buffers if origin[name] == "place"],
+        "tree": [name for name in final.buffers if origin[name] == "tree"],
+        "route": [name for name in final.buffers if origin[name] == "route"],
+        "before": [name for name in final.buffers if origin[name] != "eco"],
+        "eco": [name for name in final.buffers if origin[name] == "eco"],
+        "all": sorted(final.buffers),
     }
     table = {}
-    for column, (trace, members) in columns.items():
+    for column, members in columns.items():
         for name in members:
+            trace = final if column in ("eco", "all") else before_trace(name)
             entry = table.setdefault((column, trace.buffer_class(name)), [0, 0.0, 0.0])
             entry[0] += 1
             entry[1] += float(trace.buffers[name]["area_um2"])
