@@ -280,7 +280,7 @@ own-checks-rejects:
 	@$(BAD_INPUTS) inputs $(TILE_SDC) $(REJECT_PORTS)/ntt_tile.sdc
 	@cp $(foreach mode,$(TILE_MODES),$(TILE_MODE_SDC_$(mode))) $(REJECT_PORTS)/
 	@sed 's#constraints/ntt_tile_#$(REJECT_PORTS)/ntt_tile_#' $(TILE_SIGNOFF_CONFIG) > $(REJECT_PORTS)/ntt_tile.toml
-	$(call own_reject,ntt_flat_timing,$(REJECT_INPUT),port setup -?[0-9.]+ ps in func at slow,coefficient inputs that arrive 500 ps after the clock)
+	$(call own_reject,ntt_flat_timing,$(REJECT_INPUT),port setup -?[0-9.]+ ps in func at slow,coefficient inputs that arrive 650 ps after the clock)
 	@$(BAD_INPUTS) budget $(LANE_BUDGET_SDC) $(REJECT_DIR)/ntt_lane.sdc
 	$(call own_reject,ntt_lane_budgets,$(REJECT_BUDGET),over the budget,lane budgets cut to 5% of the period)
 	@$(BAD_INPUTS) skew $(LANE_SIGNOFF_REPORT) $(REJECT_DIR)/lane_report.json

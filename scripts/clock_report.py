@@ -84,7 +84,9 @@ def main():
             failures.append(f"lane alone at {corner}: {error}")
             continue
         lane_skew[corner] = spread(latency for latency, _ in pins.values())
-        if recorded is not None and lane_skew[corner][3] > recorded + 1e-6:
+        # The two timers round their arrivals apart by a few hundredths of a
+        # ps, so the skew is held to sign-off's at the report's 0.1 ps.
+        if recorded is not None and lane_skew[corner][3] > recorded + 0.05:
             failures.append(f"lane skew {lane_skew[corner][3]:.1f} ps at {corner}, over the {recorded:.1f} ps that its sign-off records")
 
     # Flat, the tile's own registers against the lanes'

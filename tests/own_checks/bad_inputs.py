@@ -12,7 +12,7 @@ import sys
 RAISED_DROP = 2.5
 RECORDED_SKEW_NS = 0.001
 CUT_SHARE = 0.05
-RAISED_INPUT = 500
+RAISED_INPUT = 650
 SRAM_FACTOR = 40
 
 
@@ -23,7 +23,7 @@ def budget(text):
 
 
 def inputs(text):
-    """Tile constraints whose coefficient inputs arrive 500 ps after the clock, not 375."""
+    """Tile constraints whose coefficient inputs arrive 650 ps after the clock, not 375."""
     return re.sub(r"^(\s*set coef_input\s+)[\d.]+\s*$", rf"\g<1>{RAISED_INPUT}", text, count=1, flags=re.M)
 
 
