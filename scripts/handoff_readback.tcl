@@ -42,6 +42,7 @@ proc annotation {design} {
       lappend missing $name
     }
   }
+  # The spare cells' outputs are open, so their drivers have no net.
   set loaded 0
   foreach name $missing {
     set pin [get_pins -quiet $name]
@@ -49,6 +50,9 @@ proc annotation {design} {
       set net [get_nets -quiet $name]
     } else {
       set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq "NULL"} {
+      continue
     }
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       incr loaded
