@@ -260,17 +260,23 @@ balanced at both corners, and aim a set share early inside that bound. The
 station regions that hold them in the edge strips are released before the
 tree is built, so that its leaves stand among the station registers.
 
-The built tree gives the figures of the following table. The own check of
-the last two rows is ``make own-clock-report``.
+The built trees give the figures of the following table, from run
+``release_2_0``. The own check of the top's mean against the lanes' is
+``make own-clock-report``, and the stage tables are those of ``make
+clock-budget`` (run ``clock_budget`` for release 1.2).
 
-============================================== ============ ==================================
-item                                           measured     run
-============================================== ============ ==================================
-port registers from the mean arrival, slow     27.1 ps      ``release_1_1_final``, sign-off
-clock-pin slew, typical                        26.2 ps      ``release_1_1_final``, sign-off
-top's mean arrival after the lanes', slow      -6.3 ps      ``release_1_1_final``, own check
-top's mean arrival after the lanes', fast      -8.8 ps      ``release_1_1_final``, own check
-============================================== ============ ==================================
+============================================== ============ ============
+item                                           release 1.2  release 2.0
+============================================== ============ ============
+lane registers from the lane pin, slow         229.2 ps     163.5 ps
+top registers from ``clk_core``, slow          477.0 ps     369.8 ps
+top registers from ``clk_core``, fast          300.3 ps     248.4 ps
+top's mean arrival after the lanes', slow      -6.3 ps      -5.5 ps
+top's mean arrival after the lanes', fast      -8.8 ps      -5.2 ps
+port registers from the mean arrival, slow     27.2 ps      42.3 ps
+clock-pin slew, typical, tile                  31.6 ps      46.4 ps
+clock power, lane / tile                       2.97 / 5.84  2.622 / 4.975 mW
+============================================== ============ ============
 
 6 Bank latency
 ==============
@@ -439,31 +445,31 @@ least margin of any lane pin in the eight placements.
 
 A figure that meets its limit must also keep the margins of the following
 table, so that a rebuild with small changes does not fail. The figures of
-run ``release_1_1_final`` are listed against them. Flat timing judges every
-mode and corner, and its rows give the worst.
+run ``release_2_0`` are listed against them. Flat timing judges every mode
+and corner, and its rows give the worst.
 
 =============================== ============ ================================= ===========================
 item                            margin       measured                          read by
 =============================== ============ ================================= ===========================
-lane port budget, each lane     20 ps        79.7 ps, ``u_lane0``              ``make own-lane-budgets``
-hold, lane                      5 ps         +7.8 ps, fast                     sign-off of the lane
-hold, tile                      5 ps         +6.5 ps, fast                     sign-off of the tile
-hold, flat, between registers   5 ps         +6.6 ps, fast                     ``make own-flat-timing``
-hold, flat, port paths          5 ps         +7.0 ps, fast                     ``make own-flat-timing``
-setup, lane                     10 ps        +26.2 ps, slow                    sign-off of the lane
-setup, tile                     10 ps        +71.3 ps, slow                    sign-off of the tile
-setup, flat, between registers  10 ps        +28.8 ps, slow                    ``make own-flat-timing``
-setup, flat, port paths         10 ps        +71.4 ps, slow                    ``make own-flat-timing``
-signal slew, lane               10% below    260.3 of 320 ps, 18.7% below      sign-off of the lane
+lane port budget, each lane     20 ps        106.9 ps, ``u_lane0``               ``make own-lane-budgets``
+hold, lane                      5 ps         +10.0 ps, fast                    sign-off of the lane
+hold, tile                      5 ps         +15.7 ps, fast                    sign-off of the tile
+hold, flat, between registers   5 ps         +10.0 ps, fast                    ``make own-flat-timing``
+hold, flat, port paths          5 ps         +15.9 ps, fast                    ``make own-flat-timing``
+setup, lane                     10 ps        +28.5 ps, slow                    sign-off of the lane
+setup, tile                     10 ps        +66.1 ps, slow                    sign-off of the tile
+setup, flat, between registers  10 ps        +28.4 ps, slow                    ``make own-flat-timing``
+setup, flat, port paths         10 ps        +86.9 ps, slow                    ``make own-flat-timing``
+signal slew, lane               10% below    255.5 of 320 ps, 20.2% below      sign-off of the lane
                                 the cells'
                                 limit
-signal slew, tile               as above     249.4 of 320 ps, 22.1% below      sign-off of the tile
+signal slew, tile               as above     221.3 of 320 ps, 30.8% below      sign-off of the tile
 =============================== ============ ================================= ===========================
 
 The lane budget margin was set to cover the shift of the top's mean clock
 arrival against the lanes' (17.1 ps at the slow corner in run
-``tile_signoff``). In run ``release_1_1_final`` the top's mean arrival lies
-6.3 ps before the lanes' at the slow corner (section 5), within the margin.
+``tile_signoff``). In run ``release_2_0`` the top's mean arrival lies
+5.5 ps before the lanes' at the slow corner (section 5), within the margin.
 The budgets are measured flat, so the shift is contained in the figures of
 section 9.
 
@@ -473,7 +479,10 @@ better than sign-off (run ``closure``). Since release 1.1 the tile's ECO
 stage times the routed tile on sign-off's own extraction and repairs hold
 to 6 ps, the policy's 5 ps and up to 0.6 ps by which sign-off read the ends
 that the ECO had just repaired lower than the ECO session did (run
-``hold_recovery``). On the router's extraction its margin had been 14 ps.
+``hold_recovery``). Since release 2.0 the input ports' hold is left to the
+ECO, whose margin is 16 ps, because with the input registers clocked early
+sign-off read ends that the ECO had repaired to 12 ps at 3.5 ps (run
+``clock_trees``, section 2.6). On the router's extraction its margin had been 14 ps.
 The tree stage before it repairs hold to 0 on estimated wires, since the
 estimate reads the input ports some 20 ps worse than sign-off. The setup
 and slew margins cover the router's extraction, for which sign-off read

@@ -15,13 +15,11 @@ integration needs: the lane partition ``ntt_lane`` (137.448 um square, six
 ``fakeram_256x64`` SRAMs) and the tile ``ntt_tile`` (460.392 um square) with
 its eight lanes. Every view is made from the final database of its level,
 which is the database that sign-off read. For the lane this is the base
-variant of its flow, and for the tile the variant after the revision 2 ECO
-on the release 1.1 database. The hand-off never rebuilds a level. A missing
-final database stops it. Because the ECO must keep the tile's abstract, the
-hand-off also writes the LEF and pin order of the release 1.1 tile and
-compares them with the revision 2 views, ignoring comment lines
-(``abstract_release_1_1.txt``). A difference stops the hand-off. The views
-that chip integration takes again for revision 2 are listed in the
+variant of its flow, and for the tile the variant after its ECO stage. The
+hand-off never rebuilds a level. A missing final database stops it. Since
+release 2.0 it also compares the pins, pin order and die of both levels
+with release 1.2's (section 6), and a difference stops it. The views that
+chip integration takes again for a new release are listed in the
 integration notes (section 12).
 
 ``make handoff`` writes the folder to ``build/handoff`` (``HANDOFF_DIR``) and
@@ -198,6 +196,15 @@ straps and the tile's are its M9 straps, and both are given in the
 abstract. The lane has 230 signal pins (104 on the south edge, 126 on the
 east edge) and the tile 2,277 (916 north, 513 east, 335 south, 513 west).
 
+A new base layout must keep the pins, the pin order and the die of both
+levels of release 1.2. ``make handoff`` compares each level's
+``L_pins.txt`` with the one written from release 1.2's final DEF, which
+``tests/cases`` keeps, and writes ``pins_release_1_2.txt``. It fails where
+a pin, its edge, order, direction, layer or centre, or the die differs. In
+run ``release_2_0`` the lane's and the tile's die and its north, east and
+west edges were equal, and 292 pins of the tile's south edge had moved
+along it, so the comparison failed and the manifest was not written.
+
 7 Readback
 ==========
 
@@ -244,32 +251,32 @@ files are read but not timed.
 -----------
 
 The worst slacks of the ``func`` mode from ``make handoff`` on the
-databases of run ``release`` are listed in the following table, in ps,
+databases of run ``release_2_0`` are listed in the following table, in ps,
 beside the figures of that run's sign-off reports, which read the same DEFs.
 
 ========== ====== ========= ========== ==========
 level      check  corner    readback   sign-off
 ========== ====== ========= ========== ==========
-ntt_lane   setup  slow      +25.3      +26.2
-ntt_lane   setup  typical   +76.1      +76.5
-ntt_lane   setup  fast      +103.3     +103.3
-ntt_lane   hold   slow      +15.0      +15.7
-ntt_lane   hold   typical   +12.5      +12.9
-ntt_lane   hold   fast      +7.8       +7.8
-ntt_tile   setup  slow      +62.7      +62.7
-ntt_tile   setup  typical   +189.6     +188.5
-ntt_tile   setup  fast      +232.1     +231.2
-ntt_tile   hold   slow      +11.2      +11.2
-ntt_tile   hold   typical   +11.0      +11.0
-ntt_tile   hold   fast      +7.7       +7.2
+ntt_lane   setup  slow      +28.5      +28.5
+ntt_lane   setup  typical   +85.2      +85.4
+ntt_lane   setup  fast      +108.6     +109.0
+ntt_lane   hold   slow      +24.0      +24.3
+ntt_lane   hold   typical   +17.5      +17.3
+ntt_lane   hold   fast      +10.0      +10.0
+ntt_tile   setup  slow      +66.1      +66.1
+ntt_tile   setup  typical   +218.7     +219.2
+ntt_tile   setup  fast      +256.4     +255.8
+ntt_tile   hold   slow      +27.9      +26.6
+ntt_tile   hold   typical   +21.3      +21.0
+ntt_tile   hold   fast      +15.3      +15.7
 ========== ====== ========= ========== ==========
 
-The hand-off SPEF carries the same net capacitance as sign-off's, 33.408 pF
-in the lane and 213.044 pF in the tile, and every slack lies within 1.1 ps
-of sign-off's. The tile's hold at the fast corner reads 0.5 ps better and
-the lane's setup at the slow corner 0.9 ps worse. With the router's own
-extraction the tile had read +57.2 ps of setup and +14.0 ps of hold at the
-fast corner.
+The hand-off SPEF carries the same net capacitance as sign-off's, 33.359 pF
+in the lane and 209.982 pF in the tile, and every slack lies within 1.3 ps
+of sign-off's. The first readback of the run stopped on 1,761 warnings from
+the spare cells' open outputs, which the readback looked up as nets. It
+skips drivers without a net since commit ``d43853e`` and then read the
+same databases back with no unexpected message.
 
 7.3 Rejects
 -----------
@@ -293,7 +300,136 @@ slow fast view     ``ntt_lane_fast.lib`` replaced by  ``lib ntt_lane: clock to o
                    the slow view                      typical 245.5 ps, fast 330.1 ps``
 ================== ================================== =========================================================
 
-8 Open points
+8 Spare cells
+=============
+
+8.1 Groups
+----------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can
+be made in the metal and via layers alone. The flow inserts them at the
+end of global placement (``flow/scripts/spare_cells.tcl`` in
+``POST_GLOBAL_PLACE_TCL``). The core is divided into squares of the level's
+pitch, and each square gets one group at the free row place nearest its
+middle. SRAMs and lanes, with the row halo around them, and hard placement
+blockages are left out, and a square without free rows gets no group. The
+cells are placed legally and FIRM at insertion, clear of the taps, because
+the detailed placer and its optimizer pushed movable groups 30 to 50 um out
+of the crowded ends of the tile's channels. A group that falls inside a
+station region of the tile joins that region's group, since the detailed
+placer keeps every other cell out of it. Each group is one row of cells, as
+listed in the following table.
+
+=========== ======================== ================================================
+kind        cell                     note
+=========== ======================== ================================================
+nand1,      ``NAND2x1_ASAP7_75t_L``
+nand2
+nor1, nor2  ``NOR2x1_ASAP7_75t_L``
+inv1, inv2  ``INVx2_ASAP7_75t_L``
+buf         ``BUFx2_ASAP7_75t_L``
+ao          ``AO21x1_ASAP7_75t_L``   AND-OR
+oa          ``OA21x2_ASAP7_75t_L``   OR-AND
+mux         ``AO22x1_ASAP7_75t_L``   The kit has no two-input multiplexer. With one
+                                     of the group's inverters on the select, this
+                                     cell is one.
+flop        ``DFFHQNx1_ASAP7_75t_L`` plain flop, see below
+tie         ``TIELOx1_ASAP7_75t_L``  drives every input of the group
+=========== ======================== ================================================
+
+Every input of a group is tied low by its tie cell, and every output is
+left open. Cells and tie net are ``dont_touch``. Without that, repair after
+placement would give each tied pin a tie cell of its own. Instances are
+named ``spare_<row>_<column>_<kind>`` after the square, and the tie net
+``spare_<row>_<column>_tie_low``.
+
+The flop's clock pin is tied low by the tie cell, like its data pin. It is
+therefore no sink of the clock tree and draws no clock power, and the tree
+builder runs with it under ``dont_touch``. A flop taken by an ECO gets its
+clock from the nearest leaf net of the tree, as one more load on that leaf.
+The flop is a plain flop and not a
+scan flop. The project's own chain checks (the placed chain trace and the
+netlist shift check) fail every scan flop that is on no chain, and sign-off
+does not trace chains, so a scan flop outside the chains would gain nothing.
+
+8.2 Figures
+-----------
+
+The groups of each level in run ``release_2_0`` are listed in the following
+table. A spare is counted when all its inputs are on a tie net and its
+outputs are open. The cells counted against it are the level's standard
+cells without spares, fill, tap and decap cells. Distance is Manhattan,
+from the centre of every row site to the centre of the nearest spare of
+each kind. Leakage is sign-off's at the typical corner.
+
+==================================== ================= =======================
+item                                 lane              tile (top's own cells)
+==================================== ================= =======================
+pitch                                16 um             32 um
+groups                               48                112
+spare cells, ties aside              528               1,232
+standard cells counted               43,764            36,559
+share                                1.21%             3.37%
+worst distance to a kind (limit 40)  25.1 um           37.8 um
+area, ties included                  57.4 um2          133.9 um2
+leakage, ties included               0.56 uW           1.30 uW
+==================================== ================= =======================
+
+A trial build of the lane with the spares and release 1.2's clock tree
+showed the spares' own cost apart from the tree's gains. Its sign-off
+figures are compared with release 1.2 in the following table.
+
+=========================== ============== ==============
+figure                      release 1.2    with spares
+=========================== ============== ==============
+placed cells                44,327         44,778
+cell area                   6,191.3 um2    6,224.3 um2
+power, typical              64.19 mW       64.04 mW
+leakage, typical            0.851 mW       0.846 mW
+clock power, typical        2.971 mW       2.889 mW
+setup, slow                 +26.2 ps       +26.6 ps
+hold, fast                  +7.8 ps        +8.9 ps
+=========================== ============== ==============
+
+The spares draw no clock power, and the other differences come from the
+placement around them. The groups cost about 1% of the lane's cell area
+and 2% of the top's.
+
+``make spare-list-lane`` and ``make spare-list-tile`` list the spares of the
+final DEF by group, kind, cell, instance and place, and fail where a site
+lies farther than 40 um from a free spare of any kind, where the spares are
+fewer than 1% of the counted cells, or where a group lacks a kind.
+
+8.3 Taking a spare
+------------------
+
+A metal-only ECO takes a free spare of the kind it needs within 40 um of the
+logic that it changes. In a session on the final database, ``dont_touch``
+is cleared on that cell and its tie net, its inputs are taken off the tie
+net, and its inputs and outputs are connected to the functional nets. The
+other inputs of the group stay on the tie net. The cell keeps its place and
+orientation, and no other cell, fill or tap is moved, added or removed. The
+wires of the touched nets are then removed and routed again incrementally.
+
+The change may touch only the signal routing layers of the level and the
+vias between them, which are given in the following table. The base
+layers (wells, diffusion, fins, gates, gate cut, the local interconnect and
+V0) and M1, which holds the cells' pins and rails, must not change, nor may
+the supply straps.
+
+======= ============ ============
+level   metal        vias
+======= ============ ============
+lane    M2 to M5     V1 to V4
+tile    M2 to M7     V1 to V6
+======= ============ ============
+
+Sign-off of such an ECO names the base layout under ``[frozen]``, with
+``base_layers`` among the kept items. A used spare reads ``used`` in the
+list and is no longer counted, so the list check then judges what is left
+for the next ECO.
+
+9 Open points
 =============
 
 The following points were not checked or remain open.

@@ -63,6 +63,10 @@ run                           stage        WNS      TNS        hold   overflow  
 ``release_1_1_final`` tile    routing      +71.3    0.0        +6.5   3         0    157,684 37,135  0.7%
 ``release_1_2`` lane          routing      +26.2    0.0        +7.8   0         0    10,405  44,327  8.5%
 ``release_1_2`` tile          ECO          +71.3    0.0        +6.4   --        0    157,688 37,168  0.7%
+``clock_trees`` lane g3       routing      +33.7    0.0        +9.5   0         --   --      --      --
+``clock_trees`` tile c7       ECO          +120.0   0.0        +9.7   --        --   --      --      --
+``release_2_0`` lane          routing      +28.5    0.0        +10.0  0         0    10,406  44,340  9.2%
+``release_2_0`` tile          ECO          +66.1    0.0        +15.7  --        0    157,787 37,903  3.8%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -71,7 +75,10 @@ registers, and ``tile_ports`` is the placement of the current RTL. Each run
 has a record of its own under its name, beside that of the scan swap, and
 the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
 The sign-off run of the routed lane is recorded as ``lane_signoff``, and
-the picture of the routed lane shows ``lane_route``.
+the picture of the routed lane shows ``lane_route``. The ``clock_trees``
+rows are trials of the trees read by sign-off's slack and power checks
+alone, and ``release_2_0`` is the whole run of release 2.0, whose pictures
+replace those of the routed levels.
 
 The rows of ``tile_signoff`` and ``lane_scan_budget`` are the sign-off
 command's figures on its own extraction, setup at the slow corner and hold

@@ -9,22 +9,96 @@ SRAMs each, 48 in all) stand in a ring around the top (`ntt_tile`), which holds
 the transpose crossbar, the pass sequencer, the control registers on the AHB-Lite
 fabric clock and the 512-bit key-stream pass-through.
 
-<img src="runs/images/ntt_tile_rev2.png" width="360" alt="routed tile">
+<img src="runs/images/ntt_tile_route.png" width="360" alt="routed tile">
 
-The picture shows the routed tile of release 1.2 after the revision 2 ECO,
-with the lanes as abstracts and the supply straps hidden.
+The picture shows the routed tile of release 2.0, with the lanes as
+abstracts and the supply straps hidden.
 
-## Release 2.0, in progress
+## Release 2.0
 
 Release 2.0 is the next base layout of both levels, laid out again from the
-revision 2 sources. Revision 2 of the register map, which release 1.2 carried
-as patches on the frozen release 1.1 sources, now stands in `rtl/` and `tb/`
-themselves, and the RTL is frozen again at the commit of that change. The
-ECO's stages, configuration and targets have left this branch. The sources'
-sign-off on the revision 2 RTL is listed under *Open items*. The figures
-below are still those of releases 1.2 and 1.1. Release 1.2 rebuilds from a
-clean checkout of `bce2c7a` and release 1.1 from one of `bfb107a`, each with
-`make signoff`.
+revision 2 sources, with both clock trees designed for insertion delay and
+clock power and spare cells for metal-only ECOs at both levels. Revision 2
+of the register map, which release 1.2 carried as patches on the frozen
+release 1.1 sources, now stands in `rtl/` and `tb/`, and the RTL is frozen
+again at commit `1cc90c3`. The lane's pins, pin order and outline and the
+tile's outline and the pins of its north, east and west edges are those of
+release 1.2. On the tile's south edge the free pins took new places (see
+below).
+
+- **Clock analysis first.** Run `clock_budget` (`runs/clock_budget.rst`)
+  measured release 1.2's trees on sign-off's extraction: the lane's gate sat
+  behind two root buffers and its registers 229.2 ps after the pin, and the
+  top's registers 477.0 ps after the port, behind twelve stages of fanout 1
+  to 2 that only matched the lanes, with leaves of 11.4 registers.
+- **Lane tree** (`flow/scripts/lane_clock_tree.tcl`): the clock gate held at
+  the pin, a root beside it, eight group buffers on wide wires and 88 leaves
+  of at most 64 registers cut by recursive bisection (floorplan note,
+  section 5.1).
+- **Top tree** (`flow/scripts/tile_clock_trunk.tcl`, `tile_clock_lanes.tcl`):
+  a spine of SLVT buffers from the port with a hub at each channel, register
+  groups by place and role built alike down to leaves of about 40, balanced
+  over the corners by wire detours, the lane pins on drivers of their own,
+  and the input stations clocked a share early (section 5.2).
+- **Spare cells** (`flow/scripts/spare_cells.tcl`): groups of two NAND2, two
+  NOR2, two inverters, a buffer, AO21, OA21, AO22 (the multiplexer) and a
+  plain flop, tied low, every 16 um in the lane and 32 um in the top;
+  `make spare-list-lane` and `make spare-list-tile` list them and hold the
+  40 um and 1% rules (hand-off notes, section 8).
+
+The trials that led to the kept trees are in `runs/clock_trees.rst`. The
+release is declared from one recorded `make signoff SIGNOFF_ARGS=--record`
+in a new clone of commit `2d300c5` (run `release_2_0`,
+`runs/release_2_0.rst`), followed by `make handoff` in the same clone.
+
+The figures of release 2.0 against release 1.2 are given in the following
+table. Release 1.2 is run `release_1_2` (commit `2ae2e30`), release 2.0 run
+`release_2_0` (commit `2d300c5`).
+
+| figure | release 1.2 | release 2.0 | target |
+|---|---|---|---|
+| top registers, mean arrival from `clk_core`, slow / typical / fast | 477.0 / 363.9 / 300.3 ps | 369.8 / 291.7 / 248.4 ps | at most 380 ps slow |
+| lane registers, mean arrival from the lane pin, slow / typical / fast | 229.2 / 173.7 / 142.3 ps | 163.5 / 128.1 / 109.2 ps | at most 170 ps slow |
+| lane `clock_power_mw` | 2.971 mW | 2.622 mW (-11.7%) | 10% lower |
+| tile `clock_power_mw` | 5.844 mW | 4.975 mW (-14.9%) | 10% lower |
+| lane power / top's own cells | 64.19 / 42.04 mW | 63.89 / 41.61 mW | lower |
+| tile hold buffers, all classes | 2,208 | 1,687 (miss) | at most 1,104 |
+| top mean against the lanes', slow / typical / fast | -6.3 / -7.7 / -8.8 ps | -5.5 / -3.9 / -5.2 ps | within 46.9 ps |
+| port registers from the mean, lane / tile | 11.5 / 27.2 ps | 27.1 / 42.3 ps | at most 46.9 ps |
+| clock-pin slew, typical, lane / tile | 32.1 / 31.6 ps | 50.6 / 46.4 ps | at most 60 ps |
+| lane setup slow / hold fast | +26.2 / +7.8 ps | +28.5 / +10.0 ps | margins 10 / 5 ps |
+| tile setup slow / hold fast | +71.3 / +6.4 ps | +66.1 / +15.7 ps | margins 10 / 5 ps |
+| flat registers, setup slow / hold fast | +28.8 / +6.4 ps | +28.4 / +10.0 ps | margins 10 / 5 ps |
+| flat ports, setup slow / hold fast | +71.4 / +6.4 ps | +86.9 / +15.9 ps | margins 10 / 5 ps |
+| lane budgets, worst input | 452.7 of 515.6 ps | 408.7 of 515.6 ps (margin 106.9) | margin 20 ps |
+| clock buffers, lane / top | 155 / 902 | 109 / 324 | -- |
+| spare cells, lane / top | none | 528 (1.21%, every site within 25.1 um) / 1,232 (3.37%, 37.8 um) | 1%, 40 um |
+| SLVT share, lane / tile (cells) | 8.5% / 0.7% | 9.2% / 3.8% | at most 25% |
+| pins, pin order, outline against release 1.2 | -- | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | equal |
+| verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
+
+The run ended with 14 steps passed and 2 failed, in 91 minutes. The
+tile's sign-off step failed because the tile's verdict is SIGNOFF OPEN on
+the static IR drop (`ir`) alone, a fault of the command listed under
+*Open*, with 27 checks passed. The `hold-classes` step failed because the
+tile keeps 1,687 hold buffers against the target of 1,104: the target is
+missed and stays open with its cause (`signoff/pending`,
+`runs/clock_trees.rst`, section 2.6). Every other step passed, the own
+checks and their rejects among them. `make handoff` then wrote and read
+back the views, after a fault of the readback with the spare cells' open
+outputs was fixed (commit `d43853e`, the same databases). Its comparison
+with release 1.2 passes for the lane and fails for the tile: 292 of the 335
+pins of the south edge (scan, AHB-Lite, clocks and resets) took other
+places along that edge, up to 248 um away, because the pin placer places
+that edge's pins from the new placement. The other edges and the die are
+unchanged. This is a miss of release 2.0 (see *Open*). **The tile is not signed off.** The lane is: its whole
+sign-off run gave SIGNOFF PASS with 27 checks passed.
+
+The top's whole power with its lanes is 552.7 mW (555.6 mW in release
+1.2). The lanes' registers spread over 42 ps, where release 1.2's spread
+over 18 ps, and the lane's clock-pin slew rose to 50.6 ps, because fewer
+and larger leaves carry the clock. Every margin of the floorplan note
+(section 10) is kept.
 
 ## Release 1.2
 
@@ -163,6 +237,7 @@ is run `release_1_1_final` (commit `bfb107a`, the layouts of commit
 | flat ports, setup slow / hold fast | +53.5 / +17.0 ps | +71.4 / +7.0 ps | margins 10 / 5 ps |
 | lane budgets, worst input | 492.5 of 515.6 ps (margin 23.1) | 435.9 of 515.6 ps (margin 79.7) | margin 20 ps |
 | top's mean clock after the lanes', slow / fast | +39.1 / +21.3 ps | -6.3 / -8.8 ps | -- |
+| pins, pin order, outline against release 1.2 | -- | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | equal |
 | verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
 
 Flat timing read the router's extraction in release 1.0.1 and reads
@@ -176,109 +251,116 @@ signoff`: release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`, release
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release_1_2` (commit `2ae2e30`, the own checks
-at `9c3dc64` on that run's layouts) unless another run is named, and the
-tile is the ECO tile of revision 2; `runs/release_1_2.rst` holds the
-sign-off reports' lines.
+Every figure comes from run `release_2_0` (commit `2d300c5`, the hand-off at
+`d43853e` on that run's databases) unless another run is named;
+`runs/release_2_0.rst` holds the sign-off reports' lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | transform throughput, 4,096 points | at most 800 cycles | 768 cycles | testbench run `workload` |
 | key stream, edge to edge | exactly 2 cycles | 2 cycles | testbench run `keystream` |
 | lone 4,096-point transform | 678 cycles (specification 5.9) | 678 cycles | testbench run `lone` |
-| bank latency | at most 6 cycles | 5 cycles over all 64 lane pairs, on the patched RTL and on the ECO tile's netlist | probe step of `make signoff` (`make check-eco-probes`) |
-| revision 2 registers | `IDLE` and `ID` as the interface description gives them | every `STATUS` read of every run judged against the port record; on the ECO netlist the idle run judged 315 reads as 0, 90 as 1 and 8 as either; the bench fails on the release 1.1 RTL (61 and 15 failing lines) | sign-off bench and gatesim, `make check-eco-bench-netlist`, `make check-eco-bench-release` |
-| ECO cells moved / added, nets rerouted | 0 / at most 200, at most 388 (1%) | 0 / 42 (9 removed, 0 resized), 145 of 38,861 | tile sign-off, `frozen` |
-| testbench runs on RTL and netlists | all pass | 12 on the RTL, 24 on each level's netlists | sign-off bench and gatesim |
+| bank latency | at most 6 cycles | 5 cycles over all 64 lane pairs, on the RTL, the tile netlist and both netlists | probe step of `make signoff` (`make check-probes`, 12 of 12) |
+| revision 2 registers | `IDLE` and `ID` as the interface description gives them | every `STATUS` read of every run judged against the port record, on the RTL and the netlists | sign-off bench and gatesim |
+| testbench runs on RTL and netlists | all pass | every run on the RTL, 24 on each level's netlists | sign-off bench and gatesim |
 | RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.4%; lane 99.1%, 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 85%; lane 96.7%, 90% | sign-off mutants |
 | lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | lane sign-off |
-| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,695 (8,592 flops), the patched RTL | tile sign-off |
-| lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +26.2 ps / +7.8 ps | lane sign-off |
-| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +71.3 ps / +6.4 ps | tile sign-off |
-| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.8 ps / +6.4 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
-| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +71.4 ps / +6.4 ps, budgets counted from the top's own registers as in sign-off (run `flat_ports`) | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 452.7 of 515.6 ps in (`u_lane2/cmd_tw_write`), 536.5 of 703.1 scan, 583.3 of 703.1 out | `make own-lane-budgets` |
-| port registers from the mean clock arrival | at most 46.9 ps | lane 11.5 ps, tile 27.2 ps | both sign-off runs |
-| clock-pin slew, typical | at most 60 ps | lane 32.1 ps, tile 31.6 ps | both sign-off runs |
-| top registers against lane registers, mean arrival | within 46.9 ps | top 6.3, 7.7 and 8.8 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
-| lane static IR drop | at most 1.0% | VDD 0.51%, VSS 0.67% (SRAMs an estimate) | lane sign-off |
-| tile static IR drop | at most 2.0% | sign-off 6.17% VDD, 5.40% VSS at the lanes' single draw nodes (open, tool); own check 1.36% VDD, 1.45% VSS (1.33% and 1.41% at the lane pins) with each lane cell drawn at the tile vias of its straps and each SRAM over its outline, within 0.4% and 4.2% of the command's top-only reading on the release 1.0 layout (run `tile_ir_release`) | tile sign-off, `make own-ir-top` |
-| lane and tile IR drop summed | at most 3% a rail | VDD 1.84%, VSS 2.08% (lane 0.51% and 0.67%, top at the lane pins 1.33% and 1.41%) | `make own-ir-sum` |
-| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 260.3 ps, tile 249.4 ps, of 320 ps at the slow corner | both sign-off runs |
+| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,725 (8,592 flops) | tile sign-off |
+| core clock insertion, top registers | at most 380 ps slow | 369.8 ps slow, 291.7 typical, 248.4 fast | tile sign-off |
+| lane clock insertion, lane registers | at most 170 ps slow | 163.5 ps slow, 128.1 typical, 109.2 fast | lane sign-off |
+| clock power | 10% below release 1.2 at each level | lane 2.622 mW (-11.7%), tile 4.975 mW (-14.9%) | both sign-off runs |
+| power, workload | lower than release 1.2 | lane 63.89 mW (64.19), tile 552.7 mW with its lanes, 41.61 mW in the top's own cells (42.04) | both sign-off runs |
+| hold buffers of the tile | at most 1,104 (half of release 1.2's) | 1,687 (miss): a 355, d 1,050, e 282 | `make own-hold-classes` |
+| lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +28.5 ps / +10.0 ps | lane sign-off |
+| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +66.1 ps / +15.7 ps | tile sign-off |
+| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.4 ps / +10.0 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
+| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +86.9 ps / +15.9 ps, budgets counted from the top's own registers as in sign-off | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 408.7 of 515.6 ps in (`u_lane0`), 549.4 of 703.1 scan, 567.4 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 27.1 ps, tile 42.3 ps | both sign-off runs |
+| clock-pin slew, typical | at most 60 ps | lane 50.6 ps, tile 46.4 ps | both sign-off runs |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 5.5, 3.9 and 5.2 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| lane static IR drop | at most 1.0% | 0.55% (SRAMs an estimate) | lane sign-off |
+| tile static IR drop | at most 2.0% | sign-off 6.14% VDD, 5.37% VSS at the lanes' single draw nodes (open, tool); own check 1.33% VDD, 1.49% VSS (1.33% and 1.41% at the lane pins) | tile sign-off, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | worst rail VSS 1.95% (lane 0.54%, top 1.42%) | `make own-ir-sum` |
+| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 255.5 ps, tile 221.3 ps, of 320 ps at the slow corner | both sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | both sign-off runs |
-| power, workload | none | lane 64.2 mW, tile 555.6 mW with its lanes (42.0 mW in the top's own cells) | both sign-off runs |
-| lane utilization | 52% at the outline | 52% from synthesis, 57% routed | runs `lane_place`, `lane_scan_budget` |
-| SLVT share | at most 25% | lane 6.0% of area (8.5% of cells), tile 0.5% (0.7%) | `make own-slvt-share` |
+| spare cells | 1% of each level's cells, every site within 40 um | lane 528 (1.21%, 25.1 um), top 1,232 (3.37%, 37.8 um) | `make spare-list-lane`, `make spare-list-tile` |
+| SLVT share | at most 25% | lane 6.3% of area (9.2% of cells), tile 2.3% (3.8%) | `make own-slvt-share` |
 | outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
-| scan shift through every chain | every chain | 12 lane and 108 tile chains pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
-| control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the patched RTL |
-| hand-off views read back | every view | 37 files; the tile timed from the views alone reads setup +69.0 ps slow and hold +6.4 ps fast, against sign-off's +71.3 and +6.4; the tile's LEF (18,356 lines) and pin order (2,277 pins) equal release 1.1's | `make handoff` |
-| hold buffers of the tile | at most 3,430 (half of release 1.0's) | 2,208 (191 placement, 1,996 tree, 21 release ECO, none from the revision 2 ECO); the step's session agrees with sign-off within 0.5 ps on 1,189 of 1,190 hold paths | `make own-hold-classes` |
+| pins and pin order against release 1.2 | equal | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | `make handoff` |
+| scan shift through every chain | every chain | 12 lane and 108 tile chains (33 to 779 flops, 843 shifts) pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
+| control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
+| hand-off views read back | every view | 36 views; the tile timed from the views alone reads setup +66.1 ps slow and hold +15.3 ps fast, against sign-off's +66.1 and +15.7 | `make handoff` |
 
 ## Status
 
 Closed: the specification and its reference model, the RTL of both levels
-(frozen at `5c3c3ee`), the self-checking testbench with coverage and mutants,
-the probe checks that the sign-off bench may not hold (bank latency, the
-DONE_COUNT wrap, an ERROR write in the cycle of a new error, stalls by pass
-and position), run by `make signoff`, the constraints of both modes at both
-levels, both levels taken to GDS with scan chains stitched and shifted, the
-lane signed off, the tile's clock tree, routing, ECO and GDS with setup,
-hold, slew, DRC and LVS met, the margins of the floorplan note (section 10)
-met at both levels, flat timing with the tile's port paths judged from
-sign-off's reference (run `flat_ports`), the tile grid and its own IR check
-calibrated on the release 1.0 layout with each lane's current drawn where its
-cells are (runs `tile_ir` and `tile_ir_release`), the bump plan generated
-from one script, the tile's hold buffers counted by class (run
-`hold_classes`) and cut from 7,014 to 2,208 at their causes (runs
-`hold_recovery` and `release_1_1`), one set of lane views for the tile's
-build and the hand-off, the hand-off views and their readback, the
-integration notes and the floorplan note on the routed design, and
-revision 2 of the register map as a functional ECO on the release 1.1
-tile (run `release_1_2`), reviewed before the change (design review,
-section 3), with its testbench patch, its probes on the ECO netlist and its
-frozen targets met.
+(frozen again at `1cc90c3` with revision 2 of the register map), the
+self-checking testbench with coverage and mutants, the probe checks that the
+sign-off bench may not hold (bank latency, the DONE_COUNT wrap, an ERROR
+write in the cycle of a new error, stalls by pass and position) on the RTL
+and the final netlists, the constraints of both modes at both levels, both
+levels taken to GDS with scan chains stitched and shifted, the lane signed
+off, the tile's routing, ECO and GDS with setup, hold, slew, DRC and LVS
+met, the margins of the floorplan note (section 10) at both levels and
+flat, flat timing with the tile's port paths judged from sign-off's
+reference (run `flat_ports`), the tile grid and its own IR check (runs
+`tile_ir` and `tile_ir_release`), the bump plan generated from one script,
+one set of lane views for the tile's build and the hand-off, the hand-off
+views and their readback, the comparison of both levels' pins, pin order
+and die with release 1.2's, the integration notes and the floorplan note
+on the routed design, the clock analysis of release 1.2 (run
+`clock_budget`), the clock trees of both levels designed and built by
+scripts of the flow (run `clock_trees`) with the insertion delay and clock
+power targets met, and spare cells at both levels with their list and
+rules.
 
 Open (the item stands in `signoff/pending` with its figure):
 
 - `ntt_tile:ir`, a fault of the command: its static solver ties each lane to
   one node joined to the middle of each of its 25 M5 straps and draws the
-  lane's whole 64.2 mW there, although the lane's LEF has all 25 pin shapes a
+  lane's whole power there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
-  `tile_ir`). It reads 6.17% (VDD) and 5.40% (VSS) against 2.0%, unchanged
-  with command version 1.6d when read again on the ECO tile in run
-  `release_1_2`. The project's own check, within 0.4% and 4.2% of the
-  command's top-only reading on the release 1.0 layout, draws each SRAM's
-  power over the tile vias inside its outline, stands in and reads 1.36%
-  and 1.45% (run `release_1_2`).
+  `tile_ir`). Read again in run `release_2_0` with command version 1.6d it
+  gives 6.14% (VDD) and 5.37% (VSS) against 2.0%. The project's own check, within 0.4% and 4.2%
+  of the command's top-only reading on the release 1.0 layout, draws each
+  SRAM's power over the tile vias inside its outline, stands in and reads
+  1.33% (VDD) and 1.49% (VSS) (run `release_2_0`).
+- `ntt_hold_classes`, the tile's hold buffers: 1,687 against at most 1,104
+  (2,208 in release 1.2). The input-port registers can stand only a few
+  percent early, because twelve registers of the north strip's group lie
+  10 ps before the rest of it and reach the 46.9 ps bound first (run
+  `clock_trees`, section 2.6). The port paths then need hold delay, and the
+  ECO repairs them to 16 ps since sign-off read ends that the ECO had
+  repaired to 12 ps at 3.5 ps. The `hold-classes` step of `make signoff`
+  fails on it.
+- `ntt_tile_pins`, the tile's south-edge pins: 292 of its 335 pins (107
+  `scan_in`, 96 `scan_out`, 84 AHB-Lite, `scan_en`, both clocks and both
+  resets)
+  differ from release 1.2's in place and order, up to 248 um along the
+  edge, so `make handoff` fails its comparison. The tile's pin script fixes
+  the bus edges, but leaves the south edge to the pin placer, which follows
+  the new placement. Placing those pins from release 1.2's pin order is the
+  fix, and it needs a new run. The lane, the die and the other three edges
+  are equal.
 
-In run `release_1_2` the own checks and their rejects failed on a fault of
-the own IR check, which required every DEF among the sign-off run's inputs
-to be the layout, so the ECO's frozen start failed it. It now requires the
-layout's own path to match, and both steps passed on the run's layouts
-(`runs/release_1_2.rst`, section 6).
-
-Weaknesses: the tile's hold and flat hold keep 1.4 ps over their 5 ps
-margins. The revision 2 registers took 2.1 ps of hold from a capture on the
-clock leaf of `first_marks[0]`, and the lane budget margin from 79.7 to
-62.9 ps, now at `cmd_tw_write` of every lane. The ECO's repair round reads its new ends on the
-router's timer, which read one new scan hop 30 ps better than sign-off
-before the registers were stitched within one leaf. Mutant 13 of the
-revision 2 draw (the output station's beat register left out of the work
-term) survives: whenever that register holds a word, another word of the
-same transform is held too, so no test at the ports can tell. The input ports keep most of the tile's hold buffers
-(1,866), because a port's budget counts from the early arrival at its
-reference register and the capturing register is timed late with nothing
-credited back. The SRAM is
-an abstract, typical-only model, and the sign-off command adds the
-specification's 3 mW a bank to the model's own power, so each lane carries
-36 mW of SRAM power and the IR figures are estimates. The router's timer
-takes a gate's inputs on one net as switching together where sign-off's
-takes them one by one. The own timing sessions set it to sign-off's way,
-but the flow's hold repairs keep the default, which read one hold path of
-the release tile 6.7 ps shorter than sign-off does, so they may pad such
-paths more than needed.
+Weaknesses: the lane's registers spread over 42 ps at the slow corner,
+against 18 ps in release 1.2, since the groups near the gate get the clock
+first, and its clock-pin slew is 50.6 ps at the typical corner against the
+limit of 60. The worst port register of the tile lies 42.3 ps before the
+mean, 4.6 ps inside the bound. The ECO reads the input ports' hold up to
+8.5 ps better than sign-off, a difference that was not traced to its cause.
+No metal-only ECO has taken a spare yet. The spare flops are plain flops
+outside the chains. Mutant 13 of the revision 2 draw (the output station's
+beat register left out of the work term) survives: whenever that register
+holds a word, another word of the same transform is held too, so no test at
+the ports can tell. The SRAM is an abstract, typical-only model, and the
+sign-off command adds the specification's 3 mW a bank to the model's own
+power, so each lane carries 36 mW of SRAM power and the IR figures are
+estimates. The router's timer takes a gate's inputs on one net as switching
+together where sign-off's takes them one by one, and the flow's hold
+repairs keep that default.
 
 ## Use
 
@@ -290,19 +372,17 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `bce2c7a`, which also ran the revision 2
-configuration's design and testbench checks on the patched sources, it gave
-14 passed, 0 failed in 12 minutes 22 seconds with an empty home folder.
+scan and placement rules. On commit `2d300c5` it gave 13 passed, 0 failed
+in 12 minutes 38 seconds with an empty home folder.
 
     make signoff
 
 rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
 runs the sign-off command on both levels, the scan, reset and probe checks
 on the final netlists and the RTL, the project's own checks with their
-rejects and the count of the tile's hold buffers. For release 1.2, which also
-built the revision 2 ECO, it took 114 minutes, of which the builds took
-about 25, and the two sign-off runs about 20 and 68.
-With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+rejects, the count of the tile's hold buffers, the spare cell lists and the
+clock budget with the tree pictures of the run's layouts. For release 2.0 it
+took 91 minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
@@ -313,7 +393,10 @@ views are copied from its build, so the tile is built on the views that
 chip integration gets. For release 1.1 it took about 6 minutes.
 
 Other targets: `make check-probes` and `make check-probes-rejects` (the
-probe checks on the RTL and the final netlists), `make own-hold-classes` (the tile's hold buffers by class),
+probe checks on the RTL and the final netlists), `make clock-budget` and
+`make picture-clock` (the trees' stages, loads and power on sign-off's
+extraction, and their pictures), `make spare-list-lane` and `make
+spare-list-tile`, `make own-hold-classes` (the tile's hold buffers by class),
 `make own-path-classes` (the worst flat paths by class),
 `make bump-plan` (the bump plan regenerated and compared), `make own-checks`,
 `make own-checks-rejects`, `make check-scan-lane`, `make check-scan-tile`,
