@@ -306,3 +306,14 @@ after a transform's last output beat, ``IDLE`` through the gap after the
 last pass and while output is held back, both sets in use, a first mark
 inside an item, a core reset in mid-transform, a fabric reset and the
 one-cycle agreement of the fields of a read.
+
+4 Release 2.0 clock trees
+=========================
+
+Release 2.0 gives the input stations of the tile groups of their own on the
+core clock tree and clocks them a few percent early, where the fix of S2
+kept the stations on the common tree. The bound that S2 relies on, every
+port register within 46.9 ps of the mean arrival at every corner, is kept
+and checked by sign-off's clocks check (42.3 ps at the slow corner in run
+``release_2_0``). No independent review of this change was run, so it
+stands open here.

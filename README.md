@@ -345,7 +345,10 @@ Open (the item stands in `signoff/pending` with its figure):
   fix, and it needs a new run. The lane, the die and the other three edges
   are equal.
 
-Weaknesses: the lane's registers spread over 42 ps at the slow corner,
+Weaknesses: the input stations' own clock groups depart from the fix of
+design review S2, which kept them on the common tree, and no independent
+review of that change was run (design review, section 4). The lane's
+registers spread over 42 ps at the slow corner,
 against 18 ps in release 1.2, since the groups near the gate get the clock
 first, and its clock-pin slew is 50.6 ps at the typical corner against the
 limit of 60. The worst port register of the tile lies 42.3 ps before the
