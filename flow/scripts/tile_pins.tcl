@@ -4,8 +4,6 @@
 # =============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set side  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # -----------------------------------------------------------------------------
 # Edges
@@ -29,18 +27,37 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
-# Regions
+# South edge
 # -----------------------------------------------------------------------------
 
-# The core clock enters at the middle of the south edge, below the centre
-# cell where its tree starts.
-set middle [expr {$side / 2}]
-set span   [expr {$::env(CLOCK_PIN_SPAN) / 2}]
-set_io_pin_constraint -pin_names clk_core \
-  -region bottom:[expr {$middle - $span}]-[expr {$middle + $span}]
+# The south edge keeps the places and order of the release it follows, read
+# from that release's pin list (edge, order, pin, direction, layer, centre),
+# so that the chain's bus, clock, reset and scan wiring stays where it was.
+# A south port missing from the list, or a listed one that the tile lacks,
+# stops the stage.
+set listed [dict create]
+set pin_file [open $::env(TILE_SOUTH_PINS)]
+foreach line [split [read $pin_file] \n] {
+  if {[regexp {^S\s+\d+\s+(\S+)\s+\S+\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> name layer x y]} {
+    dict set listed $name [list $layer $x $y]
+  }
+}
+close $pin_file
 
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $edges south] clk_core] \
-  -region bottom:*
+set south [lsort [dict get $edges south]]
+if {$south ne [lsort [dict keys $listed]]} {
+  error "tile_pins: the south ports differ from the pin list $::env(TILE_SOUTH_PINS)"
+}
+
+# Each pin is the layer's width across and its length along the edge normal,
+# as the pin placer draws them.
+set width  [expr {$::env(TILE_PIN_WIDTH)}]
+set length [expr {$::env(TILE_PIN_LENGTH)}]
+foreach name $south {
+  lassign [dict get $listed $name] layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $length]
+}
+puts "Pins placed: [llength $south] south-edge pins from $::env(TILE_SOUTH_PINS)"
 
 # The register-file and key-stream pins were placed with their stations
-# before global placement.
+# before global placement, so the pin placer finds every pin fixed.
