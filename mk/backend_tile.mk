@@ -118,27 +118,39 @@ picture-cts-tile: $(PICTURE_DIR)/ntt_tile_cts.png
 # ECO on the routed tile
 # -----------------------------------------------------------------------------
 
-# The ECO is a flow variant of its own: its script writes the variant's fill
-# stage from the routed base, and the stock final report and GDS follow.
+# The ECO runs in two rounds, each a flow variant of its own: its script
+# writes the variant's fill stage from the database before it, and the stock
+# final report and GDS follow. The first round (eco1) starts from the routed
+# base; the second (eco) from the first, on the extraction of the first
+# round's own buffers and wires.
 .PHONY: eco-tile
 
-TILE_ECO_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
+TILE_ECO1_RESULTS := $(TILE_DIR)/results/asap7/ntt_tile/eco1
+TILE_ECO1_FLOW     = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco1
+TILE_ECO_FLOW      = $(TILE_BACKEND_FLOW) FLOW_VARIANT=eco
 
 eco-tile: $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final_extracted.spef
 
 # Hold is repaired only at the ends under the margin, on sign-off's
-# extraction of the routed tile. The margin is the policy's 5 ps and 11 ps
-# for the ECO's own wires and port buffers: with the input ports left to
-# the ECO (HOLD_PORTS_AT_ECO), sign-off read a port end that the ECO had
-# mended to 6 ps at -0.4 ps, and with a margin of 12 ps one at 3.5 ps
-# (ks_in_data[446]). With 16 ps the worst end reads 15.7 ps. On the
-# router's extraction the margin had to be 14 ps, since that read
-# far-branch clock skew up to 9 ps smaller than sign-off.
-TILE_ECO_HOLD_MARGIN := 16
-TILE_ECO_ARGS := ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl ECO_PORT_REPAIR=1 \
-                 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
+# extraction. In release 2.0 one round brought every end to 16 ps: the
+# policy's 5 ps and 11 ps for the round's own buffers and wires, which it
+# can only estimate. Sign-off read a port end that the round had mended to
+# 6 ps at -0.4 ps, and with a margin of 12 ps one at 3.5 ps, while 303 of the
+# 350 scan-stitch buffers and 226 of the 320 others sat on ends that held
+# without them. With two rounds the first repairs to the policy's margin and
+# one picosecond, and the second, on the extraction of the first round's
+# wires, mends the few ends that the estimate read too well, to a margin
+# that covers its own few buffers. On the release 2.0 base (run eco_rounds)
+# the first round inserted 762 buffers, the second read the worst end at
+# 2.8 ps and mended 4, against 1,624 in one round at 16 ps.
+TILE_ECO_HOLD_MARGIN  := 6
+TILE_ECO2_HOLD_MARGIN := 8
+TILE_ECO_COMMON := ECO_SETUP_MARGIN=20 ECO_HOLD_TCL=$(CURDIR)/tools/eco_hold.tcl \
+                   ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L ECO_SLEW_LIMIT=280
+TILE_ECO1_ARGS := ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_PORT_REPAIR=1 $(TILE_ECO_COMMON)
+TILE_ECO_ARGS  := ECO_HOLD_MARGIN=$(TILE_ECO2_HOLD_MARGIN) ECO_PORT_REPAIR=0 $(TILE_ECO_COMMON)
 
-# Sign-off's extraction of the routed tile, before and after the ECO
+# Sign-off's extraction of the routed tile, before and after each round
 TILE_EXTRACT_LEFS = $(TIMING_LEFS) $(LANE_RESULTS)/ntt_lane.lef
 
 $(TILE_STAMPS)/extract.sum: $(TILE_RESULTS)/6_final.def FORCE
@@ -148,14 +160,33 @@ $(TILE_RESULTS)/6_final_extracted.spef: $(TILE_STAMPS)/extract.sum
 	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$(TILE_RESULTS)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
 	  > $(TILE_DIR)/logs/extract_base.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_base.log; exit 1; }
 
-$(TILE_STAMPS)/eco.sum: $(TILE_RESULTS)/6_final_extracted.spef FORCE
+# First round
+$(TILE_STAMPS)/eco1.sum: $(TILE_RESULTS)/6_final_extracted.spef FORCE
 	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final_extracted.spef flow/scripts/eco.tcl \
+	  tools/eco_hold.tcl,$(TILE_ECO1_ARGS))
+
+$(TILE_ECO1_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco1.sum
+	@mkdir -p $(@D)
+	$(TILE_ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_SPEF=$(abspath $(TILE_RESULTS)/6_final_extracted.spef) $(TILE_ECO1_ARGS)
+
+$(TILE_ECO1_RESULTS)/6_final.def: $(TILE_ECO1_RESULTS)/6_1_fill.odb
+	$(TILE_ECO1_FLOW) do-6_report
+
+$(TILE_ECO1_RESULTS)/6_final_extracted.spef: $(TILE_ECO1_RESULTS)/6_final.def flow/scripts/extract.tcl
+	EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT_RUN) \
+	  > $(TILE_DIR)/logs/extract_eco1.log 2>&1 || { tail -20 $(TILE_DIR)/logs/extract_eco1.log; exit 1; }
+
+# Second round
+$(TILE_STAMPS)/eco.sum: $(TILE_ECO1_RESULTS)/6_final_extracted.spef FORCE
+	$(call stamp,$(TILE_ECO1_RESULTS)/6_1_fill.odb $(TILE_ECO1_RESULTS)/6_final_extracted.spef flow/scripts/eco.tcl \
 	  tools/eco_hold.tcl,$(TILE_ECO_ARGS))
 
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_STAMPS)/eco.sum
 	@mkdir -p $(@D)
 	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(abspath $(TILE_RESULTS)) ECO_SPEF=$(abspath $(TILE_RESULTS)/6_final_extracted.spef) $(TILE_ECO_ARGS)
+	  ECO_SOURCE=$(abspath $(TILE_ECO1_RESULTS)) ECO_SPEF=$(abspath $(TILE_ECO1_RESULTS)/6_final_extracted.spef) \
+	  $(TILE_ECO_ARGS)
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	$(TILE_ECO_FLOW) do-6_report do-gds

@@ -299,4 +299,9 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# A base keeps its constraints as 6_final.sdc, an earlier ECO round as 6_1_fill.sdc.
+set source_sdc $::env(ECO_SOURCE)/6_final.sdc
+if {![file exists $source_sdc]} {
+  set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc
+}
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
