@@ -118,7 +118,11 @@ export CLOCK_BRANCH_TAPS      = 4
 export CLOCK_FEED_REACH       = 160
 export CLOCK_LEAF_DELAY       = 50
 export CLOCK_LEAF_SLEW        = 65
-export CLOCK_PORT_EARLY       = north_early 0.025 west_early 0.015
+# The input-port groups have their leaves trimmed to their latest leaf, so
+# that they stand tight enough to be clocked early: release 2.0's north group
+# spread over 40 ps at the slow corner and stood only 2.5% early.
+export CLOCK_LEAF_TRIM        = north_early west_early
+export CLOCK_PORT_EARLY       = north_early 0.06 west_early 0.03
 export CLOCK_GROUP_FEEDS      = inner {1 150} gate {1 150} north {2 100} east {0 50} west_early {0 0}
 
 # Hold is repaired here to 0 on the estimated wires, with the kit's delay
