@@ -231,13 +231,24 @@ corner, and puts buffers ahead of group roots and lane pins until each
 meets one aim on average over the slow and fast corners.
 
 The input-port registers are clocked early on purpose, so that their hold
-needs no buffer: the north-strip input registers aim 9% and the west
-strip's first key-stream station 2.5% of the aim earlier than the rest.
-This is useful skew on the paths from ``coef_in_*`` and ``ks_in_*`` to their
-first registers, within the 46.9 ps that every port register keeps from the
-mean. The tree stage leaves the hold of those port paths to the ECO stage,
-which repairs them on sign-off's extraction with a 12 ps margin, because the
-stage's wire estimate reads them about 20 ps worse.
+needs fewer buffers: the north-strip input registers aim 6% and the west
+strip's first key-stream station 3% of the aim earlier than the rest
+(``CLOCK_PORT_EARLY``). This is useful skew on the paths from ``coef_in_*``
+and ``ks_in_*`` to their first registers, within the 46.9 ps that every port
+register keeps from the mean. A group can only stand as early as its
+earliest leaf allows, so before the groups are balanced the leaves of these
+two groups are brought to their group's latest leaf (``CLOCK_LEAF_TRIM``):
+each leaf first takes the size of its own that leaves its gaps at both
+corners least, with its registers' clock edge under 65 ps, and takes a
+delay buffer ahead of it only where that still leaves it more than 4 ps
+early. In release 2.0 (run ``release_2_0``) the north group's leaves spread
+over 40 ps at the slow corner and its twelve earliest registers met the
+bound first; with the trim they stand within 4.3 ps at placement and over
+19 ps after routing, because routing moves the branches against each
+other (run ``eco_rounds``). The tree stage leaves the hold of those port
+paths to the ECO stage, which repairs them on sign-off's extraction
+(section 10), because the stage's wire estimate reads them about 20 ps
+worse.
 
 5.3 Scan and port budgets
 -------------------------
@@ -476,17 +487,20 @@ section 9.
 The lane's ECO stage repairs hold to 8 ps on the router's extraction, the
 policy's 5 ps and the 3 ps by which that extraction read the lane's hold
 better than sign-off (run ``closure``). Since release 1.1 the tile's ECO
-stage times the routed tile on sign-off's own extraction and repairs hold
-to 6 ps, the policy's 5 ps and up to 0.6 ps by which sign-off read the ends
-that the ECO had just repaired lower than the ECO session did (run
-``hold_recovery``). Since release 2.0 the input ports' hold is left to the
-ECO, whose margin is 16 ps, because with the input registers clocked early
-sign-off read ends that the ECO had repaired to 12 ps at 3.5 ps (run
-``clock_trees``, section 2.6). On the router's extraction its margin had been 14 ps.
-The tree stage before it repairs hold to 0 on estimated wires, since the
-estimate reads the input ports some 20 ps worse than sign-off. The setup
-and slew margins cover the router's extraction, for which sign-off read
-the worst slew about 10% slower (run ``tile_signoff``, section 6).
+stage times the routed tile on sign-off's own extraction. Only the wires
+of its own new buffers are estimated, and in release 2.0, with the input
+ports' hold left to it, sign-off read an end that one round had repaired to
+12 ps at 3.5 ps, so that round repaired every end to 16 ps (run
+``clock_trees``, section 2.6) and padded 529 ends that held without their
+buffers. The tile's ECO now runs in two rounds (run ``eco_rounds``): the
+first repairs hold to 6 ps on the extraction of the routed base, and the
+second, on the extraction of the first round's layout, which reads its new
+wires, mends the ends that the estimate read too well to 8 ps, so that its
+own few buffers still leave the policy's 5 ps. The tree stage before them
+repairs hold to 0 on estimated wires, since the estimate reads the input
+ports some 20 ps worse than sign-off. The setup and slew margins cover the
+router's extraction, for which sign-off read the worst slew about 10%
+slower (run ``tile_signoff``, section 6).
 
 Flat timing judges the paths between registers and macros and the tile's
 port paths. Its port budgets count from the register nearest the mean
