@@ -48,8 +48,8 @@ port           layer     x (um)       functional shift              synchronous 
 ============== ========= ============ ========== ================== ==================================
 
 The core clock runs at 1.067 GHz. Its tree is built over the whole tile from
-the port, whose placement is held within 10 um of the middle of the south
-edge, below the centre cell where the tree branches. The control registers
+the port, which stands near the middle of the south edge, below the centre
+cell where the tree branches. The control registers
 sit in the core domain, and the AHB-Lite slave reaches them by a request
 and acknowledge handshake through two-flop synchronizers. The two clocks
 therefore need no phase relation at the chip. In shift mode both clock
@@ -296,7 +296,7 @@ edge   ports                                  pins   layer  span along the edge 
 north  ``coef_in_*``, ``coef_out_*``          916    M5     x 21.804 to 439.020          fixed
 west   ``ks_in_data``, ``ks_in_valid``        513    M4     y 168.732 to 291.612         fixed
 east   ``ks_out_data``, ``ks_out_valid``      513    M4     y 168.732 to 291.612         fixed
-south  ``ahb_*``, clocks, resets, scan        335    M5     x 0.732 to 459.612           placed
+south  ``ahb_*``, clocks, resets, scan        335    M5     x 0.732 to 459.612           fixed
 all    ``VDD``, ``VSS``                       85     M9     full height, 10.8 um pitch   fixed
 ====== ====================================== ====== ====== ============================ =========
 
@@ -306,9 +306,9 @@ at the east end. The key-stream pins stand at 0.24 um pitch beside the
 middle row of lanes, bit 0 lowest, and bit n of ``ks_out_data`` lies at the
 same height as bit n of ``ks_in_data``. The north, west and east pins were
 placed with their stations before global placement and are fixed. The
-south pins were placed by the router's pin placer and can move in a
-rebuild, so the chip must take them from the pin order of the hand-off
-folder (tile hand-off notes, section 6) and not from this table.
+south pins are placed at their places in release 1.2's pin list and are
+fixed too. The pin order of the hand-off folder (tile hand-off notes,
+section 6) gives every pin.
 
 5.2 South edge
 --------------

@@ -112,15 +112,15 @@ large inputs (v1).
 
 The routed trials are listed in the following table.
 
-===== =================== ========== ========== ================ ============
-trial mean SS / TT / FF   clock mW   lane mW    setup / hold     pin slew TT
-===== =================== ========== ========== ================ ============
-x1    166.6 / 128.2 / 107.4 2.815    64.05      +36.2 / +9.5 ps  39.5 ps
-x1n   166.8 / 128.4 / 107.7 2.802    64.00      +31.8 / +9.0 ps  39.8 ps
-d1    176.0 / 136.0 / 114.7 2.644    63.89      +42.3 / +9.1 ps  51.9 ps
-g1    160.8 / 125.8 / 107.3 2.730    63.90      +34.5 / +8.8 ps  43.6 ps
-g3    162.3 / 127.1 / 108.3 2.620    63.91      +33.7 / +9.5 ps  49.6 ps
-===== =================== ========== ========== ================ ============
+===== ===================== ========== ========== ================ ============
+trial mean SS / TT / FF     clock mW   lane mW    setup / hold     pin slew TT
+===== ===================== ========== ========== ================ ============
+x1    166.6 / 128.2 / 107.4 2.815      64.05      +36.2 / +9.5 ps  39.5 ps
+x1n   166.8 / 128.4 / 107.7 2.802      64.00      +31.8 / +9.0 ps  39.8 ps
+d1    176.0 / 136.0 / 114.7 2.644      63.89      +42.3 / +9.1 ps  51.9 ps
+g1    160.8 / 125.8 / 107.3 2.730      63.90      +34.5 / +8.8 ps  43.6 ps
+g3    162.3 / 127.1 / 108.3 2.620      63.91      +33.7 / +9.5 ps  49.6 ps
+===== ===================== ========== ========== ================ ============
 
 The builder's best tree (x1) met the arrival but cut the clock power by
 5.3% only, because its 115 leaves of 50.8 registers carry 0.56 of its
@@ -182,7 +182,7 @@ c5    c4, ports kept from both repair passes, L-Vt   373.8   252.3   -5/-3   -47
       roots and feeds, leaves to 50 ps
 c6    c5, 160 um repeaters, leaves of 40, shares     372.6   249.3   -4/-3   -35/-28 326    4.87   56/186/180
       0.09/0.035
-c7    c6, west share 0.025, east detour 50 um, ECO     374.3   252.0   -5/-4   -35/-30 323    4.88   90/452/153
+c7    c6, west share 0.025, east detour 50 um, ECO   374.3   252.0   -5/-4   -35/-30 323    4.88   90/452/153
       hold margin 12 ps
 ===== ============================================== ======= ======= ======= ======= ====== ====== ===========
 
@@ -271,7 +271,10 @@ clock-pin slew, worst (ps)                      --        43.5      --
 worst hold, func (ps)                           +15.9     +11.5     +9.7
 clock cells                                     323
 sign-off's ``clock_power_mw``                   --        4.99      --
-hold buffers, a / d / e                         90 / 452 / 153, 695 in all
+hold buffers, all classes                       695
+hold buffers, scan stitches (a)                 90
+hold buffers, input ports (d)                   452
+hold buffers, the rest (e)                      153
 =============================================== ========= ========= =========
 
 The worst input-port register of c7 lies 46.6 ps before the mean at SS,
@@ -316,3 +319,17 @@ are listed with their figures in ``runs/release_2_0.rst``. Clocking those
 twelve registers later would let the group as a whole stand earlier, which
 is the next step.
 
+
+2.7 After release 2.0
+---------------------
+
+That next step was taken in run ``eco_rounds``. The leaves of both input
+groups are now trimmed to their group's latest leaf before the groups are
+balanced, by the leaf's own size and, where needed, a delay buffer ahead
+of it, and the groups aim 6% (north) and 3% (west) early. On trial t2 of
+that run the worst port register lies 36.6 ps before the mean at the slow
+corner, against 42.3 ps in run ``release_2_0``. The hold buffers fell
+mainly because the ECO now repairs in two rounds to 6 and 8 ps instead of
+one round to 16 ps, not because of the shares: trial t4 clocked the north
+group at its own delay, 30.7 ps before the mean, and took the hold buffers
+from 782 to 541, but left its worst register only 4.2 ps inside the bound.

@@ -68,7 +68,7 @@ clean. The run took 61 minutes, most of it in the deck.
 ============
 
 The second whole run, with ``--record``, read the ECO variant on the new
-lane views and took 67 minutes:
+lane views and took 67 minutes::
 
     PASS  slack        36 of 36 items passed, 263 s
     PASS  electrical   13 of 13 items passed, 251 s
@@ -133,7 +133,7 @@ then run on its own and passed:
     PASS  drc          3 of 3 items passed, 2860 s
     PASS  levels       1 of 1 items passed, 0 s
 
-Every other check passed but two:
+Every other check passed but two::
 
     FAIL  electrical   9 of 13 items passed, 266 s
             fail slew/func/SS: 16 pins over; worst remap22421/A2 0.4828 ns (at most 0.32), _20792_/A2 0.4726 ns (at most 0.32)

@@ -3,9 +3,9 @@
 .. Tile clock tree with leaves inside the edge strips
 .. =============================================================================
 
-==================================================
+===================================================
 Run tile_strips_tree: leaves inside the edge strips
-==================================================
+===================================================
 
 1 Cause
 =======
@@ -41,21 +41,21 @@ placement of ``tile_clock_tree``, the last three the current one, in which
 the scan ports keep a quarter period in functional operation. Offsets are
 in ps from the mean of all ``clk_core`` registers.
 
-=============================================== ======= ======= ======== ===== ======
-tree                                            latest  latest  port     setup slow
-                                                slow    fast    regs out WNS   pins
-=============================================== ======= ======= ======== ===== ======
-``tile_clock_tree`` (timing-driven, 16 a leaf)  +126.8  --      821      -44.4 993
-balanced by skew alone, slew aim 55 ps          +123.4  +116.7  329      -53.8 --
-timing-driven with the builder's skew of 64 ps  +96.5   +99.0   272      -50.4 --
-by skew alone, 12 a leaf, slew aim 40 ps        +60.9   +64.9   70       -45.5 --
-as above, leaves within 20 um                   +54.6   +51.4   60       -45.5 --
+=============================================== ======= ======= ======== ====== ======
+tree                                            latest  latest  port     setup  slow
+                                                slow    fast    regs out WNS    pins
+=============================================== ======= ======= ======== ====== ======
+``tile_clock_tree`` (timing-driven, 16 a leaf)  +126.8  --      821      -44.4  993
+balanced by skew alone, slew aim 55 ps          +123.4  +116.7  329      -53.8  --
+timing-driven with the builder's skew of 64 ps  +96.5   +99.0   272      -50.4  --
+by skew alone, 12 a leaf, slew aim 40 ps        +60.9   +64.9   70       -45.5  --
+as above, leaves within 20 um                   +54.6   +51.4   60       -45.5  --
 as above, buffers 60 um apart                   +131.4  +112.7  513      -146.5 --
-8 a leaf within 15 um                           +95.7   +100.4  400      -56.3 --
-leaves within 20 um, late leaves upsized        +40.9   +69.8   100      +39.7 528
-as above, channel blockages lifted for the tree +40.9   +69.8   100      +39.7 528
+8 a leaf within 15 um                           +95.7   +100.4  400      -56.3  --
+leaves within 20 um, late leaves upsized        +40.9   +69.8   100      +39.7  528
+as above, channel blockages lifted for the tree +40.9   +69.8   100      +39.7  528
 as above, station regions released              +3.8    +9.1    0        +102.8 0
-=============================================== ======= ======= ======== ===== ======
+=============================================== ======= ======= ======== ====== ======
 
 The first three rows and the row of 8 sinks a leaf were judged by
 OpenROAD's placement estimate with every clock wire on M5, which reads the
