@@ -272,7 +272,7 @@ station regions that hold them in the edge strips are released before the
 tree is built, so that its leaves stand among the station registers.
 
 The built trees give the figures of the following table, from run
-``release_2_0``. The own check of the top's mean against the lanes' is
+``release_2_0_final``. The own check of the top's mean against the lanes' is
 ``make own-clock-report``, and the stage tables are those of ``make
 clock-budget`` (run ``clock_budget`` for release 1.2).
 
@@ -280,13 +280,13 @@ clock-budget`` (run ``clock_budget`` for release 1.2).
 item                                           release 1.2  release 2.0
 ============================================== ============ ============
 lane registers from the lane pin, slow         229.2 ps     163.5 ps
-top registers from ``clk_core``, slow          477.0 ps     369.8 ps
-top registers from ``clk_core``, fast          300.3 ps     248.4 ps
-top's mean arrival after the lanes', slow      -6.3 ps      -5.5 ps
-top's mean arrival after the lanes', fast      -8.8 ps      -5.2 ps
-port registers from the mean arrival, slow     27.2 ps      42.3 ps
-clock-pin slew, typical, tile                  31.6 ps      46.4 ps
-clock power, lane / tile                       2.97 / 5.84  2.622 / 4.975 mW
+top registers from ``clk_core``, slow          477.0 ps     368.8 ps
+top registers from ``clk_core``, fast          300.3 ps     247.6 ps
+top's mean arrival after the lanes', slow      -6.3 ps      -4.7 ps
+top's mean arrival after the lanes', fast      -8.8 ps      -5.3 ps
+port registers from the mean arrival, slow     27.2 ps      36.6 ps
+clock-pin slew, typical, tile                  31.6 ps      46.5 ps
+clock power, lane / tile                       2.97 / 5.84  2.622 / 5.032 mW
 ============================================== ============ ============
 
 6 Bank latency
@@ -456,31 +456,32 @@ least margin of any lane pin in the eight placements.
 
 A figure that meets its limit must also keep the margins of the following
 table, so that a rebuild with small changes does not fail. The figures of
-run ``release_2_0`` are listed against them. Flat timing judges every mode
+run ``release_2_0_final`` are listed against them. Flat timing judges every mode
 and corner, and its rows give the worst.
 
 =============================== ============ ================================= ===========================
 item                            margin       measured                          read by
 =============================== ============ ================================= ===========================
-lane port budget, each lane     20 ps        106.9 ps, ``u_lane0``               ``make own-lane-budgets``
+lane port budget, each lane     20 ps        99.0 ps, ``u_lane0``                ``make own-lane-budgets``
 hold, lane                      5 ps         +10.0 ps, fast                    sign-off of the lane
-hold, tile                      5 ps         +15.7 ps, fast                    sign-off of the tile
-hold, flat, between registers   5 ps         +10.0 ps, fast                    ``make own-flat-timing``
-hold, flat, port paths          5 ps         +15.9 ps, fast                    ``make own-flat-timing``
+hold, tile                      5 ps         +8.2 ps, fast                     sign-off of the tile
+hold, flat, between registers   5 ps         +8.2 ps, fast                     ``make own-flat-timing``
+hold, flat, port paths          5 ps         +8.8 ps, fast                     ``make own-flat-timing``
 setup, lane                     10 ps        +28.5 ps, slow                    sign-off of the lane
-setup, tile                     10 ps        +66.1 ps, slow                    sign-off of the tile
+setup, tile                     10 ps        +141.5 ps, slow                   sign-off of the tile
 setup, flat, between registers  10 ps        +28.4 ps, slow                    ``make own-flat-timing``
-setup, flat, port paths         10 ps        +86.9 ps, slow                    ``make own-flat-timing``
+setup, flat, port paths         10 ps        +104.4 ps, slow                   ``make own-flat-timing``
 signal slew, lane               10% below    255.5 of 320 ps, 20.2% below      sign-off of the lane
                                 the cells'
                                 limit
-signal slew, tile               as above     221.3 of 320 ps, 30.8% below      sign-off of the tile
+signal slew, tile               as above     209.7 of 320 ps, 34.5% below      sign-off of the tile
 =============================== ============ ================================= ===========================
 
 The lane budget margin was set to cover the shift of the top's mean clock
 arrival against the lanes' (17.1 ps at the slow corner in run
-``tile_signoff``). In run ``release_2_0`` the top's mean arrival lies
-5.5 ps before the lanes' at the slow corner (section 5), within the margin.
+``tile_signoff``). In run ``release_2_0_final`` the top's mean arrival
+lies 4.7 ps before the lanes' at the slow corner (section 5), within the
+margin.
 The budgets are measured flat, so the shift is contained in the figures of
 section 9.
 

@@ -201,9 +201,12 @@ levels of release 1.2. ``make handoff`` compares each level's
 ``L_pins.txt`` with the one written from release 1.2's final DEF, which
 ``tests/cases`` keeps, and writes ``pins_release_1_2.txt``. It fails where
 a pin, its edge, order, direction, layer or centre, or the die differs. In
-run ``release_2_0`` the lane's and the tile's die and its north, east and
-west edges were equal, and 292 pins of the tile's south edge had moved
-along it, so the comparison failed and the manifest was not written.
+run ``release_2_0`` 292 pins of the tile's south edge had moved along it,
+because the pin placer placed that edge after the new placement, so the
+comparison failed and the manifest was not written. The tile's pin script
+now places the south edge from release 1.2's list, and in run
+``release_2_0_final`` both levels' 230 and 2,277 pins, their order and both
+dies are equal.
 
 7 Readback
 ==========
@@ -251,7 +254,7 @@ files are read but not timed.
 -----------
 
 The worst slacks of the ``func`` mode from ``make handoff`` on the
-databases of run ``release_2_0`` are listed in the following table, in ps,
+databases of run ``release_2_0_final`` are listed in the following table, in ps,
 beside the figures of that run's sign-off reports, which read the same DEFs.
 
 ========== ====== ========= ========== ==========
@@ -263,20 +266,20 @@ ntt_lane   setup  fast      +108.6     +109.0
 ntt_lane   hold   slow      +24.0      +24.3
 ntt_lane   hold   typical   +17.5      +17.3
 ntt_lane   hold   fast      +10.0      +10.0
-ntt_tile   setup  slow      +66.1      +66.1
-ntt_tile   setup  typical   +218.7     +219.2
-ntt_tile   setup  fast      +256.4     +255.8
-ntt_tile   hold   slow      +27.9      +26.6
-ntt_tile   hold   typical   +21.3      +21.0
-ntt_tile   hold   fast      +15.3      +15.7
+ntt_tile   setup  slow      +140.9     +141.5
+ntt_tile   setup  typical   +221.7     +221.8
+ntt_tile   setup  fast      +256.4     +256.3
+ntt_tile   hold   slow      +23.1      +23.2
+ntt_tile   hold   typical   +14.8      +15.7
+ntt_tile   hold   fast      +8.1       +8.2
 ========== ====== ========= ========== ==========
 
 The hand-off SPEF carries the same net capacitance as sign-off's, 33.359 pF
-in the lane and 209.982 pF in the tile, and every slack lies within 1.3 ps
-of sign-off's. The first readback of the run stopped on 1,761 warnings from
-the spare cells' open outputs, which the readback looked up as nets. It
-skips drivers without a net since commit ``d43853e`` and then read the
-same databases back with no unexpected message.
+in the lane and 210.650 pF in the tile, and every slack lies within 0.9 ps
+of sign-off's. In run ``release_2_0`` the first readback stopped on 1,761
+warnings from the spare cells' open outputs, which the readback looked up
+as nets; it skips drivers without a net since commit ``d43853e``, and run
+``release_2_0_final`` read every view back with no unexpected message.
 
 7.3 Rejects
 -----------
@@ -355,8 +358,8 @@ does not trace chains, so a scan flop outside the chains would gain nothing.
 8.2 Figures
 -----------
 
-The groups of each level in run ``release_2_0`` are listed in the following
-table. A spare is counted when all its inputs are on a tie net and its
+The groups of each level in run ``release_2_0_final`` are listed in the
+following table. A spare is counted when all its inputs are on a tie net and its
 outputs are open. The cells counted against it are the level's standard
 cells without spares, fill, tap and decap cells. Distance is Manhattan,
 from the centre of every row site to the centre of the nearest spare of
@@ -368,8 +371,8 @@ item                                 lane              tile (top's own cells)
 pitch                                16 um             32 um
 groups                               48                112
 spare cells, ties aside              528               1,232
-standard cells counted               43,764            36,559
-share                                1.21%             3.37%
+standard cells counted               43,764            35,661
+share                                1.21%             3.45%
 worst distance to a kind (limit 40)  25.1 um           37.8 um
 area, ties included                  57.4 um2          133.9 um2
 leakage, ties included               0.56 uW           1.30 uW

@@ -76,23 +76,23 @@ know the tile's insertion delay. Release 2.0 built both clock trees for it
 (floorplan note, section 5), and the mean arrivals from the clock port are
 listed in the following table, in ps.
 
-================================ ======= ======= ======= ================================
-item                             slow    typical fast    run
-================================ ======= ======= ======= ================================
-``clk_core``, top registers      369.8     291.7     248.4     ``release_2_0``, 2d300c5
-``clk_core``, lanes' registers   375.4     295.7     253.5     ``release_2_0``, 2d300c5
-``clk_fabric``, top registers    152.0     114.9     94.1     ``release_2_0``, 2d300c5
-port registers from the mean     42.3     28.4     25.7     ``release_2_0``, 2d300c5
-worst clock-pin slew             --      46.4     --      ``release_2_0``, 2d300c5
-================================ ======= ======= ======= ================================
+============================== ======= ======= ======= =====================================
+item                           slow    typical fast    run
+============================== ======= ======= ======= =====================================
+``clk_core``, top registers    368.8   291.0   247.6   ``release_2_0_final``, ``7a4a026``
+``clk_core``, lanes' registers 373.6   294.5   252.9   ``release_2_0_final``, ``7a4a026``
+``clk_fabric``, top registers  153.1   117.1   96.9    ``release_2_0_final``, ``7a4a026``
+port registers from the mean   36.6    29.6    26.3    ``release_2_0_final``, ``7a4a026``
+worst clock-pin slew           --      46.5    --      ``release_2_0_final``, ``7a4a026``
+============================== ======= ======= ======= =====================================
 
 Release 1.2 clocked the top's registers 477.0, 363.9 and 300.3 ps after
 ``clk_core`` (run ``release_1_2``), so the spread between the corners that
-the chip must balance fell from 177 ps to 121.4 ps. Every port register
+the chip must balance fell from 177 ps to 121.2 ps. Every port register
 must lie within 5% of the period (46.9 ps) of the mean, and every clock pin
 within 60 ps of slew at the typical corner. The input-port registers of the
 north and west strips are clocked a few percent early on purpose, so their
-worst lies 42.3 ps before the mean at the slow corner.
+worst lies 36.6 ps before the mean at the slow corner.
 
 Both levels hold spare cells for metal-only changes: 48 groups in each lane
 and 112 in the top, each of two NAND2, two NOR2, two inverters, a buffer,
@@ -714,24 +714,21 @@ figures of the revision 2 tile are given in the README and its run record.
 Release 2.0 is a new base layout of both levels with the revision 2 RTL,
 new clock trees and spare cells. The outlines and constraints are those of
 release 1.2. ``make handoff`` compares the pins, pin order and die of both
-levels with release 1.2's: the lane's are equal, and so are the tile's die
-and its north, east and west edges, but 292 of the 335 pins of the tile's
-south edge (scan, AHB-Lite, clocks and resets) took other places along that
-edge (run ``release_2_0``). Chip integration takes the views again as listed
-in the following table.
+levels with release 1.2's, and all are equal (run ``release_2_0_final``).
+Chip integration takes the views again as listed in the following table.
 
 ==================================== ============ ===================================================
 view                                 release 2.0  reason
 ==================================== ============ ===================================================
 lane LEF, pin order                  kept         shown equal to release 1.2's by ``make handoff``
-tile LEF, pin order                  take again   the south edge's pins moved along that edge
+tile LEF, pin order                  pins kept    pins shown equal to release 1.2's by ``make handoff``, the LEF written from the new layout
 lane and tile SDC, budgets           kept         the constraints and port budgets are unchanged
 netlists, power netlists             take again   both levels placed and routed again, spare cells
 DEF, database, GDS                   take again   as above
 SPEF, Liberty of each corner         take again   written from the new layouts
 ==================================== ============ ===================================================
 
-The tile's insertion delay falls from 477.0 to 369.8 ps at the slow corner
+The tile's insertion delay falls from 477.0 to 368.8 ps at the slow corner
 (section 2.3), so the chip's balance of the 32 tiles against their memory
 controllers must be taken again. The scan chains are stitched anew on the
 new placements, so a tester's patterns for both levels must be generated

@@ -22,6 +22,10 @@ Both clock trees were designed from the measurements of run
 section 5), and both levels gained spare cell groups after global placement
 (hand-off notes, section 8). The trials are in run ``clock_trees``.
 
+This was the first whole run of release 2.0. Its two misses (section 4)
+were mended in run ``eco_rounds``, and the release is declared from run
+``release_2_0_final`` (``runs/release_2_0_final.rst``).
+
 2 Run
 =====
 

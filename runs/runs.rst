@@ -67,6 +67,10 @@ run                           stage        WNS      TNS        hold   overflow  
 ``clock_trees`` tile c7       ECO          +120.0   0.0        +9.7   --        --   --      --      --
 ``release_2_0`` lane          routing      +28.5    0.0        +10.0  0         0    10,406  44,340  9.2%
 ``release_2_0`` tile          ECO          +66.1    0.0        +15.7  --        0    157,787 37,903  3.8%
+``eco_rounds`` x2             ECO          +66.2    0.0        +6.2   --        --   --      --      --
+``eco_rounds`` t2             ECO          +141.5   0.0        +8.2   --        --   --      --      --
+``release_2_0_final`` lane    routing      +28.5    0.0        +10.0  0         0    10,406  44,340  9.2%
+``release_2_0_final`` tile    ECO          +141.5   0.0        +8.2   --        0    157,672 37,005  0.7%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -77,8 +81,11 @@ the pictures of the placed levels show ``lane_repair`` and ``tile_ports``.
 The sign-off run of the routed lane is recorded as ``lane_signoff``, and
 the picture of the routed lane shows ``lane_route``. The ``clock_trees``
 rows are trials of the trees read by sign-off's slack and power checks
-alone, and ``release_2_0`` is the whole run of release 2.0, whose pictures
-replace those of the routed levels.
+alone, and ``release_2_0`` is the first whole run of release 2.0. The
+``eco_rounds`` rows are the two ECO rounds on that run's base (x2) and the
+kept tile trial (t2), read by sign-off's groups alone, and
+``release_2_0_final`` is the whole run that declares release 2.0 (commit
+``7a4a026``), whose pictures replace those of the routed tile.
 
 The rows of ``tile_signoff`` and ``lane_scan_budget`` are the sign-off
 command's figures on its own extraction, setup at the slow corner and hold

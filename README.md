@@ -21,10 +21,8 @@ revision 2 sources, with both clock trees designed for insertion delay and
 clock power and spare cells for metal-only ECOs at both levels. Revision 2
 of the register map, which release 1.2 carried as patches on the frozen
 release 1.1 sources, now stands in `rtl/` and `tb/`, and the RTL is frozen
-again at commit `1cc90c3`. The lane's pins, pin order and outline and the
-tile's outline and the pins of its north, east and west edges are those of
-release 1.2. On the tile's south edge the free pins took new places (see
-below).
+again at commit `1cc90c3`. The pins, pin order and outline of both levels
+are those of release 1.2, shown equal by `make handoff`.
 
 - **Clock analysis first.** Run `clock_budget` (`runs/clock_budget.rst`)
   measured release 1.2's trees on sign-off's extraction: the lane's gate sat
@@ -39,62 +37,66 @@ below).
   a spine of SLVT buffers from the port with a hub at each channel, register
   groups by place and role built alike down to leaves of about 40, balanced
   over the corners by wire detours, the lane pins on drivers of their own,
-  and the input stations clocked a share early (section 5.2).
+  and the input stations clocked a share early, their leaves first trimmed
+  to their group's latest leaf (section 5.2).
+- **Hold repair in two rounds** (`mk/backend_tile.mk`,
+  `flow/scripts/eco.tcl`): the tile's ECO repairs hold to 6 ps on the
+  extraction of the routed base, then to 8 ps on the extraction of the
+  first round's layout, which reads the round's own wires (section 10).
 - **Spare cells** (`flow/scripts/spare_cells.tcl`): groups of two NAND2, two
   NOR2, two inverters, a buffer, AO21, OA21, AO22 (the multiplexer) and a
   plain flop, tied low, every 16 um in the lane and 32 um in the top;
   `make spare-list-lane` and `make spare-list-tile` list them and hold the
   40 um and 1% rules (hand-off notes, section 8).
 
-The trials that led to the kept trees are in `runs/clock_trees.rst`. The
-release is declared from one recorded `make signoff SIGNOFF_ARGS=--record`
-in a new clone of commit `2d300c5` (run `release_2_0`,
-`runs/release_2_0.rst`), followed by `make handoff` in the same clone.
+The trials that led to the kept trees are in `runs/clock_trees.rst` and
+`runs/eco_rounds.rst`. The release is declared from one recorded `make
+signoff SIGNOFF_ARGS=--record` in a new clone of commit `7a4a026` (run
+`release_2_0_final`, `runs/release_2_0_final.rst`), followed by `make
+handoff` in the same clone. The first run of the release (run
+`release_2_0`, commit `2d300c5`, `runs/release_2_0.rst`) missed the hold
+buffer target and moved 292 south-edge pins of the tile; both were mended
+since (run `eco_rounds`).
 
 The figures of release 2.0 against release 1.2 are given in the following
 table. Release 1.2 is run `release_1_2` (commit `2ae2e30`), release 2.0 run
-`release_2_0` (commit `2d300c5`).
+`release_2_0_final` (commit `7a4a026`).
 
 | figure | release 1.2 | release 2.0 | target |
 |---|---|---|---|
-| top registers, mean arrival from `clk_core`, slow / typical / fast | 477.0 / 363.9 / 300.3 ps | 369.8 / 291.7 / 248.4 ps | at most 380 ps slow |
+| top registers, mean arrival from `clk_core`, slow / typical / fast | 477.0 / 363.9 / 300.3 ps | 368.8 / 291.0 / 247.6 ps | at most 380 ps slow |
 | lane registers, mean arrival from the lane pin, slow / typical / fast | 229.2 / 173.7 / 142.3 ps | 163.5 / 128.1 / 109.2 ps | at most 170 ps slow |
 | lane `clock_power_mw` | 2.971 mW | 2.622 mW (-11.7%) | 10% lower |
-| tile `clock_power_mw` | 5.844 mW | 4.975 mW (-14.9%) | 10% lower |
-| lane power / top's own cells | 64.19 / 42.04 mW | 63.89 / 41.61 mW | lower |
-| tile hold buffers, all classes | 2,208 | 1,687 (miss) | at most 1,104 |
-| top mean against the lanes', slow / typical / fast | -6.3 / -7.7 / -8.8 ps | -5.5 / -3.9 / -5.2 ps | within 46.9 ps |
-| port registers from the mean, lane / tile | 11.5 / 27.2 ps | 27.1 / 42.3 ps | at most 46.9 ps |
-| clock-pin slew, typical, lane / tile | 32.1 / 31.6 ps | 50.6 / 46.4 ps | at most 60 ps |
+| tile `clock_power_mw` | 5.844 mW | 5.032 mW (-13.9%) | 10% lower |
+| lane power / top's own cells | 64.19 / 42.04 mW | 63.89 / 41.03 mW | lower |
+| tile hold buffers, all classes | 2,208 | 782 | at most 1,104 |
+| top mean against the lanes', slow / typical / fast | -6.3 / -7.7 / -8.8 ps | -4.7 / -3.5 / -5.3 ps | within 46.9 ps |
+| port registers from the mean, lane / tile | 11.5 / 27.2 ps | 27.1 / 36.6 ps | at most 46.9 ps |
+| clock-pin slew, typical, lane / tile | 32.1 / 31.6 ps | 50.6 / 46.5 ps | at most 60 ps |
 | lane setup slow / hold fast | +26.2 / +7.8 ps | +28.5 / +10.0 ps | margins 10 / 5 ps |
-| tile setup slow / hold fast | +71.3 / +6.4 ps | +66.1 / +15.7 ps | margins 10 / 5 ps |
-| flat registers, setup slow / hold fast | +28.8 / +6.4 ps | +28.4 / +10.0 ps | margins 10 / 5 ps |
-| flat ports, setup slow / hold fast | +71.4 / +6.4 ps | +86.9 / +15.9 ps | margins 10 / 5 ps |
-| lane budgets, worst input | 452.7 of 515.6 ps | 408.7 of 515.6 ps (margin 106.9) | margin 20 ps |
-| clock buffers, lane / top | 155 / 902 | 109 / 324 | -- |
-| spare cells, lane / top | none | 528 (1.21%, every site within 25.1 um) / 1,232 (3.37%, 37.8 um) | 1%, 40 um |
-| SLVT share, lane / tile (cells) | 8.5% / 0.7% | 9.2% / 3.8% | at most 25% |
-| pins, pin order, outline against release 1.2 | -- | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | equal |
+| tile setup slow / hold fast | +71.3 / +6.4 ps | +141.5 / +8.2 ps | margins 10 / 5 ps |
+| flat registers, setup slow / hold fast | +28.8 / +6.4 ps | +28.4 / +8.2 ps | margins 10 / 5 ps |
+| flat ports, setup slow / hold fast | +71.4 / +6.4 ps | +104.4 / +8.8 ps | margins 10 / 5 ps |
+| lane budgets, worst input | 452.7 of 515.6 ps | 416.6 of 515.6 ps (margin 99.0) | margin 20 ps |
+| clock buffers, lane / top | 155 / 902 | 109 / 327 | -- |
+| spare cells, lane / top | none | 528 (1.21%, every site within 25.1 um) / 1,232 (3.45%, 37.8 um) | 1%, 40 um |
+| SLVT share, lane / tile (cells) | 8.5% / 0.7% | 9.2% / 0.7% | at most 25% |
+| pins, pin order, outline against release 1.2 | -- | equal at both levels | equal |
 | verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
 
-The run ended with 14 steps passed and 2 failed, in 91 minutes. The
+The run ended with 15 steps passed and 1 failed, in 110 minutes. The
 tile's sign-off step failed because the tile's verdict is SIGNOFF OPEN on
 the static IR drop (`ir`) alone, a fault of the command listed under
-*Open*, with 27 checks passed. The `hold-classes` step failed because the
-tile keeps 1,687 hold buffers against the target of 1,104: the target is
-missed and stays open with its cause (`signoff/pending`,
-`runs/clock_trees.rst`, section 2.6). Every other step passed, the own
-checks and their rejects among them. `make handoff` then wrote and read
-back the views, after a fault of the readback with the spare cells' open
-outputs was fixed (commit `d43853e`, the same databases). Its comparison
-with release 1.2 passes for the lane and fails for the tile: 292 of the 335
-pins of the south edge (scan, AHB-Lite, clocks and resets) took other
-places along that edge, up to 248 um away, because the pin placer places
-that edge's pins from the new placement. The other edges and the die are
-unchanged. This is a miss of release 2.0 (see *Open*). **The tile is not signed off.** The lane is: its whole
-sign-off run gave SIGNOFF PASS with 27 checks passed.
+*Open*, with 27 checks passed. Every other step passed: the scan, reset
+and probe checks, the own checks and their rejects, the count of hold
+buffers, the spare lists and the clock budget. `make handoff` then wrote
+the views, read every one back, timed the tile from its views within
+0.9 ps of sign-off and found the pins, pin order and die of both levels
+equal to release 1.2's. **The tile is not signed off**, because of the
+command's IR row. The lane is: its whole sign-off run gave SIGNOFF PASS
+with 27 checks passed.
 
-The top's whole power with its lanes is 552.7 mW (555.6 mW in release
+The top's whole power with its lanes is 552.2 mW (555.6 mW in release
 1.2). The lanes' registers spread over 42 ps, where release 1.2's spread
 over 18 ps, and the lane's clock-pin slew rose to 50.6 ps, because fewer
 and larger leaves carry the clock. Every margin of the floorplan note
@@ -237,7 +239,6 @@ is run `release_1_1_final` (commit `bfb107a`, the layouts of commit
 | flat ports, setup slow / hold fast | +53.5 / +17.0 ps | +71.4 / +7.0 ps | margins 10 / 5 ps |
 | lane budgets, worst input | 492.5 of 515.6 ps (margin 23.1) | 435.9 of 515.6 ps (margin 79.7) | margin 20 ps |
 | top's mean clock after the lanes', slow / fast | +39.1 / +21.3 ps | -6.3 / -8.8 ps | -- |
-| pins, pin order, outline against release 1.2 | -- | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | equal |
 | verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
 
 Flat timing read the router's extraction in release 1.0.1 and reads
@@ -251,9 +252,9 @@ signoff`: release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`, release
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release_2_0` (commit `2d300c5`, the hand-off at
-`d43853e` on that run's databases) unless another run is named;
-`runs/release_2_0.rst` holds the sign-off reports' lines.
+Every figure comes from run `release_2_0_final` (commit `7a4a026`, the
+hand-off in the same clone) unless another run is named;
+`runs/release_2_0_final.rst` holds the sign-off reports' lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -267,31 +268,31 @@ Every figure comes from run `release_2_0` (commit `2d300c5`, the hand-off at
 | mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 85%; lane 96.7%, 90% | sign-off mutants |
 | lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | lane sign-off |
 | top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,725 (8,592 flops) | tile sign-off |
-| core clock insertion, top registers | at most 380 ps slow | 369.8 ps slow, 291.7 typical, 248.4 fast | tile sign-off |
+| core clock insertion, top registers | at most 380 ps slow | 368.8 ps slow, 291.0 typical, 247.6 fast | tile sign-off |
 | lane clock insertion, lane registers | at most 170 ps slow | 163.5 ps slow, 128.1 typical, 109.2 fast | lane sign-off |
-| clock power | 10% below release 1.2 at each level | lane 2.622 mW (-11.7%), tile 4.975 mW (-14.9%) | both sign-off runs |
-| power, workload | lower than release 1.2 | lane 63.89 mW (64.19), tile 552.7 mW with its lanes, 41.61 mW in the top's own cells (42.04) | both sign-off runs |
-| hold buffers of the tile | at most 1,104 (half of release 1.2's) | 1,687 (miss): a 355, d 1,050, e 282 | `make own-hold-classes` |
+| clock power | 10% below release 1.2 at each level | lane 2.622 mW (-11.7%), tile 5.032 mW (-13.9%) | both sign-off runs |
+| power, workload | lower than release 1.2 | lane 63.89 mW (64.19), tile 552.2 mW with its lanes, 41.03 mW in the top's own cells (42.04) | both sign-off runs |
+| hold buffers of the tile | at most 1,104 (half of release 1.2's) | 782: a 49, d 626, e 107 | `make own-hold-classes` |
 | lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +28.5 ps / +10.0 ps | lane sign-off |
-| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +66.1 ps / +15.7 ps | tile sign-off |
-| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.4 ps / +10.0 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
-| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +86.9 ps / +15.9 ps, budgets counted from the top's own registers as in sign-off | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 408.7 of 515.6 ps in (`u_lane0`), 549.4 of 703.1 scan, 567.4 of 703.1 out | `make own-lane-budgets` |
-| port registers from the mean clock arrival | at most 46.9 ps | lane 27.1 ps, tile 42.3 ps | both sign-off runs |
-| clock-pin slew, typical | at most 60 ps | lane 50.6 ps, tile 46.4 ps | both sign-off runs |
-| top registers against lane registers, mean arrival | within 46.9 ps | top 5.5, 3.9 and 5.2 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +141.5 ps / +8.2 ps | tile sign-off |
+| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.4 ps / +8.2 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
+| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +104.4 ps / +8.8 ps, budgets counted from the top's own registers as in sign-off | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 416.6 of 515.6 ps in (`u_lane0`), 544.9 of 703.1 scan, 556.3 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 27.1 ps, tile 36.6 ps | both sign-off runs |
+| clock-pin slew, typical | at most 60 ps | lane 50.6 ps, tile 46.5 ps | both sign-off runs |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 4.7, 3.5 and 5.3 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | 0.55% (SRAMs an estimate) | lane sign-off |
-| tile static IR drop | at most 2.0% | sign-off 6.14% VDD, 5.37% VSS at the lanes' single draw nodes (open, tool); own check 1.33% VDD, 1.49% VSS (1.33% and 1.41% at the lane pins) | tile sign-off, `make own-ir-top` |
+| tile static IR drop | at most 2.0% | sign-off 6.14% VDD, 5.38% VSS at the lanes' single draw nodes (open, tool); own check 1.34% VDD, 1.49% VSS (1.33% and 1.42% at the lane pins) | tile sign-off, `make own-ir-top` |
 | lane and tile IR drop summed | at most 3% a rail | worst rail VSS 1.95% (lane 0.54%, top 1.42%) | `make own-ir-sum` |
-| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 255.5 ps, tile 221.3 ps, of 320 ps at the slow corner | both sign-off runs |
+| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 255.5 ps, tile 209.7 ps, of 320 ps at the slow corner | both sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | both sign-off runs |
-| spare cells | 1% of each level's cells, every site within 40 um | lane 528 (1.21%, 25.1 um), top 1,232 (3.37%, 37.8 um) | `make spare-list-lane`, `make spare-list-tile` |
-| SLVT share | at most 25% | lane 6.3% of area (9.2% of cells), tile 2.3% (3.8%) | `make own-slvt-share` |
+| spare cells | 1% of each level's cells, every site within 40 um | lane 528 (1.21%, 25.1 um), top 1,232 (3.45%, 37.8 um) | `make spare-list-lane`, `make spare-list-tile` |
+| SLVT share | at most 25% | lane 6.3% of area (9.2% of cells), tile 0.5% (0.7%) | `make own-slvt-share` |
 | outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
-| pins and pin order against release 1.2 | equal | lane equal; tile die and three edges equal, 292 south-edge pins moved (miss) | `make handoff` |
+| pins and pin order against release 1.2 | equal | equal at both levels: lane 230 pins, tile 2,277 pins, and both dies | `make handoff` |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains (33 to 779 flops, 843 shifts) pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| hand-off views read back | every view | 36 views; the tile timed from the views alone reads setup +66.1 ps slow and hold +15.3 ps fast, against sign-off's +66.1 and +15.7 | `make handoff` |
+| hand-off views read back | every view | 36 views; the tile timed from the views alone reads setup +140.9 ps slow and hold +8.1 ps fast, against sign-off's +141.5 and +8.2 | `make handoff` |
 
 ## Status
 
@@ -313,7 +314,9 @@ and die with release 1.2's, the integration notes and the floorplan note
 on the routed design, the clock analysis of release 1.2 (run
 `clock_budget`), the clock trees of both levels designed and built by
 scripts of the flow (run `clock_trees`) with the insertion delay and clock
-power targets met, and spare cells at both levels with their list and
+power targets met, the tile's hold buffers halved and more by an ECO in two
+rounds (run `eco_rounds`), both levels' pins, pin order and die kept equal
+to release 1.2's, and spare cells at both levels with their list and
 rules.
 
 Open (the item stands in `signoff/pending` with its figure):
@@ -322,39 +325,34 @@ Open (the item stands in `signoff/pending` with its figure):
   one node joined to the middle of each of its 25 M5 straps and draws the
   lane's whole power there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
-  `tile_ir`). Read again in run `release_2_0` with command version 1.6d it
-  gives 6.14% (VDD) and 5.37% (VSS) against 2.0%. The project's own check, within 0.4% and 4.2%
-  of the command's top-only reading on the release 1.0 layout, draws each
-  SRAM's power over the tile vias inside its outline, stands in and reads
-  1.33% (VDD) and 1.49% (VSS) (run `release_2_0`).
-- `ntt_hold_classes`, the tile's hold buffers: 1,687 against at most 1,104
-  (2,208 in release 1.2). The input-port registers can stand only a few
-  percent early, because twelve registers of the north strip's group lie
-  10 ps before the rest of it and reach the 46.9 ps bound first (run
-  `clock_trees`, section 2.6). The port paths then need hold delay, and the
-  ECO repairs them to 16 ps since sign-off read ends that the ECO had
-  repaired to 12 ps at 3.5 ps. The `hold-classes` step of `make signoff`
-  fails on it.
-- `ntt_tile_pins`, the tile's south-edge pins: 292 of its 335 pins (107
-  `scan_in`, 96 `scan_out`, 84 AHB-Lite, `scan_en`, both clocks and both
-  resets)
-  differ from release 1.2's in place and order, up to 248 um along the
-  edge, so `make handoff` fails its comparison. The tile's pin script fixes
-  the bus edges, but leaves the south edge to the pin placer, which follows
-  the new placement. Placing those pins from release 1.2's pin order is the
-  fix, and it needs a new run. The lane, the die and the other three edges
-  are equal.
+  `tile_ir`). Read again in run `release_2_0_final` with command version
+  1.6d it gives 6.14% (VDD) and 5.38% (VSS) against 2.0%. The project's own
+  check, within 0.4% and 4.2% of the command's top-only reading on the
+  release 1.0 layout, draws each SRAM's power over the tile vias inside its
+  outline, stands in and reads 1.34% (VDD) and 1.49% (VSS) (run
+  `release_2_0_final`).
+
+Closed since run `release_2_0`: the tile's hold buffers (1,687 against at
+most 1,104 there, 782 now) and its south-edge pins (292 moved there, none
+now); run `eco_rounds` traces both.
 
 Weaknesses: the input stations' own clock groups depart from the fix of
 design review S2, which kept them on the common tree, and no independent
 review of that change was run (design review, section 4). The lane's
-registers spread over 42 ps at the slow corner,
-against 18 ps in release 1.2, since the groups near the gate get the clock
-first, and its clock-pin slew is 50.6 ps at the typical corner against the
-limit of 60. The worst port register of the tile lies 42.3 ps before the
-mean, 4.6 ps inside the bound. The ECO reads the input ports' hold up to
-8.5 ps better than sign-off, a difference that was not traced to its cause.
-No metal-only ECO has taken a spare yet. The spare flops are plain flops
+registers spread over 42 ps at the slow corner, against 18 ps in release
+1.2, since the groups near the gate get the clock first, and its
+clock-pin slew is 50.6 ps at the typical corner against the limit of 60.
+The worst port register of the tile lies 36.6 ps before the mean, 10.3 ps
+inside the bound; routing still moves the groups fed over the longest
+wires up to 25 ps against the balance that the tree stage's estimate
+made, and a group's root takes whole buffers, so the input groups' shares
+are set from the routed trials, not foretold (run `eco_rounds`). The north
+input group stands only 2.4 ps before the mean at the fast corner, so 626
+of the hold buffers remain on the input ports; clocking it at its own
+delay took them to 541 but left 4.2 ps inside the bound (trial t4). The
+ECO's second round repairs to 8 ps on the first round's extraction, and
+its own few buffers are estimated as the first round's were. No
+metal-only ECO has taken a spare yet. The spare flops are plain flops
 outside the chains. Mutant 13 of the revision 2 draw (the output station's
 beat register left out of the work term) survives: whenever that register
 holds a word, another word of the same transform is held too, so no test at
@@ -375,8 +373,8 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `2d300c5` it gave 13 passed, 0 failed
-in 12 minutes 38 seconds with an empty home folder.
+scan and placement rules. On commit `c5767e6` it gave 13 passed, 0 failed
+in 15 minutes 24 seconds with an empty home folder, beside a sign-off run.
 
     make signoff
 
@@ -385,7 +383,7 @@ runs the sign-off command on both levels, the scan, reset and probe checks
 on the final netlists and the RTL, the project's own checks with their
 rejects, the count of the tile's hold buffers, the spare cell lists and the
 clock budget with the tree pictures of the run's layouts. For release 2.0 it
-took 91 minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+took 110 minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
@@ -425,7 +423,7 @@ implementation tools, their versions and the step each runs are listed in
 | `constraints/` | SDC of both levels by mode, and the views' constraints |
 | `flow/` | flow settings, the generated mesh settings and layout scripts, the ECO stage among them |
 | `scripts/` | the project's own checks, the bump plan generator and the hand-off scripts |
-| `mk/` | make includes for CI, checks, both back ends, the revision 2 ECO and its probes, sign-off, own checks, probes, path classes and the hand-off |
+| `mk/` | make includes for CI, checks, both back ends (the tile's two ECO rounds among them), sign-off, own checks, probes, hold and path classes, spare cells, the clock budget and the hand-off |
 | `signoff/` | sign-off configurations, locked limits, the generated bump plan, open items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table, run records and layout pictures |
