@@ -373,8 +373,8 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `c5767e6` it gave 13 passed, 0 failed
-in 15 minutes 24 seconds with an empty home folder, beside a sign-off run.
+scan and placement rules. On commit `080b8d4` it gave 13 passed, 0 failed
+in 10 minutes 45 seconds with an empty home folder.
 
     make signoff
 
