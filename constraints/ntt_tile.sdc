@@ -168,8 +168,10 @@ set_false_path -hold                               -from [get_clocks clk_core]  
 
 # The transfer held in the slave stays still from before the request rises
 # until the acknowledge returns, and the read data stays still from before
-# the acknowledge rises until the slave has taken it. Both are bounded like
-# the synchronizers that qualify them and take no hold check.
+# the acknowledge rises until the slave has taken it. Neither is loaded in a
+# reset of its own domain, so both also stay still through a reset of either
+# domain that leaves the handshake open. Both are bounded like the
+# synchronizers that qualify them and take no hold check.
 set held_transfer [get_cells {u_ahb_slave.request_index* u_ahb_slave.request_write* u_ahb_slave.request_data*}]
 set held_read     [get_cells u_registers.read_data*]
 set_max_delay  $core_period -ignore_clock_latency -from $held_transfer -to [get_clocks clk_core]

@@ -129,15 +129,17 @@ module ntt_ahb_slave (
   // Held transfer and read data
   // --------------------------------------------------------------------------
 
+  // The core can still take the held transfer for a few of its edges after
+  // a fabric reset drops the request, so nothing is loaded in the reset.
   always_ff @(posedge clk_fabric) begin
-    if (transfer) begin
+    if (transfer && rst_fabric_n) begin
       request_index <= ahb_haddr[4:2];
       request_write <= ahb_hwrite;
     end
-    if (state == WAIT) begin
+    if (state == WAIT && rst_fabric_n) begin
       request_data <= {ahb_hwdata[8], ahb_hwdata[4], ahb_hwdata[2:0]};
     end
-    if (state == REQUEST && acknowledge_seen) begin
+    if (state == REQUEST && acknowledge_seen && rst_fabric_n) begin
       read_hold <= read_data;
     end
   end

@@ -124,8 +124,10 @@ module ntt_registers
   // Read data
   // --------------------------------------------------------------------------
 
+  // The fabric can still take the read data for two of its edges after a
+  // core reset starts, so they are loaded only outside the reset.
   always_ff @(posedge clk_core) begin
-    if (access) begin
+    if (access && !reset) begin
       case (request_index)
         INDEX_ID:          read_data <= ID_LOW;
         INDEX_SET0_DESC:   read_data <= {7'd0, desc_size[0], 3'd0, desc_inverse[0], 1'b0, desc_prime[0]};
