@@ -129,9 +129,10 @@ reset            effect alone
 ``rst_core_n``   Empties the input and output buffers, stops every pass, loses every
                  transform in flight, invalidates both table sets and returns the
                  registers to their reset values. ``coef_in_ready`` and
-                 ``coef_out_valid`` are low, and every AHB-Lite transfer ends with an
-                 ERROR response. Afterwards the input station drops beats up to the
-                 first beat with the first mark. The key stream is not affected.
+                 ``coef_out_valid`` are low, and AHB-Lite transfers end with ERROR in
+                 the windows of the tile interface, section 6.2. Afterwards the input
+                 station drops beats up to the first beat with the first mark. The key
+                 stream is not affected.
 ``rst_fabric_n`` Returns the AHB-Lite slave to idle. A transfer in progress gets no
                  response, and a write that had reached the core domain may still take
                  effect there. Core registers, passes, coefficient ports and key stream

@@ -227,7 +227,9 @@ and are computed by the reference model.
 
 The first beat of a load is held while any transform uses the set, that is
 from the start of the transform's pass 1 until its last pass has issued its
-last position (``STATUS`` bits 2 and 3). The rate at which load beats are then
+last position (``STATUS`` bits 2 and 3). A load binds the value that its
+descriptor register holds when the sequencer takes the load's first beat,
+after any hold. The rate at which load beats are then
 taken is not fixed, because the load shares the lane command path with the
 passes of the transforms in flight. A testbench must not assume a rate.
 
@@ -291,7 +293,9 @@ word (``ahb_hsize`` = 2), offset in the map, aligned OKAY      1 or more
 size other than a word                               ERROR     none
 offset with bits 1:0 not zero                        ERROR     none
 offset from 0x1C to 0xFFC                            ERROR     none
-any transfer in a core reset (section 6.2)           ERROR     none
+any transfer in a core reset (section 6.2)           ERROR     none from the third
+                                                               fabric edge after
+                                                               the fall
 write of prime index 6 or 7 to a descriptor          ERROR     may follow wait states
 ==================================================== ========= ======================
 
@@ -305,8 +309,10 @@ A taken transfer reaches its register in the core domain by a request and
 acknowledge handshake. The slave holds ``ahb_hreadyout`` low with
 ``ahb_hresp`` at OKAY until the acknowledge returns, so the data phase lasts
 at least two fabric cycles. It lasts at most 16, a bound that also covers the
-return of the previous transfer's handshake. Read data are valid on
-``ahb_hrdata`` in the last cycle of a read that ends with OKAY.
+return of the previous transfer's handshake. Either clock may run slower than
+its rated period, and the bound of 16 cycles holds at the rated periods. Read
+data are valid on ``ahb_hrdata`` in the last cycle of a read that ends with
+OKAY.
 
 The ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is low
 and ``ahb_hresp`` high. In the second, both are high. A transfer that ends
@@ -425,13 +431,14 @@ A core reset ends every item, so a read taken after it returns 1 until a
 first beat is taken. A fabric reset does not change ``IDLE``.
 
 ``IDLE`` covers the coefficient ports only. Before a core reset, firmware
-stops the source of ``coef_in`` so that no beat is offered after the address
-phase of its read, and waits for a read of 1. Before the core clock is
-stopped, ``ks_in_valid`` must also have been low for two core edges, because
-the key-stream stations hold the last two beats (section 4), and no AHB-Lite
-transfer may be issued to the tile until the clock runs again, because the
-core domain returns every handshake. ``coef_in_valid`` must stay low while the
-clock is stopped.
+stops the source of ``coef_in`` between items, so that no beat is offered
+after the address phase of its read, and waits for a read of 1. Before the
+core clock is stopped, ``ks_in_valid`` must also have been low for two core
+edges, because the key-stream stations hold the last two beats (section 4),
+and no AHB-Lite transfer may be issued to the tile until the clock runs again,
+because the core domain returns every handshake. ``coef_in_valid`` must stay
+low while the clock is stopped. ``clk_fabric`` may stop between AHB-Lite
+transfers without effect on the core domain.
 
 5.6 Revisions
 -------------
@@ -494,12 +501,12 @@ A NONSEQ or SEQ transfer whose address phase is sampled at a fabric edge from
 the second after ``rst_core_n`` falls up to and including the second after it
 rises ends with an ERROR response, immediate from the third edge after the
 fall. This holds for every
-offset, ``ID`` included. A transfer that has not ended by the second fabric
-edge after the fall, and so is still in its data phase after it, ends with
-ERROR too, and it has no
-effect after the reset, so every register that firmware writes reads its
-reset value until it is written again. ``STATUS``, ``ERROR_LABEL`` and
-``DONE_COUNT`` follow the tile's state from the reset on. A transfer sampled
+offset, ``ID`` included. A transfer that has not ended by the third fabric
+edge after the fall ends with ERROR too, and it has no effect after the
+reset, so every register that firmware writes reads its reset value until it
+is written again. A transfer that ends with OKAY by that edge was served
+before the reset, and a read returns the values from before it. ``STATUS``,
+``ERROR_LABEL`` and ``DONE_COUNT`` follow the tile's state from the reset on. A transfer sampled
 at the third fabric edge after the rise is taken, because the slave sees the
 reset through a two-flop synchronizer. Where the rise comes close before a
 fabric edge, that transfer can still end with ERROR (section 6.1), and one
@@ -589,9 +596,11 @@ testbench must accept both.
    * - read of ``DONE_COUNT``, ``ERROR`` or ``ERROR_LABEL`` while it changes
      - The order is free, as for ``STATUS``.
    * - AHB-Lite transfer during a core reset
-     - Immediate ERROR response, no effect (section 6.2).
+     - ERROR response, immediate from the third fabric edge after the fall,
+       no effect (section 6.2).
    * - core reset during a transfer's handshake
-     - The transfer ends with ERROR and has no effect after the reset.
+     - The transfer ends with ERROR unless it has ended by the third fabric
+       edge after the fall (section 6.2). It has no effect after the reset.
    * - AHB-Lite write during a fabric reset
      - Not sampled and has no effect. ``ahb_hreadyout`` stays high.
    * - fabric reset during a write's handshake

@@ -430,8 +430,9 @@ descriptor register.
   context and invalidates the set. Beat b of a load writes the lane-L slice to
   T1 address b for b < 256 and to T2 address b - 256 otherwise, in every lane.
   The set is valid after its last beat. ``STATUS`` shows the set invalid
-  from at most three core cycles after the first beat is taken at the port,
-  and valid again at most three cycles after the last. The first beat of a
+  from the edge at which the sequencer takes the load's first beat, after any
+  hold, to the edge at which it takes the last (interface description,
+  section 5.5). The first beat of a
   load waits at the head of the input buffer while its set is in use
   (section 5.4).
 * A first beat of a transform whose set is valid is held until the sequencer
@@ -494,9 +495,9 @@ transform completes every 768 cycles.
 ---------
 
 One stall holds the whole datapath, every lane and every station of the top.
-The sequencer raises it while a pass 1 runs or is about to start and fewer
-than three beats are held at the input, or fewer than the beats left in the
-transform if that is less. The beat in the input port register counts with
+Pass 1 starts only once three beats are held, and the sequencer raises the
+stall while a pass 1 runs and fewer than three beats are held at the input,
+or fewer than the beats left in the transform if that is less. The beat in the input port register counts with
 those in the input buffer. It also raises it while the output buffer holds
 five beats or more. The top registers it once and drives ``cmd_stall``, and
 the lanes register it at their edge, so the top passes its own copy through a
@@ -518,8 +519,8 @@ The registers sit in the core domain. AHB-Lite transfers reach them by a
 request and acknowledge handshake with wait states. The slave decodes
 ``ahb_haddr[11:0]`` within the 4 KB region that ``ahb_hsel`` selects. Only word
 transfers to word-aligned offsets in the map are taken; every other transfer
-ends with an ERROR response. A transfer during a core reset ends at once with an ERROR
-response.
+ends with an ERROR response. A transfer during a core reset ends with an ERROR
+response, at once from the third fabric edge after the fall.
 
 ========= =============== ====== ================================================================
 offset    name            access fields
@@ -571,7 +572,9 @@ command. A pass that reads a bank can therefore start ``PASS_GAP`` = 52 + 4 - 2
 A lone 4,096-point transform, with its beats offered on every cycle and the
 output ready, gives its first output beat 678 cycles after its first beat is
 taken: 2 x (255 + 55) + 52 cycles through the passes and 6 cycles through the
-input and output stations. The transform is only correct at this latency if
+input and output stations. Of the 6 cycles, pass 1 starts 3 edges after the
+first beat is taken, and the first output beat is taken 55 edges after the
+last pass starts. The transform is only correct at this latency if
 every word reaches its bank within the five edges above, so the lone
 transform is the test of the bank latency of section 4.6.
 
@@ -600,9 +603,11 @@ every transform in flight, invalidates both table sets, clears ``ERROR``,
 ``ERROR_LABEL`` and ``DONE_COUNT``, sets the descriptor registers to zero and
 sets ``IDLE``.
 While it lasts, ``coef_in_ready`` and ``coef_out_valid`` are low and every
-AHB-Lite transfer ends with an ERROR response, from the second fabric edge
-after ``rst_core_n`` falls up to and including the second fabric edge after it
-rises, each bound one edge later where the change comes close before an edge. After it,
+AHB-Lite transfer sampled from the second fabric edge after ``rst_core_n``
+falls up to and including the second after it rises, and every transfer that
+has not ended by the third fabric edge after the fall, ends with an ERROR
+response, each bound one edge later where the change comes close before an
+edge. After it,
 the input station discards beats up to the first beat with the first mark. The
 key stream is not affected.
 
