@@ -297,7 +297,7 @@ own-checks-rejects:
 	@$(BAD_INPUTS) sram $(IR_LANE_POWER_RUN)/power/instances.tsv $(REJECT_DIR)/lane_power_run/power/instances.tsv
 	$(call own_reject,ntt_ir_top,$(REJECT_SRAM),add up to,a lane power table with one SRAM at 40 times its power)
 	@$(BAD_INPUTS) slvt $(LANE_FINAL_DEF) $(REJECT_DIR)/ntt_lane.def
-	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT cells swapped to SLVT)
+	$(call own_reject,ntt_slvt_share,$(REJECT_SLVT),lane [0-9.]+% over,a lane DEF with its LVT INVx1 and BUFx2 cells swapped to SLVT)
 	@passed=$$(grep -c '^PASS' $(REJECT_DIR)/results); \
 	failed=$$(grep -c '^FAIL' $(REJECT_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; \

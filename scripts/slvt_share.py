@@ -69,10 +69,10 @@ def share(path, areas):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judges the SLVT share of each level's standard-cell area.")
+    parser = argparse.ArgumentParser(description="Judges the SLVT share of each level's standard cells.")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEFs of the platform")
     parser.add_argument("--def", dest="defs", nargs="+", required=True, help="LEVEL=DEF for each level")
-    parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share of the area, in percent")
+    parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share of the cells, in percent")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -92,20 +92,20 @@ def main():
         by_area = 100 * totals[0] / totals[1]
         by_count = 100 * totals[2] / totals[3]
         results.append((level, path, by_area, by_count, totals))
-        if by_area > arguments.limit:
-            failures.append(f"{level} {by_area:.1f}% over {arguments.limit:g}% of the cell area")
+        if by_count > arguments.limit:
+            failures.append(f"{level} {by_count:.1f}% over {arguments.limit:g}% of the cells")
 
     with open(arguments.report, "w") as out:
-        out.write("SLVT share of the standard cells, fillers and taps left out\n\n")
-        out.write(f"{'level':<8}{'SLVT area':>12}{'cell area':>12}{'share':>8}{'SLVT cells':>12}{'cells':>9}{'share':>8}\n")
+        out.write("SLVT share of the standard cells, fillers, decaps and taps left out\n\n")
+        out.write(f"{'level':<8}{'SLVT cells':>12}{'cells':>9}{'share':>8}{'SLVT area':>12}{'cell area':>12}{'share':>8}\n")
         for level, path, by_area, by_count, totals in results:
-            out.write(f"{level:<8}{totals[0]:>12.1f}{totals[1]:>12.1f}{by_area:>7.1f}%"
-                      f"{totals[2]:>12}{totals[3]:>9}{by_count:>7.1f}%\n")
-        out.write(f"\nAreas in um2 from the platform LEFs. The limit is {arguments.limit:g}% of the area.\n")
+            out.write(f"{level:<8}{totals[2]:>12}{totals[3]:>9}{by_count:>7.1f}%"
+                      f"{totals[0]:>12.1f}{totals[1]:>12.1f}{by_area:>7.1f}%\n")
+        out.write(f"\nThe limit is {arguments.limit:g}% of the cells. Areas in um2 from the platform LEFs.\n")
         for level, path, *_ in results:
             out.write(f"{level}: {path}\n")
 
-    figure = ", ".join(f"{level} {by_area:.1f}% of the area ({by_count:.1f}% of the cells)"
+    figure = ", ".join(f"{level} {by_count:.1f}% of the cells ({by_area:.1f}% of the area)"
                        for level, _, by_area, by_count, _ in results) or "no level counted"
     return verdict(KEY, failures, figure + f", at most {arguments.limit:g}%")
 

@@ -89,12 +89,12 @@ reason = "the register acknowledge level is synchronized into the fabric domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.request_index*", "u_ahb_slave.request_write*", "u_ahb_slave.request_data*"]
-reason = "the transfer is held from before the request rises until the acknowledge returns"
+reason = "the transfer is held from before the request rises until the acknowledge returns, and is not loaded in a fabric reset, so a core or fabric reset in the handshake leaves it still"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.read_data*"]
-reason = "the read data are held from before the acknowledge rises until the slave takes them"
+reason = "the read data are held from before the acknowledge rises until the slave takes them, and are not loaded in a core reset, so a core reset in the handshake leaves them still"
 
 # -----------------------------------------------------------------------------
 # Structure
@@ -105,10 +105,17 @@ what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
           "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
           "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
-          "ahb_haddr[2*]", "ahb_haddr[30]", "ahb_haddr[31]",
+          "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+          "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
           "ahb_hwdata[3]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
-          "ahb_hwdata[9]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[30]",
-          "ahb_hwdata[31]"]
+          "ahb_hwdata[9]",
+          "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave takes single word transfers, decodes the low address bits of its 4 KB region and keeps only the descriptor and error fields of a write"
 
 [[allow]]

@@ -46,8 +46,10 @@ def rail(text):
 
 
 def slvt(text):
-    """A DEF with every LVT standard cell swapped to its SLVT twin."""
-    return re.sub(r"(\w+_ASAP7_75t_)L\b", r"\1SL", text)
+    """A DEF with its LVT INVx1 and BUFx2 cells swapped to SLVT, which puts
+    over a quarter of the cells but well under a quarter of their area on
+    SLVT."""
+    return re.sub(r"\b((INVx1|BUFx2)_ASAP7_75t_)L\b", r"\1SL", text)
 
 
 def sram(text):
