@@ -75,7 +75,7 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=resets_together",
+      "+test=resets_together +then=reset_read",
       "+test=ahb +then=idle",
       "+test=tables"
     ]

@@ -312,9 +312,12 @@ module ntt_tile_tb;
   int          core_reset_rise = -100;
   int          fall_fabric     = -100;
   int          rise_fabric     = -100;
+  realtime     fall_time       = 0;
+  realtime     fall_margin     = 1ns;
   realtime     rise_time       = 0;
   realtime     rise_margin     = 1ns;
   int          taken_since_rise = 0;
+  realtime     fabric_edge_time = 0;
 
   function automatic void reset_core_model();
     for (int set = 0; set < 2; set++) begin
@@ -1600,6 +1603,10 @@ module ntt_tile_tb;
     core_in_reset   = 1'b1;
     core_reset_fall = core_cycle;
     fall_fabric     = fabric_cycle;
+    fall_time       = $realtime;
+    if (clk_fabric === 1'b1 && fabric_edge_time == $realtime) begin
+      fall_margin = 0;
+    end
     held_last       = 1'b0;
     expect_queue.delete();
     trim_input_queue();
@@ -1615,9 +1622,20 @@ module ntt_tile_tb;
     rise_fabric      = fabric_cycle;
     rise_time        = $realtime;
     taken_since_rise = 0;
+    if (clk_fabric === 1'b1 && fabric_edge_time == $realtime) begin
+      rise_margin = 0;
+    end
   endfunction
 
+  // A reset change in the time step of a fabric edge takes that edge as the
+  // first after it, and the tile may see the change only at the next edge.
+  // Its margin is zero, which the reset functions set where the edge ran
+  // first in that time step.
   always @(posedge clk_fabric) begin
+    fabric_edge_time = $realtime;
+    if (fabric_cycle == fall_fabric) begin
+      fall_margin = $realtime - fall_time;
+    end
     if (fabric_cycle == rise_fabric) begin
       rise_margin = $realtime - rise_time;
     end
@@ -2307,6 +2325,101 @@ module ntt_tile_tb;
     wait_drained("resets_together");
     require(done_model == 2, "transforms after both resets missing");
     check_registers("after both resets and two transforms", 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_read
+  // --------------------------------------------------------------------------
+
+  localparam realtime READ_FALL_START = 0.01ns;
+  localparam realtime READ_FALL_STEP  = 0.07ns;
+  localparam int      READ_FALL_STEPS = 240;
+  localparam int      READ_MIN_CUT    = 60;
+  localparam int      READ_MIN_ERRORS = 80;
+
+  // Each step writes a descriptor, reads it and drops rst_core_n at a point
+  // of the read's handshake, timed from the falling edge that drives the
+  // address. Steps of 70 ps run from the address phase to 1.7 ns past the
+  // latest end of the read, and the first 200 meet every 10 ps phase of the
+  // fabric cycle once. The falls start 10 ps off the edge so that none
+  // coincides with a fabric edge, whose order against the fall would be up
+  // to the simulator.
+  //
+  // A passing run ends about 90 reads with OKAY after the fall and 118 with
+  // ERROR. The minimums of 60 and 80 keep the sweep across the boundary
+  // between the two.
+  task automatic run_reset_read();
+    logic [31:0]   written [2] = '{32'h0000_0115, 32'h0000_0013};
+    logic [31:0]   address;
+    realtime       lead;
+    realtime       first_lead;
+    ahb_response_t response;
+    string         name;
+    int            set;
+    int            edges;
+    int            okay_before = 0;
+    int            okay_cut    = 0;
+    int            errors      = 0;
+    int            wrong       = 0;
+
+    for (int step = 0; step < READ_FALL_STEPS; step++) begin
+      set     = step % 2;
+      address = (set == 0) ? REG_SET0_DESC : REG_SET1_DESC;
+      reg_write(address, written[set]);
+
+      fork
+        ahb_do(ahb_request(1'b0, address), response);
+        begin
+          @(negedge clk_fabric);
+          #(READ_FALL_START + step * READ_FALL_STEP);
+          assert_core_reset();
+          repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+          release_core_reset();
+        end
+      join
+
+      // fall against the edge that sampled the address
+      lead = fall_time - response.start_time;
+      if (step == 0) begin
+        first_lead = lead;
+      end
+      edges = response.finish + 1 - fall_fabric;
+      name  = $sformatf("read of %h with rst_core_n falling %0.2f ns after its address edge", address, lead / 1.0ns);
+
+      // A fall within 100 ps of a fabric edge may be seen one edge late, so
+      // the read may then end with OKAY at the fourth edge after it.
+      if (response.aborted) begin
+        fail($sformatf("%s never ended", name));
+      end else if (response.error) begin
+        errors++;
+      end else begin
+        if (response.finish_time < fall_time) begin
+          okay_before++;
+        end else begin
+          okay_cut++;
+        end
+        if (response.waits < 1 || response.waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("%s took %0d wait states", name, response.waits));
+        end
+        if (response.finish_time > fall_time && (edges > 4 || (edges == 4 && fall_margin >= 0.1ns))) begin
+          fail($sformatf("%s ended with OKAY at fabric edge %0d after the fall", name, edges));
+        end
+        if (response.rdata !== written[set]) begin
+          wrong++;
+          fail($sformatf("%s ended with OKAY %s and reads %h, expected %h", name,
+                         (response.finish_time < fall_time) ? "before the fall" :
+                         $sformatf("at fabric edge %0d after the fall", edges), response.rdata, written[set]));
+        end
+      end
+      wait_core_reset_seen();
+    end
+
+    $display("reset_read: falls from %0.2f to %0.2f ns after the address edge in %0d steps of %0.2f ns",
+             first_lead / 1.0ns, lead / 1.0ns, READ_FALL_STEPS, READ_FALL_STEP / 1.0ns);
+    $display("reset_read: %0d reads OKAY before the fall, %0d OKAY after it, %0d ERROR, %0d wrong", okay_before,
+             okay_cut, errors, wrong);
+    require(okay_cut >= READ_MIN_CUT, $sformatf("only %0d reads ended with OKAY after the fall", okay_cut));
+    require(errors >= READ_MIN_ERRORS, $sformatf("only %0d reads ended with ERROR", errors));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3164,16 +3277,36 @@ module ntt_tile_tb;
     end
   end
 
-  // Sign-off takes twelve runs at most, so the idle run can also follow
-  // another run in the same simulation (+then=idle).
-  bit idle_started  = 1'b0;
-  bit idle_finished = 1'b0;
+  // Sign-off takes twelve runs at most, so the idle and reset_read runs can
+  // also follow another run in the same simulation (+then=NAME).
+  bit idle_started        = 1'b0;
+  bit idle_finished       = 1'b0;
+  bit reset_read_started  = 1'b0;
+  bit reset_read_finished = 1'b0;
 
   initial begin
     wait (idle_started);
     run_idle();
     idle_finished = 1'b1;
   end
+
+  initial begin
+    wait (reset_read_started);
+    run_reset_read();
+    reset_read_finished = 1'b1;
+  end
+
+  task automatic run_follower(string name);
+    if (name == "idle") begin
+      idle_started = 1'b1;
+      wait (idle_finished);
+    end else if (name == "reset_read") begin
+      reset_read_started = 1'b1;
+      wait (reset_read_finished);
+    end else begin
+      fail($sformatf("unknown run %s to follow", name));
+    end
+  endtask
 
   initial begin
     wait (run_started);
@@ -3202,19 +3335,13 @@ module ntt_tile_tb;
     checks_armed = 1'b1;
     wait_fabric(3);
 
-    if (test_name == "idle") begin
-      idle_started = 1'b1;
-      wait (idle_finished);
+    if (test_name inside {"idle", "reset_read"}) begin
+      run_follower(test_name);
     end else begin
       run_started = 1'b1;
       wait (run_finished);
       if ($value$plusargs("then=%s", next_run)) begin
-        if (next_run == "idle") begin
-          idle_started = 1'b1;
-          wait (idle_finished);
-        end else begin
-          fail($sformatf("unknown run %s to follow", next_run));
-        end
+        run_follower(next_run);
       end
     end
 
