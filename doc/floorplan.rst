@@ -17,12 +17,12 @@ Channels separate the lanes, and strips on all four edges hold the port
 stations. The centre cell is not a channel, so the channel width does not
 bound it. With a lane side L, a channel C and a strip S, the tile side is
 
-    T = 3 L + 2 C + 2 S = 3 x 137.448 + 2 x 12.024 + 2 x 12.000 = 460.392 um.
+    T = 3 L + 2 C + 2 S = 3 x 137.448 + 2 x 11.976 + 2 x 12.000 = 460.296 um.
 
-The strip is set to 12 um. The channel is set to 12 um and widened to
-12.024 um, the next size that puts every lane origin on the 48 nm track grid
-of M4 and M5. The core keeps a margin of 1.08 um inside the die. The centre
-cell spans 161.472 to 298.920 um on both axes.
+The strip is set to 12 um. The channel, at most 12 um by the specification,
+is 11.976 um, the widest within that limit that puts every lane origin on the
+48 nm track grid of M4 and M5. The core keeps a margin of 1.08 um inside the die. The centre
+cell spans 161.424 to 298.872 um on both axes.
 
 In its own orientation a lane has all its signal pins and its clock pin
 within 27 um of its south-east corner. The command, feed, reset and scan
@@ -38,14 +38,14 @@ commit ``dffdbee``), are listed in the following table.
 position    instance     orientation   origin (um)           pin corner at the
                                                              centre cell
 =========== ============ ============= ===================== ===================
-north-west  ``u_lane0``  N             12.000, 310.944       north-west
-north       ``u_lane1``  FN            161.472, 310.944      north-west
-north-east  ``u_lane2``  FN            310.944, 310.944      north-east
-east        ``u_lane3``  S             310.944, 161.472      north-east
-south-east  ``u_lane4``  S             310.944, 12.000       south-east
-south       ``u_lane5``  FS            161.472, 12.000       south-east
+north-west  ``u_lane0``  N             12.000, 310.848       north-west
+north       ``u_lane1``  FN            161.424, 310.848      north-west
+north-east  ``u_lane2``  FN            310.848, 310.848      north-east
+east        ``u_lane3``  S             310.848, 161.424      north-east
+south-east  ``u_lane4``  S             310.848, 12.000       south-east
+south       ``u_lane5``  FS            161.424, 12.000       south-east
 south-west  ``u_lane6``  FS            12.000, 12.000        south-west
-west        ``u_lane7``  N             12.000, 161.472       south-west
+west        ``u_lane7``  N             12.000, 161.424       south-west
 =========== ============ ============= ===================== ===================
 
 The transmit pins of one lane and the receive pins of another are at most
@@ -141,7 +141,7 @@ level  from                                           side (um)    die (um2)
 ====== ============================================== ============ ==============
 lane   38,390 cells of 5,301.3 um2 and six SRAMs at   137.448      18,891.95
        52%, a core of 135.27 um with 1.08 um margins
-tile   3 x 137.448 + 2 x 12.024 (channels) +          460.392      211,960.79
+tile   3 x 137.448 + 2 x 11.976 (channels) +          460.296      211,872.41
        2 x 12 (strips)
 ====== ============================================== ============ ==============
 

@@ -116,22 +116,20 @@ $(HANDOFF_DIR)/%_pins.txt: $(HANDOFF_DIR)/%.def scripts/handoff_pins.py
 # Pins against release 1.2
 # -----------------------------------------------------------------------------
 
-# Release 2.0 keeps every pin, the pin order and the outline of both levels.
-# The pin orders written from the release 1.2 databases are kept in
-# tests/cases, and each level's new pin order must equal its own, the die
-# line included. The first line names the writer and is left out.
+# Both levels keep every pin and the pin order of release 1.2, and each pin
+# its place along its edge. The lane keeps its die too. The tile's outline
+# took its channels down to 11.976 um, so its north and east edges moved in
+# and their pins with them. The pin orders written from the release 1.2
+# databases are kept in tests/cases.
 HANDOFF_PIN_BASE := tests/cases/release_1_2_ntt_lane_pins.txt tests/cases/release_1_2_ntt_tile_pins.txt
+HANDOFF_PIN_COMPARE := $(PYTHON) scripts/handoff_pin_compare.py
 
-$(HANDOFF_DIR)/pins_release_1_2.txt: $(HANDOFF_PIN_BASE) $(HANDOFF_DIR)/ntt_lane_pins.txt $(HANDOFF_DIR)/ntt_tile_pins.txt
-	@for design in ntt_lane ntt_tile; do \
-	  tail -n +2 $(HANDOFF_DIR)/$${design}_pins.txt > $@.$${design}; \
-	  if tail -n +2 tests/cases/release_1_2_$${design}_pins.txt | cmp -s - $@.$${design}; then \
-	    echo "PASS  $${design}: $$(grep -vc '^#' $(HANDOFF_DIR)/$${design}_pins.txt) pins, their order and the die equal release 1.2's"; \
-	  else \
-	    echo "FAIL  $${design}: pins, order or die differ from release 1.2's"; \
-	  fi; \
-	done > $@.new
-	@rm -f $@.ntt_lane $@.ntt_tile
+$(HANDOFF_DIR)/pins_release_1_2.txt: $(HANDOFF_PIN_BASE) $(HANDOFF_DIR)/ntt_lane_pins.txt $(HANDOFF_DIR)/ntt_tile_pins.txt \
+    scripts/handoff_pin_compare.py
+	@{ $(HANDOFF_PIN_COMPARE) --design ntt_lane --same-die --base tests/cases/release_1_2_ntt_lane_pins.txt \
+	     --new $(HANDOFF_DIR)/ntt_lane_pins.txt; \
+	   $(HANDOFF_PIN_COMPARE) --design ntt_tile --base tests/cases/release_1_2_ntt_tile_pins.txt \
+	     --new $(HANDOFF_DIR)/ntt_tile_pins.txt; } > $@.new
 	@cat $@.new
 	@! grep -q '^FAIL' $@.new && mv $@.new $@
 

@@ -28,7 +28,8 @@ define signoff_step
 endef
 
 # The lane is built and signed off first, since the tile takes its views
-# and GDS. Only the sign-off command's SIGNOFF PASS counts for a level, so an
+# and GDS. CI holds the lane to the floorplan rules, and the tile's placed
+# design is held to them here. Only the sign-off command's SIGNOFF PASS counts for a level, so an
 # open verdict fails its step here.
 #
 # The spare lists and the clock budget read the final layouts and the
@@ -44,6 +45,7 @@ signoff:
 	$(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane; \
 	  tail -1 build/signoff/ntt_lane.log | grep -q '^SIGNOFF PASS')
 	$(call signoff_step,build-tile,$(MAKE) --no-print-directory gds-tile eco-tile)
+	$(call signoff_step,floorplan-tile,$(MAKE) --no-print-directory check-floorplan-tile)
 	$(call signoff_step,signoff-tile,$(MAKE) --no-print-directory signoff-tile; \
 	  tail -1 build/signoff/ntt_tile.log | grep -q '^SIGNOFF PASS')
 	$(call signoff_step,scan-tile,$(MAKE) --no-print-directory check-scan-tile SCAN_STAGE=6_final \

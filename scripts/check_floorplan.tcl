@@ -34,8 +34,8 @@ set lane_halo            2.0
 set tile_halo            1.0
 set pin_cluster          27.0
 set tile_strip           12.0
-set channel_least        12.0
-set channel_most         12.1
+set channel_least        11.9
+set channel_most         12.0
 set chain_longest        1000
 set lane_chains          12
 set tile_chains          12
@@ -44,7 +44,7 @@ set tile_top_layer       M7
 
 # Outlines fixed at RTL freeze, from the frozen RTL's synthesis at 52% and
 # from the lanes, channels and strips
-set frozen_side [dict create lane 137.448 tile 460.392]
+set frozen_side [dict create lane 137.448 tile 460.296]
 
 # -----------------------------------------------------------------------------
 # Verdicts

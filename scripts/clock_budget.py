@@ -20,7 +20,7 @@ CORE = "clk_core"
 # Core margin and strip width of the tile (floorplan note, section 1)
 CORE_MARGIN = 1.08
 STRIP = 12.0
-CENTRE = (161.472, 298.920)
+CENTRE = (161.424, 298.872)
 
 
 class Missing(Exception):

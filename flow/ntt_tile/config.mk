@@ -67,8 +67,8 @@ export SCAN_CHAINS                   = {clk_core 96 11} {clk_fabric 107 1}
 export SCAN_MAX_LENGTH               = 1000
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 
-# The south edge keeps release 1.2's pins, from its hand-off pin list
-export TILE_SOUTH_PINS               = $(PROJECT_DIR)/tests/cases/release_1_2_ntt_tile_pins.txt
+# Every pin keeps its place along its edge from release 1.2's pin list
+export TILE_PIN_LIST                 = $(PROJECT_DIR)/tests/cases/release_1_2_ntt_tile_pins.txt
 export TILE_PIN_WIDTH                = 0.024
 export TILE_PIN_LENGTH               = 0.084
 export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/tile_pins.tcl

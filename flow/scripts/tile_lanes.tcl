@@ -21,7 +21,7 @@ set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
 set lane_nm     [$lane_master getWidth]
 set strip_nm    [expr {round($::env(EDGE_STRIP) * $dbu)}]
 
-# The outline step widened the channel to keep lane origins on the track
+# The outline step narrowed the channel to keep lane origins on the track
 # grid, so the channel is taken back from the die.
 set channel_nm [expr {([$die dx] - 2 * $strip_nm - 3 * $lane_nm) / 2}]
 set pitch_nm   [expr {$lane_nm + $channel_nm}]

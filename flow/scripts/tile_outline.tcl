@@ -30,12 +30,13 @@ if {[$lane_master getHeight] != $lane_nm || $dbu != 1000} {
 # -----------------------------------------------------------------------------
 
 # A 3x3 grid of lane-sized cells, the centre one free, with channels between
-# them and strips on all four edges. The channel is widened to the next size
-# that puts every lane origin on the 48 nm M4 and M5 track grid.
+# them and strips on all four edges. The channel is narrowed to the largest
+# width within LANE_CHANNEL that puts every lane origin on the 48 nm M4 and
+# M5 track grid, since a channel may be no wider.
 set strip_nm   [expr {round($::env(EDGE_STRIP) * 1000)}]
 set channel_nm [expr {round($::env(LANE_CHANNEL) * 1000)}]
 while {($lane_nm + $channel_nm) % 48 != 0} {
-  incr channel_nm
+  incr channel_nm -1
 }
 if {$strip_nm % 48 != 0} {
   error "tile_outline: the edge strip must be a multiple of 48 nm"

@@ -27,37 +27,53 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
-# South edge
+# Places along the edges
 # -----------------------------------------------------------------------------
 
-# The south edge keeps the places and order of the release it follows, read
-# from that release's pin list (edge, order, pin, direction, layer, centre),
-# so that the chain's bus, clock, reset and scan wiring stays where it was.
-# A south port missing from the list, or a listed one that the tile lacks,
-# stops the stage.
+# Every pin keeps its edge, order and place along its edge from the release
+# that the tile follows, read from that release's pin list (edge, order, pin,
+# direction, layer, centre), so that the chain's wiring to the tile stays
+# where it was. Across the edge the pin stands at this outline's boundary. A
+# port missing from the list, or a listed one that the tile lacks, stops the
+# stage.
 set listed [dict create]
-set pin_file [open $::env(TILE_SOUTH_PINS)]
+set pin_file [open $::env(TILE_PIN_LIST)]
 foreach line [split [read $pin_file] \n] {
-  if {[regexp {^S\s+\d+\s+(\S+)\s+\S+\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> name layer x y]} {
-    dict set listed $name [list $layer $x $y]
+  if {[regexp {^([NESW])\s+\d+\s+(\S+)\s+\S+\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> side name layer x y]} {
+    dict set listed $name [list $side $layer $x $y]
   }
 }
 close $pin_file
 
-set south [lsort [dict get $edges south]]
-if {$south ne [lsort [dict keys $listed]]} {
-  error "tile_pins: the south ports differ from the pin list $::env(TILE_SOUTH_PINS)"
+set expected {N north E east S south W west}
+foreach {side edge} $expected {
+  set names [lsort [dict get $edges $edge]]
+  set listed_names [lsort [dict keys [dict filter $listed script {name place} {
+    expr {[lindex $place 0] eq $side}
+  }]]]
+  if {$names ne $listed_names} {
+    error "tile_pins: the $edge ports differ from the pin list $::env(TILE_PIN_LIST)"
+  }
 }
 
 # Each pin is the layer's width across and its length along the edge normal,
 # as the pin placer draws them.
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set right  [expr {[$die xMax] / double($dbu)}]
+set top    [expr {[$die yMax] / double($dbu)}]
 set width  [expr {$::env(TILE_PIN_WIDTH)}]
 set length [expr {$::env(TILE_PIN_LENGTH)}]
-foreach name $south {
-  lassign [dict get $listed $name] layer x y
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $length]
-}
-puts "Pins placed: [llength $south] south-edge pins from $::env(TILE_SOUTH_PINS)"
+set inset  [expr {$length / 2}]
 
-# The register-file and key-stream pins were placed with their stations
-# before global placement, so the pin placer finds every pin fixed.
+dict for {name place} $listed {
+  lassign $place side layer x y
+  switch $side {
+    N { set location [list $x [expr {$top - $inset}]];   set size [list $width $length] }
+    S { set location [list $x $inset];                   set size [list $width $length] }
+    E { set location [list [expr {$right - $inset}] $y]; set size [list $length $width] }
+    W { set location [list $inset $y];                   set size [list $length $width] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+puts "Pins placed: [dict size $listed] pins from $::env(TILE_PIN_LIST)"
