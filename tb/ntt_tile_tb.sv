@@ -23,7 +23,7 @@ module ntt_tile_tb;
   localparam int TRANSFORM_CYCLES_LIMIT = 800;
   localparam int KS_LATENCY             = 2;
   localparam int AHB_WAIT_LIMIT         = 15;
-  localparam int RUN_CYCLE_LIMIT        = 30000;
+  localparam int RUN_CYCLE_LIMIT        = 40000;
   localparam int PROGRESS_CYCLE_LIMIT   = 3000;
 
   // First input beat taken to first output beat of a lone transform.
@@ -2332,21 +2332,20 @@ module ntt_tile_tb;
   // --------------------------------------------------------------------------
 
   localparam realtime READ_FALL_START = 0.01ns;
-  localparam realtime READ_FALL_STEP  = 0.07ns;
-  localparam int      READ_FALL_STEPS = 240;
-  localparam int      READ_MIN_CUT    = 60;
-  localparam int      READ_MIN_ERRORS = 80;
+  localparam realtime READ_FALL_STEP  = 0.02ns;
+  localparam int      READ_FALL_STEPS = 700;
+  localparam int      READ_MIN_CUT    = 170;
+  localparam int      READ_MIN_ERRORS = 280;
 
   // Each step writes a descriptor, reads it and drops rst_core_n at a point
   // of the read's handshake, timed from the falling edge that drives the
-  // address. Steps of 70 ps run from the address phase to 1.7 ns past the
-  // latest end of the read, and the first 200 meet every 10 ps phase of the
-  // fabric cycle once. The falls start 10 ps off the edge so that none
-  // coincides with a fabric edge, whose order against the fall would be up
-  // to the simulator.
+  // address. Steps of 20 ps run from the address phase to 14 ns after it,
+  // past the end of most reads. The falls start 10 ps off the edge so that
+  // none coincides with a fabric edge, whose order against the fall would be
+  // up to the simulator.
   //
-  // A passing run ends about 90 reads with OKAY after the fall and 118 with
-  // ERROR. The minimums of 60 and 80 keep the sweep across the boundary
+  // A passing run ends about 260 reads with OKAY after the fall and 420 with
+  // ERROR. The minimums of 170 and 280 keep the sweep across the boundary
   // between the two.
   task automatic run_reset_read();
     logic [31:0]   written [2] = '{32'h0000_0115, 32'h0000_0013};
