@@ -100,10 +100,11 @@ pending.
        blocks the bus.
      - serious
      - One copy in the core domain, reached by handshake, with held data
-       that has no reset. The core reset is synchronized into the fabric
-       domain for an immediate ERROR, and the fabric reset is long enough
-       for a handshake to return (5.7, 6).
-     - runs ahb, reset_core, reset_fabric and resets_together
+       that has no reset and is not loaded in a reset of its domain. The
+       core reset is synchronized into the fabric domain for an immediate
+       ERROR, and the fabric reset is long enough for a handshake to return
+       (5.7, 6).
+     - runs ahb, reset_core, reset_fabric, resets_together and reset_read
    * - R8
      - Six SRAMs facing the logic need 252 um of edge against 225 um on the
        north and west edges of a 121 um lane. Turned SRAMs would have their
