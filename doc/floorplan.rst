@@ -21,8 +21,8 @@ bound it. With a lane side L, a channel C and a strip S, the tile side is
 
 The strip is set to 12 um. The channel, at most 12 um by the specification,
 is 11.976 um, the widest within that limit that puts every lane origin on the
-48 nm track grid of M4 and M5. The core keeps a margin of 1.08 um inside the die. The centre
-cell spans 161.424 to 298.872 um on both axes.
+48 nm track grid of M4 and M5. The core keeps a margin of 1.08 um inside the
+die. The centre cell spans 161.424 to 298.872 um on both axes.
 
 In its own orientation a lane has all its signal pins and its clock pin
 within 27 um of its south-east corner. The command, feed, reset and scan
@@ -31,8 +31,8 @@ transmit, receive and scan outputs on the east edge on M4 (y from 2.8 to
 26.9 um). Every lane is placed so that this corner faces the centre cell,
 which brings two lanes to each corner of the centre cell. The lanes are
 flipped, and none is turned by 90 degrees (S is the flip in both axes). The
-placements, as read from the DEF of the routed tile (run ``release``,
-commit ``dffdbee``), are listed in the following table.
+placements, as read from the DEF of the routed tile (run ``release_2_1``,
+commit ``b719cd6``), are listed in the following table.
 
 =========== ============ ============= ===================== ===================
 position    instance     orientation   origin (um)           pin corner at the
@@ -48,9 +48,9 @@ south-west  ``u_lane6``  FS            12.000, 12.000        south-west
 west        ``u_lane7``  N             12.000, 161.424       south-west
 =========== ============ ============= ===================== ===================
 
-The transmit pins of one lane and the receive pins of another are at most
-353.0 um apart (Manhattan), between ``u_lane0`` and ``u_lane4`` and between
-``u_lane2`` and ``u_lane6``, in both directions.
+The centre of one lane's transmit pins and that of another lane's receive
+pins are at most 352.6 um apart (Manhattan), between ``u_lane0`` and
+``u_lane4`` and between ``u_lane2`` and ``u_lane6``, in both directions.
 
 2 Interfaces
 ============
@@ -272,22 +272,22 @@ station regions that hold them in the edge strips are released before the
 tree is built, so that its leaves stand among the station registers.
 
 The built trees give the figures of the following table, from run
-``release_2_0_final``. The own check of the top's mean against the lanes' is
+``release_2_1``. The own check of the top's mean against the lanes' is
 ``make own-clock-report``, and the stage tables are those of ``make
 clock-budget`` (run ``clock_budget`` for release 1.2).
 
-============================================== ============ ============
-item                                           release 1.2  release 2.0
-============================================== ============ ============
+============================================== ============ =================
+item                                           release 1.2  release 2.1
+============================================== ============ =================
 lane registers from the lane pin, slow         229.2 ps     163.5 ps
-top registers from ``clk_core``, slow          477.0 ps     368.8 ps
-top registers from ``clk_core``, fast          300.3 ps     247.6 ps
-top's mean arrival after the lanes', slow      -6.3 ps      -4.7 ps
-top's mean arrival after the lanes', fast      -8.8 ps      -5.3 ps
-port registers from the mean arrival, slow     27.2 ps      36.6 ps
-clock-pin slew, typical, tile                  31.6 ps      46.5 ps
-clock power, lane / tile                       2.97 / 5.84  2.622 / 5.032 mW
-============================================== ============ ============
+top registers from ``clk_core``, slow          477.0 ps     373.2 ps
+top registers from ``clk_core``, fast          300.3 ps     250.6 ps
+top's mean arrival after the lanes', slow      -6.3 ps      -9.4 ps
+top's mean arrival after the lanes', fast      -8.8 ps      -7.5 ps
+port registers from the mean arrival, slow     27.2 ps      31.1 ps
+clock-pin slew, typical, tile                  31.6 ps      44.4 ps
+clock power, lane / tile                       2.97 / 5.84  2.622 / 5.148 mW
+============================================== ============ =================
 
 6 Bank latency
 ==============
@@ -332,7 +332,7 @@ hop      placement               span (um)   delay   skew   lib     slack    hol
 ======== ======================= =========== ======= ====== ======= ======== ======
 
 The hops of the farthest lane pair, ``u_lane4`` to ``u_lane0``, are listed
-in the following table (run ``release``). Of the four pairs 353.0 um apart,
+in the following table (run ``release``). Of the four pairs farthest apart,
 it has the least setup slack on hop 1 to 2.
 
 ======== ======================= =========== ======= ====== ======= ======== ======
@@ -431,7 +431,7 @@ sides. A scan input feeds the first register of its chain alone, so its
 outside may take 75% of the period, which covers the wire from the tile's
 south-edge scan ports to the far lanes. The following table shows the time
 that each side then has, and the worst outside share measured in the eight
-placements (``make own-lane-budgets``, run ``release_1_1_final``).
+placements (``make own-lane-budgets``, run ``release_2_1``).
 
 ================= ============================== ============= ==================================
 side              path                           time (ps)     worst measured (ps)
@@ -440,47 +440,47 @@ lane, input       lane pin to first register     391.9         --
 lane, output      clock to lane pin              204.4         --
 lane, scan input  lane pin to first scan         204.4         --
                   register
-top, input        top register to lane pin       515.6         435.9 (``u_lane0/cmd_prime[0]``)
-top, output       lane pin to top register       703.1         583.4 (``u_lane0/scan_out[10]``)
-top, scan input   scan port to lane pin          703.1         536.5 (``u_lane2/scan_in[10]``)
+top, input        top register to lane pin       515.6         410.1 (``u_lane6/cmd_tw_addr[4]``)
+top, output       lane pin to top register       703.1         578.5 (``u_lane2/scan_out[10]``)
+top, scan input   scan port to lane pin          703.1         533.3 (``u_lane2/scan_in[3]``)
 ================= ============================== ============= ==================================
 
 The registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins, and the
 inverters at their outputs, are placed at the centre of those pins, where
 the pin corners of the lanes meet (run ``closure``, section 3). The worst
-input, ``cmd_prime[0]`` of ``u_lane0``, keeps 79.7 ps of its budget, the
-least margin of any lane pin in the eight placements.
+input, ``cmd_tw_addr[4]`` of ``u_lane6``, keeps 105.5 ps of its budget, the
+least margin of any lane pin in the eight placements (run ``release_2_1``).
 
 10 Margins
 ==========
 
 A figure that meets its limit must also keep the margins of the following
 table, so that a rebuild with small changes does not fail. The figures of
-run ``release_2_0_final`` are listed against them. Flat timing judges every mode
+run ``release_2_1`` are listed against them. Flat timing judges every mode
 and corner, and its rows give the worst.
 
 =============================== ============ ================================= ===========================
 item                            margin       measured                          read by
 =============================== ============ ================================= ===========================
-lane port budget, each lane     20 ps        99.0 ps, ``u_lane0``                ``make own-lane-budgets``
+lane port budget, each lane     20 ps        105.5 ps, ``u_lane6``               ``make own-lane-budgets``
 hold, lane                      5 ps         +10.0 ps, fast                    sign-off of the lane
-hold, tile                      5 ps         +8.2 ps, fast                     sign-off of the tile
-hold, flat, between registers   5 ps         +8.2 ps, fast                     ``make own-flat-timing``
-hold, flat, port paths          5 ps         +8.8 ps, fast                     ``make own-flat-timing``
+hold, tile                      5 ps         +6.3 ps, fast                     sign-off of the tile
+hold, flat, between registers   5 ps         +9.3 ps, fast                     ``make own-flat-timing``
+hold, flat, port paths          5 ps         +6.3 ps, fast                     ``make own-flat-timing``
 setup, lane                     10 ps        +28.5 ps, slow                    sign-off of the lane
-setup, tile                     10 ps        +141.5 ps, slow                   sign-off of the tile
+setup, tile                     10 ps        +120.1 ps, slow                   sign-off of the tile
 setup, flat, between registers  10 ps        +28.4 ps, slow                    ``make own-flat-timing``
-setup, flat, port paths         10 ps        +104.4 ps, slow                   ``make own-flat-timing``
+setup, flat, port paths         10 ps        +82.9 ps, slow                    ``make own-flat-timing``
 signal slew, lane               10% below    255.5 of 320 ps, 20.2% below      sign-off of the lane
                                 the cells'
                                 limit
-signal slew, tile               as above     209.7 of 320 ps, 34.5% below      sign-off of the tile
+signal slew, tile               as above     280.3 of 320 ps, 12.4% below      sign-off of the tile
 =============================== ============ ================================= ===========================
 
 The lane budget margin was set to cover the shift of the top's mean clock
 arrival against the lanes' (17.1 ps at the slow corner in run
-``tile_signoff``). In run ``release_2_0_final`` the top's mean arrival
-lies 4.7 ps before the lanes' at the slow corner (section 5), within the
+``tile_signoff``). In run ``release_2_1`` the top's mean arrival
+lies 9.4 ps before the lanes' at the slow corner (section 5), within the
 margin.
 The budgets are measured flat, so the shift is contained in the figures of
 section 9.

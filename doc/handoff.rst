@@ -12,15 +12,15 @@ Easterly-NTT tile hand-off notes
 
 The hand-off folder holds the views of both hardened levels that chip
 integration needs: the lane partition ``ntt_lane`` (137.448 um square, six
-``fakeram_256x64`` SRAMs) and the tile ``ntt_tile`` (460.392 um square) with
+``fakeram_256x64`` SRAMs) and the tile ``ntt_tile`` (460.296 um square) with
 its eight lanes. Every view is made from the final database of its level,
 which is the database that sign-off read. For the lane this is the base
 variant of its flow, and for the tile the variant after its ECO stage. The
-hand-off never rebuilds a level. A missing final database stops it. Since
-release 2.0 it also compares the pins, pin order and die of both levels
+hand-off never rebuilds a level. A missing final database stops it. It
+also compares the pins and pin order of both levels, and the lane's die,
 with release 1.2's (section 6), and a difference stops it. The views that
 chip integration takes again for a new release are listed in the
-integration notes (section 12).
+integration notes (sections 12 to 14).
 
 ``make handoff`` writes the folder to ``build/handoff`` (``HANDOFF_DIR``) and
 its session logs to ``build/h_handoff`` (``HANDOFF_WORK``). The router makes
@@ -196,17 +196,15 @@ straps and the tile's are its M9 straps, and both are given in the
 abstract. The lane has 230 signal pins (104 on the south edge, 126 on the
 east edge) and the tile 2,277 (916 north, 513 east, 335 south, 513 west).
 
-A new base layout must keep the pins, the pin order and the die of both
-levels of release 1.2. ``make handoff`` compares each level's
-``L_pins.txt`` with the one written from release 1.2's final DEF, which
-``tests/cases`` keeps, and writes ``pins_release_1_2.txt``. It fails where
-a pin, its edge, order, direction, layer or centre, or the die differs. In
-run ``release_2_0`` 292 pins of the tile's south edge had moved along it,
-because the pin placer placed that edge after the new placement, so the
-comparison failed and the manifest was not written. The tile's pin script
-now places the south edge from release 1.2's list, and in run
-``release_2_0_final`` both levels' 230 and 2,277 pins, their order and both
-dies are equal.
+A new base layout must keep the pins and the pin order of both levels of
+release 1.2, each pin at its place along its edge, and the lane's die.
+The tile's die is 460.296 um square, 96 nm smaller than release 1.2's, so
+its north and east pins stand 96 nm further in, at the new boundary.
+``make handoff`` compares each level's ``L_pins.txt`` with the one written
+from release 1.2's final DEF, which ``tests/cases`` keeps, and writes
+``pins_release_1_2.txt``. It fails where a pin, its edge, order, direction,
+layer or place along the edge differs, where a pin does not stand at the
+same depth inside its edge, or where the lane's die differs.
 
 7 Readback
 ==========
@@ -254,7 +252,7 @@ files are read but not timed.
 -----------
 
 The worst slacks of the ``func`` mode from ``make handoff`` on the
-databases of run ``release_2_0_final`` are listed in the following table, in ps,
+databases of run ``release_2_1`` are listed in the following table, in ps,
 beside the figures of that run's sign-off reports, which read the same DEFs.
 
 ========== ====== ========= ========== ==========
@@ -266,20 +264,19 @@ ntt_lane   setup  fast      +108.6     +109.0
 ntt_lane   hold   slow      +24.0      +24.3
 ntt_lane   hold   typical   +17.5      +17.3
 ntt_lane   hold   fast      +10.0      +10.0
-ntt_tile   setup  slow      +140.9     +141.5
-ntt_tile   setup  typical   +221.7     +221.8
-ntt_tile   setup  fast      +256.4     +256.3
-ntt_tile   hold   slow      +23.1      +23.2
-ntt_tile   hold   typical   +14.8      +15.7
-ntt_tile   hold   fast      +8.1       +8.2
+ntt_tile   setup  slow      +120.2     +120.1
+ntt_tile   setup  typical   +223.1     +222.9
+ntt_tile   setup  fast      +256.6     +256.6
+ntt_tile   hold   slow      +20.1      +20.5
+ntt_tile   hold   typical   +14.4      +14.1
+ntt_tile   hold   fast      +6.4       +6.3
 ========== ====== ========= ========== ==========
 
 The hand-off SPEF carries the same net capacitance as sign-off's, 33.359 pF
-in the lane and 210.650 pF in the tile, and every slack lies within 0.9 ps
-of sign-off's. In run ``release_2_0`` the first readback stopped on 1,761
-warnings from the spare cells' open outputs, which the readback looked up
-as nets; it skips drivers without a net since commit ``d43853e``, and run
-``release_2_0_final`` read every view back with no unexpected message.
+in the lane and 209.421 pF in the tile, and every slack lies within 0.4 ps
+of sign-off's. The readback skips the spare cells' open outputs, which have
+no net, and run ``release_2_1`` read every view back with no unexpected
+message.
 
 7.3 Rejects
 -----------
@@ -358,7 +355,7 @@ does not trace chains, so a scan flop outside the chains would gain nothing.
 8.2 Figures
 -----------
 
-The groups of each level in run ``release_2_0_final`` are listed in the
+The groups of each level in run ``release_2_1`` are listed in the
 following table. A spare is counted when all its inputs are on a tie net and its
 outputs are open. The cells counted against it are the level's standard
 cells without spares, fill, tap and decap cells. Distance is Manhattan,
@@ -371,9 +368,9 @@ item                                 lane              tile (top's own cells)
 pitch                                16 um             32 um
 groups                               48                112
 spare cells, ties aside              528               1,232
-standard cells counted               43,764            35,661
-share                                1.21%             3.45%
-worst distance to a kind (limit 40)  25.1 um           37.8 um
+standard cells counted               43,764            35,248
+share                                1.21%             3.50%
+worst distance to a kind (limit 40)  25.1 um           38.0 um
 area, ties included                  57.4 um2          133.9 um2
 leakage, ties included               0.56 uW           1.30 uW
 ==================================== ================= =======================

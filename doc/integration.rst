@@ -10,7 +10,7 @@ Easterly-NTT tile integration notes
 1 Design
 ========
 
-The tile is one hard block of 460.392 um square in ASAP7, routed to GDS. It
+The tile is one hard block of 460.296 um square in ASAP7, routed to GDS. It
 holds eight instances of the hardened lane partition ``ntt_lane`` (137.448 um
 square, six ``fakeram_256x64`` SRAMs each, 48 in all) in a ring around the
 top, which holds the transpose crossbar, the pass sequencer, the control
@@ -22,13 +22,13 @@ tile interface, and its floorplan in the floorplan note.
 The lane is signed off. The tile is not signed off, because the sign-off
 command's static IR reading of it is open (sections 4.3 and 11). Every
 figure below names its run, as listed in the implementation runs, and the
-commit it was made from. Most come from run ``release_1_1_final``, which
-declares release 1.1 of the tile. In a new clone of commit ``bfb107a``, both
-levels were built from the frozen RTL (commit ``5c3c3ee``), and ``make
-signoff`` and ``make handoff`` then read the same layouts. Figures that
-release 1.1 left unchanged, such as the pin places and the scan chains,
-still name run ``release``, which is release 1.0 of the tile, built in a
-clean checkout of commit ``dffdbee``.
+commit it was made from. Most come from run ``release_2_1``, which
+declares release 2.1 of the tile. In a new clone of commit ``b719cd6``, both
+levels were built from synthesis, and ``make signoff`` and ``make handoff``
+then read the same layouts. Figures that later releases left unchanged,
+such as the pin places along the edges, still name run ``release``, which
+is release 1.0 of the tile, built in a clean checkout of commit
+``dffdbee``.
 
 2 Clocks
 ========
@@ -79,20 +79,20 @@ listed in the following table, in ps.
 ============================== ======= ======= ======= =====================================
 item                           slow    typical fast    run
 ============================== ======= ======= ======= =====================================
-``clk_core``, top registers    368.8   291.0   247.6   ``release_2_0_final``, ``7a4a026``
-``clk_core``, lanes' registers 373.6   294.5   252.9   ``release_2_0_final``, ``7a4a026``
-``clk_fabric``, top registers  153.1   117.1   96.9    ``release_2_0_final``, ``7a4a026``
-port registers from the mean   36.6    29.6    26.3    ``release_2_0_final``, ``7a4a026``
-worst clock-pin slew           --      46.5    --      ``release_2_0_final``, ``7a4a026``
+``clk_core``, top registers    373.2   294.3   250.6   ``release_2_1``, ``b719cd6``
+``clk_core``, lanes' registers 382.6   301.1   258.0   ``release_2_1``, ``b719cd6``
+``clk_fabric``, top registers  161.1   122.8   101.5   ``release_2_1``, ``b719cd6``
+port registers from the mean   31.1    26.5    24.8    ``release_2_1``, ``b719cd6``
+worst clock-pin slew           --      44.4    --      ``release_2_1``, ``b719cd6``
 ============================== ======= ======= ======= =====================================
 
 Release 1.2 clocked the top's registers 477.0, 363.9 and 300.3 ps after
 ``clk_core`` (run ``release_1_2``), so the spread between the corners that
-the chip must balance fell from 177 ps to 121.2 ps. Every port register
+the chip must balance fell from 177 ps to 122.6 ps. Every port register
 must lie within 5% of the period (46.9 ps) of the mean, and every clock pin
 within 60 ps of slew at the typical corner. The input-port registers of the
 north and west strips are clocked a few percent early on purpose, so their
-worst lies 36.6 ps before the mean at the slow corner.
+worst lies 31.1 ps before the mean at the slow corner.
 
 Both levels hold spare cells for metal-only changes: 48 groups in each lane
 and 112 in the top, each of two NAND2, two NOR2, two inverters, a buffer,
@@ -211,24 +211,24 @@ bump of the right rail at each centre above, or the IR figures of section
 The static IR limit is the specification's 3% a rail, shared out as 1.0%
 for the lane from its M5 supply pins and 2.0% for the top from the bumps to
 the lane supply pins (floorplan note, section 11). The power and the
-readings of run ``release_1_1_final`` are listed in the following table.
+readings of run ``release_2_1`` are listed in the following table.
 
 ================================ ========= ================================== ================================
 item                             limit     figure                             run
 ================================ ========= ================================== ================================
-lane power                       --        64.2 mW, 36.0 mW of it SRAM        ``release_1_1_final``, bfb107a
-tile power, lanes included       --        555.6 mW (8 x 64.2 mW and 42.0 mW  ``release_1_1_final``, bfb107a
+lane power                       --        63.9 mW, 36.0 mW of it SRAM        ``release_2_1``, b719cd6
+tile power, lanes included       --        552.3 mW (8 x 63.9 mW and 41.2 mW  ``release_2_1``, b719cd6
                                            of the top)
-lane IR drop, VDD                1.0%      0.51%                              ``release_1_1_final``, bfb107a
-lane IR drop, VSS                1.0%      0.67%                              ``release_1_1_final``, bfb107a
-tile IR drop, sign-off, VDD      2.0%      6.17% at ``u_lane5`` (open)        ``release_1_1_final``, bfb107a
-tile IR drop, sign-off, VSS      2.0%      5.40% at ``u_lane3`` (open)        ``release_1_1_final``, bfb107a
-tile IR drop, own check, VDD     2.0%      1.36% (lane pins 1.33%, top alone  ``release_1_1_final``, bfb107a
-                                           1.07%)
-tile IR drop, own check, VSS     2.0%      1.45% (lane pins 1.41%, top alone  ``release_1_1_final``, bfb107a
-                                           0.96%)
-lane and top summed, VDD         3%        1.84% (lane 0.51, top 1.33)        ``release_1_1_final``, bfb107a
-lane and top summed, VSS         3%        2.08% (lane 0.67, top 1.41)        ``release_1_1_final``, bfb107a
+lane IR drop, VDD                1.0%      0.55%                              ``release_2_1``, b719cd6
+lane IR drop, VSS                1.0%      0.54%                              ``release_2_1``, b719cd6
+tile IR drop, sign-off, VDD      2.0%      6.14% at ``u_lane5`` (open)        ``release_2_1``, b719cd6
+tile IR drop, sign-off, VSS      2.0%      5.35% at ``u_lane3`` (open)        ``release_2_1``, b719cd6
+tile IR drop, own check, VDD     2.0%      1.33% (lane pins 1.33%, top alone  ``release_2_1``, b719cd6
+                                           1.02%)
+tile IR drop, own check, VSS     2.0%      1.51% (lane pins 1.41%, top alone  ``release_2_1``, b719cd6
+                                           0.98%)
+lane and top summed, VDD         3%        1.88% (lane 0.55, top 1.33)        ``release_2_1``, b719cd6
+lane and top summed, VSS         3%        1.95% (lane 0.54, top 1.41)        ``release_2_1``, b719cd6
 ================================ ========= ================================== ================================
 
 Power is that of the workload test at the typical corner, about 0.80 A a
@@ -238,7 +238,7 @@ rail for the tile at 0.7 V. The lane's power holds the specification's
 
 The sign-off command's reading of the tile is a fault of the command. Its
 static solver draws each lane's whole power at one node of the lane's supply
-pins (6.17% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own sign-off
+pins (6.14% at ``u_lane5`` at 227.8, 80.7 um), while the lane's own sign-off
 feeds the lane over all 25 of its straps. The project's own check (``make
 own-ir-top``) stands in for it. It draws each lane's current where the
 lane's cells draw it, from the lane's power table and its DEF moved by the
@@ -247,8 +247,8 @@ lands on the lane strap that feeds its row, and an SRAM evenly over the 21
 to 32 such points a rail inside its outline, since the SRAM's M4 supply
 stripes join every lane strap that crosses it. The worst drop at those
 points is the top's part of the sum. Spread evenly over all 625 points a
-rail, as the check did in run ``release``, the lanes read 0.82% (VDD) and
-0.92% (VSS) in run ``release_1_1_final``. With each SRAM at the one point
+rail, as the check did in run ``release``, the lanes read 0.81% (VDD) and
+0.92% (VSS) in run ``release_2_1``. With each SRAM at the one point
 nearest its centre they read 5.57% and 5.46% on the release 1.0 layout (run
 ``tile_ir_release``), a current path that the lane's DEF does not have.
 
@@ -273,10 +273,10 @@ release 1.0 layout               VSS           1.172%        1.221%       +4.2%
 The own check reads higher than the command on every layout, so its figure
 is the more pessimistic one. The calibration on the release 1.0 layout
 comes from run ``tile_ir_release``, in which the command's whole reading of
-the tile, with command version 1.6d, stayed at 6.17% and 5.40%, as it does
-in run ``release_1_1_final``. In that run the own check's worst drop lies on
-a port buffer of the east strip for VDD (452.8, 159.6 um) and on a clock
-buffer of the north strip for VSS (264.8, 457.9 um). Every figure of the
+the tile, with command version 1.6d, stayed at 6.17% and 5.40%. In run
+``release_2_1`` it reads 6.14% and 5.35%, and the own check's worst drop
+lies on a lane sink of ``u_lane6`` for VDD (73.0, 34.4 um) and on a clock
+spine buffer of the north strip for VSS (235.8, 453.1 um). Every figure of the
 own check meets its limit, but the tile's static IR drop stays open on the
 command's figure.
 
@@ -305,11 +305,10 @@ On the north edge the bits of ``coef_in_data`` and ``coef_out_data``
 alternate, bit 0 at the west end, and the valid, ready and tag pins follow
 at the east end. The key-stream pins stand at 0.24 um pitch beside the
 middle row of lanes, bit 0 lowest, and bit n of ``ks_out_data`` lies at the
-same height as bit n of ``ks_in_data``. The north, west and east pins were
-placed with their stations before global placement and are fixed. The
-south pins are placed at their places in release 1.2's pin list and are
-fixed too. The pin order of the hand-off folder (tile hand-off notes,
-section 6) gives every pin.
+same height as bit n of ``ks_in_data``. Every pin stands at its place along
+its edge in release 1.2's pin list, at the boundary of the die, and is
+fixed. The pin order of the hand-off folder (tile hand-off notes, section 6)
+gives every pin.
 
 5.2 South edge
 --------------
@@ -398,7 +397,7 @@ sign-off command's SDC procedure (``at_mean_arrival``), and they name
 instances of the tile's netlist in their crossing exceptions, so they need
 the tile's own netlist and that procedure. The kit's extraction rules hold
 one process model, so the three SPEF files of sign-off carry the same wire
-parasitics (211.4 pF of wire in the tile in run ``release_1_1_final``), and
+parasitics (209.4 pF of wire in the tile in run ``release_2_1``), and
 only the cells differ between corners.
 
 Chip integration receives each level as a Liberty timing model a corner, a
@@ -419,26 +418,28 @@ The slacks of both modes are listed in the following table, in ps.
 ============================== ======= ======= ======= =====================================
 item                           slow    typical fast    run
 ============================== ======= ======= ======= =====================================
-tile setup, func               +71.3   +167.3  +218.2  ``release_1_1_final``, bfb107a
-tile hold, func                +10.7   +7.9    +6.5    ``release_1_1_final``, bfb107a
-tile setup, shift              +4468.4 +4612.5 +4669.6 ``release_1_1_final``, bfb107a
-lane setup, func               +26.2   +76.5   +103.3  ``release_1_1_final``, bfb107a
-lane hold, func                +15.7   +12.9   +7.8    ``release_1_1_final``, bfb107a
-flat, registers, setup         +28.8   --      +425.4  ``release_1_1_final``, bfb107a, own
-flat, registers, hold          +21.3   --      +6.6    ``release_1_1_final``, bfb107a, own
-flat, ports, setup             +71.4   --      +218.7  ``release_1_1_final``, bfb107a, own
-flat, ports, hold              +10.7   --      +7.0    ``release_1_1_final``, bfb107a, own
+tile setup, func               +120.1  +222.9  +256.6  ``release_2_1``, b719cd6
+tile hold, func                +20.5   +14.1   +6.3    ``release_2_1``, b719cd6
+tile setup, shift              +4477.9 +4624.0 +4688.6 ``release_2_1``, b719cd6
+lane setup, func               +28.5   +85.4   +109.0  ``release_2_1``, b719cd6
+lane hold, func                +24.3   +17.3   +10.0   ``release_2_1``, b719cd6
+flat, registers, setup         +28.4   --      +407.8  ``release_2_1``, b719cd6, own
+flat, registers, hold          +27.5   --      +9.3    ``release_2_1``, b719cd6, own
+flat, ports, setup             +82.9   --      +256.6  ``release_2_1``, b719cd6, own
+flat, ports, hold              +20.1   --      +6.3    ``release_2_1``, b719cd6, own
 ============================== ======= ======= ======= =====================================
 
 The flat rows come from the project's own check (``make own-flat-timing``),
 which times the routed lanes and the top together, on the layouts of run
-``release_1_1_final``. It judges the paths between registers and macros and
+``release_2_1``. It judges the paths between registers and macros and
 the port paths, with the margins of the floorplan note (section 10). A
 port's budget counts from the register nearest the mean clock arrival of
 the top's own registers, in flat timing as in the tile's sign-off (run
 ``flat_ports``). Since release 1.1 flat timing reads sign-off's extraction
-of both levels, and the worst flat port slacks of the ``func`` mode come
-within 0.5 ps of sign-off's. On the router's extraction of the tile, which
+of both levels. In run ``release_2_1`` its worst port hold of the ``func``
+mode comes within 0.3 ps of sign-off's, and its worst port setup at the
+slow corner reads 82.9 ps against the 120.0 ps of sign-off's worst output,
+so flat timing is the stricter of the two there. On the router's extraction of the tile, which
 it read up to release 1.0.1, the port hold had stood 9.7 to 14.1 ps above
 sign-off's and the port setup 5.6 to 9.2 ps below it (run ``flat_ports``).
 
@@ -446,36 +447,34 @@ sign-off's and the port setup 5.6 to 9.2 ps below it (run ``flat_ports``).
 ------------
 
 ``make handoff`` wrote the views of both levels from the final databases of
-run ``release_1_1_final`` and read them back (tile hand-off notes, section
-7). It ran in the same new clone of commit ``bfb107a``, and its manifest
-gives that commit with a clean tree. The readback, written to
-``readback.txt`` in the hand-off folder, passed with 36 of 36 files present
-and 12 of 12 slacks read. Its slacks of the ``func`` mode are listed in the
-following table beside those of sign-off in run ``release_1_1_final``, in
-ps.
+run ``release_2_1`` and read them back (tile hand-off notes, section 7). It
+ran in the same new clone of commit ``b719cd6``, and its manifest gives that
+commit, with the sign-off figures and the tree picture that the run renewed
+as the two modified files of the tree. The readback, written to ``readback.txt`` in the
+hand-off folder, passed with 36 of 36 files present and 12 of 12 slacks
+read. Its slacks of the ``func`` mode are listed in the following table
+beside those of sign-off in run ``release_2_1``, in ps.
 
 ========== ====== ========= ========== ==========
 level      check  corner    readback   sign-off
 ========== ====== ========= ========== ==========
-ntt_lane   setup  slow      +25.3      +26.2
-ntt_lane   setup  typical   +76.1      +76.5
-ntt_lane   setup  fast      +103.3     +103.3
-ntt_lane   hold   slow      +15.0      +15.7
-ntt_lane   hold   typical   +12.5      +12.9
-ntt_lane   hold   fast      +7.8       +7.8
-ntt_tile   setup  slow      +69.1      +71.3
-ntt_tile   setup  typical   +168.0     +167.3
-ntt_tile   setup  fast      +218.4     +218.2
-ntt_tile   hold   slow      +9.5       +10.7
-ntt_tile   hold   typical   +8.2       +7.9
-ntt_tile   hold   fast      +6.6       +6.5
+ntt_lane   setup  slow      +28.5      +28.5
+ntt_lane   setup  typical   +85.2      +85.4
+ntt_lane   setup  fast      +108.6     +109.0
+ntt_lane   hold   slow      +24.0      +24.3
+ntt_lane   hold   typical   +17.5      +17.3
+ntt_lane   hold   fast      +10.0      +10.0
+ntt_tile   setup  slow      +120.2     +120.1
+ntt_tile   setup  typical   +223.1     +222.9
+ntt_tile   setup  fast      +256.6     +256.6
+ntt_tile   hold   slow      +20.1      +20.5
+ntt_tile   hold   typical   +14.4      +14.1
+ntt_tile   hold   fast      +6.4       +6.3
 ========== ====== ========= ========== ==========
 
-The hand-off parasitics carry sign-off's net capacitance, 33.408 pF in the
-lane and 211.406 pF in the tile, and every slack lies within 2.2 ps of
-sign-off's. The tile's setup at the slow corner reads 2.2 ps lower and its
-hold at the slow corner 1.2 ps lower, while its hold at the typical and fast
-corners reads 0.3 and 0.1 ps higher.
+The hand-off parasitics carry sign-off's net capacitance, 33.359 pF in the
+lane and 209.421 pF in the tile, and every slack lies within 0.4 ps of
+sign-off's.
 
 8 Budgets
 =========
@@ -486,8 +485,8 @@ corners reads 0.3 and 0.1 ps higher.
 Port budgets are external delays counted from the clock at the register
 nearest the mean clock arrival, with a minimum of 0 ps on every input and
 output. No input may therefore change before the clock reaches the tile's
-registers, which is up to 477.0 ps after the edge at the clock port at the
-slow corner and 300.3 ps at the fast one (section 2.3). Every input is
+registers, which is 373.2 ps after the edge at the clock port on average at
+the slow corner and 250.6 ps at the fast one (section 2.3). Every input is
 driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Setup
 uncertainty is 30 ps on the core clock and 60 ps on the fabric clock (30 ps
 in shift mode), hold uncertainty 8 ps on both. Cells and wires take a 5%
@@ -525,9 +524,9 @@ the following table.
 =================== ============ ========== ==================================== ===========================
 lane ports          outside      ps         worst use (ps)                       run
 =================== ============ ========== ==================================== ===========================
-inputs              55%          515.6      435.9 (``u_lane0/cmd_prime[0]``)     ``release_1_1_final``, own
-scan inputs         75%          703.1      536.5 (``u_lane2/scan_in[10]``)      ``release_1_1_final``, own
-outputs             75%          703.1      583.4 (``u_lane0/scan_out[10]``)     ``release_1_1_final``, own
+inputs              55%          515.6      410.1 (``u_lane6/cmd_tw_addr[4]``)   ``release_2_1``, own
+scan inputs         75%          703.1      533.3 (``u_lane2/scan_in[3]``)       ``release_2_1``, own
+outputs             75%          703.1      578.5 (``u_lane2/scan_out[10]``)     ``release_2_1``, own
 =================== ============ ========== ==================================== ===========================
 
 The use is read by the project's own check (``make own-lane-budgets``) on
@@ -625,10 +624,10 @@ following table.
 ============================================ ============ ==================================================
 item                                         class        state
 ============================================ ============ ==================================================
-``ntt_tile:ir``                              layout, tool 6.17% (VDD) at ``u_lane5`` and 5.40% (VSS) at
+``ntt_tile:ir``                              layout, tool 6.14% (VDD) at ``u_lane5`` and 5.35% (VSS) at
                                                           ``u_lane3`` against 2.0%, at the lanes' single
-                                                          draw nodes (run ``release_1_1_final``). The own
-                                                          check reads 1.36% and 1.45%, and 1.84% and 2.08%
+                                                          draw nodes (run ``release_2_1``). The own check
+                                                          reads 1.33% and 1.51%, and 1.88% and 1.95%
                                                           summed with the lane (section 4.3).
 ============================================ ============ ==================================================
 
@@ -638,8 +637,9 @@ sign-off command, whose bench stays outside the design. It is one of the
 targets that the project's own scripts measure. The probe check ``make
 check-probes`` reads it on the RTL, the tile's final netlist and both final
 netlists, and ``make signoff`` runs it as a step of its own, which fails
-when any of the 64 lane pairs takes more than 6 cycles. In run ``release``
-it read 5 cycles over all 64 pairs in every run.
+when any of the 64 lane pairs takes more than 6 cycles. In run
+``release_2_1`` it read 5 cycles over all 64 pairs on the RTL and on both
+netlists.
 
 The three testbench checks that no short run of the sign-off bench could
 reach (the ``DONE_COUNT`` wrap, an ``ERROR`` write in the cycle of a new
@@ -651,30 +651,30 @@ netlists keep the registers' flat names (``u_registers.done_count[0]$_DFFE_PP_``
 among them), and the revision 2 bench binds a netlist probe to them, so
 ``make check-probes`` runs all four probes on the final netlists.
 
-In run ``release_1_1_final`` the tile's sign-off passed 27 checks and left
-one open, ``ir``, and the lane's sign-off passed all 27 of its checks. In
+In run ``release_2_1`` the tile's sign-off passed 27 checks and left one
+open, ``ir``, and the lane's sign-off passed all 27 of its checks. In
 run ``release`` the tile had also left ``goals`` open, from a goal row of
 the bank latency in the tile's limits, which no run of the command's bench
 can print. That row has since left the limits, and the probe check above
 carries the bound.
 
-Every figure of run ``release_1_1_final`` keeps the margins of the
-floorplan note, section 10. The lane budget at ``u_lane0/cmd_prime[0]``
-keeps 79.7 ps against 20 ps, the hold at the fast corner 7.8 ps in the lane
-and 6.5 ps in the tile against 5 ps, and the tile's worst slew stays 22.1%
+Every figure of run ``release_2_1`` keeps the margins of the floorplan
+note, section 10. The lane budget at ``u_lane6/cmd_tw_addr[4]`` keeps
+105.5 ps against 20 ps, the hold at the fast corner 10.0 ps in the lane and
+6.3 ps in the tile against 5 ps, and the tile's worst slew stays 12.4%
 below the cells' limit against 10%. Flat timing keeps its margins on the
-paths between registers and on the port paths, whose hold reads +6.6 and
-+7.0 ps at the fast corner (section 7.2). Two weaker points remain. The
-tile's hold and the flat hold between registers keep only 1.5 and 1.6 ps
-over their 5 ps margin. The hand-off views read the tile's hold at the
-typical and fast corners 0.3 and 0.1 ps higher than sign-off (section 7.3).
+paths between registers and on the port paths, whose hold reads +9.3 and
++6.3 ps at the fast corner (section 7.2). Two weaker points remain. The
+tile's hold and the flat port hold keep only 1.3 ps over their 5 ps margin,
+and the hand-off views read the tile's hold at the typical and fast corners
+0.3 and 0.1 ps higher than sign-off (section 7.3).
 
 The ECO stage of each level repairs hold only at the ends under its margin,
-8 ps at the lane (run ``closure``) and, since release 1.1, 6 ps at the tile
-on sign-off's extraction (run ``hold_recovery``). The registers that drive
-the lanes' ``rst_n`` and ``cmd_*`` pins are placed at the centre of those
-pins (run ``closure``). The layouts of run ``release_1_1_final`` have these
-changes.
+8 ps at the lane (run ``closure``) and, in two rounds since release 2.0,
+6 and 8 ps at the tile on sign-off's extraction (run ``eco_rounds``). The
+registers that drive the lanes' ``rst_n`` and ``cmd_*`` pins are placed at
+the centre of those pins (run ``closure``). The layouts of run
+``release_2_1`` have these changes.
 
 12 Revision 2
 =============
@@ -734,3 +734,37 @@ The tile's insertion delay falls from 477.0 to 368.8 ps at the slow corner
 controllers must be taken again. The scan chains are stitched anew on the
 new placements, so a tester's patterns for both levels must be generated
 again. The spare cells are listed in the hand-off notes (section 8).
+
+14 Release 2.1
+==============
+
+Release 2.1 mends the control registers' read data through a core reset.
+The register block loads them only outside its reset, and the slave loads
+its held transfer only outside the fabric reset, so a read that ends with
+OKAY returns the values from before a core reset (interface description,
+section 6.2). The register map and every port are unchanged, and firmware
+needs no change. The tile's channels are 11.976 um, within the
+specification's 12 um, so the tile is 460.296 um square, 96 nm smaller on
+each side than release 1.2's. Its north and east edges, with their pins,
+move in by 96 nm, and no pin moves along its edge. ``make handoff`` shows
+every pin and the pin order equal to release 1.2's at both levels, each pin
+at its place along its edge, and the lane's die equal (run
+``release_2_1``). Chip integration takes the views again as listed in the
+following table.
+
+==================================== ============ ===================================================
+view                                 release 2.1  reason
+==================================== ============ ===================================================
+lane: every view                     kept         the lane's sources and flow are unchanged
+tile LEF, pin order                  take again   the outline and the north and east pins moved in by 96 nm
+tile SDC, budgets                    kept         the constraints and port budgets are unchanged
+tile netlist, power netlist          take again   the register block and slave changed, placed and routed again
+tile DEF, database, GDS              take again   as above
+tile SPEF, Liberty of each corner    take again   written from the new layout
+==================================== ============ ===================================================
+
+The chip's wires to the tile's north and east pins end 96 nm further in.
+The tile's insertion delay is 373.2 ps at the slow corner (section 2.3), so
+the chip's balance of the 32 tiles must be taken again. The scan chains are
+stitched anew on the new placement, so a tester's patterns for the tile must
+be generated again.

@@ -12,7 +12,7 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff-all
 SIGNOFF_ARGS ?=
 
 # Name of the clock budget and its pictures of the run's layouts
-SIGNOFF_CLOCK_NAME ?= release_2_0
+SIGNOFF_CLOCK_NAME ?= release_2_1
 
 # $(call signoff_step,name,command): as ci_step, with the log under
 # SIGNOFF_DIR, so that every step runs whatever an earlier one gave.

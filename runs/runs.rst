@@ -71,6 +71,8 @@ run                           stage        WNS      TNS        hold   overflow  
 ``eco_rounds`` t2             ECO          +141.5   0.0        +8.2   --        --   --      --      --
 ``release_2_0_final`` lane    routing      +28.5    0.0        +10.0  0         0    10,406  44,340  9.2%
 ``release_2_0_final`` tile    ECO          +141.5   0.0        +8.2   --        0    157,672 37,005  0.7%
+``release_2_1`` lane          routing      +28.5    0.0        +10.0  0         0    10,406  44,340  9.2%
+``release_2_1`` tile          ECO          +120.1   0.0        +6.3   --        0    157,571 36,592  3.2%
 ============================= ============ ======== ========== ====== ========= ==== ======= ======= =====
 
 The station rows are trials whose settings were dropped. The tile runs up to
@@ -85,7 +87,8 @@ alone, and ``release_2_0`` is the first whole run of release 2.0. The
 ``eco_rounds`` rows are the two ECO rounds on that run's base (x2) and the
 kept tile trial (t2), read by sign-off's groups alone, and
 ``release_2_0_final`` is the whole run that declares release 2.0 (commit
-``7a4a026``), whose pictures replace those of the routed tile.
+``7a4a026``). ``release_2_1`` is the whole run that declares release 2.1
+(commit ``b719cd6``), whose pictures replace those of the routed tile.
 
 The rows of ``tile_signoff`` and ``lane_scan_budget`` are the sign-off
 command's figures on its own extraction, setup at the slow corner and hold

@@ -17,19 +17,19 @@ ntt_lane,wire_length_um,222729
 ntt_tile,bench_ks_latency_cycles,2
 ntt_tile,bench_lone_latency_cycles,678
 ntt_tile,bench_transform_cycles,768
-ntt_tile,cell_area_um2,6536.74
-ntt_tile,core_area_um2,209938
-ntt_tile,die_area_um2,211961
+ntt_tile,cell_area_um2,6435.28
+ntt_tile,core_area_um2,209790
+ntt_tile,die_area_um2,211872
 ntt_tile,excepted_endpoints,192
 ntt_tile,exceptions,11
-ntt_tile,hold_slack_ns,0.008217
+ntt_tile,hold_slack_ns,0.006313
 ntt_tile,max_delays_ns,10.9375
 ntt_tile,period_ns,0.9375
-ntt_tile,power_mw,552.155
-ntt_tile,setup_slack_ns,0.141467
-ntt_tile,synth_cells,21725
+ntt_tile,power_mw,552.293
+ntt_tile,setup_slack_ns,0.120054
+ntt_tile,synth_cells,21724
 ntt_tile,timed_endpoints,39056
-ntt_tile,wire_length_um,1.35126e+06
+ntt_tile,wire_length_um,1.34741e+06
 ntt_tile_eco,bench_ks_latency_cycles,2
 ntt_tile_eco,bench_lone_latency_cycles,678
 ntt_tile_eco,bench_transform_cycles,768

@@ -11,8 +11,63 @@ fabric clock and the 512-bit key-stream pass-through.
 
 <img src="runs/images/ntt_tile_route.png" width="360" alt="routed tile">
 
-The picture shows the routed tile of release 2.0, with the lanes as
+The picture shows the routed tile of release 2.1, with the lanes as
 abstracts and the supply straps hidden.
+
+## Release 2.1
+
+Release 2.1 mends a read of the control registers across a core reset and
+holds three checks to the specification. Both levels are laid out again and
+signed off in one recorded `make signoff SIGNOFF_ARGS=--record` in a new
+clone of commit `b719cd6` (run `release_2_1`, `runs/release_2_1.rst`),
+followed by `make handoff` in the same clone.
+
+- **Read data through a core reset.** The register block loads its read
+  data only outside its reset, and the AHB-Lite slave loads its held
+  transfer only outside the fabric reset (`rtl/ntt_registers.sv`,
+  `rtl/ntt_ahb_slave.sv`). A read that ends with OKAY therefore returns the
+  values from before a core reset (interface description, section 6.2), and
+  the held-read and held-transfer exceptions of the tile constraints and
+  crossings hold through a reset of either domain. The bench's run
+  `reset_read` drops `rst_core_n` at 700 points 20 ps apart over a
+  descriptor read; on the RTL before the mend it fails with 32 wrong reads
+  of 277 that end with OKAY, and it passes now.
+- **Channels at most 12 um.** The tile's channels are 11.976 um, the widest
+  within the specification's 12 um that keeps the lane origins on the 48 nm
+  track grid, and the die is 460.296 um square. The floorplan rule fails a
+  channel over 12.0 um and holds the tile's placed design in `make signoff`.
+  Every pin keeps its place along its edge from release 1.2, and the north
+  and east pins move in with their edges by 96 nm (`make handoff`).
+- **Unread inputs.** The tile's unread-input allowance names AHB-Lite bits
+  10 to 31 one by one, since the sign-off command reads brackets literally.
+- **SLVT share.** The SLVT check judges the share of cells, as the target
+  is set, and prints the share of area beside it.
+
+The RTL changed at commit `562020e`. The lane's sources and flow are
+unchanged, and its sign-off figures equal release 2.0's. The figures of
+release 2.1 against release 2.0 are given in the following table.
+
+| figure | release 2.0 | release 2.1 | target |
+|---|---|---|---|
+| die side, channels | 460.392 um, 12.024 um | 460.296 um, 11.976 um | channels at most 12 um |
+| top registers, mean arrival from `clk_core`, slow / fast | 368.8 / 247.6 ps | 373.2 / 250.6 ps | at most 380 ps slow |
+| tile `clock_power_mw` | 5.032 mW | 5.148 mW (-11.9% against release 1.2) | 10% below release 1.2 |
+| top's own cells, power | 41.03 mW | 41.17 mW | below release 1.2 (42.04 mW) |
+| tile hold buffers | 782 | 922 (a 71, d 530, e 321) | at most 1,104 |
+| port registers from the mean, tile | 36.6 ps | 31.1 ps | at most 46.9 ps |
+| tile setup slow / hold fast | +141.5 / +8.2 ps | +120.1 / +6.3 ps | margins 10 / 5 ps |
+| flat ports, setup slow / hold fast | +104.4 / +8.8 ps | +82.9 / +6.3 ps | margins 10 / 5 ps |
+| SLVT share of cells, lane / tile | 9.2% / 0.7% | 9.2% / 3.2% | at most 25% |
+| verdicts | lane PASS, tile OPEN on `ir` | lane PASS, tile OPEN on `ir` | no worse |
+
+The run ended with 16 steps passed and 1 failed, in 61 minutes. The tile's
+sign-off step failed because its verdict is SIGNOFF OPEN on the static IR
+drop (`ir`) alone, a fault of the command listed under *Open*, with 27
+checks passed. Every other step passed, the tile's floorplan rules among
+them. **The tile is not signed off**, because of the command's IR row. The
+lane is: its sign-off gave SIGNOFF PASS with 27 checks passed. The tile's
+hold and the flat port hold keep 1.3 ps over their 5 ps margin, the least
+of any margin of the floorplan note (section 10).
 
 ## Release 2.0
 
@@ -177,7 +232,9 @@ leaf of `first_marks[0]` and puts the worst clock-pin slew at
 
 Release 1.2 rebuilds from a clean checkout of `bce2c7a` with `make signoff`,
 which builds release 1.1's layouts first, and release 1.1 rebuilds from
-`bfb107a`.
+`bfb107a`. The ECO's patches, make includes, scripts and sign-off
+configuration are kept in `eco/release_1_2/` under the paths at which they
+run at `bce2c7a`, outside the build and CI.
 
 ## Release 1.1
 
@@ -252,9 +309,9 @@ signoff`: release 1.0 from `dffdbee`, release 1.0.1 from `0b50cb2`, release
 ## Targets and results
 
 The targets are set against the release's figures in the following table.
-Every figure comes from run `release_2_0_final` (commit `7a4a026`, the
-hand-off in the same clone) unless another run is named;
-`runs/release_2_0_final.rst` holds the sign-off reports' lines.
+Every figure comes from run `release_2_1` (commit `b719cd6`, the hand-off
+in the same clone) unless another run is named; `runs/release_2_1.rst`
+holds the sign-off reports' lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -264,60 +321,64 @@ hand-off in the same clone) unless another run is named;
 | bank latency | at most 6 cycles | 5 cycles over all 64 lane pairs, on the RTL, the tile netlist and both netlists | probe step of `make signoff` (`make check-probes`, 12 of 12) |
 | revision 2 registers | `IDLE` and `ID` as the interface description gives them | every `STATUS` read of every run judged against the port record, on the RTL and the netlists | sign-off bench and gatesim |
 | testbench runs on RTL and netlists | all pass | every run on the RTL, 24 on each level's netlists | sign-off bench and gatesim |
+| a read through a core reset | every read that ends with OKAY returns the value from before the reset (interface description, 6.2) | none wrong of 277 OKAY reads over 700 falls 20 ps apart (32 wrong on the RTL before the mend) | testbench run `reset_read` |
 | RTL lines, branches covered | 90%, 90% | tile 98.5%, 98.4%; lane 99.1%, 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 85%; lane 96.7%, 90% | sign-off mutants |
 | lane cells (synthesized) | ceiling 56,000; planned 28,000 | 38,390 (5,591 flops) | lane sign-off |
-| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,725 (8,592 flops) | tile sign-off |
-| core clock insertion, top registers | at most 380 ps slow | 368.8 ps slow, 291.0 typical, 247.6 fast | tile sign-off |
+| top's own cells (synthesized) | ceiling 34,000; planned 17,000 | 21,724 (8,592 flops) | tile sign-off |
+| core clock insertion, top registers | at most 380 ps slow | 373.2 ps slow, 294.3 typical, 250.6 fast | tile sign-off |
 | lane clock insertion, lane registers | at most 170 ps slow | 163.5 ps slow, 128.1 typical, 109.2 fast | lane sign-off |
-| clock power | 10% below release 1.2 at each level | lane 2.622 mW (-11.7%), tile 5.032 mW (-13.9%) | both sign-off runs |
-| power, workload | lower than release 1.2 | lane 63.89 mW (64.19), tile 552.2 mW with its lanes, 41.03 mW in the top's own cells (42.04) | both sign-off runs |
-| hold buffers of the tile | at most 1,104 (half of release 1.2's) | 782: a 49, d 626, e 107 | `make own-hold-classes` |
+| clock power | 10% below release 1.2 at each level | lane 2.622 mW (-11.7%), tile 5.148 mW (-11.9%) | both sign-off runs |
+| power, workload | lower than release 1.2 | lane 63.89 mW (64.19), tile 552.3 mW with its lanes, 41.17 mW in the top's own cells (42.04) | both sign-off runs |
+| hold buffers of the tile | at most 1,104 (half of release 1.2's) | 922: a 71, d 530, e 321 | `make own-hold-classes` |
 | lane setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +28.5 ps / +10.0 ps | lane sign-off |
-| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +141.5 ps / +8.2 ps | tile sign-off |
-| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.4 ps / +8.2 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
-| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +104.4 ps / +8.8 ps, budgets counted from the top's own registers as in sign-off | `make own-flat-timing` |
-| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 416.6 of 515.6 ps in (`u_lane0`), 544.9 of 703.1 scan, 556.3 of 703.1 out | `make own-lane-budgets` |
-| port registers from the mean clock arrival | at most 46.9 ps | lane 27.1 ps, tile 36.6 ps | both sign-off runs |
-| clock-pin slew, typical | at most 60 ps | lane 50.6 ps, tile 46.5 ps | both sign-off runs |
-| top registers against lane registers, mean arrival | within 46.9 ps | top 4.7, 3.5 and 5.3 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
+| tile setup, slow / hold, fast | 0 ps (margins 10 and 5 ps) | +120.1 ps / +6.3 ps | tile sign-off |
+| flat setup, slow / hold, fast, between registers | 0 ps (margins 10 and 5 ps) | +28.4 ps / +9.3 ps, on sign-off's extraction of both levels | `make own-flat-timing` |
+| flat port paths, setup slow / hold fast | 0 ps (margins 10 and 5 ps) | +82.9 ps / +6.3 ps, budgets counted from the top's own registers as in sign-off | `make own-flat-timing` |
+| lane budgets in all eight placements | 55% in, 75% scan in, 75% out (margin 20 ps) | worst 410.1 of 515.6 ps in (`u_lane6`), 533.3 of 703.1 scan, 578.5 of 703.1 out | `make own-lane-budgets` |
+| port registers from the mean clock arrival | at most 46.9 ps | lane 27.1 ps, tile 31.1 ps | both sign-off runs |
+| clock-pin slew, typical | at most 60 ps | lane 50.6 ps, tile 44.4 ps | both sign-off runs |
+| top registers against lane registers, mean arrival | within 46.9 ps | top 9.4, 6.8 and 7.5 ps before the lanes at the slow, typical and fast corners | `make own-clock-report` |
 | lane static IR drop | at most 1.0% | 0.55% (SRAMs an estimate) | lane sign-off |
-| tile static IR drop | at most 2.0% | sign-off 6.14% VDD, 5.38% VSS at the lanes' single draw nodes (open, tool); own check 1.34% VDD, 1.49% VSS (1.33% and 1.42% at the lane pins) | tile sign-off, `make own-ir-top` |
-| lane and tile IR drop summed | at most 3% a rail | worst rail VSS 1.95% (lane 0.54%, top 1.42%) | `make own-ir-sum` |
-| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 255.5 ps, tile 209.7 ps, of 320 ps at the slow corner | both sign-off runs |
+| tile static IR drop | at most 2.0% | sign-off 6.14% VDD, 5.35% VSS at the lanes' single draw nodes (open, tool); own check 1.33% VDD, 1.51% VSS (1.33% and 1.41% at the lane pins) | tile sign-off, `make own-ir-top` |
+| lane and tile IR drop summed | at most 3% a rail | worst rail VSS 1.95% (lane 0.54%, top 1.41%) | `make own-ir-sum` |
+| signal slew and capacitance | cells' limits (margin 10%) | lane worst slew 255.5 ps, tile 280.3 ps, of 320 ps at the slow corner | both sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | both sign-off runs |
-| spare cells | 1% of each level's cells, every site within 40 um | lane 528 (1.21%, 25.1 um), top 1,232 (3.45%, 37.8 um) | `make spare-list-lane`, `make spare-list-tile` |
-| SLVT share | at most 25% | lane 6.3% of area (9.2% of cells), tile 0.5% (0.7%) | `make own-slvt-share` |
-| outlines, fixed at RTL freeze | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.392 um (211,960.79 um2) | both sign-off runs |
-| pins and pin order against release 1.2 | equal | equal at both levels: lane 230 pins, tile 2,277 pins, and both dies | `make handoff` |
+| spare cells | 1% of each level's cells, every site within 40 um | lane 528 (1.21%, 25.1 um), top 1,232 (3.50%, 38.0 um) | `make spare-list-lane`, `make spare-list-tile` |
+| SLVT share | at most 25% of cells | lane 9.2% of cells (6.3% of area), tile 3.2% (1.8%) | `make own-slvt-share` |
+| outlines | lane 18,892 um2, tile 211,961 um2 | lane 137.448 um (18,891.95 um2), tile 460.296 um (211,872.41 um2) | both sign-off runs |
+| plain channels between lanes | at most 12 um | 8 channels of 11.976 um | floorplan step of `make signoff` |
+| pins and pin order against release 1.2 | equal, each pin at its place along its edge | equal at both levels: lane 230 pins with its die, tile 2,277 pins, the tile's north and east pins 96 nm in with their edges | `make handoff` |
 | scan shift through every chain | every chain | 12 lane and 108 tile chains (33 to 779 flops, 843 shifts) pass on the final netlists | `make check-scan-tile SCAN_STAGE=6_final` |
 | control outputs known after reset | no X | none | `make check-xreset`, four-state simulation of the RTL |
-| hand-off views read back | every view | 36 views; the tile timed from the views alone reads setup +140.9 ps slow and hold +8.1 ps fast, against sign-off's +141.5 and +8.2 | `make handoff` |
+| hand-off views read back | every view | 36 views; the tile timed from the views alone reads setup +120.2 ps slow and hold +6.4 ps fast, against sign-off's +120.1 and +6.3 | `make handoff` |
 
 ## Status
 
 Closed: the specification and its reference model, the RTL of both levels
-(frozen again at `1cc90c3` with revision 2 of the register map), the
-self-checking testbench with coverage and mutants, the probe checks that the
-sign-off bench may not hold (bank latency, the DONE_COUNT wrap, an ERROR
-write in the cycle of a new error, stalls by pass and position) on the RTL
-and the final netlists, the constraints of both modes at both levels, both
-levels taken to GDS with scan chains stitched and shifted, the lane signed
-off, the tile's routing, ECO and GDS with setup, hold, slew, DRC and LVS
-met, the margins of the floorplan note (section 10) at both levels and
-flat, flat timing with the tile's port paths judged from sign-off's
-reference (run `flat_ports`), the tile grid and its own IR check (runs
-`tile_ir` and `tile_ir_release`), the bump plan generated from one script,
-one set of lane views for the tile's build and the hand-off, the hand-off
-views and their readback, the comparison of both levels' pins, pin order
-and die with release 1.2's, the integration notes and the floorplan note
-on the routed design, the clock analysis of release 1.2 (run
-`clock_budget`), the clock trees of both levels designed and built by
-scripts of the flow (run `clock_trees`) with the insertion delay and clock
-power targets met, the tile's hold buffers halved and more by an ECO in two
-rounds (run `eco_rounds`), both levels' pins, pin order and die kept equal
-to release 1.2's, and spare cells at both levels with their list and
-rules.
+(revision 2 of the register map, last changed at `562020e` for the read
+data through a core reset), the self-checking testbench with coverage and
+mutants, the probe checks that the sign-off bench may not hold (bank
+latency, the DONE_COUNT wrap, an ERROR write in the cycle of a new error,
+stalls by pass and position) on the RTL and the final netlists, the
+constraints of both modes at both levels, both levels taken to GDS with
+scan chains stitched and shifted, the lane signed off, the tile's routing,
+ECO and GDS with setup, hold, slew, DRC and LVS met, the margins of the
+floorplan note (section 10) at both levels and flat, flat timing with the
+tile's port paths judged from sign-off's reference (run `flat_ports`), the
+tile grid and its own IR check (runs `tile_ir` and `tile_ir_release`), the
+bump plan generated from one script, one set of lane views for the tile's
+build and the hand-off, the hand-off views and their readback, the
+comparison of both levels' pins and pin order with release 1.2's, the
+integration notes and the floorplan note on the routed design, the clock
+trees of both levels designed and built by scripts of the flow (runs
+`clock_budget` and `clock_trees`) with the insertion delay and clock power
+targets met, the tile's hold buffers halved and more by an ECO in two
+rounds (run `eco_rounds`), spare cells at both levels with their list and
+rules, and in release 2.1 the read data held through a core reset (bench
+run `reset_read`), channels within 12 um held by the floorplan rule in
+`make signoff`, the unread-input allowance by name and the SLVT share
+judged by cells (run `release_2_1`).
 
 Open (the item stands in `signoff/pending` with its figure):
 
@@ -325,43 +386,43 @@ Open (the item stands in `signoff/pending` with its figure):
   one node joined to the middle of each of its 25 M5 straps and draws the
   lane's whole power there, although the lane's LEF has all 25 pin shapes a
   rail and the tile lands 625 M5-M6 vias a rail on every lane (run
-  `tile_ir`). Read again in run `release_2_0_final` with command version
-  1.6d it gives 6.14% (VDD) and 5.38% (VSS) against 2.0%. The project's own
-  check, within 0.4% and 4.2% of the command's top-only reading on the
-  release 1.0 layout, draws each SRAM's power over the tile vias inside its
-  outline, stands in and reads 1.34% (VDD) and 1.49% (VSS) (run
-  `release_2_0_final`).
+  `tile_ir`). Read again in run `release_2_1` with command version 1.6d it
+  gives 6.14% (VDD) and 5.35% (VSS) against 2.0%. The project's own check,
+  within 0.4% and 4.2% of the command's top-only reading on the release 1.0
+  layout, draws each SRAM's power over the tile vias inside its outline,
+  stands in and reads 1.33% (VDD) and 1.51% (VSS) (run `release_2_1`).
 
-Closed since run `release_2_0`: the tile's hold buffers (1,687 against at
-most 1,104 there, 782 now) and its south-edge pins (292 moved there, none
-now); run `eco_rounds` traces both.
-
-Weaknesses: the input stations' own clock groups depart from the fix of
-design review S2, which kept them on the common tree, and no independent
-review of that change was run (design review, section 4). The lane's
-registers spread over 42 ps at the slow corner, against 18 ps in release
-1.2, since the groups near the gate get the clock first, and its
-clock-pin slew is 50.6 ps at the typical corner against the limit of 60.
-The worst port register of the tile lies 36.6 ps before the mean, 10.3 ps
-inside the bound; routing still moves the groups fed over the longest
-wires up to 25 ps against the balance that the tree stage's estimate
-made, and a group's root takes whole buffers, so the input groups' shares
-are set from the routed trials, not foretold (run `eco_rounds`). The north
-input group stands only 2.4 ps before the mean at the fast corner, so 626
-of the hold buffers remain on the input ports; clocking it at its own
-delay took them to 541 but left 4.2 ps inside the bound (trial t4). The
-ECO's second round repairs to 8 ps on the first round's extraction, and
-its own few buffers are estimated as the first round's were. No
-metal-only ECO has taken a spare yet. The spare flops are plain flops
-outside the chains. Mutant 13 of the revision 2 draw (the output station's
-beat register left out of the work term) survives: whenever that register
-holds a word, another word of the same transform is held too, so no test at
-the ports can tell. The SRAM is an abstract, typical-only model, and the
-sign-off command adds the specification's 3 mW a bank to the model's own
-power, so each lane carries 36 mW of SRAM power and the IR figures are
-estimates. The router's timer takes a gate's inputs on one net as switching
-together where sign-off's takes them one by one, and the flow's hold
-repairs keep that default.
+Weaknesses: the tile's hold at the fast corner and the flat port hold keep
+only 1.3 ps over their 5 ps margin (+6.3 ps, at `coef_in_data[13]`). The
+input stations' own clock groups depart from the fix of design review S2,
+which kept them on the common tree, and no independent review of that
+change was run (design review, section 4). The lane's registers spread
+over 42 ps at the slow corner, against 18 ps in release 1.2, since the
+groups near the gate get the clock first, and its clock-pin slew is 50.6
+ps at the typical corner against the limit of 60. Of the tile's 922 hold
+buffers, 530 stand on the input ports (330 on `coef_in_data`, 196 on
+`ks_in_data`), and the tree stage put 321 between the input buffer's slots
+and the feed registers, whose capture the rebuilt tree clocks a median
+33.0 ps after the launch; 113 of those loads would hold without their
+buffer (`make own-hold-classes`). Routing moves the clock groups fed over
+the longest wires up to 25 ps against the balance that the tree stage's
+estimate made, and a group's root takes whole buffers, so the input
+groups' shares are set from routed trials, not foretold (run
+`eco_rounds`). The ECO's second round repairs to 8 ps on the first round's
+extraction, and its own few buffers are estimated as the first round's
+were. No metal-only ECO has taken a spare yet. The spare flops are plain
+flops outside the chains. Mutant 13 of the revision 2 draw (the output
+station's beat register left out of the work term) survives: whenever that
+register holds a word, another word of the same transform is held too, so
+no test at the ports can tell. The bench's `reset_read` sweep runs on the
+RTL and in the command's netlist simulation, neither of which models a
+synchronizer's metastability, so it shows that the held data stay still
+and not what a torn capture would give. The SRAM is an abstract,
+typical-only model, and the sign-off command adds the specification's 3 mW
+a bank to the model's own power, so each lane carries 36 mW of SRAM power
+and the IR figures are estimates. The router's timer takes a gate's inputs
+on one net as switching together where sign-off's takes them one by one,
+and the flow's hold repairs keep that default.
 
 ## Use
 
@@ -379,19 +440,21 @@ in 10 minutes 45 seconds with an empty home folder.
     make signoff
 
 rebuilds both levels from a clean checkout to GDS (each with its ECO stage),
-runs the sign-off command on both levels, the scan, reset and probe checks
-on the final netlists and the RTL, the project's own checks with their
-rejects, the count of the tile's hold buffers, the spare cell lists and the
-clock budget with the tree pictures of the run's layouts. For release 2.0 it
-took 110 minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
+holds the tile's placed design to the floorplan rules, runs the sign-off
+command on both levels, the scan, reset and probe checks on the final
+netlists and the RTL, the project's own checks with their rejects, the
+count of the tile's hold buffers, the spare cell lists and the clock budget
+with the tree pictures of the run's layouts. For release 2.1 it took 61
+minutes. With `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`.
 
     make handoff
 
 builds the hand-off views of both levels from their final databases into
 `build/handoff/`, with a manifest of checksums, and reads them back in
 KLayout and in one OpenSTA session (the tile hand-off notes). The lane's
-views are copied from its build, so the tile is built on the views that
-chip integration gets. For release 1.1 it took about 6 minutes.
+views are copied from its build, so the tile is built on the views that chip
+integration gets, and it compares both levels' pins with release 1.2's. For
+release 2.1 it took about 3 minutes.
 
 Other targets: `make check-probes` and `make check-probes-rejects` (the
 probe checks on the RTL and the final netlists), `make clock-budget` and
@@ -402,7 +465,7 @@ spare-list-tile`, `make own-hold-classes` (the tile's hold buffers by class),
 `make bump-plan` (the bump plan regenerated and compared), `make own-checks`,
 `make own-checks-rejects`, `make check-scan-lane`, `make check-scan-tile`,
 `make check-xreset`, `make gds-lane`, `make views-lane`, `make gds-tile`,
-`make eco-tile` and the pictures (`make picture-lane`,
+`make eco-tile`, `make check-floorplan-tile` and the pictures (`make picture-lane`,
 `make picture-tile-route`).
 
 The project needs the machine's sign-off command `signoff` (only its
@@ -416,6 +479,7 @@ implementation tools, their versions and the step each runs are listed in
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, floorplan note, integration notes, hand-off notes, design review |
+| `eco/` | the revision 2 ECO of release 1.2, kept for reference and run at its own commit |
 | `model/` | reference transforms, schedule model, prime search, generators |
 | `rtl/` | SystemVerilog of the lane and the tile |
 | `tb/` | testbench, probe checks and simulation models |
