@@ -434,8 +434,8 @@ It runs the sign-off command on the sources of both levels (lock, design,
 testbench, coverage, mutants), the lane flow through global placement, the
 equivalence of that netlist with the RTL, the early sign-off of both levels'
 constraints, the bump plan's generated files and the project's own floorplan,
-scan and placement rules. On commit `080b8d4` it gave 13 passed, 0 failed
-in 10 minutes 45 seconds with an empty home folder.
+scan and placement rules. On commit `4c552c8` it gave 13 passed, 0 failed
+in 9 minutes 7 seconds with an empty home folder.
 
     make signoff
 
